@@ -1,0 +1,306 @@
+Odemira-SDP interface
+=====================
+
+The pacer takes read data from the buffer manager on a 128-bit stream at the
+west edge, stages it in lines of 256 bytes, and sends SSP DATA frames on four
+32-bit lane ports at the east edge. All ports are synchronous to ``clk``.
+Every input is captured by a flop at its pin and every output is driven by a
+flop, so no path runs from an input port to an output port.
+
+``NUM_BANKS`` (N below) is 12. The staging buffer holds 8 x N lines (96).
+
+Ports
+-----
+
+West edge
+~~~~~~~~~
+
+================  ===  =====  ====================================================
+port              dir  width  use
+================  ===  =====  ====================================================
+s_axis_tdata      in   128    packet data, byte k in bits [8k+7:8k]
+s_axis_tkeep      in   16     byte enables, read on the last beat of DATA only
+s_axis_tuser      in   8      [7:6] packet type, [5:0] tag
+s_axis_tlast      in   1      last beat of a packet
+s_axis_tvalid     in   1      beat valid
+s_axis_tready     out  1      beat accepted when tvalid and tready are high
+crd_valid         out  1      credit return pulse
+crd_lines         out  3      lines returned by the pulse, 0 to 4
+crd_tag           out  6      tag whose lines are returned
+crd_tag_done      out  1      last return of the tag; the tag may be opened again
+crd_init          out  1      one pulse after reset: reload 8 x N credits
+crd_drops         out  8      count of dropped packets, wraps at 256
+================  ===  =====  ====================================================
+
+East edge, for each lane N = 0 to 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ====================================================
+port              dir  width  use
+================  ===  =====  ====================================================
+laneN_tdata       out  32     frame dword, frame byte 4i+k in bits [8k+7:8k]
+laneN_tvalid      out  1      dword valid
+laneN_tlast       out  1      last dword of a frame
+laneN_tready      in   1      dword accepted when tvalid and tready are high
+laneN_ack         in   1      one pulse: the oldest unanswered frame was accepted
+laneN_nak         in   1      one pulse: the oldest unanswered frame was refused
+laneN_up          in   1      lane status, high while the link is up
+connN_open        out  1      pulse: open a connection to connN_dest
+connN_close       out  1      pulse: close the open connection
+connN_dest        out  3      initiator to open, valid with connN_open
+connN_opened      in   1      pulse: the requested connection is open
+connN_rejected    in   1      pulse: the requested connection was refused
+connN_closed      in   1      pulse: the connection has closed
+lane_reset        out  1      high while the block is in reset (one port for all lanes)
+================  ===  =====  ====================================================
+
+South edge
+~~~~~~~~~~
+
+================  ===  =====  ====================================================
+port              dir  width  use
+================  ===  =====  ====================================================
+clk               in   1      the only clock
+rst_n             in   1      reset, active low, asynchronous at the pin
+scan_en           in   1      scan shift enable, 0 in function
+test_mode         in   1      test mode, 0 in function
+scan_in           in   8      scan chain inputs
+scan_out          out  8      scan chain outputs
+================  ===  =====  ====================================================
+
+Packets on the ingress stream
+-----------------------------
+
+A packet is a run of beats ending with ``s_axis_tlast``. The packet type and
+tag are read from ``s_axis_tuser`` of its first beat.
+
+========  ====  ==============================================================
+type      code  content
+========  ====  ==============================================================
+DATA      0     one frame payload of the tag, in byte order
+TAG_OPEN  1     one beat that opens a tag (fields below)
+CONFIG    2     one register write a beat (fields below)
+TAG_ABORT 3     one beat that ends a tag; its data is ignored
+========  ====  ==============================================================
+
+TAG_OPEN fields:
+
+============  ==========  =====================================================
+field         bits        meaning
+============  ==========  =====================================================
+length        [23:0]      transfer length in bytes, a multiple of 4, 4 to 16,777,212
+initiator     [26:24]     initiator connection, 0 to 7
+offset        [63:32]     data offset of the first byte
+ssp_tag       [79:64]     SSP TAG of the command
+tptt          [95:80]     target port transfer tag
+============  ==========  =====================================================
+
+Other bits are reserved and ignored.
+
+The DATA packets of a tag each carry exactly one frame payload. Every packet
+but the last of a transfer carries 1,024 bytes (64 full beats). The last
+carries the rest of the transfer. Every beat of a DATA packet is full except
+the last beat of the packet, whose ``s_axis_tkeep`` is contiguous from bit 0
+and covers a multiple of 4 bytes.
+
+CONFIG beats carry the register address in ``tdata[7:0]`` and the value in
+``tdata[63:32]``.
+
+Dropped packets
+~~~~~~~~~~~~~~~
+
+A dropped packet changes no state but ``crd_drops``, which counts it once.
+Lines that a dropped DATA packet had already taken are returned with a credit
+pulse for its tag, without ``crd_tag_done``.
+
+- DATA for a tag that is not open for data: never opened, aborted, or with all
+  its data received.
+- DATA of the wrong length (short or long against the expected payload), or
+  whose last beat has a tkeep pattern that is not allowed.
+- TAG_OPEN for a tag that has not ended, with a length of 0, over the limit or
+  not a multiple of 4, or of more than one beat.
+- TAG_ABORT for a tag that is not live or is already aborted, or of more than
+  one beat.
+- A CONFIG beat with an unknown register address. Each such beat counts once,
+  and the other writes of the packet take effect.
+
+Configuration registers
+-----------------------
+
+=======  =============  =======  ==========  ==================================
+address  register       bits     reset       meaning
+=======  =============  =======  ==========  ==================================
+0x00     QUANTUM        [16:0]   4,096       bytes a tag earns each round; values under 1,024 act as 1,024
+0x01     MAX_BURST      [23:0]   0           bytes a connection may carry; 0 is no limit
+0x02     CONNECT_LIMIT  [23:0]   0           cycles a connection may dispatch frames; 0 is no limit
+0x03     LANE_MAP       [1:0]    0           port pairs: 0 is 0/1 and 2/3, 1 is 0/2 and 1/3, 2 is 0/3 and 1/2; 3 is refused and counted
+0x04     PORT0_ADDR     [23:0]   0           hashed SAS address of the port that holds lane 0
+0x05     PORT1_ADDR     [23:0]   0           hashed SAS address of the other port
+0x08+i   INIT_ADDR i    [23:0]   0           hashed SAS address of initiator i, i = 0 to 7
+=======  =============  =======  ==========  ==================================
+
+A write takes effect for decisions made after it. A write of MAX_BURST or
+CONNECT_LIMIT applies to the open connections at once: their counts are kept
+and compared with the new value. A write of LANE_MAP applies to lane failures
+after it.
+
+Credits and tags
+----------------
+
+After reset the block pulses ``crd_init`` once and raises ``s_axis_tready``
+in the next cycle. The buffer manager then holds 8 x N credits and starts at a
+packet boundary. A DATA packet of B bytes takes ceil(B / 256) credits, and the
+buffer manager sends it only while it holds them. TAG_OPEN, CONFIG and
+TAG_ABORT take none.
+
+A tag is live from an accepted TAG_OPEN until the credit pulse that carries
+``crd_tag_done``. It ends when every byte of the transfer has been received,
+sent and acknowledged, or, after TAG_ABORT, when no frame of it is left in
+flight. Exactly one pulse carries ``crd_tag_done`` for each live tag; it has
+``crd_lines`` of 0 only when no line of the tag is left to return. A TAG_OPEN
+for the tag is accepted from the cycle after that pulse.
+
+TAG_ABORT drops the frames of the tag that are staged and not dispatched, and
+the frames that are parked on a port whose lanes are both down, and returns
+their lines. Frames already handed to a live lane are sent and acknowledged as
+usual.
+
+Credit pulses come at most one a cycle. Lines are returned only by an accepted
+ACK, by TAG_ABORT and by a dropped DATA packet.
+
+Frames
+------
+
+A frame is six header dwords and 1 to 256 payload dwords. Its payload is one
+DATA packet, byte for byte. ``laneN_tvalid`` stays high from the first header
+dword to the dword with ``laneN_tlast``, and frames may follow back to back.
+
+Header, with frame bytes numbered from 0 (SAS fields are most significant
+byte first):
+
+=====  ======================================================================
+bytes  content
+=====  ======================================================================
+0      frame type, 0x01 (DATA)
+1-3    hashed destination SAS address: INIT_ADDR of the frame's initiator
+4      0
+5-7    hashed source SAS address: PORTn_ADDR of the lane's port
+8-9    0
+10     bit 0 CHANGING DATA POINTER, other bits 0
+11     0 (no fill bytes)
+12-15  0
+16-17  SSP TAG
+18-19  target port transfer tag
+20-23  data offset of the first payload byte
+=====  ======================================================================
+
+The data offset of a frame is the tag's first offset plus the bytes of the
+transfer before the frame. CHANGING DATA POINTER is set on the first frame of
+each tag that is sent again after a NAK, a remote close or a lane failure,
+and is clear on every other frame. RETRANSMIT is never set.
+
+Scheduling and connections
+--------------------------
+
+Each lane is a connection to one initiator at a time. A lane dispatches
+frames only of tags whose initiator it is connected to. A tag is bound to one
+lane while it has frames in flight, so frames of a tag leave in offset order.
+
+Tags earn bytes by deficit round robin. A tag is eligible on a lane when it
+has a whole frame staged, its deficit covers that frame, it is bound to no
+other lane, and its initiator is the lane's. When no tag of the connected
+initiator is eligible only for lack of deficit, every tag of that initiator
+with a frame staged earns QUANTUM. A tag with nothing staged keeps no deficit.
+
+Opening. A lane without a connection that has frames waiting to be sent again
+opens to the initiator of the oldest of them. Otherwise it opens to the
+initiator with the most staged frames, in rotating order among equals.
+``connN_open`` is one pulse, and the block waits for ``connN_opened`` or
+``connN_rejected``. After a rejection the lane waits 64 cycles and then tries
+again, on another initiator if one has frames waiting.
+
+Dispatch stops when the next frame would take the connection past MAX_BURST
+(the first frame of a connection is always allowed), when CONNECT_LIMIT cycles
+have passed since ``connN_opened``, when the initiator has no eligible frame,
+or when frames of another initiator wait to be sent again on the lane. Once
+every frame sent on the connection is acknowledged, the block pulses
+``connN_close`` and waits for ``connN_closed``.
+
+Responses. ``laneN_ack`` and ``laneN_nak`` answer the frames sent on the lane
+in order, one pulse each. At most four frames per lane are sent and not
+answered. An ACK frees the frame's lines. A NAK starts a go-back-N resend: the
+NAKed frame and every later frame sent on the lane are sent again in their
+first order, and the responses to those later frames, which are still due,
+are ignored.
+
+Remote close. ``connN_closed`` without a close request ends the connection.
+Its unanswered frames count as NAKed, and they and any frame not yet sent are
+sent again in a later connection to the same initiator. Responses that arrive
+after it are ignored.
+
+Lane failure. While ``laneN_up`` is low the lane sends nothing and its
+responses and connection answers are ignored; its connection is taken as
+gone. Its frames in flight, sent or not, move in order to the other lane of
+the same port, which sends them inside a connection to their initiator after
+the frames it holds already. The tags bound to the failed lane are bound
+there. If both lanes of the port are down, the frames stay parked in order and
+move to the first lane of that port that comes up.
+
+Reset
+-----
+
+``rst_n`` must stay low for at least 8 cycles of ``clk``. While the block is
+in reset, ``s_axis_tready``, ``crd_valid``, every ``laneN_tvalid``,
+``connN_open`` and ``connN_close`` are low, ``lane_reset`` is high, and every
+input but ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is ignored.
+``crd_init`` pulses within 8 cycles after ``rst_n`` rises.
+
+The block resets as a whole, and the buffer manager, link layers and port
+layer must follow it:
+
+- The buffer manager drops any partial packet, reloads its credits on
+  ``crd_init`` and starts at a packet boundary.
+- On ``lane_reset`` each link layer ends any frame that it was receiving
+  without a good CRC, and the port layer closes every connection of the block
+  and discards the responses still due. Each link layer takes ``laneN_up``
+  low.
+- After reset, a lane is used only once its ``laneN_up`` has been seen low and
+  then high.
+
+Where requests meet
+-------------------
+
+=================================  ==========================================
+case                               outcome
+=================================  ==========================================
+ingress write and fill reads on    the write wins; a losing read is tried again
+one bank in one cycle              in the next cycle, so each fill engine
+                                   keeps its order; among fill engines the
+                                   priority rotates. Not visible at the ports.
+fill write and serializer read on  the write wins and the read waits one
+one frame buffer macro             cycle; the serializer's prefetch keeps
+                                   ``laneN_tvalid`` high through a frame.
+dispatch read of a tag's context   the pending write is forwarded to the read
+before its write-back lands
+append (ingress) and pop           both take effect; the append joins the
+(dispatch) of one tag's chain in   tail and the pop takes the head. If the
+one cycle                          chain held only the popped line, the
+                                   appended line becomes the head.
+several line releases in one       queued and returned one pulse a cycle;
+cycle                              their order is free.
+TAG_ABORT and the ACK of the       whichever ends the tag gives its one
+tag's last frame                   ``crd_tag_done``.
+TAG_OPEN in the cycle after the    dropped: the tag is live until its
+tag's last DATA packet             ``crd_tag_done``.
+two lanes connected to one         allowed; a tag still uses one lane at a
+initiator                          time.
+CONFIG during traffic              takes effect for later decisions, as above.
+=================================  ==========================================
+
+Throughput
+----------
+
+The block accepts one ingress beat every cycle while credits last, and each
+lane sends a full frame of 1,024 payload bytes in 262 cycles, back to back,
+while its ``laneN_tready`` is high. The credit loop, not ``s_axis_tready``,
+paces the buffer manager.
