@@ -1,0 +1,345 @@
+// Frame builder of one lane: lane queue, frame buffer ring, header and lane port.
+module sdp_fb
+  import sdp_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+  input  logic [23:0]               port_addr,
+  input  logic [7:0][23:0]          init_addr,
+
+  // LANE PINS
+  output logic [31:0]               lane_tdata,
+  output logic                      lane_tvalid,
+  output logic                      lane_tlast,
+  input  logic                      lane_tready,
+  input  logic                      lane_ack,
+  input  logic                      lane_nak,
+  input  logic                      lane_up,
+
+  // CONNECTION PINS
+  output logic                      conn_open,
+  output logic                      conn_close,
+  output logic [2:0]                conn_dest,
+  input  logic                      conn_opened,
+  input  logic                      conn_rejected,
+  input  logic                      conn_closed,
+
+  // SCHEDULER
+  output logic                      lane_ok,
+  output logic                      opened,
+  output logic                      rejected,
+  output logic                      closed,
+  input  logic                      open_req,
+  input  logic                      close_req,
+  input  logic [2:0]                dest,
+  input  logic                      conn_active,
+  input  logic [2:0]                conn_init,
+  input  logic                      disp_valid,
+  output logic                      disp_ready,
+  input  frame_desc_t               disp_desc,
+  output logic [4:0]                lq_count,
+  output logic                      lq_wait_valid,
+  output logic [2:0]                lq_wait_init,
+  output logic                      lq_done,
+  output logic                      ret_valid,
+  input  logic                      ret_ready,
+  output logic [5:0]                ret_tag,
+  output logic [2:0]                ret_count,
+  output logic [3:0][LINE_BITS-1:0] ret_lines,
+  output logic                      xfer_valid,
+  output logic [5:0]                xfer_tag,
+  input  logic                      abort_valid,
+  input  logic [5:0]                abort_tag,
+
+  // PARTNER LANE
+  output logic                      exp_valid,
+  input  logic                      exp_ready,
+  output frame_desc_t               exp_desc,
+  input  logic                      imp_valid,
+  output logic                      imp_ready,
+  input  frame_desc_t               imp_desc,
+
+  // FILL ENGINE AND CROSSBAR
+  output logic                      fill_valid,
+  input  logic                      fill_ready,
+  output logic [3:0][LINE_BITS-1:0] fill_lines,
+  output logic [7:0]                fill_words,
+  output logic                      fill_cancel,
+  input  logic                      fill_issue,
+  input  logic                      rd_valid,
+  input  logic [63:0]               rd_data
+);
+
+  // EAST PIN REGISTERS
+  logic ack_q;
+  logic nak_q;
+  logic up_q;
+  logic opened_q;
+
+  // up_q resets high so that reset itself is not taken as the lane seen down
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_q      <= 1'b0;
+      nak_q      <= 1'b0;
+      up_q       <= 1'b1;
+      opened_q   <= 1'b0;
+      rejected   <= 1'b0;
+      closed     <= 1'b0;
+      conn_open  <= 1'b0;
+      conn_close <= 1'b0;
+      conn_dest  <= '0;
+    end else begin
+      ack_q      <= lane_ack;
+      nak_q      <= lane_nak;
+      up_q       <= lane_up;
+      opened_q   <= conn_opened;
+      rejected   <= conn_rejected;
+      closed     <= conn_closed;
+      conn_open  <= open_req;
+      conn_close <= close_req;
+      conn_dest  <= dest;
+    end
+  end
+
+  // LANE STATUS
+  // lane_ok also stays low until an export has emptied the queue, so that
+  // no tag is left split between the two lanes.
+  logic armed;
+  logic up_ok;
+  logic exporting;
+  logic ok_d;
+  logic live;
+  logic live_d;
+  logic settled;
+  logic exp_fire;
+
+  assign up_ok    = up_q && armed;
+  assign lane_ok  = up_ok && !exporting;
+  assign opened   = opened_q && lane_ok;
+  assign live     = conn_active && lane_ok;
+  assign settled  = !lane_ok && !ok_d;
+  assign exp_fire = exp_valid && exp_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed     <= 1'b0;
+      exporting <= 1'b0;
+      ok_d      <= 1'b0;
+      live_d    <= 1'b0;
+    end else begin
+      armed     <= armed || !up_q;
+      exporting <= exp_fire || (exporting && lq_count != 0 && !(up_ok && !exp_ready));
+      ok_d      <= lane_ok;
+      live_d    <= live;
+    end
+  end
+
+  // RESPONSES
+  // Responses count only while the connection is live. After a NAK the
+  // responses of the frames sent behind the NAKed one are still due and
+  // are ignored. A rewind also follows the end of the connection or of the
+  // lane, where every unanswered frame counts as NAKed and a frame on the
+  // wire is cut off, so that none can run into the next connection.
+  logic [1:0] ignore;
+  logic [2:0] sent;
+  logic       response;
+  logic       answer;
+  logic       ack_take;
+  logic       nak_take;
+  logic       rewind;
+
+  assign response = live && (ack_q || nak_q);
+  assign answer   = response && ignore == 0 && sent != 0;
+  assign nak_take = answer && nak_q;
+  assign ack_take = answer && !nak_q;
+  assign rewind   = nak_take || (live_d && !live) || (ok_d && !lane_ok);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ignore <= '0;
+    end else if (nak_take) begin
+      ignore <= 2'(sent - 3'd1);
+    end else if (rewind) begin
+      ignore <= '0;
+    end else if (response && ignore != 0) begin
+      ignore <= ignore - 2'd1;
+    end
+  end
+
+  // FRAME START
+  // A frame starts once its payload is wholly in the ring, inside a
+  // connection to its initiator, with fewer than four frames unanswered on
+  // the lane and room for its retire.
+  logic [2:0]  retire_count;
+  logic        abort_busy;
+  logic        send_valid;
+  logic [2:0]  send_init;
+  logic        send_cdp;
+  logic [15:0] send_ssp_tag;
+  logic [15:0] send_tptt;
+  logic [31:0] send_offset;
+  logic [7:0]  send_dwords_m1;
+  logic        send_filled;
+  logic [3:0]  unanswered;
+  logic        can_start;
+  logic        start;
+  logic        tx_busy;
+  logic        frame_end;
+
+  assign unanswered = 4'(sent) + 4'(ignore) + 4'(retire_count);
+  assign can_start  = live && !rewind && !abort_busy && send_valid && send_init == conn_init
+                      && send_filled && unanswered < 4'd4;
+  assign start      = can_start && (!tx_busy || frame_end);
+
+  assign lq_done = sent == 0 && ignore == 0 && !(lq_wait_valid && lq_wait_init == conn_init);
+
+  // LANE QUEUE
+  logic                      cand_valid;
+  logic [3:0][LINE_BITS-1:0] cand_lines;
+  logic [6:0]                cand_words_m1;
+  logic                      fill_take;
+
+  sdp_fb_queue u_queue (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready),
+    .disp_desc      (disp_desc),
+    .imp_valid      (imp_valid),
+    .imp_ready      (imp_ready),
+    .imp_desc       (imp_desc),
+    .exp_valid      (exp_valid),
+    .exp_ready      (exp_ready),
+    .exp_desc       (exp_desc),
+    .xfer_valid     (xfer_valid),
+    .xfer_tag       (xfer_tag),
+    .abort_valid    (abort_valid),
+    .abort_tag      (abort_tag),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_tag        (ret_tag),
+    .ret_count      (ret_count),
+    .ret_lines      (ret_lines),
+    .lane_ok        (lane_ok),
+    .settled        (settled),
+    .rewind         (rewind),
+    .start          (start),
+    .ack_take       (ack_take),
+    .fill_take      (fill_take),
+    .lq_count       (lq_count),
+    .sent           (sent),
+    .retire_count   (retire_count),
+    .abort_busy     (abort_busy),
+    .wait_valid     (lq_wait_valid),
+    .wait_init      (lq_wait_init),
+    .send_valid     (send_valid),
+    .send_init      (send_init),
+    .send_cdp       (send_cdp),
+    .send_ssp_tag   (send_ssp_tag),
+    .send_tptt      (send_tptt),
+    .send_offset    (send_offset),
+    .send_dwords_m1 (send_dwords_m1),
+    .cand_valid     (cand_valid),
+    .cand_lines     (cand_lines),
+    .cand_words_m1  (cand_words_m1)
+  );
+
+  // FRAME BUFFER RING
+  logic [1:0]       buf_en;
+  logic [1:0]       buf_we;
+  logic [1:0][6:0]  buf_addr;
+  logic [63:0]      buf_wdata;
+  logic [1:0][63:0] buf_rdata;
+  logic             word_valid;
+  logic [63:0]      word;
+  logic             word_pop;
+
+  sdp_fb_ring u_ring (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .send_ok        (live),
+    .flush          (rewind),
+    .cand_valid     (cand_valid && lane_ok && !abort_busy),
+    .cand_lines     (cand_lines),
+    .cand_words_m1  (cand_words_m1),
+    .fill_take      (fill_take),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_lines     (fill_lines),
+    .fill_words     (fill_words),
+    .fill_cancel    (fill_cancel),
+    .fill_issue     (fill_issue),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .send_words_m1  (send_dwords_m1[7:1]),
+    .send_filled    (send_filled),
+    .start          (start),
+    .buf_en         (buf_en),
+    .buf_we         (buf_we),
+    .buf_addr       (buf_addr),
+    .buf_wdata      (buf_wdata),
+    .buf_rdata      (buf_rdata),
+    .word_valid     (word_valid),
+    .word           (word),
+    .word_pop       (word_pop)
+  );
+
+  sdp_sram_sp #(
+    .DEPTH (128),
+    .WIDTH (64)
+  ) u_buf0 (
+    .clk   (clk),
+    .en    (buf_en[0]),
+    .we    (buf_we[0]),
+    .addr  (buf_addr[0]),
+    .wdata (buf_wdata),
+    .rdata (buf_rdata[0])
+  );
+
+  sdp_sram_sp #(
+    .DEPTH (128),
+    .WIDTH (64)
+  ) u_buf1 (
+    .clk   (clk),
+    .en    (buf_en[1]),
+    .we    (buf_we[1]),
+    .addr  (buf_addr[1]),
+    .wdata (buf_wdata),
+    .rdata (buf_rdata[1])
+  );
+
+  // HEADER AND LANE PORT
+  sdp_fb_tx u_tx (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .send_ok         (live),
+    .start           (start),
+    .start_dest      (init_addr[send_init]),
+    .start_cdp       (send_cdp),
+    .start_ssp_tag   (send_ssp_tag),
+    .start_tptt      (send_tptt),
+    .start_offset    (send_offset),
+    .start_dwords_m1 (send_dwords_m1),
+    .port_addr       (port_addr),
+    .word_valid      (word_valid),
+    .word            (word),
+    .word_pop        (word_pop),
+    .busy            (tx_busy),
+    .frame_end       (frame_end),
+    .lane_tready     (lane_tready),
+    .lane_tdata      (lane_tdata),
+    .lane_tvalid     (lane_tvalid),
+    .lane_tlast      (lane_tlast)
+  );
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (rst) unanswered <= 4'd4)
+    else $error("lane %0d: more than four frames unanswered", LANE);
+
+endmodule

@@ -1,0 +1,384 @@
+// Lane queue of frame descriptors with its retire queue, abort pass and partner transfer.
+module sdp_fb_queue
+  import sdp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+
+  // DISPATCH AND TRANSFER
+  input  logic                      disp_valid,
+  output logic                      disp_ready,
+  input  frame_desc_t               disp_desc,
+  input  logic                      imp_valid,
+  output logic                      imp_ready,
+  input  frame_desc_t               imp_desc,
+  output logic                      exp_valid,
+  input  logic                      exp_ready,
+  output frame_desc_t               exp_desc,
+  output logic                      xfer_valid,
+  output logic [5:0]                xfer_tag,
+  input  logic                      abort_valid,
+  input  logic [5:0]                abort_tag,
+
+  // RETIRE
+  output logic                      ret_valid,
+  input  logic                      ret_ready,
+  output logic [5:0]                ret_tag,
+  output logic [2:0]                ret_count,
+  output logic [3:0][LINE_BITS-1:0] ret_lines,
+
+  // BUILDER CONTROL
+  input  logic                      lane_ok,
+  input  logic                      settled,      // lane not ok in this cycle and the last
+  input  logic                      rewind,
+  input  logic                      start,
+  input  logic                      ack_take,
+  input  logic                      fill_take,
+
+  // STATUS
+  output logic [4:0]                lq_count,
+  output logic [2:0]                sent,
+  output logic [2:0]                retire_count,
+  output logic                      abort_busy,
+  output logic                      wait_valid,
+  output logic [2:0]                wait_init,
+  output logic                      send_valid,
+  output logic [2:0]                send_init,
+  output logic                      send_cdp,
+  output logic [15:0]               send_ssp_tag,
+  output logic [15:0]               send_tptt,
+  output logic [31:0]               send_offset,
+  output logic [7:0]                send_dwords_m1,
+  output logic                      cand_valid,
+  output logic [3:0][LINE_BITS-1:0] cand_lines,
+  output logic [6:0]                cand_words_m1
+);
+
+  localparam int DESC_BITS = $bits(frame_desc_t);
+
+  // The cdp bit is kept in flags beside the gated storage, because a rewind
+  // sets it in place. It is the last member of frame_desc_t, so bit 0.
+  logic [DESC_BITS-1:1] store [LQ_DEPTH];
+  logic [5:0]           tag_of [LQ_DEPTH];
+  frame_desc_t          entry [LQ_DEPTH];
+  logic [LQ_DEPTH-1:0]  cdp_flag;
+  logic [LQ_DEPTH-1:0]  drop_flag;
+  logic [LQ_DEPTH-1:0]  cdp_mark;
+  logic [LQ_DEPTH-1:0]  drop_mark;
+  logic [LQ_DEPTH-1:0]  cdp_now;
+  logic [LQ_DEPTH-1:0]  drop_now;
+
+  logic [4:0]  count;
+  logic [2:0]  sent_q;
+  logic [4:0]  fill_pos;
+
+  logic        disp_held;
+  logic        disp_drop;
+  logic        disp_drop_now;
+  frame_desc_t disp_q;
+  logic        disp_load;
+
+  logic        abort_q;
+  logic [5:0]  abort_tag_q;
+  logic [4:0]  abort_left;
+  logic        abort_run;
+  logic        abort_start;
+  logic        abort_step;
+
+  frame_desc_t head;
+  logic        head_drop;
+  logic        exp_fire;
+  logic        pop;
+  logic        app_rotate;
+  logic        app_import;
+  logic        app_disp;
+  logic        append;
+  frame_desc_t app_desc;
+  logic        app_drop;
+  logic [4:0]  app_pos;
+
+  logic        retire_push;
+  logic        retire_pop;
+
+  for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_view
+    assign tag_of[i]    = store[i][DESC_BITS-1 -: 6];   // tag is the first member
+    assign entry[i]     = frame_desc_t'({store[i], cdp_now[i]});
+    assign drop_mark[i] = abort_q && 5'(i) < count && tag_of[i] == abort_tag_q;
+  end
+
+  assign cdp_now  = cdp_flag | cdp_mark;
+  assign drop_now = drop_flag | drop_mark;
+
+  // CHANGING DATA POINTER MARKS
+  // The frames sent and unanswered are entries 0 to sent-1; the first of
+  // each tag among them is marked.
+  always_comb begin
+    cdp_mark = '0;
+    if (rewind) begin
+      cdp_mark[0] = sent_q > 3'd0;
+      cdp_mark[1] = sent_q > 3'd1 && tag_of[1] != tag_of[0];
+      cdp_mark[2] = sent_q > 3'd2 && tag_of[2] != tag_of[0] && tag_of[2] != tag_of[1];
+      cdp_mark[3] = sent_q > 3'd3 && tag_of[3] != tag_of[0] && tag_of[3] != tag_of[1]
+                    && tag_of[3] != tag_of[2];
+    end
+  end
+
+  // ABORT REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_q     <= 1'b0;
+      abort_tag_q <= '0;
+    end else begin
+      abort_q <= abort_valid && !lane_ok;
+      if (abort_valid) begin
+        abort_tag_q <= abort_tag;
+      end
+    end
+  end
+
+  // QUEUE MOVES
+  // One pop at the head and one append at the tail a cycle. The abort pass
+  // rotates the whole queue once, dropping marked entries, so while it runs
+  // no other append may land between rotated entries.
+  assign head      = entry[0];
+  assign head_drop = drop_now[0];
+
+  assign abort_run   = abort_left != 0;
+  assign abort_busy  = abort_run || drop_flag != 0 || abort_q || disp_drop;
+  assign abort_start = !abort_run && drop_flag != 0;
+  assign abort_step  = abort_run && (!head_drop || retire_count != 3'd4);
+
+  assign exp_valid = settled && count != 0 && !abort_busy;
+  assign exp_fire  = exp_valid && exp_ready;
+  assign exp_desc  = head;
+
+  assign lq_count   = count + 5'(disp_held);
+  assign imp_ready  = lane_ok && !abort_busy && lq_count < 5'(LQ_DEPTH - 1);
+  assign disp_ready = !disp_held && !abort_busy && lq_count < 5'(LQ_DEPTH);
+  assign disp_load  = disp_valid && disp_ready;
+
+  assign pop        = ack_take || exp_fire || abort_step;
+  assign app_rotate = abort_step && !head_drop;
+  assign app_import = imp_valid && imp_ready;
+  assign app_disp   = disp_held && !abort_run && !app_import;
+  assign append     = app_rotate || app_import || app_disp;
+  assign app_pos    = count - 5'(pop);
+
+  always_comb begin
+    if (app_rotate) begin
+      app_desc = head;
+    end else if (app_import) begin
+      app_desc = imp_desc;
+    end else begin
+      app_desc = disp_q;
+    end
+  end
+
+  assign disp_drop_now = disp_drop || (abort_q && disp_held && disp_q.tag == abort_tag_q);
+  assign app_drop      = app_disp && disp_drop_now;
+
+  // ENTRIES
+  for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_entry
+    logic                 from_app;
+    logic                 shift;
+    logic                 entry_clk;
+    logic [DESC_BITS-1:1] data;
+    logic [DESC_BITS-1:1] behind;
+    logic                 cdp_behind;
+    logic                 drop_behind;
+
+    if (i < LQ_DEPTH - 1) begin : g_behind
+      assign behind      = store[i+1];
+      assign cdp_behind  = cdp_now[i+1];
+      assign drop_behind = drop_now[i+1];
+    end else begin : g_last
+      assign behind      = store[i];
+      assign cdp_behind  = 1'b0;
+      assign drop_behind = 1'b0;
+    end
+
+    assign from_app = append && app_pos == 5'(i);
+    assign shift    = pop && 5'(i + 1) < count;
+
+    sdp_clock_gate u_cg_entry (
+      .clk         (clk),
+      .enable      (from_app || shift),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // guarded by count
+    always_ff @(posedge entry_clk) begin
+      data <= from_app ? app_desc[DESC_BITS-1:1] : behind;
+    end
+
+    assign store[i] = data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cdp_flag[i]  <= 1'b0;
+        drop_flag[i] <= 1'b0;
+      end else if (from_app) begin
+        cdp_flag[i]  <= app_desc.cdp;
+        drop_flag[i] <= app_drop;
+      end else if (pop) begin
+        cdp_flag[i]  <= cdp_behind;
+        drop_flag[i] <= drop_behind;
+      end else begin
+        cdp_flag[i]  <= cdp_now[i];
+        drop_flag[i] <= drop_now[i];
+      end
+    end
+  end
+
+  // POSITIONS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count      <= '0;
+      sent_q     <= '0;
+      fill_pos   <= '0;
+      abort_left <= '0;
+    end else begin
+      count <= count + 5'(append) - 5'(pop);
+
+      if (rewind) begin
+        sent_q   <= '0;
+        fill_pos <= '0;
+      end else begin
+        sent_q   <= sent_q + 3'(start) - 3'(ack_take);
+        fill_pos <= fill_pos + 5'(fill_take) - 5'(ack_take);
+      end
+
+      if (abort_start) begin
+        abort_left <= count;
+      end else if (abort_step) begin
+        abort_left <= abort_left - 5'd1;
+      end
+    end
+  end
+
+  assign sent = sent_q;
+
+  // SEND AND FILL POSITIONS
+  assign send_valid     = count > 5'(sent_q);
+  assign send_init      = entry[4'(sent_q)].initiator;
+  assign send_cdp       = entry[4'(sent_q)].cdp;
+  assign send_ssp_tag   = entry[4'(sent_q)].ssp_tag;
+  assign send_tptt      = entry[4'(sent_q)].tptt;
+  assign send_offset    = entry[4'(sent_q)].offset;
+  assign send_dwords_m1 = entry[4'(sent_q)].dwords_m1;
+  assign wait_valid     = send_valid || disp_held;
+  assign wait_init      = send_valid ? send_init : disp_q.initiator;
+
+  assign cand_valid     = count > fill_pos;
+  assign cand_lines     = entry[fill_pos[3:0]].lines;
+  assign cand_words_m1  = entry[fill_pos[3:0]].dwords_m1[7:1];
+
+  // DISPATCH REGISTER
+  logic disp_clk;
+
+  sdp_clock_gate u_cg_disp (
+    .clk         (clk),
+    .enable      (disp_load),
+    .test_enable (scan_en),
+    .gated_clk   (disp_clk)
+  );
+
+  // guarded by disp_held
+  always_ff @(posedge disp_clk) begin
+    disp_q <= disp_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disp_held <= 1'b0;
+      disp_drop <= 1'b0;
+    end else begin
+      disp_held <= disp_load || (disp_held && !app_disp);
+      disp_drop <= disp_held && !app_disp && disp_drop_now;
+    end
+  end
+
+  // RETIRE QUEUE
+  typedef struct packed {
+    logic [5:0]                tag;
+    logic [2:0]                num_lines;
+    logic [3:0][LINE_BITS-1:0] lines;
+  } retire_t;
+
+  retire_t    retire [4];
+  retire_t    retire_in;
+  logic [2:0] retire_pos;
+  logic       retire_clk;
+
+  assign retire_push = ack_take || (abort_step && head_drop);
+  assign retire_pop  = ret_valid && ret_ready;
+  assign retire_pos  = retire_count - 3'(retire_pop);
+  assign retire_in   = '{tag: head.tag, num_lines: head.num_lines, lines: head.lines};
+
+  sdp_clock_gate u_cg_retire (
+    .clk         (clk),
+    .enable      (retire_push || retire_pop),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : g_retire
+    retire_t behind;
+
+    if (j < 3) begin : g_behind
+      assign behind = retire[j+1];
+    end else begin : g_last
+      assign behind = retire[j];
+    end
+
+    // guarded by retire_count
+    always_ff @(posedge retire_clk) begin
+      if (retire_push && retire_pos == 3'(j)) begin
+        retire[j] <= retire_in;
+      end else if (retire_pop) begin
+        retire[j] <= behind;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_count <= '0;
+    end else begin
+      retire_count <= retire_count + 3'(retire_push) - 3'(retire_pop);
+    end
+  end
+
+  assign ret_valid = retire_count != 0;
+  assign ret_tag   = retire[0].tag;
+  assign ret_count = retire[0].num_lines;
+  assign ret_lines = retire[0].lines;
+
+  // TRANSFER EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_valid <= 1'b0;
+      xfer_tag   <= '0;
+    end else begin
+      xfer_valid <= exp_fire;
+      if (exp_fire) begin
+        xfer_tag <= head.tag;
+      end
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (rst)
+    count <= 5'(LQ_DEPTH) && fill_pos <= count && 5'(sent_q) <= fill_pos && sent_q <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst)
+    (exp_fire || abort_step) |-> fill_pos == 0 && sent_q == 0);
+  assert property (@(posedge clk) disable iff (rst)
+    !(ack_take && (exp_fire || abort_step)));
+  assert property (@(posedge clk) disable iff (rst)
+    retire_push |-> retire_count != 3'd4 || retire_pop);
+  assert property (@(posedge clk) disable iff (rst)
+    ((drop_flag | cdp_flag) >> count) == 0);
+
+endmodule
