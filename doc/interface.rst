@@ -172,8 +172,13 @@ Frames
 ------
 
 A frame is six header dwords and 1 to 256 payload dwords. Its payload is one
-DATA packet, byte for byte. ``laneN_tvalid`` stays high from the first header
-dword to the dword with ``laneN_tlast``, and frames may follow back to back.
+DATA packet, byte for byte. A dword is transferred in a cycle in which
+``laneN_tvalid`` and ``laneN_tready`` are both high. Once a frame has started,
+``laneN_tvalid`` stays high to the dword with ``laneN_tlast``, and frames may
+follow back to back. The only exception is a frame whose connection or lane
+ends while it is on the wire: ``laneN_tvalid`` then falls without
+``laneN_tlast``, the link layer discards the partial frame, and the frame is
+sent again later as described under Responses.
 
 Header, with frame bytes numbered from 0 (SAS fields are most significant
 byte first):
@@ -249,7 +254,8 @@ move to the first lane of that port that comes up.
 Reset
 -----
 
-``rst_n`` must stay low for at least 8 cycles of ``clk``. While the block is
+``rst_n`` must stay low for at least 8 cycles of ``clk``. The block is in
+reset from the fifth rising edge of ``clk`` after ``rst_n`` falls. While it is
 in reset, ``s_axis_tready``, ``crd_valid``, every ``laneN_tvalid``,
 ``connN_open`` and ``connN_close`` are low, ``lane_reset`` is high, and every
 input but ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is ignored.

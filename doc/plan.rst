@@ -1,0 +1,480 @@
+Odemira-SDP plan
+================
+
+Odemira-SDP is the read data pacer of the SAS SSD controller. It sits between
+the buffer manager and the four SSP link layers of the drive's two x2 wide
+ports. Read data arrives at the west edge as a 128-bit stream, waits in a
+24 KB staging buffer of twelve 256 x 64 banks, and leaves at the east edge as
+SSP DATA frames on four 32-bit lane ports. A tag scheduler decides which tag
+each lane sends next and asks the port layer to open and close connections.
+The block is one flat ASAP7 level with one clock at 1.125 GHz (889 ps), about
+50,000 cells and 21 SRAM macros. Its ports, packets, registers and the
+outcome wherever requests meet are specified in the Odemira-SDP interface, and
+the signals between units in Units and their interfaces. This plan does not
+repeat them.
+
+Units
+-----
+
+=============== ========================================================== =========
+unit            function                                                   cells
+=============== ========================================================== =========
+sdp_ingress     input skid buffer at the west pins, packet decode and      4k
+                drop rules, line allocation, beat writes, ingress events
+sdp_cfg         configuration registers written by CONFIG beats            1k
+sdp_linemgr     free-line bitmap, per-tag head and tail, per-line next     3k
+                pointer, credit pulses and ``crd_init``
+sdp_sched       deficit counters, staged frame counts, connection control  17k
+                for each lane, dispatch, tag-to-lane binding, SSP TAG and
+                transfer tag table (64 x 32 flops), context macro
+sdp_rdissue     four fill engines, bank arbiter, issue registers           4k
+sdp_bank x N    bank wrapper with its SRAM and input and output registers  3k total
+sdp_xbar        N x 4, 64-bit pipelined crossbar with destination sideband 4k
+sdp_fb x 4      frame builder: input register, ring of two frame buffers,  20k total
+                header, 64-to-32 serializer, lane skid buffer, lane queue,
+                ACK/NAK handling, failover
+sdp_reset       reset synchroniser and reset tree                          under 0.1k
+=============== ========================================================== =========
+
+The cell counts are plan estimates and add up to about 56k before scan. The
+first synthesis replaces them. SRAMs, the clock gate and the synchroniser sit
+behind the wrappers ``sdp_sram_sp``, ``sdp_sram_2p``, ``sdp_clock_gate`` and
+``sdp_sync``.
+
+Most flops sit in a few arrays. We size them from the package types, and the
+widths of the counters are plan estimates:
+
+============================ ====================== ============
+array                        size                   flops
+============================ ====================== ============
+lane queues                  4 x 16 x 113 bits      about 7,200
+SSP TAG and transfer tag     64 x 32                2,048
+deficit counters             64 x 18                1,152
+chain heads and tails        64 x 2 x 7             896
+next pointers, free bitmap   96 x 8 (N = 12)        768
+============================ ====================== ============
+
+Staging organisation
+--------------------
+
+The staging buffer is N banks of 256 words of 64 bits. A line is 32 words
+(256 bytes), and there are 8 x N lines (96 at N = 12). Global word
+g = 32 x line + word is held in bank g mod N at row g div N. A line therefore
+runs across consecutive banks, and all 256 rows of every bank are used, since
+8N lines of 32 words are exactly 256N words. The writer and the fill engines
+walk words in order, so they step the bank and bump the row when the bank
+wraps. Only the first word of a line needs a division, by the constant N,
+which synthesis reduces to a small table.
+
+The writer puts the two words of a beat into two adjacent banks in one
+cycle. Each of the four fill engines reads at most one word a cycle along
+its frame's lines. The arbiter grants the writer first, so ingress never
+waits for a bank, and then the engines in rotating priority. A losing engine
+retries the same word in the next cycle, so words stay in order.
+
+At most 2 writes and 4 reads are wanted in a cycle, against N banks.
+Sustained, each lane takes 128 words per 262 cycles, so the banks see 2
+writes and 1.95 reads a cycle and are busy about 3.95 / N of the time (40% at
+N = 10). An engine
+that loses advances one bank a cycle behind the winner, so two engines that
+meet once stay a bank apart while both keep winning. The writer sweeps two
+banks a cycle and passes an engine about once in N cycles, costing it at most
+one cycle.
+
+Any N from 10 to 14 works. The mapping leaves no hole, a line covers every
+bank at least twice, the peak of 6 requests is below N, the sustained load
+stays under half the bank bandwidth, and the read pipeline keeps its six
+stages with a 10:1 to 14:1 select. ``LINE_BITS`` of 7 covers the 112 lines of
+N = 14. Only the staging depth changes, and N = 10 has the least spare (see
+Throughput). N is set once from the first synthesis and frozen.
+
+Bank read pipeline
+------------------
+
+A read leaves its issue register and reaches the builder's input register
+after exactly six cycles, from every bank:
+
+==== =============================================== =====================
+edge register                                        place
+==== =============================================== =====================
+0    issue register (enable, address, data, lane)    centre
+1    bank input register, drives the SRAM pins       beside the pin edge
+2    SRAM samples the address                        bank
+3    bank output register                            beside the pin edge
+4    crossbar input register                         centre
+5    crossbar output register, after the N:1 select  centre, east side
+6    builder input register                          builder, east
+==== =============================================== =====================
+
+The destination lane (``bk_dest``, 2 bits) and a valid bit travel in a
+sideband through the same six stages, beside the address and then the data.
+At edge 5 the crossbar selects for each builder the bank whose sideband names
+it. No stage looks up where a word should go from a count of cycles, and no
+bank has a bypass or an extra stage. Latency is thus fixed by the register
+count, not by distance. A bank placed too far away shows as a setup failure
+on one hop, never as a longer latency.
+
+The RTL carries an assertion that every read entering an issue register at
+edge t with destination d is in builder d's input register at edge t + 6,
+and that nothing arrives there without such a read. The bank-latency
+testbench reports the cycle count of each bank, and the routed timing at SS
+reports the path from issue flop to builder register for each bank.
+
+Scheduler
+---------
+
+Each of the 64 tags has a deficit counter. A tag earns QUANTUM once per
+round and spends the payload bytes of each frame dispatched. Eligibility and
+the round rule are given in the Odemira-SDP interface, section Scheduling and
+connections. We keep the staged frame count, deficit, binding and initiator
+of every tag in flops, so all 64 eligibility bits are ready each cycle, and a
+rotating picker chooses among the eligible tags of the lane being served. The
+quantum is at least 1,024 bytes and the first frame of every
+connection is allowed, so no CONFIG value can stall a lane.
+
+Each lane has its own connection control with the states idle, opening,
+connected, draining, closing and back-off. The choice of initiator and the
+rules that end dispatch are given in the same interface section. A
+connection drains until every frame sent on it is acknowledged, then
+closes.
+
+A dispatch runs in a short pipeline:
+
+===== ==================================================================
+cycle work
+===== ==================================================================
+D0    pick the lane and tag, and read the tag's context word
+D1    compute the header fields, new offset and remaining length, and
+      start popping the frame's lines
+D2    write the updated context back
+D2+   take one line a cycle (1 to 4) and send the descriptor to the lane
+      queue when complete
+===== ==================================================================
+
+The context macro (``fakeregfile_64x64``) holds the data offset (32 bits),
+remaining length (24), initiator (3) and state (5) of each tag. A read of a
+tag whose write-back is still pending, in D1 or D2, takes the pending value
+from a forwarding register. This covers the cycle in which the read and the
+write meet, so the macro's read-during-write behaviour is never relied on.
+The SSP TAG and transfer tag live in flops beside it.
+
+Chain pointers never pass through the context macro. Head, tail and next
+pointers live in ``sdp_linemgr`` flops behind one update port, which applies
+a pop and an append of the same tag in one cycle. A dispatch that empties a
+chain therefore cannot race an append to it. An assertion checks that free
+lines plus held lines equal 8N in every cycle.
+
+Frame builder
+-------------
+
+Each builder keeps a single lane queue of 16 entries (``LQ_DEPTH``) in send
+order. It holds the frames sent and not yet answered, the frame being sent,
+and the frames waiting to be sent. Three positions mark the oldest
+unanswered frame, the send position and the tail. The scheduler appends at
+the tail while the queue holds fewer than 6 frames (``LQ_CAP``) and the lane
+and its partner fewer than 12 together (``PORT_CAP``). The partner's frames
+arrive at the tail on failover. An ACK retires the oldest frame and returns
+its lines, one release a frame.
+
+The two 128 x 64 buffers work as one ring of 256 words. Even ring words are
+held in one macro and odd words in the other, the same interleave as in
+staging. A frame fills directly behind the previous one, whatever its
+length, so a short last frame leaves no gap before the next full frame. The
+builder asks its fill engine for a frame only when the ring has room for all
+of it, and words arrive in order six cycles after issue.
+
+The serializer sends the six header dwords from the descriptor and the
+configuration addresses, then reads one payload word every two cycles. When
+a fill write and a serializer read meet on one macro, the write wins and the
+read waits one cycle. Because consecutive fill words alternate between the
+macros, the read always gets the next cycle. Two words of prefetch cover the
+wait, so ``laneN_tvalid`` stays high through a frame. A two-entry skid
+buffer sits at the lane pins.
+
+A NAK starts a go-back-N resend. The send position returns to the NAKed
+frame, the current fill is cancelled, the ring is emptied, and a counter
+skips the responses still due for the later frames. The first resent frame
+of each tag carries CHANGING DATA POINTER. Lines are freed only by an
+accepted ACK, so every resend still has its data in staging. When
+``conn_active`` falls (close done, remote close, lane failure) the builder
+rewinds the same way, with every sent and unanswered frame counted as NAKed,
+and ignores responses until the lane is connected again.
+
+When a lane is not ok and its partner is, the builder moves its whole
+queue, oldest first, to the partner, and the tags bound to it follow. If
+both lanes of a port are down, the queues stay parked in order and move to
+the first lane of the port that comes up. TAG_ABORT drops a tag's frames
+only from a queue whose lane is not ok, and returns their lines.
+
+Reset
+-----
+
+``rst_n`` enters a two-flop synchroniser and then a tree of two register
+stages, one shared and one for each unit. Every unit leaves reset
+in the same cycle, about four cycles after ``rst_n`` changes. Resets are
+synchronous, because the kit's scan flops have no asynchronous reset. Control
+flops and every valid bit are reset. Datapath registers and SRAM contents are
+not.
+
+While the block is in reset ``lane_reset`` is high, and it tells the link
+and port layers to drop what they hold for the block. Their duties, and the
+buffer manager's, are in the Odemira-SDP interface, section Reset. After
+release the line manager pulses ``crd_init``, well within the 8 cycles that
+the interface allows, and the ingress raises ``s_axis_tready`` in the next
+cycle.
+
+Clocking
+--------
+
+One clock tree runs from ``clk`` at the middle of the south edge. The SRAM
+clock pins are taken off the clock net before clock tree synthesis and hung
+on the register tree afterwards. Macros and flops then share one insertion
+delay, and the macros do not pull the tree's balance.
+
+Each SRAM clock pin is hung on a planned early tap, a tree node whose
+arrival is 40 to 60 ps ahead of the leaves that clock the macro's input
+registers. This meets the SRAM's 50 ps hold (see SRAM stages below). The
+short input-register-to-SRAM setup path pays for the tap, and the read path
+out of the SRAM gains it.
+
+Clock gates (``sdp_clock_gate`` around the kit's ICG) cover the bank input
+registers, crossbar stages, builder datapaths, deficit counters and queues.
+Each gate sits next to the registers it clocks, so its enable has nearly the
+whole cycle. The gate's test enable is ``scan_en``, which opens every gate in
+shift mode.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), in eight chains of equal length
+(within one flop) from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
+The chains are stitched after the first global placement, in order of
+position, so each link is short. Their length is the first synthesis' flop
+count divided by eight. ``test_mode`` bypasses the reset synchroniser, so in
+shift mode ``rst_n`` drives the reset tree directly.
+
+The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The timer then
+passes clock edges through the gates, and the shift paths are timed and
+repaired for hold. The sign-off modes set both to 0 in ``func`` (889 ps)
+and both to 1 in ``shift`` (10 ns, 100 MHz) by case analysis.
+
+Floorplan
+---------
+
+The core is square, with a margin of four rows (1.08 um) to the die on each
+side. Its side comes from the outline derivation below and is fixed at RTL
+freeze. The floorplan script finds every macro by query and places it.
+
+::
+
+  north  |<-17->|<-------- about 91 -------->|<-17->|<-19->|<--33-->|<-16->|
+         | B0   |   B4 >|  channel  |< B5    | B6   |      | F0 F0  | lane0 |
+   west  | B1   |                            | B7   |      | F1 F1  | lane1 | east
+   pins  | B2   | ingress, line manager,     | B8   |      | F2 F2  | lane2 | pins
+   (M6)  | B3   | scheduler, context, read   | B9   |      | F3 F3  | lane3 | (M4)
+         |pins  | issue, crossbar            |pins  |      |        |       |
+         | east |   B10 >|  channel  |< B11  | west |      |        |       |
+  south (M5): scan 0-3, rst_n, clk, test_mode, scan_en, scan 4-7
+
+- Every macro stands upright (R0 or MY). Its pins lie on one long edge on
+  M4, and its obstructions stop at M4, so M5 to M7 route over it.
+- Banks 0 to 3 form a column flush with the west core edge, pins east.
+  Banks 6 to 9 form the east column, pins west. Both columns are centred
+  vertically.
+- Banks 4 and 5 (north) and 10 and 11 (south) stand flush with the core
+  edge in pairs whose pins face across a channel of 18.5 to 24 um that opens
+  to the centre. Soft blockages keep global placement out of these channels.
+- Builder k owns the k-th quarter of the east edge, counted from the north.
+  Its two buffers stand back to back in the middle of the quarter. Buffer 0
+  faces west to the crossbar and buffer 1 east to the lane flops. Its lane
+  and connection pins sit in the middle of the quarter.
+- A 19 um channel with rows separates the east bank column from the frame
+  buffers, and a 16.2 um strip holds the builder and lane flops at the east
+  edge.
+- The west pins are on M6 over the west bank column, and the ingress and
+  credit registers sit just inside it.
+- Halos are 2 um around every macro. No row narrower than 14 um is left
+  beside a macro, since such a row gets no tap. Channels between macros are
+  either wider than 18 um, with rows, or have their rows cut.
+- Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Standard cells take their supply from rails on M1 and M2. Straps on M5 and
+M6 (10.8 um pitch) and M7 (21.6 um) climb to a mesh of M8 horizontal straps
+(21.6 um pitch) and M9 vertical straps 36 um apart, inside the 40 um pitch
+that we allow the mesh. The block's supply pins are the M9 straps.
+
+Every macro has its own grid of M5 straps at 2.7 um pitch. They cross the
+macro's horizontal M4 supply stripes, take a via at each crossing and join
+the core grid on M6. No macro may be turned by 90 degrees, because its M4
+stripes would then run parallel to the M5 straps and never connect.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The core side is
+
+  side = sqrt((A_macro + A_cells) / 0.52)
+
+with A_cells the standard cell area of the first scan netlist and A_macro
+the macro area:
+
+  A_macro = 12 x 16.72 x 42.0 + 8 x 16.72 x 21.6 + 8.36 x 28.0 = 11,550 um2
+
+The plan estimates A_cells at about 7,900 um2 (50,000 cells at 0.16 um2),
+which gives 19,450 um2 and a side of about 193 um. Both figures are the
+plan's estimate until the first synthesis runs. The flow then computes the
+side from the netlist, counting each plain flop at the area of its scan flop,
+and rounds it up to a whole row (0.27 um). Each 1,000 um2 of cells adds about
+5 um. At N = 10 or 14 the side moves by about 7 um and the ring is
+re-planned.
+
+In the sketch above, the farthest bank pin is about 135 um Manhattan from
+the centre. We budget 170 um, which leaves the placer room.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's registers, so
+the clock insertion delay does not come out of them. The deviation of each
+port register's clock from that mean does, and sign-off bounds it.
+
+====== ============== ===================== ===================================
+edge   external delay inside the block       under the 5% late derate
+====== ============== ===================== ===================================
+west   400 ps         889 - 400 - 27 = 462  462 / 1.05 = about 440 ps
+east   578 ps         889 - 578 - 27 = 284  284 / 1.05 = about 270 ps
+====== ============== ===================== ===================================
+
+The east budget is the tight one. We estimate its use from the kit's SS
+Liberty (0.63 V, 100 C):
+
+================================ ============ ============
+item                             output       input
+================================ ============ ============
+port register clock off the mean 30 ps        30 ps
+SDFH clock to output, light load 75 ps
+port buffer                      30 ps        30 ps
+wire, under 10 um                5 ps         5 ps
+SDFH setup                                    30 ps
+total, with 5% derate            about 150 ps about 100 ps
+================================ ============ ============
+
+That leaves about 130 ps on outputs and 180 ps on inputs, provided every
+east port meets a flop in the 16.2 um strip. These are plan estimates, and
+the routed timing replaces them. The west wire from pin to the registers
+just inside the bank column is about 20 um, far inside 440 ps.
+
+SRAM stages
+~~~~~~~~~~~
+
+The macros have a typical view only (0.7 V, 25 C). Sign-off times them with
+a 10% derate, so the figures in this section are estimates.
+
+The read stage, from SRAM to bank output register, leaves
+889 - 218 x 1.1 - 27 = 622 ps for the wire and the setup of the register
+beside the pin edge, plus the 40 to 60 ps of the early tap. It would hold even
+if the read delay at SS were nearly four times the typical 218 ps.
+
+At the SRAM inputs the data must arrive 50 ps plus 8 ps of hold uncertainty
+after the SRAM's clock edge. An input register beside the macro launches
+after about 27 ps (SDFH at FF, light load), 26 ps under the early derate.
+Without a tap, each of the roughly 1,600 SRAM inputs would fail hold by about
+30 ps and need hold buffers. A tap at least 35 ps early closes it, and we
+plan 40 to 60 ps. The input setup path then keeps 889 - 27 - 50 - 60 = 752 ps
+for clock to output and wire.
+
+Bank distance
+~~~~~~~~~~~~~
+
+Three hops are long. Two run between the centre and a bank's pin edge
+(edges 0 to 1 and 3 to 4), and one from the crossbar output to the builder
+input register (about 120 um). Each has 889 - 27 = 862 ps. Less about 80 ps
+of clock to output and 30 ps of setup at SS, and under the 5% derate, about
+715 ps is left for wire and repeaters. The farthest bank, at 170 um, needs
+under 200 ps buffered at SS (plan estimate), so every bank fits its hop more
+than three times over. We therefore place the banks for congestion, not
+distance. The crossbar's select stage (edge 4 to 5) is about 150 ps of logic
+at SS, also a plan estimate.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% on each rail, 18.9 mV at 0.63 V, and the
+block is held to it from its M9 supply pins. The drop of the chip's grid from
+the bumps to those pins comes on top, and the integration notes give it to the
+chip as its own budget.
+
+Macro power is 12 x 4 + 8 x 3 + 2 = 74 mW, as the specification assumes,
+about 117 mA on each rail at 0.63 V. The logic's power comes from the
+workload run on the routed netlist, which has not been made yet, and so
+does the drop figure.
+
+Vt mix
+~~~~~~
+
+SLVT cells may be at most 25% of the standard cells, taps, fill and decaps
+excluded (about 12,500 of 50,000). Synthesis maps to LVT, and timing repair
+may use SLVT. The project's own script counts the share on the routed
+netlist. Most paths are one register hop with wire, so we expect the cap
+not to bind. That expectation is a plan estimate until the first routed run.
+
+Throughput
+----------
+
+Ingress takes 16 bytes a cycle. Egress is 4 x 1,024 bytes per 262 cycles,
+15.6 bytes a cycle, since a full frame is 6 header and 256 payload dwords.
+Ingress is faster, so the credit loop, not ``s_axis_tready``, paces the
+buffer manager.
+
+The staging depth must cover every line from allocation to ACK. With the
+workload's ACK within two frame times, a full frame holds its lines for at
+most:
+
+========================================== =========
+stage                                      cycles
+========================================== =========
+ingress, first line taken to last beat     64
+in the ring behind the frame being sent    262
+being sent                                 262
+waiting for its ACK                        524
+total, before any staged wait              1,112
+========================================== =========
+
+Four lanes each retire 4 lines per 262 cycles, so about
+16 x 1,112 / 262 = 68 lines are in use before any frame waits staged. That
+leaves 12 lines (3 frames) at N = 10, 28 at N = 12 and 44 at N = 14 to keep
+frames ready for the lanes. The buffer manager's own turnaround comes out of
+the same spare. N = 10 is the tight end of the range, and the workload run
+at N = 10 is the check on it.
+
+The workload run of the testbench prints two figures:
+
+- ``FIGURE frame_cycles N``. For each lane, the cycles during which it held
+  an open connection in the steady-state window (from ``connN_opened`` to
+  ``connN_close``), times 256, divided by the payload dwords it sent in
+  them, rounded up. N is the largest over the four lanes, and its limit is
+  262. Gaps after short frames, starved lanes and slow dispatch all count.
+- ``FIGURE ingress_stalls N``. Cycles in the steady-state window in which
+  ``s_axis_tvalid`` was high and ``s_axis_tready`` low. Its limit is 0.
+
+Note that the first figure cannot reach 262 on a workload with short frames.
+Every frame carries six header dwords, so a lane that sends only full frames,
+back to back with no idle connected cycle, reads exactly 262, and each short
+frame adds its six header cycles against a small payload (a 1,040-byte
+transfer alone reads 268). The wait for the last ACK before a close adds
+more. We measure the figure as defined and keep the limit open rather than
+change the measurement. The requirement behind it, a full frame every 262
+cycles on every lane, is checked directly by the workload run, which fails on
+any idle cycle between staged frames on a connected lane.
+
+The workload uses 64 tags over 8 initiators with transfers of mixed length,
+short last frames included. It keeps every ``laneN_tready`` high, returns
+each ACK within two frame times, and runs long enough to reach steady state.
+We also run it at N = 10 and 14 to check that the throughput holds across the
+range.
