@@ -1,0 +1,958 @@
+// Tag scheduler: per-tag state, deficit round robin, frame dispatch, connections and retire.
+module sdp_sched
+  import sdp_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           scan_en,
+
+  // CONFIGURATION
+  input  logic [16:0]                    cfg_quantum,
+  input  logic [23:0]                    cfg_max_burst,
+  input  logic [23:0]                    cfg_connect_limit,
+  input  logic [1:0]                     cfg_lane_map,
+
+  // INGRESS
+  input  logic                           ev_valid,
+  output logic                           ev_ready,
+  input  ing_event_t                     ev,
+  output logic                           tag_end_valid,
+  output logic [5:0]                     tag_end_tag,
+
+  // LINE MANAGER
+  output logic                           pop_valid,
+  output logic [5:0]                     pop_tag,
+  input  logic [LINE_BITS-1:0]           pop_line,
+  output logic                           flush_valid,
+  input  logic                           flush_ready,
+  output logic [5:0]                     flush_tag,
+  output logic                           flush_done,
+  output logic                           rel_valid,
+  input  logic                           rel_ready,
+  output logic [5:0]                     rel_tag,
+  output logic [2:0]                     rel_count,
+  output logic [3:0][LINE_BITS-1:0]      rel_lines,
+  output logic                           rel_done,
+
+  // FRAME BUILDERS
+  output frame_desc_t                    disp_desc,
+  output logic [3:0]                     disp_valid,
+  input  logic [3:0]                     disp_ready,
+  input  logic [3:0]                     lane_ok,
+  input  logic [3:0][4:0]                lq_count,
+  input  logic [3:0]                     lq_wait_valid,
+  input  logic [3:0][2:0]                lq_wait_init,
+  input  logic [3:0]                     lq_done,
+  input  logic [3:0]                     conn_opened,
+  input  logic [3:0]                     conn_rejected,
+  input  logic [3:0]                     conn_closed,
+  output logic [3:0]                     conn_open_req,
+  output logic [3:0]                     conn_close_req,
+  output logic [3:0][2:0]                conn_dest,
+  output logic [3:0]                     conn_active,
+  output logic [3:0][2:0]                conn_init,
+  input  logic [3:0]                     ret_valid,
+  output logic [3:0]                     ret_ready,
+  input  logic [3:0][5:0]                ret_tag,
+  input  logic [3:0][2:0]                ret_count,
+  input  logic [3:0][3:0][LINE_BITS-1:0] ret_lines,
+  input  logic [3:0]                     xfer_valid,
+  input  logic [3:0][5:0]                xfer_tag,
+  output logic                           abort_valid,
+  output logic [5:0]                     abort_tag
+);
+
+  localparam int DEFICIT_BITS = 18;     // quantum 17 bits plus one frame
+  localparam logic [1:0] FLUSH_FREE  = 2'd0;
+  localparam logic [1:0] FLUSH_WAIT  = 2'd1;
+  localparam logic [1:0] FLUSH_ISSUE = 2'd2;
+  localparam logic [1:0] FLUSH_DRAIN = 2'd3;
+
+  // PER-TAG STATE, GATHERED
+  logic [NUM_TAGS-1:0][4:0]              staged;
+  logic [NUM_TAGS-1:0][3:0]              inflight;
+  logic [NUM_TAGS-1:0][1:0]              bound_lane;
+  logic [NUM_TAGS-1:0]                   all_rx;
+  logic [NUM_TAGS-1:0]                   pending;    // quantum earned, not yet added
+  logic [NUM_TAGS-1:0][2:0]              tag_init;
+  logic [NUM_TAGS-1:0][31:0]             label;      // SSP TAG, target port transfer tag
+  logic [NUM_TAGS-1:0][7:0]              final_dwords_m1;
+  logic [NUM_TAGS-1:0][DEFICIT_BITS-1:0] deficit;
+
+  logic [NUM_TAGS-1:0] ready;
+  logic [NUM_TAGS-1:0] covered;
+  logic [NUM_TAGS-1:0] inflight_nz;
+  logic [NUM_TAGS-1:0] next_final;
+  logic [NUM_TAGS-1:0] last_out;    // a retire now would end the tag
+
+  // ONE-HOT UPDATES
+  logic [NUM_TAGS-1:0] ev_onehot;
+  logic [NUM_TAGS-1:0] open_hit;
+  logic [NUM_TAGS-1:0] frame_hit;
+  logic [NUM_TAGS-1:0] final_hit;
+  logic [NUM_TAGS-1:0] abort_hit;
+  logic [NUM_TAGS-1:0] commit_hit;
+  logic [NUM_TAGS-1:0] retire_hit;
+  logic [NUM_TAGS-1:0] earn;
+  logic [3:0][NUM_TAGS-1:0] xfer_hit;
+  logic [3:0][1:0]     xfer_dest;
+
+  // EVENT QUEUE
+  // An event as queued: the final frame's size is kept as dwords minus one.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  tag;
+    logic [2:0]  initiator;
+    logic [23:0] length;
+    logic [31:0] offset;
+    logic [15:0] ssp_tag;
+    logic [15:0] tptt;
+    logic        final_frame;
+    logic [7:0]  final_dwords_m1;
+  } queued_event_t;
+
+  queued_event_t [1:0] ev_slot;
+  logic [1:0]       ev_slot_valid;
+  logic             ev_wr_ptr;
+  logic             ev_rd_ptr;
+  queued_event_t    ev_head;
+  logic             ev_head_valid;
+  logic             ev_push;
+  logic             ev_stall;
+  logic             ev_take;
+  logic             do_open;
+  logic             do_frame;
+  logic             do_abort;
+  logic [2:0]       ev_tag_init;
+  logic [4:0]       ev_tag_staged;
+  logic [7:0]       ev_final_dwords_m1;
+
+  // SCAN, PICK AND CHECK
+  logic [3:0]          want;
+  logic [3:0]          first;
+  logic [3:0][24:0]    room;
+  logic [1:0]          scan_lane;
+  logic [1:0]          scan_next;
+  logic [2:0]          scan_init;
+  logic [NUM_TAGS-1:0] scan_base;
+  logic                s_valid;
+  logic [1:0]          s_lane;
+  logic [2:0]          s_init;
+  logic [NUM_TAGS-1:0] s_elig;
+  logic                s_work;
+  logic                s_blocked;
+  logic [3:0][5:0]     pick_ptr;
+  logic                pick_found;
+  logic [NUM_TAGS-1:0] pick_grant;
+  logic [5:0]          pick_index;
+  logic                c_valid;
+  logic [1:0]          c_lane;
+  logic [5:0]          c_tag;
+  logic [NUM_TAGS-1:0] c_onehot;
+  logic                c_ok;
+  logic [4:0]          c_staged;
+  logic                c_next_final;
+  logic                c_all_rx;
+  logic                c_frame;
+  logic [7:0]          c_final;
+  logic [DEFICIT_BITS-1:0] c_deficit;
+  logic                c_pending;
+  logic [2:0]          c_init;
+  logic [24:0]         c_room;
+  logic                c_fits;
+  logic                c_cap_ok;
+  logic [23:0]         max_burst;
+  logic                c_abort_clash;
+  logic                go;
+  logic [16:0]         quantum;
+
+  // COMMIT
+  logic                    commit_u;
+  logic [5:0]              commit_tag;
+  logic [NUM_TAGS-1:0]     commit_onehot;
+  logic [1:0]              commit_lane;
+  logic [2:0]              commit_init;
+  logic [DEFICIT_BITS-1:0] commit_sum;      // deficit plus any quantum earned
+  logic [10:0]             commit_bytes;
+  logic [7:0]              commit_dwords_m1;
+  logic [2:0]              commit_num_lines;
+  logic                    commit_fwd;
+  logic [58:0]             commit_fwd_data;
+  logic [63:0]             ctx_rd_data;
+  logic [58:0]             ctx;
+  logic [31:0]             ctx_offset;
+  logic [23:0]             ctx_remaining;
+  logic [2:0]              ctx_init;
+  logic [4:0]              commit_staged;   // as the update finds it
+  logic                    commit_all_rx;
+  logic [7:0]              commit_final;
+  logic [4:0]              u_after;
+  logic [DEFICIT_BITS-1:0] u_deficit;
+  logic                    u_cov;
+  logic                    wr_en;
+  logic [5:0]              wr_addr;
+  logic [58:0]             wr_data;
+  logic                    wr_clk;
+  logic [3:0][2:0]         pend;
+  logic [3:0][2:0]         pend_next;
+  logic [3:0][4:0]         lane_total;     // lq_count plus pend, for the next cycle
+  logic [3:0][5:0]         pair_total;     // the same for the lane and its partner
+  logic [3:0][4:0]         total_next;
+  logic [3:0][1:0]         partner;
+  logic [3:0]              handed;
+  logic [3:0]              busy;
+  logic [1:0]              job_count;
+  logic [5:0]              label_tag;
+
+  // RETIRE AND FLUSH
+  logic [1:0]                r_grant_lane;
+  logic [1:0]                r_ptr;
+  logic                      r_take;
+  logic                      r_valid;
+  logic [5:0]                r_tag;
+  logic [2:0]                r_count;
+  logic [3:0][LINE_BITS-1:0] r_lines;
+  logic                      r_proc;
+  logic                      r_done;
+  logic                      rel_free;
+  logic [1:0]                flush_state;
+  logic                      flush_arm;
+  logic                      flush_end;
+  logic                      flush_busy;
+  logic                      pipe_hit;
+
+  // OPENING CHOICE
+  logic [NUM_INITS-1:0][6:0] staged_count;
+  logic [3:0]                choose_req;
+  logic [3:0]                choose_done;
+  logic                      choose_found;
+  logic [2:0]                choose_init;
+  logic [3:0]                excl_valid;
+  logic [3:0][2:0]           excl_init;
+
+  // EVENT QUEUE
+  // Two entries keep ev_ready on a flop while an event waits a cycle for
+  // the context write port or the flush register.
+  assign ev_ready      = !(&ev_slot_valid);
+  assign ev_push       = ev_valid && ev_ready;
+  assign ev_head       = ev_slot[ev_rd_ptr];
+  assign ev_head_valid = ev_slot_valid[ev_rd_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_slot_valid <= '0;
+      ev_wr_ptr     <= 1'b0;
+      ev_rd_ptr     <= 1'b0;
+    end else begin
+      if (ev_push) begin
+        ev_slot_valid[ev_wr_ptr] <= 1'b1;
+        ev_wr_ptr                <= !ev_wr_ptr;
+      end
+      if (ev_take) begin
+        ev_slot_valid[ev_rd_ptr] <= 1'b0;
+        ev_rd_ptr                <= !ev_rd_ptr;
+      end
+    end
+  end
+
+  // The final frame's dword count is formed on entry, off the path that
+  // fans out to every tag.
+  for (genvar s = 0; s < 2; s++) begin : g_ev_slot
+    logic          slot_clk;
+    queued_event_t slot;
+
+    sdp_clock_gate u_cg_slot (
+      .clk         (clk),
+      .enable      (ev_push && ev_wr_ptr == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    // guarded by ev_slot_valid
+    always_ff @(posedge slot_clk) begin
+      slot <= '{
+        kind:            ev.kind,
+        tag:             ev.tag,
+        initiator:       ev.initiator,
+        length:          ev.length,
+        offset:          ev.offset,
+        ssp_tag:         ev.ssp_tag,
+        tptt:            ev.tptt,
+        final_frame:     ev.final_frame,
+        final_dwords_m1: 8'(ev.bytes[10:2] - 9'd1)
+      };
+    end
+
+    assign ev_slot[s] = slot;
+  end
+
+  // EVENT DECODE
+  // An open waits while the write-back owns the context write port in the
+  // next cycle. An abort waits for a free flush register and for a commit
+  // of its own tag to land, so the commit and the abort never meet.
+  assign ev_stall = (ev_head.kind == EV_OPEN && commit_u)
+                 || (ev_head.kind == EV_ABORT && (flush_busy || (commit_u && commit_tag == ev_head.tag)));
+  assign ev_take  = ev_head_valid && !ev_stall;
+  assign do_open  = ev_take && ev_head.kind == EV_OPEN;
+  assign do_frame = ev_take && ev_head.kind == EV_FRAME;
+  assign do_abort = ev_take && ev_head.kind == EV_ABORT;
+
+  assign ev_tag_init        = tag_init[ev_head.tag];
+  assign ev_tag_staged      = staged[ev_head.tag];
+  assign ev_final_dwords_m1 = ev_head.final_dwords_m1;
+
+  always_comb begin
+    ev_onehot = '0;
+    ev_onehot[ev_head.tag] = 1'b1;
+  end
+
+  assign open_hit  = do_open ? ev_onehot : '0;
+  assign frame_hit = do_frame ? ev_onehot : '0;
+  assign final_hit = (do_frame && ev_head.final_frame) ? ev_onehot : '0;
+  assign abort_hit = do_abort ? ev_onehot : '0;
+  assign commit_hit = commit_u ? commit_onehot : '0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_xfer
+    always_comb begin
+      xfer_hit[k] = '0;
+      xfer_hit[k][xfer_tag[k]] = xfer_valid[k];
+    end
+    assign xfer_dest[k] = partner_of(2'(k), cfg_lane_map);
+  end
+
+  // PER-TAG STATE
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
+    logic [4:0]              tag_staged;
+    logic [3:0]              tag_inflight;
+    logic [1:0]              tag_bound;
+    logic                    tag_aborted;
+    logic                    tag_all_rx;
+    logic                    tag_cov;      // deficit covers the next frame
+    logic                    tag_pending;
+    logic [2:0]              tag_initiator;
+    logic [31:0]             tag_label;
+    logic [7:0]              tag_final;
+    logic [DEFICIT_BITS-1:0] tag_deficit;
+    logic                    table_clk;
+    logic                    final_clk;
+    logic                    deficit_clk;
+    logic                    xfer_any;
+    logic [1:0]              xfer_lane;
+
+    // lowest lane wins if two lanes move the same tag in one cycle
+    always_comb begin
+      xfer_any  = 1'b0;
+      xfer_lane = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (xfer_hit[k][t]) begin
+          xfer_any  = 1'b1;
+          xfer_lane = xfer_dest[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tag_staged   <= '0;
+        tag_inflight <= '0;
+        tag_bound    <= '0;
+        tag_aborted  <= 1'b0;
+        tag_all_rx   <= 1'b0;
+        tag_cov      <= 1'b0;
+        tag_pending  <= 1'b0;
+      end else begin
+        if (abort_hit[t]) begin
+          tag_staged <= '0;
+        end else begin
+          tag_staged <= tag_staged + 5'(frame_hit[t]) - 5'(commit_hit[t]);
+        end
+        tag_inflight <= tag_inflight + 4'(commit_hit[t]) - 4'(retire_hit[t]);
+        if (xfer_any) begin
+          tag_bound <= xfer_lane;
+        end else if (commit_hit[t]) begin
+          tag_bound <= commit_lane;
+        end
+        if (open_hit[t]) begin
+          tag_aborted <= 1'b0;
+          tag_all_rx  <= 1'b0;
+        end else begin
+          if (abort_hit[t]) begin
+            tag_aborted <= 1'b1;
+          end
+          if (final_hit[t]) begin
+            tag_all_rx <= 1'b1;
+          end
+        end
+        if (open_hit[t] || abort_hit[t]) begin
+          tag_cov <= 1'b0;
+        end else if (commit_hit[t]) begin
+          tag_cov <= u_cov;
+        end
+        if (open_hit[t] || abort_hit[t] || commit_hit[t]) begin
+          tag_pending <= 1'b0;
+        end else if (earn[t]) begin
+          tag_pending <= 1'b1;
+        end
+      end
+    end
+
+    // Table, final frame size and deficit load rarely and are read only
+    // while the tag holds staged frames, so they have no reset.
+    sdp_clock_gate u_cg_table (
+      .clk         (clk),
+      .enable      (open_hit[t]),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      tag_initiator <= ev_head.initiator;
+      tag_label     <= {ev_head.ssp_tag, ev_head.tptt};
+    end
+
+    sdp_clock_gate u_cg_final (
+      .clk         (clk),
+      .enable      (final_hit[t]),
+      .test_enable (scan_en),
+      .gated_clk   (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+      tag_final <= ev_final_dwords_m1;
+    end
+
+    sdp_clock_gate u_cg_deficit (
+      .clk         (clk),
+      .enable      (open_hit[t] || abort_hit[t] || commit_hit[t]),
+      .test_enable (scan_en),
+      .gated_clk   (deficit_clk)
+    );
+
+    always_ff @(posedge deficit_clk) begin
+      tag_deficit <= commit_hit[t] ? u_deficit : '0;
+    end
+
+    assign staged[t]          = tag_staged;
+    assign inflight[t]        = tag_inflight;
+    assign bound_lane[t]      = tag_bound;
+    assign all_rx[t]          = tag_all_rx;
+    assign pending[t]         = tag_pending;
+    assign tag_init[t]        = tag_initiator;
+    assign label[t]           = tag_label;
+    assign final_dwords_m1[t] = tag_final;
+    assign deficit[t]         = tag_deficit;
+
+    assign ready[t]       = (tag_staged != 0) && !tag_aborted;
+    assign covered[t]     = tag_cov || tag_pending;
+    assign inflight_nz[t] = tag_inflight != 0;
+    assign next_final[t]  = tag_all_rx && tag_staged == 5'd1;
+    assign last_out[t]    = (tag_all_rx || tag_aborted) && tag_staged == 0 && tag_inflight == 4'd1;
+  end
+
+  // PER-INITIATOR STAGED FRAMES
+  for (genvar i = 0; i < NUM_INITS; i++) begin : g_init
+    logic [6:0] count;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= '0;
+      end else begin
+        count <= count
+               + 7'(do_frame && ev_tag_init == 3'(i))
+               - 7'(commit_u && commit_init == 3'(i))
+               - ((do_abort && ev_tag_init == 3'(i)) ? 7'(ev_tag_staged) : 7'd0);
+      end
+    end
+
+    assign staged_count[i] = count;
+  end
+
+  // LANES
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    sdp_sched_lane u_lane (
+      .clk               (clk),
+      .rst               (rst),
+      .cfg_max_burst     (max_burst),
+      .cfg_connect_limit (cfg_connect_limit),
+      .lane_ok           (lane_ok[k]),
+      .lq_done           (lq_done[k]),
+      .lq_wait_valid     (lq_wait_valid[k]),
+      .lq_wait_init      (lq_wait_init[k]),
+      .opened            (conn_opened[k]),
+      .rejected          (conn_rejected[k]),
+      .closed            (conn_closed[k]),
+      .scan_hit          (s_valid && s_lane == 2'(k)),
+      .scan_work         (s_work),
+      .check_hit         (c_valid && c_lane == 2'(k)),
+      .check_fits        (c_fits),
+      .commit            (commit_u && commit_lane == 2'(k)),
+      .commit_bytes      (commit_bytes),
+      .busy              (busy[k]),
+      .choose_req        (choose_req[k]),
+      .choose_done       (choose_done[k]),
+      .choose_found      (choose_found),
+      .choose_init       (choose_init),
+      .excl_valid        (excl_valid[k]),
+      .excl_init         (excl_init[k]),
+      .want              (want[k]),
+      .first             (first[k]),
+      .room              (room[k]),
+      .open_req          (conn_open_req[k]),
+      .close_req         (conn_close_req[k]),
+      .dest              (conn_dest[k]),
+      .conn_active       (conn_active[k]),
+      .conn_init         (conn_init[k])
+    );
+
+    // Frames for this lane that lq_count does not show yet. lq_count holds a
+    // frame from the cycle after its hand-over, so pend drops one cycle later.
+    assign pend_next[k] = pend[k] + 3'(commit_u && commit_lane == 2'(k)) - 3'(handed[k]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pend[k]   <= '0;
+        handed[k] <= 1'b0;
+      end else begin
+        handed[k] <= disp_valid[k] && disp_ready[k];
+        pend[k]   <= pend_next[k];
+      end
+    end
+
+    assign busy[k] = (pend[k] != 0) || (commit_u && commit_lane == 2'(k));
+  end
+
+  // LANE QUEUE TOTALS
+  // Registered a cycle ahead from pend_next, so a check right after a
+  // commit counts it. Decreases in lq_count show a cycle late, which only
+  // delays a dispatch.
+  for (genvar k = 0; k < 4; k++) begin : g_total
+    assign total_next[k] = lq_count[k] + 5'(pend_next[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partner    <= '0;
+      lane_total <= '0;
+      pair_total <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        partner[k]    <= partner_of(2'(k), cfg_lane_map);
+        lane_total[k] <= total_next[k];
+        pair_total[k] <= 6'(total_next[k]) + 6'(total_next[partner[k]]);
+      end
+    end
+  end
+
+  sdp_sched_choose u_choose (
+    .clk          (clk),
+    .rst          (rst),
+    .req          (choose_req),
+    .excl_valid   (excl_valid),
+    .excl_init    (excl_init),
+    .staged_count (staged_count),
+    .ready        (ready),
+    .tag_init     (tag_init),
+    .inflight_nz  (inflight_nz),
+    .bound_lane   (bound_lane),
+    .done         (choose_done),
+    .found        (choose_found),
+    .init         (choose_init)
+  );
+
+  // SCAN
+  // One lane a cycle, rotating over the lanes that may dispatch.
+  always_comb begin
+    scan_next = scan_lane + 2'd1;
+    for (int i = 4; i >= 1; i--) begin
+      if (want[2'(scan_lane + 2'(i))]) begin
+        scan_next = 2'(scan_lane + 2'(i));
+      end
+    end
+  end
+
+  assign scan_init = conn_init[scan_lane];
+
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_scan
+    assign scan_base[t] = ready[t] && tag_init[t] == scan_init && (!inflight_nz[t] || bound_lane[t] == scan_lane);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_lane <= '0;
+      s_valid   <= 1'b0;
+      s_lane    <= '0;
+      s_init    <= '0;
+      s_work    <= 1'b0;
+      s_blocked <= 1'b0;
+    end else begin
+      scan_lane <= scan_next;
+      s_valid   <= want[scan_lane];
+      s_lane    <= scan_lane;
+      s_init    <= scan_init;
+      s_work    <= |scan_base;
+      s_blocked <= |(scan_base & ~covered);
+    end
+  end
+
+  // guarded by s_valid
+  always_ff @(posedge clk) begin
+    s_elig <= scan_base & covered;
+  end
+
+  // PICK
+  sdp_sched_pick #(
+    .WIDTH (NUM_TAGS)
+  ) u_pick (
+    .request (s_elig),
+    .start   (pick_ptr[s_lane]),
+    .found   (pick_found),
+    .grant   (pick_grant),
+    .index   (pick_index)
+  );
+
+  // A round ends for the lane's initiator when nothing is eligible and some
+  // tag waits only for deficit: every tag of it that is short earns.
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_earn
+    assign earn[t] = s_valid && s_elig == 0 && s_blocked && ready[t] && tag_init[t] == s_init && !covered[t];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+      c_lane  <= '0;
+    end else begin
+      c_valid <= s_valid && pick_found;
+      c_lane  <= s_lane;
+    end
+  end
+
+  // guarded by c_valid
+  always_ff @(posedge clk) begin
+    c_tag    <= pick_index;
+    c_onehot <= pick_grant;
+  end
+
+  // CHECK
+  // The pick is two cycles old, so its tag is checked again against the
+  // state that the last commit left.
+  always_comb begin
+    c_ok         = 1'b0;
+    c_staged     = '0;
+    c_next_final = 1'b0;
+    c_all_rx     = 1'b0;
+    c_final      = '0;
+    c_deficit    = '0;
+    c_pending    = 1'b0;
+    c_init       = '0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      if (c_onehot[t]) begin
+        c_ok         = c_ok | (ready[t] && covered[t] && (!inflight_nz[t] || bound_lane[t] == c_lane));
+        c_staged     = c_staged | staged[t];
+        c_next_final = c_next_final | next_final[t];
+        c_all_rx     = c_all_rx | all_rx[t];
+        c_final      = c_final | final_dwords_m1[t];
+        c_deficit    = c_deficit | deficit[t];
+        c_pending    = c_pending | pending[t];
+        c_init       = c_init | tag_init[t];
+      end
+    end
+  end
+
+  assign c_room   = room[c_lane];
+  assign c_fits   = first[c_lane] || max_burst == 0
+                 || (!c_room[24] && (c_room[23:10] != 0 || (c_next_final && c_room[9:2] > c_final)));
+  assign c_cap_ok = lane_total[c_lane] < 5'(LQ_CAP) && pair_total[c_lane] < 6'(PORT_CAP);
+
+  assign c_abort_clash = do_abort && ev_head.tag == c_tag;
+  assign c_frame       = do_frame && ev_head.tag == c_tag;
+
+  // Commits are at least two cycles apart, so every check sees the state
+  // that the previous commit wrote.
+  assign go = c_valid && c_ok && want[c_lane] && c_cap_ok && c_fits && !commit_u && job_count < 2'd2 && !c_abort_clash;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quantum   <= 17'd1024;
+      max_burst <= '0;
+      commit_u  <= 1'b0;
+    end else begin
+      quantum   <= (cfg_quantum < 17'd1024) ? 17'd1024 : cfg_quantum;
+      max_burst <= cfg_max_burst;
+      commit_u  <= go;
+    end
+  end
+
+  // guarded by commit_u
+  always_ff @(posedge clk) begin
+    commit_tag       <= c_tag;
+    commit_onehot    <= c_onehot;
+    commit_lane      <= c_lane;
+    commit_init      <= c_init;
+    commit_sum       <= c_deficit + (c_pending ? DEFICIT_BITS'(quantum) : '0);
+    commit_bytes     <= c_next_final ? {c_final + 9'd1, 2'b00} : 11'd1024;
+    commit_dwords_m1 <= c_next_final ? c_final : 8'd255;
+    commit_num_lines <= c_next_final ? 3'(c_final[7:6]) + 3'd1 : 3'd4;
+    commit_fwd       <= wr_en && wr_addr == c_tag;
+    commit_fwd_data  <= wr_data;
+    commit_staged    <= c_staged + 5'(c_frame);
+    commit_all_rx    <= c_all_rx || (c_frame && ev_head.final_frame);
+    commit_final     <= (c_frame && ev_head.final_frame) ? ev_final_dwords_m1 : c_final;
+  end
+
+  // CONTEXT
+  sdp_sram_2p u_ctx (
+    .clk     (clk),
+    .rd_en   (c_valid),
+    .rd_addr (c_tag),
+    .rd_data (ctx_rd_data),
+    .wr_en   (wr_en),
+    .wr_addr (wr_addr),
+    .wr_data ({5'd0, wr_data})
+  );
+
+  // The macro returns the old word when a read meets the write of its
+  // address, so a read in the write-back cycle of the same tag takes the
+  // write data instead.
+  assign ctx           = commit_fwd ? commit_fwd_data : ctx_rd_data[58:0];
+  assign ctx_offset    = ctx[31:0];
+  assign ctx_remaining = ctx[55:32];
+  assign ctx_init      = ctx[58:56];
+
+  // UPDATE
+  // The tag's counts are those fetched at the check, with a frame event that
+  // landed in the check cycle added. Nothing else touches the tag between
+  // the check and the update.
+  // A tag left with frames spent one full frame; its deficit must then
+  // cover the next one, which is the final frame if one is left and it is
+  // the last of the transfer.
+  assign u_after   = commit_staged - 5'd1;
+  assign u_deficit = (u_after == 0) ? '0 : {commit_sum[17:10] - 8'd1, commit_sum[9:0]};
+  assign u_cov     = (u_after == 0) ? 1'b0
+                   : (u_after == 5'd1 && commit_all_rx) ? (commit_sum[17:2] > {7'd0, 1'b1, commit_final})
+                   : (commit_sum[17:11] != 0);
+
+  // The lane's search stays on a tag while its deficit covers the next
+  // frame and moves past it once the deficit runs short.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_en    <= 1'b0;
+      pick_ptr <= '0;
+    end else begin
+      wr_en <= commit_u || do_open;
+      if (commit_u) begin
+        pick_ptr[commit_lane] <= u_cov ? commit_tag : commit_tag + 6'd1;
+      end
+    end
+  end
+
+  sdp_clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (commit_u || do_open),
+    .test_enable (scan_en),
+    .gated_clk   (wr_clk)
+  );
+
+  // context word: state (reserved, 0), initiator, remaining length, offset
+  always_ff @(posedge wr_clk) begin
+    if (commit_u) begin
+      wr_addr <= commit_tag;
+      wr_data <= {ctx_init, ctx_remaining - 24'(commit_bytes), ctx_offset + 32'(commit_bytes)};
+    end else begin
+      wr_addr <= ev_head.tag;
+      wr_data <= {ev_head.initiator, ev_head.length, ev_head.offset};
+    end
+  end
+
+  // POPS AND HAND-OVER
+  sdp_sched_pop u_pop (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .push           (commit_u),
+    .push_tag       (commit_tag),
+    .push_lane      (commit_lane),
+    .push_init      (ctx_init),
+    .push_num_lines (commit_num_lines),
+    .push_dwords_m1 (commit_dwords_m1),
+    .push_offset    (ctx_offset),
+    .job_count      (job_count),
+    .pop_valid      (pop_valid),
+    .pop_tag        (pop_tag),
+    .pop_line       (pop_line),
+    .label_tag      (label_tag),
+    .label          (label[label_tag]),
+    .disp_desc      (disp_desc),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready),
+    .find_tag       (flush_tag),
+    .find_hit       (pipe_hit)
+  );
+
+  // RETIRE
+  // The grant is a flop and is given only when the retire register will be
+  // free, so a lane sees ret_ready in the cycle its retire is taken.
+  always_comb begin
+    r_grant_lane = r_ptr;
+    for (int i = 3; i >= 0; i--) begin
+      if (ret_valid[2'(r_ptr + 2'(i))]) begin
+        r_grant_lane = 2'(r_ptr + 2'(i));
+      end
+    end
+  end
+
+  assign r_take   = |(ret_ready & ret_valid);
+  assign rel_free = !rel_valid || rel_ready;
+
+  // A retire that would end the tag under abort waits until the line
+  // manager has returned the flushed lines, so crd_tag_done comes last, and
+  // no retire is taken in the cycle the flush decides how the tag ends, so
+  // the tag ends exactly once.
+  assign r_proc = r_valid && rel_free && !flush_arm
+               && !(flush_busy && flush_tag == r_tag && r_done)
+               && !(do_abort && ev_head.tag == r_tag);
+  assign r_done = last_out[r_tag];
+
+  always_comb begin
+    retire_hit = '0;
+    retire_hit[r_tag] = r_proc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_ready <= '0;
+      r_ptr     <= '0;
+      r_valid   <= 1'b0;
+    end else begin
+      ret_ready <= '0;
+      if (ret_ready == 0 && !(r_valid && !r_proc) && ret_valid != 0) begin
+        ret_ready[r_grant_lane] <= 1'b1;
+        r_ptr                   <= r_grant_lane + 2'd1;
+      end
+      if (r_take) begin
+        r_valid <= 1'b1;
+      end else if (r_proc) begin
+        r_valid <= 1'b0;
+      end
+    end
+  end
+
+  // guarded by r_valid
+  always_ff @(posedge clk) begin
+    if (r_take) begin
+      for (int k = 0; k < 4; k++) begin
+        if (ret_ready[k]) begin
+          r_tag   <= ret_tag[k];
+          r_count <= ret_count[k];
+          r_lines <= ret_lines[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_valid <= 1'b0;
+      rel_done  <= 1'b0;
+    end else begin
+      if (r_proc) begin
+        rel_valid <= 1'b1;
+        rel_done  <= r_done;
+      end else if (rel_ready) begin
+        rel_valid <= 1'b0;
+      end
+    end
+  end
+
+  // guarded by rel_valid
+  always_ff @(posedge clk) begin
+    if (r_proc) begin
+      rel_tag   <= r_tag;
+      rel_count <= r_count;
+      rel_lines <= r_lines;
+    end
+  end
+
+  // FLUSH
+  // The flush waits until no committed frame of the tag is still popping
+  // lines, then decides whether the tag ends with it. After the hand-over it
+  // holds the tag until flush_ready rises again, which the line manager
+  // gives only once its walk of the chain is over.
+  assign flush_busy = flush_state != FLUSH_FREE;
+  assign flush_arm  = flush_state == FLUSH_WAIT && !pipe_hit;
+  assign flush_end = !inflight_nz[flush_tag];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state <= FLUSH_FREE;
+      flush_valid <= 1'b0;
+      flush_done  <= 1'b0;
+      flush_tag   <= '0;
+      abort_valid <= 1'b0;
+      abort_tag   <= '0;
+    end else begin
+      abort_valid <= 1'b0;
+      case (flush_state)
+        FLUSH_FREE: begin
+          if (do_abort) begin
+            flush_state <= FLUSH_WAIT;
+            flush_tag   <= ev_head.tag;
+          end
+        end
+        FLUSH_WAIT: begin
+          if (flush_arm) begin
+            flush_state <= FLUSH_ISSUE;
+            flush_valid <= 1'b1;
+            flush_done  <= flush_end;
+            abort_valid <= 1'b1;
+            abort_tag   <= flush_tag;
+          end
+        end
+        FLUSH_ISSUE: begin
+          if (flush_ready) begin
+            flush_state <= FLUSH_DRAIN;
+            flush_valid <= 1'b0;
+          end
+        end
+        default: begin
+          if (flush_ready) begin
+            flush_state <= FLUSH_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // TAG END
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_end_valid <= 1'b0;
+      tag_end_tag   <= '0;
+    end else begin
+      tag_end_valid <= (r_proc && r_done) || (flush_arm && flush_end);
+      tag_end_tag   <= flush_arm ? flush_tag : r_tag;
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (commit_u) begin
+        assert (commit_sum >= DEFICIT_BITS'(commit_bytes))
+          else $error("sdp_sched: tag %0d committed without deficit", commit_tag);
+        assert (ctx_remaining >= 24'(commit_bytes))
+          else $error("sdp_sched: tag %0d sends past its transfer length", commit_tag);
+        assert (!(commit_staged == 5'd1 && commit_all_rx) || ctx_remaining == 24'(commit_bytes))
+          else $error("sdp_sched: final frame of tag %0d leaves bytes unsent", commit_tag);
+      end
+      if (r_proc) begin
+        assert (inflight[r_tag] != 0)
+          else $error("sdp_sched: retire of tag %0d with no frame in flight", r_tag);
+      end
+      if (do_frame) begin
+        assert (staged[ev_head.tag] != 5'h1f)
+          else $error("sdp_sched: staged count of tag %0d overflows", ev_head.tag);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,685 @@
+// Unit testbench of the tag scheduler with simple line manager, builder and port models.
+`timescale 1ns / 1ps
+
+module sdp_sched_tb;
+  import sdp_pkg::*;
+
+  localparam int NUM_LINES  = 96;
+  localparam int SEND_TIME  = 24;   // cycles a model lane takes per frame
+  localparam int REPLY_TIME = 4;    // port layer answer delay
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.5 clk = !clk;
+
+  // DUT PORTS
+  logic [16:0]                    cfg_quantum = 17'd4096;
+  logic [23:0]                    cfg_max_burst = '0;
+  logic [23:0]                    cfg_connect_limit = '0;
+  logic [1:0]                     cfg_lane_map = '0;
+  logic                           ev_valid = 1'b0;
+  logic                           ev_ready;
+  ing_event_t                     ev = '0;
+  logic                           tag_end_valid;
+  logic [5:0]                     tag_end_tag;
+  logic                           pop_valid;
+  logic [5:0]                     pop_tag;
+  logic [LINE_BITS-1:0]           pop_line = '0;
+  logic                           flush_valid;
+  logic                           flush_ready = 1'b1;
+  logic [5:0]                     flush_tag;
+  logic                           flush_done;
+  logic                           rel_valid;
+  logic                           rel_ready = 1'b1;
+  logic [5:0]                     rel_tag;
+  logic [2:0]                     rel_count;
+  logic [3:0][LINE_BITS-1:0]      rel_lines;
+  logic                           rel_done;
+  frame_desc_t                    disp_desc;
+  logic [3:0]                     disp_valid;
+  logic [3:0]                     disp_ready = '1;
+  logic [3:0]                     lane_ok = '0;
+  logic [3:0][4:0]                lq_count = '0;
+  logic [3:0]                     lq_wait_valid = '0;
+  logic [3:0][2:0]                lq_wait_init = '0;
+  logic [3:0]                     lq_done = '1;
+  logic [3:0]                     conn_opened = '0;
+  logic [3:0]                     conn_rejected = '0;
+  logic [3:0]                     conn_closed = '0;
+  logic [3:0]                     conn_open_req;
+  logic [3:0]                     conn_close_req;
+  logic [3:0][2:0]                conn_dest;
+  logic [3:0]                     conn_active;
+  logic [3:0][2:0]                conn_init;
+  logic [3:0]                     ret_valid = '0;
+  logic [3:0]                     ret_ready;
+  logic [3:0][5:0]                ret_tag = '0;
+  logic [3:0][2:0]                ret_count = '0;
+  logic [3:0][3:0][LINE_BITS-1:0] ret_lines = '0;
+  logic [3:0]                     xfer_valid = '0;
+  logic [3:0][5:0]                xfer_tag = '0;
+  logic                           abort_valid;
+  logic [5:0]                     abort_tag;
+
+  sdp_sched dut (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (1'b0),
+    .cfg_quantum       (cfg_quantum),
+    .cfg_max_burst     (cfg_max_burst),
+    .cfg_connect_limit (cfg_connect_limit),
+    .cfg_lane_map      (cfg_lane_map),
+    .ev_valid          (ev_valid),
+    .ev_ready          (ev_ready),
+    .ev                (ev),
+    .tag_end_valid     (tag_end_valid),
+    .tag_end_tag       (tag_end_tag),
+    .pop_valid         (pop_valid),
+    .pop_tag           (pop_tag),
+    .pop_line          (pop_line),
+    .flush_valid       (flush_valid),
+    .flush_ready       (flush_ready),
+    .flush_tag         (flush_tag),
+    .flush_done        (flush_done),
+    .rel_valid         (rel_valid),
+    .rel_ready         (rel_ready),
+    .rel_tag           (rel_tag),
+    .rel_count         (rel_count),
+    .rel_lines         (rel_lines),
+    .rel_done          (rel_done),
+    .disp_desc         (disp_desc),
+    .disp_valid        (disp_valid),
+    .disp_ready        (disp_ready),
+    .lane_ok           (lane_ok),
+    .lq_count          (lq_count),
+    .lq_wait_valid     (lq_wait_valid),
+    .lq_wait_init      (lq_wait_init),
+    .lq_done           (lq_done),
+    .conn_opened       (conn_opened),
+    .conn_rejected     (conn_rejected),
+    .conn_closed       (conn_closed),
+    .conn_open_req     (conn_open_req),
+    .conn_close_req    (conn_close_req),
+    .conn_dest         (conn_dest),
+    .conn_active       (conn_active),
+    .conn_init         (conn_init),
+    .ret_valid         (ret_valid),
+    .ret_ready         (ret_ready),
+    .ret_tag           (ret_tag),
+    .ret_count         (ret_count),
+    .ret_lines         (ret_lines),
+    .xfer_valid        (xfer_valid),
+    .xfer_tag          (xfer_tag),
+    .abort_valid       (abort_valid),
+    .abort_tag         (abort_tag)
+  );
+
+  // SCOREBOARD STATE
+  typedef struct packed {
+    logic [2:0]                num_lines;
+    logic [3:0][LINE_BITS-1:0] lines;
+    logic [10:0]               bytes;
+  } staged_frame_t;
+
+  int            errors = 0;
+  longint        cycle = 0;
+  int            free_lines [$];
+  int            chain [64][$];
+  staged_frame_t expect_frames [64][$];
+  logic [31:0]   next_offset [64];
+  logic [2:0]    tag_initiator [64];
+  logic [31:0]   tag_label [64];
+  int            done_count [64];
+  int            end_count [64];
+  int            abort_count [64];
+  ing_event_t    event_queue [$];
+  int            dispatch_log_tag [$];
+  int            dispatch_log_lane [$];
+  int            forwards = 0;
+  int            flush_timer = 0;
+  int            flush_extra = 0;
+  int            flush_held = 0;
+  logic          flush_ending = 1'b0;
+
+  // lane model
+  frame_desc_t   lane_queue [4][$];
+  frame_desc_t   ret_queue [4][$];
+  int            send_timer [4];
+  logic [3:0]    ack_hold = '0;
+  int            frames_in_conn [4];
+  int            max_frames_in_conn [4];
+
+  // port layer model
+  int            open_timer [4];
+  int            close_timer [4];
+  int            reject_budget [4];
+  logic [3:0]    remote_close = '0;
+  int            open_log_dest [$];
+  longint        open_log_cycle [$];
+  longint        reject_cycle [4];
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // INGRESS MODEL
+  always @(posedge clk) begin
+    if (ev_valid && ev_ready) begin
+      void'(event_queue.pop_front());
+    end
+    ev_valid <= event_queue.size() > 0;
+    if (event_queue.size() > 0) begin
+      ev <= event_queue[0];
+    end
+  end
+
+  // LINE MANAGER MODEL
+  // The tag end pulse is counted first, since it may come in the cycle of
+  // the release that ends the tag.
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (tag_end_valid) begin
+        end_count[tag_end_tag]++;
+        if (end_count[tag_end_tag] > 1) begin
+          fail($sformatf("second tag end of tag %0d", tag_end_tag));
+        end
+      end
+      if (pop_valid) begin
+        if (chain[pop_tag].size() == 0) begin
+          fail($sformatf("pop of empty chain of tag %0d", pop_tag));
+        end else begin
+          pop_line <= LINE_BITS'(chain[pop_tag].pop_front());
+        end
+      end
+      // the flush walks the chain for a while, and its lines come back at the end
+      if (flush_valid && flush_ready) begin
+        flush_ready  <= 1'b0;
+        flush_timer  = flush_extra + 2 * chain[flush_tag].size() + 3;
+        flush_held   = int'(flush_tag);
+        flush_ending = flush_done;
+        if (flush_done && end_count[flush_tag] != 1) begin
+          fail($sformatf("flush ends tag %0d before its tag end pulse", flush_tag));
+        end
+      end else if (flush_timer > 0) begin
+        flush_timer--;
+        if (flush_timer == 0) begin
+          if (done_count[flush_held] != 0) begin
+            fail($sformatf("flushed lines of tag %0d returned after its end", flush_held));
+          end
+          while (chain[flush_held].size() > 0) begin
+            free_lines.push_back(chain[flush_held].pop_front());
+          end
+          expect_frames[flush_held].delete();
+          if (flush_ending) begin
+            done_count[flush_held]++;
+          end
+          flush_ready <= 1'b1;
+        end
+      end
+      if (rel_valid && rel_ready) begin
+        if (done_count[rel_tag] != 0) begin
+          fail($sformatf("lines of tag %0d returned after its end", rel_tag));
+        end
+        if (rel_done && flush_timer > 0 && flush_held == int'(rel_tag)) begin
+          fail($sformatf("tag %0d ended while its flush still runs", rel_tag));
+        end
+        for (int i = 0; i < int'(rel_count); i++) begin
+          free_lines.push_back(int'(rel_lines[i]));
+        end
+        if (rel_done) begin
+          done_count[rel_tag]++;
+          if (end_count[rel_tag] != 1) begin
+            fail($sformatf("release ends tag %0d without one tag end pulse", rel_tag));
+          end
+        end
+      end
+      if (abort_valid) begin
+        abort_count[abort_tag]++;
+      end
+    end
+  end
+
+  // FRAME BUILDER AND PORT LAYER MODELS
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst) begin
+        // dispatch
+        if (disp_valid[k] && disp_ready[k]) begin
+          check_dispatch(k, disp_desc);
+          lane_queue[k].push_back(disp_desc);
+          dispatch_log_tag.push_back(int'(disp_desc.tag));
+          dispatch_log_lane.push_back(k);
+          frames_in_conn[k]++;
+          if (frames_in_conn[k] > max_frames_in_conn[k]) begin
+            max_frames_in_conn[k] = frames_in_conn[k];
+          end
+        end
+
+        // send and acknowledge the head frame of the connected initiator
+        if (!conn_active[k] || !lane_ok[k]) begin
+          send_timer[k] = 0;
+        end else if (lane_queue[k].size() > 0 && lane_queue[k][0].initiator == conn_init[k] && !ack_hold[k]) begin
+          send_timer[k]++;
+          if (send_timer[k] == SEND_TIME) begin
+            send_timer[k] = 0;
+            ret_queue[k].push_back(lane_queue[k].pop_front());
+          end
+        end
+
+        // retire
+        if (ret_valid[k] && ret_ready[k]) begin
+          void'(ret_queue[k].pop_front());
+        end
+      end
+
+      lq_count[k]      <= 5'(lane_queue[k].size());
+      lq_wait_valid[k] <= lane_queue[k].size() > 0;
+      lq_wait_init[k]  <= lane_queue[k].size() > 0 ? lane_queue[k][0].initiator : 3'd0;
+      lq_done[k]       <= lane_done(k);
+      ret_valid[k]     <= ret_queue[k].size() > 0;
+      if (ret_queue[k].size() > 0) begin
+        ret_tag[k]   <= ret_queue[k][0].tag;
+        ret_count[k] <= ret_queue[k][0].num_lines;
+        ret_lines[k] <= ret_queue[k][0].lines;
+      end
+
+      // port layer
+      conn_opened[k]   <= 1'b0;
+      conn_rejected[k] <= 1'b0;
+      conn_closed[k]   <= 1'b0;
+      if (!rst) begin
+        if (conn_open_req[k]) begin
+          open_timer[k] = REPLY_TIME;
+          frames_in_conn[k] = 0;
+          open_log_dest.push_back(int'(conn_dest[k]));
+          open_log_cycle.push_back(cycle);
+        end else if (open_timer[k] > 0) begin
+          open_timer[k]--;
+          if (open_timer[k] == 0) begin
+            if (reject_budget[k] > 0) begin
+              reject_budget[k]--;
+              conn_rejected[k] <= 1'b1;
+              reject_cycle[k] = cycle;
+            end else begin
+              conn_opened[k] <= lane_ok[k];
+            end
+          end
+        end
+        if (conn_close_req[k]) begin
+          close_timer[k] = REPLY_TIME;
+        end else if (close_timer[k] > 0) begin
+          close_timer[k]--;
+          if (close_timer[k] == 0) begin
+            conn_closed[k] <= 1'b1;
+          end
+        end
+        if (remote_close[k]) begin
+          remote_close[k] = 1'b0;
+          conn_closed[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic logic lane_done(input int k);
+    for (int i = 0; i < lane_queue[k].size(); i++) begin
+      if (lane_queue[k][i].initiator == conn_init[k]) begin
+        return 1'b0;
+      end
+    end
+    return ret_queue[k].size() == 0;
+  endfunction
+
+  task automatic check_dispatch(input int k, input frame_desc_t desc);
+    staged_frame_t frame;
+    if (!conn_active[k] || conn_init[k] != desc.initiator) begin
+      fail($sformatf("tag %0d dispatched to lane %0d outside a connection to its initiator", desc.tag, k));
+    end
+    if (expect_frames[desc.tag].size() == 0) begin
+      fail($sformatf("tag %0d dispatched with no frame staged", desc.tag));
+      return;
+    end
+    frame = expect_frames[desc.tag].pop_front();
+    if (desc.offset != next_offset[desc.tag]) begin
+      fail($sformatf("tag %0d offset %h, expected %h", desc.tag, desc.offset, next_offset[desc.tag]));
+    end
+    next_offset[desc.tag] = next_offset[desc.tag] + 32'(frame.bytes);
+    if (desc.dwords_m1 != 8'(int'(frame.bytes) / 4 - 1)) begin
+      fail($sformatf("tag %0d dwords_m1 %0d for %0d bytes", desc.tag, desc.dwords_m1, frame.bytes));
+    end
+    if (desc.num_lines != frame.num_lines) begin
+      fail($sformatf("tag %0d num_lines %0d, expected %0d", desc.tag, desc.num_lines, frame.num_lines));
+    end
+    for (int i = 0; i < int'(frame.num_lines); i++) begin
+      if (desc.lines[i] != frame.lines[i]) begin
+        fail($sformatf("tag %0d line %0d is %0d, expected %0d", desc.tag, i, desc.lines[i], frame.lines[i]));
+      end
+    end
+    if (desc.initiator != tag_initiator[desc.tag] || {desc.ssp_tag, desc.tptt} != tag_label[desc.tag] || desc.cdp) begin
+      fail($sformatf("tag %0d header fields wrong", desc.tag));
+    end
+  endtask
+
+  // forwarding seen by the write-back pipeline
+  always @(posedge clk) begin
+    if (!rst && dut.commit_u && dut.commit_fwd) begin
+      forwards++;
+    end
+  end
+
+  // STIMULUS
+  task automatic open_tag(input int tag, input int initiator, input int length, input logic [31:0] offset, input logic [31:0] label);
+    ing_event_t event_word;
+    event_word           = '0;
+    event_word.kind      = EV_OPEN;
+    event_word.tag       = 6'(tag);
+    event_word.initiator = 3'(initiator);
+    event_word.length    = 24'(length);
+    event_word.offset    = offset;
+    event_word.ssp_tag   = label[31:16];
+    event_word.tptt      = label[15:0];
+    event_queue.push_back(event_word);
+    next_offset[tag]   = offset;
+    tag_initiator[tag] = 3'(initiator);
+    tag_label[tag]     = label;
+    done_count[tag]    = 0;
+    end_count[tag]     = 0;
+    abort_count[tag]   = 0;
+  endtask
+
+  task automatic stage_frame(input int tag, input int bytes, input logic final_frame);
+    ing_event_t    event_word;
+    staged_frame_t frame;
+    frame           = '0;
+    frame.bytes     = 11'(bytes);
+    frame.num_lines = 3'((bytes + 255) / 256);
+    for (int i = 0; i < int'(frame.num_lines); i++) begin
+      int line;
+      line = free_lines.pop_front();
+      frame.lines[i] = LINE_BITS'(line);
+      chain[tag].push_back(line);
+    end
+    expect_frames[tag].push_back(frame);
+    event_word             = '0;
+    event_word.kind        = EV_FRAME;
+    event_word.tag         = 6'(tag);
+    event_word.bytes       = 11'(bytes);
+    event_word.final_frame = final_frame;
+    event_queue.push_back(event_word);
+  endtask
+
+  task automatic abort(input int tag);
+    ing_event_t event_word;
+    event_word      = '0;
+    event_word.kind = EV_ABORT;
+    event_word.tag  = 6'(tag);
+    event_queue.push_back(event_word);
+  endtask
+
+  task automatic settle(input int tag, input int limit);
+    int waited;
+    waited = 0;
+    while (done_count[tag] == 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (done_count[tag] == 0) begin
+      fail($sformatf("tag %0d never ended", tag));
+    end
+  endtask
+
+  task automatic wait_closed(input int k, input int limit);
+    int waited;
+    waited = 0;
+    while (conn_active[k] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic wait_dispatched(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (dispatch_log_tag.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dispatch_log_tag.size() < count) begin
+      fail($sformatf("only %0d of %0d frames dispatched", dispatch_log_tag.size(), count));
+    end
+  endtask
+
+  initial begin
+    int base;
+    int opens;
+    for (int i = 0; i < NUM_LINES; i++) begin
+      free_lines.push_back(i);
+    end
+    for (int t = 0; t < 64; t++) begin
+      done_count[t]  = 0;
+      end_count[t]   = 0;
+      abort_count[t] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      send_timer[k]         = 0;
+      open_timer[k]         = 0;
+      close_timer[k]        = 0;
+      reject_budget[k]      = 0;
+      frames_in_conn[k]     = 0;
+      max_frames_in_conn[k] = 0;
+    end
+    repeat (10) @(posedge clk);
+    rst <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    // LIFECYCLE AND FORWARDING
+    // Three frames of one tag leave back to back, so the second and third
+    // context reads meet the write-back of the one before.
+    $display("test lifecycle");
+    lane_ok[0] <= 1'b1;
+    open_tag(1, 2, 2112, 32'hFFFF_F000, 32'h5A5A_A5A5);
+    stage_frame(1, 1024, 1'b0);
+    stage_frame(1, 1024, 1'b0);
+    stage_frame(1, 64, 1'b1);
+    settle(1, 2000);
+    if (forwards == 0) begin
+      fail("no context read was forwarded from the write-back");
+    end
+    wait_closed(0, 500);
+    if (conn_active[0]) begin
+      fail("lane 0 did not close after its last frame");
+    end
+
+    // DEFICIT ROUND ROBIN, QUANTUM 1024
+    $display("test drr");
+    lane_ok[0]  <= 1'b0;
+    cfg_quantum <= 17'd1024;
+    open_tag(3, 1, 3072, 32'h0, 32'h0003_0003);
+    open_tag(4, 1, 3072, 32'h10000, 32'h0004_0004);
+    for (int i = 0; i < 3; i++) begin
+      stage_frame(3, 1024, i == 2);
+    end
+    for (int i = 0; i < 3; i++) begin
+      stage_frame(4, 1024, i == 2);
+    end
+    repeat (20) @(posedge clk);
+    base = dispatch_log_tag.size();
+    lane_ok[0] <= 1'b1;
+    settle(3, 3000);
+    settle(4, 3000);
+    $write("drr order:");
+    for (int i = base; i < dispatch_log_tag.size(); i++) begin
+      $write(" %0d", dispatch_log_tag[i]);
+    end
+    $display("");
+    for (int i = base + 1; i < base + 6; i++) begin
+      if (dispatch_log_tag[i] == dispatch_log_tag[i - 1]) begin
+        fail($sformatf("tag %0d sent twice in a row with quantum 1024", dispatch_log_tag[i]));
+      end
+    end
+    wait_closed(0, 500);
+
+    // QUANTUM BELOW 1024 ACTS AS 1024
+    $display("test quantum 0");
+    cfg_quantum <= 17'd0;
+    open_tag(11, 1, 2048, 32'h0, 32'h000B_000B);
+    stage_frame(11, 1024, 1'b0);
+    stage_frame(11, 1024, 1'b1);
+    settle(11, 2000);
+    wait_closed(0, 500);
+    cfg_quantum <= 17'd4096;
+
+    // ABORT WITH NOTHING IN FLIGHT
+    $display("test abort idle");
+    lane_ok[0] <= 1'b0;
+    repeat (4) @(posedge clk);
+    open_tag(5, 3, 8192, 32'h0, 32'h0005_0005);
+    stage_frame(5, 1024, 1'b0);
+    stage_frame(5, 1024, 1'b0);
+    repeat (20) @(posedge clk);
+    abort(5);
+    settle(5, 200);
+    if (abort_count[5] != 1) begin
+      fail("abort of tag 5 was not passed to the builders once");
+    end
+
+    // ABORT WITH FRAMES IN FLIGHT
+    $display("test abort in flight");
+    ack_hold[0] <= 1'b1;
+    lane_ok[0]  <= 1'b1;
+    base = dispatch_log_tag.size();
+    open_tag(6, 4, 8192, 32'h0, 32'h0006_0006);
+    for (int i = 0; i < 4; i++) begin
+      stage_frame(6, 1024, 1'b0);
+    end
+    wait_dispatched(base + 2, 500);
+    abort(6);
+    repeat (30) @(posedge clk);
+    if (done_count[6] != 0 || abort_count[6] != 1) begin
+      fail("abort with frames in flight ended the tag early or was not passed on");
+    end
+    ack_hold[0] <= 1'b0;
+    settle(6, 2000);
+    wait_closed(0, 500);
+
+    // ABORT WHOSE LAST RETIRE MEETS THE FLUSH
+    // The line manager takes long over the flush, so the retire that ends the
+    // tag arrives while the flushed lines are still out.
+    $display("test abort meets retire");
+    ack_hold[0] <= 1'b1;
+    flush_extra = 300;
+    base = dispatch_log_tag.size();
+    open_tag(12, 4, 16384, 32'h0, 32'h000C_000C);
+    for (int i = 0; i < 8; i++) begin
+      stage_frame(12, 1024, 1'b0);
+    end
+    wait_dispatched(base + 6, 500);
+    repeat (10) @(posedge clk);
+    abort(12);
+    repeat (10) @(posedge clk);
+    ack_hold[0] <= 1'b0;
+    settle(12, 3000);
+    flush_extra = 0;
+    wait_closed(0, 500);
+
+    // REJECTED OPEN, THEN ANOTHER INITIATOR
+    $display("test rejected open");
+    lane_ok[0] <= 1'b0;
+    repeat (4) @(posedge clk);
+    reject_budget[0] = 1;
+    opens = open_log_dest.size();
+    open_tag(7, 5, 2048, 32'h0, 32'h0007_0007);
+    open_tag(8, 6, 1024, 32'h0, 32'h0008_0008);
+    stage_frame(7, 1024, 1'b0);
+    stage_frame(7, 1024, 1'b1);
+    stage_frame(8, 1024, 1'b1);
+    repeat (20) @(posedge clk);
+    lane_ok[0] <= 1'b1;
+    settle(7, 4000);
+    settle(8, 4000);
+    if (open_log_dest.size() < opens + 2) begin
+      fail("no second open after the rejection");
+    end else begin
+      if (open_log_dest[opens] != 5) begin
+        fail($sformatf("first open went to %0d, not to the initiator with most frames", open_log_dest[opens]));
+      end
+      if (open_log_dest[opens + 1] != 6) begin
+        fail($sformatf("open after rejection went to %0d, not to the other waiting initiator", open_log_dest[opens + 1]));
+      end
+      if (open_log_cycle[opens + 1] - reject_cycle[0] < 64) begin
+        fail($sformatf("open %0d cycles after the rejection", open_log_cycle[opens + 1] - reject_cycle[0]));
+      end
+    end
+    wait_closed(0, 500);
+
+    // REMOTE CLOSE
+    $display("test remote close");
+    ack_hold[0] <= 1'b1;
+    base  = dispatch_log_tag.size();
+    open_tag(9, 7, 2048, 32'h0, 32'h0009_0009);
+    stage_frame(9, 1024, 1'b0);
+    stage_frame(9, 1024, 1'b1);
+    wait_dispatched(base + 2, 500);
+    repeat (10) @(posedge clk);
+    opens = open_log_dest.size();
+    remote_close[0] = 1'b1;
+    repeat (3) @(posedge clk);
+    if (conn_active[0]) begin
+      fail("connection still active after a remote close");
+    end
+    ack_hold[0] <= 1'b0;
+    settle(9, 2000);
+    if (open_log_dest.size() <= opens || open_log_dest[opens] != 7) begin
+      fail("lane did not reopen to the initiator of its waiting frames");
+    end
+    wait_closed(0, 500);
+
+    // BURST LIMIT 512
+    $display("test burst 512");
+    cfg_max_burst <= 24'd512;
+    max_frames_in_conn[0] = 0;
+    open_tag(10, 0, 3072, 32'h0, 32'h000A_000A);
+    for (int i = 0; i < 3; i++) begin
+      stage_frame(10, 1024, i == 2);
+    end
+    settle(10, 4000);
+    if (max_frames_in_conn[0] != 1) begin
+      fail($sformatf("%0d frames in one connection with a 512-byte burst", max_frames_in_conn[0]));
+    end
+    wait_closed(0, 500);
+    cfg_max_burst <= 24'd0;
+
+    // END CHECKS
+    repeat (20) @(posedge clk);
+    foreach (done_count[t]) begin
+      if (done_count[t] > 1) begin
+        fail($sformatf("tag %0d ended %0d times", t, done_count[t]));
+      end
+    end
+    if (free_lines.size() != NUM_LINES) begin
+      fail($sformatf("%0d of %0d lines returned", free_lines.size(), NUM_LINES));
+    end
+    $display("frames dispatched %0d, forwarded context reads %0d", dispatch_log_tag.size(), forwards);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #200000;
+    $display("UNIT FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
