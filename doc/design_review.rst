@@ -155,3 +155,16 @@ yet.
        pending responses, and the block uses a lane only after seeing
        laneN_up low and then high.
      - +test=reset (planned)
+   * - M1
+     - Found by the lane model, after the plan's failover rule was written
+       down: lane 1 fails while holding two unsent frames of one tag and
+       starts moving them to lane 0; lane 0 fails after the first has
+       moved, and lane 1 comes back. Lane 0 then moves the first frame
+       behind the second, and the offsets go out of order without CHANGING
+       DATA POINTER.
+     - High
+     - A move that has started runs to its end whatever either lane does,
+       and no move starts the other way until it ends (interface
+       specification, Scheduling and connections).
+     - Lanes model; +test=port_down with the second failure swept over the
+       move (planned)

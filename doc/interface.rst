@@ -161,9 +161,9 @@ flight. Exactly one pulse carries ``crd_tag_done`` for each live tag; it has
 for the tag is accepted from the cycle after that pulse.
 
 TAG_ABORT drops the frames of the tag that are staged and not dispatched, and
-the frames that are parked on a port whose lanes are both down, and returns
-their lines. Frames already handed to a live lane are sent and acknowledged as
-usual.
+the frames that a lane holds while its ``laneN_up`` is low (parked, or about
+to move to the other lane of the port), and returns their lines. Frames held
+by a live lane are sent and acknowledged as usual.
 
 Credit pulses come at most one a cycle. Lines are returned only by an accepted
 ACK, by TAG_ABORT and by a dropped DATA packet.
@@ -233,10 +233,12 @@ every frame sent on the connection is acknowledged, the block pulses
 
 Responses. ``laneN_ack`` and ``laneN_nak`` answer the frames sent on the lane
 in order, one pulse each. At most four frames per lane are sent and not
-answered. An ACK frees the frame's lines. A NAK starts a go-back-N resend: the
-NAKed frame and every later frame sent on the lane are sent again in their
-first order, and the responses to those later frames, which are still due,
-are ignored.
+answered, counting those whose responses will be ignored. An ACK frees the
+frame's lines. A NAK starts a go-back-N resend: the NAKed frame and every
+later frame sent on the lane are sent again in their first order, and the
+responses to those later frames, which are still due, are ignored. A frame on
+the wire when the NAK arrives is finished, and its response is ignored too.
+An ACK and a NAK in the same cycle count as a NAK.
 
 Remote close. ``connN_closed`` without a close request ends the connection.
 Its unanswered frames count as NAKed, and they and any frame not yet sent are
@@ -249,7 +251,17 @@ gone. Its frames in flight, sent or not, move in order to the other lane of
 the same port, which sends them inside a connection to their initiator after
 the frames it holds already. The tags bound to the failed lane are bound
 there. If both lanes of the port are down, the frames stay parked in order and
-move to the first lane of that port that comes up.
+move to the first lane of that port that comes up. A move that has started
+runs to its end even if either lane changes state, and no move starts the
+other way until it ends, so the frames of a tag never split across the two
+lanes.
+
+Port layer. The port layer answers each ``connN_open`` once, with
+``connN_opened`` or ``connN_rejected``, and sends exactly one
+``connN_closed`` for each connection, whether the block or the far end closes
+it. After a remote close it ignores a ``connN_close`` that crossed it. It
+sends no response of a connection after the next ``connN_opened``, and no
+answer to a request made before ``laneN_up`` fell.
 
 Reset
 -----
