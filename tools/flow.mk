@@ -1,0 +1,159 @@
+# SETTINGS
+# The top Makefile may set these before it includes this file.
+SDP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SDP_TOP ?= sdp_top
+RTL_FILES ?= $(wildcard $(SDP_ROOT)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(SDP_ROOT)/rtl/*.sv))
+THREADS ?= 8
+FLOW_WORK ?= $(SDP_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS := $(ASAP7)/lib/NLDM
+SDP_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+
+# SYNTHESIS
+# Slow corner, LVT ahead of SLVT, macros' Liberty last.
+SYNTH_DIR := $(FLOW_WORK)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SDP_TOP).v
+SYNTH_CELL_LIBS := $(foreach vt,LVT SLVT,\
+	$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS := $(foreach macro,$(SDP_MACROS),$(ASAP7_LIBS)/$(macro).lib)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDP_ROOT)/constraints/flow.sdc $(SDP_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(SDP_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc \
+	SYNTH_NETLIST=$@.tmp SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SDP_ROOT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
+	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
+
+# PLACE AND ROUTE
+# The flow's own synthesis is skipped: its netlist and SDC are copied in, and make is told (-o) never
+# to rebuild them. A changed netlist or SDC clears the first stage, and a changed hook the stage that
+# sources it, so the flow restarts there from the saved databases.
+RESULTS := $(FLOW_WORK)/results/asap7/sdp/base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SDP_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDP_ROOT=$(SDP_ROOT) SDP_NETLIST=$(SYNTH_NETLIST) \
+	DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+define restart_after
+	@for script in $(2); do \
+		if [ -f $(RESULTS)/$(1) ] && [ $$script -nt $(RESULTS)/$(1) ]; then \
+			echo "$$script changed: the flow restarts at $(1)"; rm -f $(RESULTS)/$(1); fi; done
+endef
+
+.PHONY: flow-inputs floorplan place
+flow-inputs: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	@if ! cmp -s $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v || ! cmp -s $(SDP_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc; then \
+		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; cp $(SDP_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc; \
+		rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; echo "new netlist or SDC: the flow restarts at 1_synth"; fi
+	$(call restart_after,2_1_floorplan.odb,$(addprefix $(SDP_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl config.mk) $(wildcard $(SDP_ROOT)/floorplan/pins_*.txt))
+	$(call restart_after,3_5_place_dp.odb,$(SDP_ROOT)/flow/pdn_check.tcl)
+	$(call restart_after,3_3_place_gp.odb,$(SDP_ROOT)/flow/scan_stitch.tcl)
+
+floorplan: flow-inputs
+	$(ORFS) floorplan
+
+place: flow-inputs
+	$(ORFS) place
+
+# PLACED VIEWS
+# The router's database is read only by itself, so the placed design leaves it as DEF and a netlist.
+PLACED_DEF := $(FLOW_WORK)/placed.def
+
+.PHONY: placed placed-image vt-check floorplan-check
+placed: $(PLACED_DEF)
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(SDP_ROOT)/flow/placed_report.tcl
+	cd $(FLOW_WORK) && PLACED_ODB=$(RESULTS)/3_place.odb PLACED_SDC=$(SDP_ROOT)/constraints/flow.sdc \
+	PLACED_DEF=$@ PLACED_NETLIST=$(FLOW_WORK)/placed.v REPORT_DIR=$(FLOW_WORK)/reports \
+	PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
+	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/placed_report.tcl > $(FLOW_WORK)/placed_report.log 2>&1 \
+		|| (tail -30 $(FLOW_WORK)/placed_report.log; exit 1)
+	cat $(FLOW_WORK)/reports/placed_summary.txt
+
+placed-image: $(PLACED_DEF)
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$(FLOW_WORK)/placed.png \
+	PLATFORM_DIR=$(ASAP7) $(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/image.tcl > $(FLOW_WORK)/image.log 2>&1 \
+		|| (tail -20 $(FLOW_WORK)/image.log; exit 1)
+
+vt-check: $(PLACED_DEF)
+	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(PLACED_DEF)
+
+floorplan-check: $(PLACED_DEF)
+	cd $(FLOW_WORK) && PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(ASAP7) SDP_ROOT=$(SDP_ROOT) \
+	$(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/check_floorplan.tcl
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through links, so each check runs in the real
+# build folder with its inputs one level below. The synthesized netlist is proved against the RTL, from
+# eight clocks of rst_n low, which pass the synchronizer and the reset tree. Where the RTL holds an x
+# (an index past the end of an array, say), the netlist may take any value there. The placed netlist is
+# then proved against the synthesized one, register by register, with scan_en held at 0 and scan_out
+# taken off both sides, since the RTL ties it low and the chains drive it. The scan path adds a reader
+# to every flop, which the control rule would refuse, so that rule is off for this second proof.
+EQUIV_DIR := $(realpath $(dir $(FLOW_WORK)))/$(notdir $(FLOW_WORK))/equiv
+EQUIV_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+comma := ,
+without_scan_out := perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/output (\[7:0\] )?scan_out;/wire $$1scan_out;/'
+
+define equiv_job
+	printf '%s\n' \
+		"input_paths:" "  - ['in/$(2)', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(SDP_TOP)'" \
+		"verilog_design2_top: '$(SDP_TOP)'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"coarse_cells: true" \
+		"clock: ['clk']" "reset: {rst_n: 0}" "reset_cycles: 8" \
+		"budget_wall_s: 1800" "threads: $(THREADS)" \
+		"report_json: report.json" $(3) > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 $(1)/eqcheck.log; exit $$status
+endef
+
+.PHONY: equiv-synth equiv-placed
+equiv-synth: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth/in
+	$(GATESYN) ref --top $(SDP_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/synth/in/ref.v \
+		--findings $(EQUIV_DIR)/synth/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/synth/ref.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/synth/ref.log; exit 1)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/synth,ref.v,"hints: ['in/stages']" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/synth/in/findings.txt && echo dont_care || echo free)")
+
+equiv-placed: $(PLACED_DEF)
+	rm -rf $(EQUIV_DIR)/placed
+	mkdir -p $(EQUIV_DIR)/placed/in
+	$(GATESYN) ref --top $(SDP_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/placed/in/ref.v \
+		$(RTL_FILES) > $(EQUIV_DIR)/placed/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/placed/ref.log; exit 1)
+	$(without_scan_out) $(SYNTH_NETLIST) > $(EQUIV_DIR)/placed/in/synth.v
+	$(without_scan_out) $(FLOW_WORK)/placed.v > $(EQUIV_DIR)/placed/in/net.v
+	$(call equiv_job,$(EQUIV_DIR)/placed,synth.v,"registers: paired" "golden_x: free" \
+		"constants: {scan_en: 0}" "control_rule: off")
+
+# Fails when a tool that the flow and the benches name is not installed.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(VERILATOR) $(OPENROAD); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
