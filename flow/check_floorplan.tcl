@@ -1,0 +1,228 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PLACED_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set misses 0
+
+proc judge {name ok detail} {
+    upvar #0 misses misses
+    if {$ok} {
+        puts "pass  $name: $detail"
+    } else {
+        puts "MISS  $name: $detail"
+        incr misses
+    }
+}
+
+proc um {value} {
+    upvar #0 dbu dbu
+    expr {double($value) / $dbu}
+}
+
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# OUTLINE AND UTILIZATION
+judge "square die" [expr {[$die dx] == [$die dy]}] "[um [$die dx]] x [um [$die dy]] um"
+# A DEF carries no core box: it is taken as the extent of the rows and macros.
+set used 0.0
+set extent [list [$die xMax] [$die yMax] 0 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+foreach box [concat [lmap row [$block getRows] { $row getBBox }] [lmap macro $macros { $macro getBBox }]] {
+    lassign $extent x1 y1 x2 y2
+    set extent [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+lassign $extent core_lx core_ly core_ux core_uy
+set utilization [expr {100 * $used / (double($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+judge "utilization" [expr {$utilization >= 50 && $utilization <= 60}] \
+    [format "%.1f%% of the core with macros, taps and repair buffers (52%% at the start)" $utilization]
+
+# MACROS
+set expected {fakeram_256x64 12 fakeram7_128x64 8 fakeregfile_64x64 1}
+set found {}
+foreach macro $macros { dict incr found [[$macro getMaster] getName] }
+judge "macro count" [expr {[lsort -stride 2 $found] eq [lsort -stride 2 $expected]}] $found
+set turned {}
+foreach macro $macros {
+    if {[$macro getOrient] ni {R0 MY}} { lappend turned "[$macro getName] [$macro getOrient]" }
+}
+judge "macros upright" [expr {![llength $turned]}] [expr {[llength $turned] ? $turned : "all R0 or MY"}]
+
+# KEEP-OUTS
+# No cell other than a tap or endcap within 2 um of a macro, no row within 2 um of one, no row under 14 um.
+set halo [expr {round(2.0 * $dbu)}]
+set intruders {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    foreach inst [$block getInsts] {
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+            if {![string match TAPCELL* [[$inst getMaster] getName]]} { lappend intruders "[$inst getName] by [$macro getName]" }
+        }
+    }
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMax] > $x1 && [$rbox xMin] < $x2 && [$rbox yMax] > $y1 && [$rbox yMin] < $y2} {
+            lappend intruders "row [$row getName] by [$macro getName]"
+        }
+    }
+}
+judge "halos" [expr {![llength $intruders]}] [expr {[llength $intruders] ? [lrange $intruders 0 4] : "2 um clear around every macro"}]
+set short {}
+foreach row [$block getRows] {
+    if {[um [[$row getBBox] dx]] < 14.0} { lappend short [$row getName] }
+}
+judge "row width" [expr {![llength $short]}] [expr {[llength $short] ? [lrange $short 0 4] : "every row at least 14 um"}]
+
+# PINS
+# West: ingress and credits on M6 over the west bank column. East: lane N and connection N in the N-th
+# quarter, north first, on M4. South: clock, reset, test and scan on M5.
+set west_low 1e9
+set west_high -1e9
+foreach macro $macros {
+    if {[regexp {g_bank\\?\[([0-3])\\?\]} [$macro getName]]} {
+        set west_low [expr {min($west_low, [[$macro getBBox] yMin])}]
+        set west_high [expr {max($west_high, [[$macro getBBox] yMax])}]
+    }
+}
+set quarter [expr {($core_uy - $core_ly) / 4.0}]
+set wrong {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[string match s_axis_* $name] || [string match crd_* $name]} {
+        set ok [expr {$x < $core_lx && $layer eq "M6" && $y >= $west_low && $y <= $west_high}]
+    } elseif {[regexp {^(lane|conn)([0-3])_} $name -> kind lane]} {
+        set top [expr {$core_uy - $lane * $quarter}]
+        set ok [expr {$x > $core_ux && $layer eq "M4" && $y <= $top && $y >= $top - $quarter}]
+    } elseif {$name eq "lane_reset"} {
+        set ok [expr {$x > $core_ux && $layer eq "M4"}]
+    } else {
+        set ok [expr {$y < $core_ly && $layer eq "M5"}]
+    }
+    if {!$ok} { lappend wrong "$name ($layer at [um $x], [um $y])" }
+}
+judge "pin sides" [expr {![llength $wrong]}] [expr {[llength $wrong] ? [lrange $wrong 0 4] : "every port on its edge, layer and span"}]
+
+# LAYERS
+# Signals on M1 to M7 by the flow's settings; supply pins on M9 and straps on M8 and M9.
+set stream [open [file join $::env(SDP_ROOT) flow config.mk]]
+set config [read $stream]
+close $stream
+set low ""
+set high ""
+regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $config -> low
+regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> high
+judge "signal layers" [expr {$high eq "M7" && $low ne ""}] "flow routes signals on $low to $high"
+set supply_layers {}
+set strap_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] { dict set supply_layers [[$box getTechLayer] getName] 1 }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { dict set strap_layers [[$box getTechLayer] getName] 1 }
+        }
+    }
+}
+judge "supply pins" [expr {[dict keys $supply_layers] eq "M9"}] "on [dict keys $supply_layers]"
+judge "supply mesh" [expr {[dict exists $strap_layers M8] && [dict exists $strap_layers M9]}] "straps on [lsort [dict keys $strap_layers]]"
+
+# SCAN
+# Every flop is a scan flop with SE on the scan_en tree, and eight chains of equal length (within one)
+# run from scan_in[k] to scan_out[k] through SI and QN. Buffers and inverters that repair added are followed.
+proc fanout {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend loads {*}[fanout $out] }
+        } else {
+            lappend loads [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] { lappend loads [list bterm $bterm] }
+    return $loads
+}
+set plain {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[regexp {^(DFF|DHL|DLL)} $master]} { lappend plain [$inst getName] }
+}
+judge "scan flops" [expr {![llength $plain] && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain] plain"
+set enabled 0
+foreach load [fanout [[$block findBTerm scan_en] getNet]] {
+    lassign $load kind term
+    if {$kind eq "iterm" && [[$term getMTerm] getName] eq "SE"} { incr enabled }
+}
+judge "scan enable" [expr {$enabled >= $scan_flops}] "scan_en reaches $enabled SE pins"
+
+set lengths {}
+set broken {}
+set covered 0
+for {set k 0} {$k < 8} {incr k} {
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set length 0
+    set last ""
+    while {1} {
+        set next {}
+        foreach load [fanout $net] {
+            lassign $load kind term
+            if {$kind eq "bterm"} {
+                if {[$term getName] eq "scan_out\[$k\]"} { lappend next $load }
+            } elseif {[[$term getMTerm] getName] eq "SI"} {
+                lappend next $load
+            }
+        }
+        if {[llength $next] != 1} { lappend broken "chain $k after $length flops"; break }
+        lassign [lindex $next 0] kind term
+        if {$kind eq "bterm"} break
+        set last [$term getInst]
+        incr length
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL" || $length > 100000} { lappend broken "chain $k open at [$last getName]"; break }
+    }
+    lappend lengths $length
+    incr covered $length
+    if {$last ne "" && [string match *u_rst_sync* [$last getName]]} { lappend broken "chain $k ends on the synchronizer" }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+judge "scan chains" [expr {![llength $broken] && $spread <= 1 && $covered == $scan_flops}] \
+    "lengths $lengths, $covered of $scan_flops flops[expr {[llength $broken] ? ", $broken" : ""}]"
+
+if {$misses} {
+    puts "floorplan check: $misses misses"
+    exit 1
+}
+puts "floorplan check: all pass"

@@ -1,0 +1,4 @@
+# SUPPLY CHECK
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
