@@ -27,7 +27,7 @@ Reset
 
 ``rst_n`` is active low and asynchronous at the pin. It must stay low for at
 least 8 cycles of ``clk``. Inside, it passes a two-flop synchroniser and a
-two-stage reset tree, so the block enters and leaves reset about four cycles
+one-stage reset tree, so the block enters and leaves reset about four cycles
 after ``rst_n`` changes. Transfers in those cycles take place as usual and
 are then lost with the rest of the block's state. In test mode the
 synchroniser is bypassed and ``rst_n`` drives the tree directly.

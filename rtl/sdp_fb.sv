@@ -339,7 +339,8 @@ module sdp_fb
   );
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst) unanswered <= 4'd4)
+  // An unknown reset, before the reset tree has settled, holds the checks off too.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) unanswered <= 4'd4)
     else $error("lane %0d: more than four frames unanswered", LANE);
 
 endmodule

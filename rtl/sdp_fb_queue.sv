@@ -370,15 +370,15 @@ module sdp_fb_queue
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     count <= 5'(LQ_DEPTH) && fill_pos <= count && 5'(sent_q) <= fill_pos && sent_q <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (exp_fire || abort_step) |-> fill_pos == 0 && sent_q == 0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(ack_take && (exp_fire || abort_step)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     retire_push |-> retire_count != 3'd4 || retire_pop);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ((drop_flag | cdp_flag) >> count) == 0);
 
 endmodule

@@ -236,10 +236,10 @@ module sdp_fb_ring
 
   // INVARIANTS
   // bank latency: every read reaches the input register six cycles after issue
-  assert property (@(posedge clk) disable iff (rst) issue_pipe[5] == in_valid);
-  assert property (@(posedge clk) disable iff (rst) filled + {1'b0, rd_left} <= used && used <= 9'd256);
-  assert property (@(posedge clk) disable iff (rst) start |-> rd_left == 0 && send_filled);
-  assert property (@(posedge clk) disable iff (rst) word_pop |-> word_valid);
-  assert property (@(posedge clk) disable iff (rst) prefetch_count <= 3'(PREFETCH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_pipe[5] == in_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) filled + {1'b0, rd_left} <= used && used <= 9'd256);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> rd_left == 0 && send_filled);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) word_pop |-> word_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) prefetch_count <= 3'(PREFETCH));
 
 endmodule

@@ -160,6 +160,6 @@ module sdp_fb_tx (
 
   // INVARIANTS
   // a frame never pauses for want of payload
-  assert property (@(posedge clk) disable iff (rst) (send_ok && busy && accept && !header) |-> word_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (send_ok && busy && accept && !header) |-> word_valid);
 
 endmodule

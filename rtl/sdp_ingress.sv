@@ -81,8 +81,7 @@ module sdp_ingress
   logic  pin_clk;
   logic  skid_clk;
 
-  // Gated by the reset so that no beat is taken in the first cycle of a reset.
-  assign s_axis_tready = ready_q && !rst;
+  assign s_axis_tready = ready_q;
 
   assign accept     = s_axis_tvalid && s_axis_tready;
   assign pin_move   = accept && pin_valid && !head_pop;

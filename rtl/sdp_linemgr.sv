@@ -374,19 +374,14 @@ module sdp_linemgr
     end
   end
 
-  logic crd_valid_q;
-
-  // Gated by the reset so that no pulse shows in the first cycle of a reset.
-  assign crd_valid = crd_valid_q && !rst;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      crd_valid_q  <= 1'b0;
+      crd_valid    <= 1'b0;
       crd_lines    <= '0;
       crd_tag      <= '0;
       crd_tag_done <= 1'b0;
     end else begin
-      crd_valid_q  <= pulse_valid;
+      crd_valid    <= pulse_valid;
       crd_lines    <= pulse_valid ? pulse_count : 3'd0;
       crd_tag      <= pulse_valid ? pulse_tag : crd_tag;
       crd_tag_done <= pulse_valid && pulse_done;
@@ -403,7 +398,9 @@ module sdp_linemgr
   end
 
   // ASSERTIONS
-  // Lines out of the bitmap, counted from the first reset for the checks below
+  // The line count is checked only after the whole block was reset together,
+  // which a reset seen at two edges in a row shows. Nothing else sets the flag.
+  logic       reset_prev;
   logic       reset_seen;
   logic [7:0] lines_out;
   logic [7:0] lines_taken;
@@ -413,9 +410,15 @@ module sdp_linemgr
   assign lines_returned = pulse_valid ? 8'(pulse_count) : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    reset_prev <= rst;
+    if (rst && reset_prev) begin
       reset_seen <= 1'b1;
-      lines_out  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lines_out <= '0;
     end else begin
       lines_out <= lines_out + lines_taken - lines_returned;
     end

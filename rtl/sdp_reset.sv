@@ -30,20 +30,22 @@ module sdp_reset #(
   assign rst_n_mux = test_mode ? rst_n : rst_n_sync;
 
   // TREE
-  // One shared stage, then one flop per destination, so all units leave reset together.
-  logic rst_stage;
+  // One flop per destination, so all units enter and leave reset together.
+  // lane_reset takes one more stage, so that it rises and falls with the
+  // output flops that the units reset.
+  logic lane_stage;
 
   always_ff @(posedge clk) begin
-    rst_stage   <= !rst_n_mux;
-    rst_ingress <= rst_stage;
-    rst_cfg     <= rst_stage;
-    rst_linemgr <= rst_stage;
-    rst_sched   <= rst_stage;
-    rst_rdissue <= rst_stage;
-    rst_xbar    <= rst_stage;
-    rst_bank    <= {NUM_BANKS{rst_stage}};
-    rst_fb      <= {4{rst_stage}};
-    lane_reset  <= rst_stage;
+    rst_ingress <= !rst_n_mux;
+    rst_cfg     <= !rst_n_mux;
+    rst_linemgr <= !rst_n_mux;
+    rst_sched   <= !rst_n_mux;
+    rst_rdissue <= !rst_n_mux;
+    rst_xbar    <= !rst_n_mux;
+    rst_bank    <= {NUM_BANKS{!rst_n_mux}};
+    rst_fb      <= {4{!rst_n_mux}};
+    lane_stage  <= !rst_n_mux;
+    lane_reset  <= lane_stage;
   end
 
 endmodule

@@ -229,6 +229,7 @@ module sdp_sched
   logic [2:0]                choose_init;
   logic [3:0]                excl_valid;
   logic [3:0][2:0]           excl_init;
+  logic [3:0]                claim;
 
   // EVENT QUEUE
   // Two entries keep ev_ready on a flop while an event waits a cycle for
@@ -494,6 +495,7 @@ module sdp_sched
       .choose_init       (choose_init),
       .excl_valid        (excl_valid[k]),
       .excl_init         (excl_init[k]),
+      .claim             (claim[k]),
       .want              (want[k]),
       .first             (first[k]),
       .room              (room[k]),
@@ -549,6 +551,8 @@ module sdp_sched
     .req          (choose_req),
     .excl_valid   (excl_valid),
     .excl_init    (excl_init),
+    .claim_valid  (claim),
+    .claim_init   (conn_dest),
     .staged_count (staged_count),
     .ready        (ready),
     .tag_init     (tag_init),

@@ -7,6 +7,8 @@ module sdp_sched_choose
   input  logic [3:0]                      req,
   input  logic [3:0]                      excl_valid,
   input  logic [3:0][2:0]                 excl_init,
+  input  logic [3:0]                      claim_valid,
+  input  logic [3:0][2:0]                 claim_init,
   input  logic [NUM_INITS-1:0][6:0]       staged_count,
   input  logic [NUM_TAGS-1:0]             ready,
   input  logic [NUM_TAGS-1:0][2:0]        tag_init,
@@ -24,10 +26,12 @@ module sdp_sched_choose
   logic [2:0] start;
   logic [2:0] cand;
   logic       cand_avail;
+  logic       cand_claimed;
 
   // candidate stage
   logic       probe_valid;
   logic       probe_avail;
+  logic       probe_claimed;
   logic [2:0] probe_init;
   logic [6:0] probe_count;
 
@@ -48,6 +52,15 @@ module sdp_sched_choose
     cand_avail = 1'b0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       cand_avail = cand_avail | (ready[t] && tag_init[t] == cand && (!inflight_nz[t] || bound_lane[t] == lane));
+    end
+  end
+
+  // An initiator that another lane is opening to or connected to is skipped:
+  // that lane takes its frames, and a second connection would close empty.
+  always_comb begin
+    cand_claimed = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      cand_claimed = cand_claimed | (claim_valid[k] && claim_init[k] == cand);
     end
   end
 
@@ -93,7 +106,7 @@ module sdp_sched_choose
       end else begin
         step        <= step + 4'd1;
         probe_valid <= step < 4'd8;
-        if (probe_valid && probe_avail) begin
+        if (probe_valid && probe_avail && !probe_claimed) begin
           if (probe_excluded) begin
             excl_seen <= 1'b1;
           end else if (!best_found || probe_count > best_count) begin
@@ -117,9 +130,10 @@ module sdp_sched_choose
 
   // probe data is guarded by probe_valid
   always_ff @(posedge clk) begin
-    probe_avail <= cand_avail;
-    probe_init  <= cand;
-    probe_count <= staged_count[cand];
+    probe_avail   <= cand_avail;
+    probe_claimed <= cand_claimed;
+    probe_init    <= cand;
+    probe_count   <= staged_count[cand];
   end
 
 endmodule

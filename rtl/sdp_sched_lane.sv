@@ -30,6 +30,7 @@ module sdp_sched_lane (
   input  logic [2:0]  choose_init,
   output logic        excl_valid,
   output logic [2:0]  excl_init,
+  output logic        claim,         // opening or connected to dest
 
   // STATE
   output logic        want,
@@ -67,6 +68,7 @@ module sdp_sched_lane (
   assign stop        = limit_hit || foreign || no_work || burst_block;
   assign close_now   = (state == ACTIVE) && stop && lq_done && !busy;
   assign choose_req  = (state == CHOOSE);
+  assign claim       = (state == OPENING) || (state == ACTIVE);
   assign conn_active = (state == ACTIVE) || (state == CLOSING);
   assign sum_sent    = {1'b0, bytes_sent} + 25'(commit_bytes);
 
@@ -164,15 +166,16 @@ module sdp_sched_lane (
       no_work     <= 1'b0;
       burst_block <= 1'b0;
     end else begin
-      limit_hit <= (cfg_connect_limit != 0) && (cycles >= cfg_connect_limit);
       if (state == OPENING && opened) begin
         cycles      <= '0;
         bytes_sent  <= '0;
         room        <= {1'b0, cfg_max_burst};
         first       <= 1'b1;
+        limit_hit   <= 1'b0;
         no_work     <= 1'b0;
         burst_block <= 1'b0;
       end else begin
+        limit_hit <= (cfg_connect_limit != 0) && (cycles >= cfg_connect_limit);
         if (state == ACTIVE && cycles != '1) begin
           cycles <= cycles + 24'd1;
         end

@@ -226,11 +226,18 @@ module sdp_ingress_tb;
     end
   end
 
-  // Every unit leaves reset in the same cycle
+  // Every unit leaves reset in the same cycle. lane_reset follows a cycle
+  // later, with the output flops that the units reset.
+  logic rst_ingress_d;
+
+  always @(posedge clk) begin
+    rst_ingress_d <= rst_ingress;
+  end
+
   always @(posedge clk) begin
     if (cycle > 8) begin
       if ((rst_cfg !== rst_ingress) || (rst_linemgr !== rst_ingress) || (rst_sched !== rst_ingress)
-          || (rst_rdissue !== rst_ingress) || (rst_xbar !== rst_ingress) || (lane_reset !== rst_ingress)
+          || (rst_rdissue !== rst_ingress) || (rst_xbar !== rst_ingress) || (lane_reset !== rst_ingress_d)
           || (rst_bank !== {NUM_BANKS{rst_ingress}}) || (rst_fb !== {4{rst_ingress}})) begin
         fail("reset outputs differ");
       end
