@@ -1,0 +1,1781 @@
+`timescale 1ns/1ps
+
+module sdp_tb;
+  import sdp_ref_pkg::*;
+
+  // CLOCK
+  real  period_ns = 0.889;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT
+  logic [127:0]    s_tdata = '0;
+  logic [15:0]     s_tkeep = '0;
+  logic [7:0]      s_tuser = '0;
+  logic            s_tlast = 1'b0;
+  logic            s_tvalid = 1'b0;
+  wire             s_tready;
+  wire             crd_valid;
+  wire  [2:0]      crd_lines;
+  wire  [5:0]      crd_tag;
+  wire             crd_tag_done;
+  wire             crd_init;
+  wire  [7:0]      crd_drops;
+  wire  [3:0][31:0] lane_tdata;
+  wire  [3:0]      lane_tvalid;
+  wire  [3:0]      lane_tlast;
+  logic [3:0]      lane_tready = '0;
+  logic [3:0]      lane_ack = '0;
+  logic [3:0]      lane_nak = '0;
+  logic [3:0]      lane_up = '0;
+  wire             lane_reset;
+  wire  [3:0]      conn_open;
+  wire  [3:0]      conn_close;
+  wire  [3:0][2:0] conn_dest;
+  logic [3:0]      conn_opened = '0;
+  logic [3:0]      conn_rejected = '0;
+  logic [3:0]      conn_closed = '0;
+  wire  [7:0]      scan_out;
+
+  sdp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_tdata),
+    .s_axis_tkeep   (s_tkeep),
+    .s_axis_tuser   (s_tuser),
+    .s_axis_tlast   (s_tlast),
+    .s_axis_tvalid  (s_tvalid),
+    .s_axis_tready  (s_tready),
+    .crd_valid      (crd_valid),
+    .crd_lines      (crd_lines),
+    .crd_tag        (crd_tag),
+    .crd_tag_done   (crd_tag_done),
+    .crd_init       (crd_init),
+    .crd_drops      (crd_drops),
+    .lane0_tdata    (lane_tdata[0]),
+    .lane0_tvalid   (lane_tvalid[0]),
+    .lane0_tlast    (lane_tlast[0]),
+    .lane0_tready   (lane_tready[0]),
+    .lane0_ack      (lane_ack[0]),
+    .lane0_nak      (lane_nak[0]),
+    .lane0_up       (lane_up[0]),
+    .lane1_tdata    (lane_tdata[1]),
+    .lane1_tvalid   (lane_tvalid[1]),
+    .lane1_tlast    (lane_tlast[1]),
+    .lane1_tready   (lane_tready[1]),
+    .lane1_ack      (lane_ack[1]),
+    .lane1_nak      (lane_nak[1]),
+    .lane1_up       (lane_up[1]),
+    .lane2_tdata    (lane_tdata[2]),
+    .lane2_tvalid   (lane_tvalid[2]),
+    .lane2_tlast    (lane_tlast[2]),
+    .lane2_tready   (lane_tready[2]),
+    .lane2_ack      (lane_ack[2]),
+    .lane2_nak      (lane_nak[2]),
+    .lane2_up       (lane_up[2]),
+    .lane3_tdata    (lane_tdata[3]),
+    .lane3_tvalid   (lane_tvalid[3]),
+    .lane3_tlast    (lane_tlast[3]),
+    .lane3_tready   (lane_tready[3]),
+    .lane3_ack      (lane_ack[3]),
+    .lane3_nak      (lane_nak[3]),
+    .lane3_up       (lane_up[3]),
+    .lane_reset     (lane_reset),
+    .conn0_open     (conn_open[0]),
+    .conn0_close    (conn_close[0]),
+    .conn0_dest     (conn_dest[0]),
+    .conn0_opened   (conn_opened[0]),
+    .conn0_rejected (conn_rejected[0]),
+    .conn0_closed   (conn_closed[0]),
+    .conn1_open     (conn_open[1]),
+    .conn1_close    (conn_close[1]),
+    .conn1_dest     (conn_dest[1]),
+    .conn1_opened   (conn_opened[1]),
+    .conn1_rejected (conn_rejected[1]),
+    .conn1_closed   (conn_closed[1]),
+    .conn2_open     (conn_open[2]),
+    .conn2_close    (conn_close[2]),
+    .conn2_dest     (conn_dest[2]),
+    .conn2_opened   (conn_opened[2]),
+    .conn2_rejected (conn_rejected[2]),
+    .conn2_closed   (conn_closed[2]),
+    .conn3_open     (conn_open[3]),
+    .conn3_close    (conn_close[3]),
+    .conn3_dest     (conn_dest[3]),
+    .conn3_opened   (conn_opened[3]),
+    .conn3_rejected (conn_rejected[3]),
+    .conn3_closed   (conn_closed[3])
+  );
+
+  // RUN SETTINGS
+  string  test = "workload";
+  bit     trace = 0;
+  int     num_banks = 12;           // must match the default of sdp_top
+  int     max_cycles = 200000;
+  int     cycle = 0;
+  sdp_ref model;
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // BUFFER MANAGER STATE
+  sdp_packet bm_queue[$];
+  sdp_packet bm_packet;
+  bit        bm_busy = 0;               // bm_packet holds a packet being sent
+  sdp_packet reopen[64];            // TAG_OPEN to drive in the cycle after the tag's crd_tag_done
+  int        reopen_done_cycle[64] = '{default: 0};
+  int        bm_beat = 0;
+  int        bm_credits = 0;
+  bit        bm_started = 0;
+  int        bm_idle = 0;
+  int        bm_gap_percent = 0;
+  int        bm_data_sent = 0;
+  int        bm_packets_sent = 0;
+  int        glue_hits = 0;
+  int        glue_misses = 0;
+  int        reopen_hits = 0;
+  int        reopen_misses = 0;
+  int        ingress_stalls = 0;
+  int        crd_init_cycle = -1;
+  int        first_beat_cycle = -1;
+
+  // RESET STATE
+  int        reset_low = 0;
+  int        since_release = -1;
+  bit        crd_init_seen = 0;
+  bit        tready_due = 0;
+  bit        reset_armed = 0;
+  int        reset_hold = 0;
+  bit        reset_taken = 0;
+  int        resets = 0;
+  bit        reset_hit_partial_frame = 0;
+  bit        reset_hit_partial_packet = 0;
+
+  // LINK LAYER STATE
+  int        tready_percent[4] = '{default: 0};
+  int        ack_min[4] = '{default: 0};
+  int        ack_max[4] = '{default: 0};
+  int        nak_percent = 0;
+  bit        nak_armed[4] = '{default: 0};
+  int        last_due[4] = '{default: 0};
+  bit        link_up[4] = '{default: 0};
+  bit        test_down[4] = '{default: 0};
+  bit        follow_reset[4] = '{default: 0};
+  int        retrain[4] = '{default: 0};
+  int        retrain_left[4] = '{default: 0};
+  int        down_cycle[4] = '{default: 0};
+  bit        seen_low[4] = '{default: 0};
+  bit        usable[4] = '{default: 0};
+  bit [31:0] rx_buffer[4][0:299] = '{default: '{default: 0}};
+  int        rx_count[4] = '{default: 0};
+  int        rx_start[4] = '{default: 0};
+  int        rx_init[4] = '{default: 0};
+  bit        rx_lost[4] = '{default: 0};
+  bit        rx_reported[4] = '{default: 0};
+  bit        rx_too_long[4] = '{default: 0};
+  bit        presented[4] = '{default: 0};
+  bit        stalled[4] = '{default: 0};
+  bit [31:0] stalled_data[4] = '{default: 0};
+  bit        stalled_last[4] = '{default: 0};
+  int        frames_on_lane[4] = '{default: 0};
+  int        acks_sent[4] = '{default: 0};
+  int        naks_sent[4] = '{default: 0};
+  int        naks_with_four = 0;        // NAK of the oldest of four frames sent or being sent
+
+  // PORT LAYER STATE
+  localparam int C_IDLE    = 0;
+  localparam int C_OPENING = 1;
+  localparam int C_OPEN    = 2;
+  localparam int C_CLOSING = 3;
+
+  int        conn_state[4] = '{default: 0};
+  int        conn_init[4] = '{default: 0};
+  int        conn_answer_at[4] = '{default: 0};
+  bit        conn_reject_next[4] = '{default: 0};
+  int        conn_frames[4] = '{default: 0};
+  int        conn_bytes[4] = '{default: 0};
+  int        conn_opened_cycle[4] = '{default: 0};
+  int        conn_end_cycle[4] = '{default: 0};
+  bit        conn_end_remote[4] = '{default: 0};
+  int        last_reject_cycle[4] = '{default: 0};
+  int        last_reject_dest[4] = '{default: 0};
+  int        expect_dest[4] = '{default: 0};
+  bit        remote_close_req[4] = '{default: 0};
+  bit        remote_cut[4] = '{default: 0};  // dwords after a remote close, until tvalid falls
+  int        answer_delay_max = 0;
+  bit        hold_answers = 0;          // opens wait until the run sets conn_answer_at
+  int        reject_left[8] = '{default: 0};
+  int        opens = 0;
+  int        rejects = 0;
+  int        closes = 0;
+  int        remote_closes = 0;
+  int        remote_close_poisoned = 0;
+  int        empty_connections = 0;
+  int        down_opens = 0;
+  int        open_other_after_reject = 0;
+  int        open_same_after_reject = 0;
+  bit        reject_rule = 0;
+  bit        empty_rule = 0;
+  bit        failover_rule = 0;
+  int        burst_from = -1;
+  int        burst_until = -1;
+  int        burst_connections = 0;
+  int        moved_frames = 0;
+  int        parked_frames = 0;
+
+  // THROUGHPUT WINDOW
+  bit        window = 0;
+  int        window_from_packets = -1;
+  int        window_to_packets = -1;
+  int        window_cycles = 0;
+  longint    open_cycles[4] = '{default: 0};
+  longint    payload_dwords[4] = '{default: 0};
+  longint    ideal_cycles[4] = '{default: 0};
+  int        window_frames[4] = '{default: 0};
+  int        window_connections[4] = '{default: 0};
+  longint    head_cycles[4] = '{default: 0};        // connN_opened to the first dword
+  longint    gap_cycles[4] = '{default: 0};         // between frames of one connection
+  longint    tail_cycles[4] = '{default: 0};        // last dword to connN_close
+  int        last_dword_cycle[4] = '{default: 0};
+
+  // CREDIT RETURN MONITOR
+  task automatic credit_tick();
+    if (!rst_n || since_release < 0)
+      return;
+    if (crd_init) begin
+      if (crd_init_seen)
+        model.fail("crd_init pulsed twice after one reset");
+      else if (since_release > 8)
+        model.fail($sformatf("crd_init %0d cycles after rst_n rose, at most 8 allowed", since_release));
+      crd_init_seen = 1;
+      crd_init_cycle = cycle;
+      bm_credits = 8 * num_banks;
+      bm_started = 1;
+    end
+    if (!crd_init_seen && since_release > 8 && since_release < 12)
+      model.fail("no crd_init within 8 cycles of rst_n rising");
+    if (crd_valid) begin
+      if (!crd_init_seen)
+        model.fail("crd_valid before crd_init");
+      if (trace)
+        $display("%0d: credit tag %0d lines %0d%s", cycle, crd_tag, crd_lines, crd_tag_done ? " done" : "");
+      model.credit(int'(crd_tag), int'(crd_lines), crd_tag_done);
+      bm_credits += int'(crd_lines);
+      if (bm_credits > 8 * num_banks)
+        model.fail($sformatf("buffer manager holds %0d credits, more than %0d", bm_credits, 8 * num_banks));
+      if (crd_tag_done && reopen[crd_tag] != null) begin
+        bm_queue.push_front(reopen[crd_tag]);
+        reopen[crd_tag] = null;
+        reopen_done_cycle[crd_tag] = cycle;
+      end
+    end
+  endtask
+
+  // BUFFER MANAGER
+  task automatic drive_idle();
+    s_tvalid <= 1'b0;
+    s_tlast  <= 1'b0;
+  endtask
+
+  task automatic bm_tick();
+    sdp_packet p;
+    bit        was_held;
+    if (!rst_n) begin
+      bm_packet = null;
+      bm_busy = 0;
+      bm_started = 0;
+      bm_credits = 0;
+      drive_idle();
+      return;
+    end
+
+    // beat taken at this edge
+    was_held = s_tvalid && !s_tready;
+    if (s_tvalid && !s_tready && bm_started)
+      ingress_stalls++;
+    if (s_tvalid && s_tready) begin
+      if (first_beat_cycle < 0)
+        first_beat_cycle = cycle;
+      if (bm_beat == 0) begin
+        bm_packet.sent_cycle = cycle;
+        model.packet_taken(bm_packet);
+        if (trace)
+          $display("%0d: packet type %0d tag %0d, %0d beats, %0d credits%s", cycle, bm_packet.kind, bm_packet.tag,
+                   bm_packet.beats.size(), bm_packet.credits, bm_packet.dropped ? {" dropped: ", bm_packet.note} : "");
+        if (bm_packet.kind == TYPE_OPEN && reopen_done_cycle[bm_packet.tag] >= 0) begin
+          if (cycle == reopen_done_cycle[bm_packet.tag] + 1)
+            reopen_hits++;
+          else
+            reopen_misses++;
+          reopen_done_cycle[bm_packet.tag] = -1;
+        end
+      end
+      bm_beat++;
+      if (bm_beat == bm_packet.beats.size()) begin
+        bm_packet.end_cycle = cycle;
+        bm_packets_sent++;
+        if (bm_packet.kind == TYPE_DATA)
+          bm_data_sent++;
+        bm_packet = null;
+        bm_busy = 0;
+        bm_idle = 0;
+      end
+    end else if (!bm_busy) begin
+      bm_idle++;
+    end
+
+    // next packet
+    // A flag, not a null test, marks the packet in progress: Verilator 5.046
+    // reused a stale result of the handle comparison here.
+    if (bm_started && !bm_busy && bm_queue.size() > 0) begin
+      p = bm_queue[0];
+      if (bm_idle >= p.gap && cycle >= p.start_at && (p.kind != TYPE_DATA || bm_credits >= p.credits)) begin
+        if (p.glued) begin
+          if (bm_idle == 0)
+            glue_hits++;
+          else
+            glue_misses++;
+        end
+        void'(bm_queue.pop_front());
+        bm_packet = p;
+        bm_busy = 1;
+        bm_beat = 0;
+        if (p.kind == TYPE_DATA)
+          bm_credits -= p.credits;
+      end
+    end
+
+    // next beat
+    if (!bm_busy || (!was_held && bm_gap_percent > 0 && chance(bm_gap_percent))) begin
+      drive_idle();
+    end else begin
+      s_tvalid <= 1'b1;
+      s_tdata  <= bm_packet.beats[bm_beat];
+      s_tuser  <= {2'(bm_packet.kind), 6'(bm_packet.tag)};
+      s_tlast  <= (bm_beat == bm_packet.beats.size() - 1);
+      s_tkeep  <= (bm_beat == bm_packet.beats.size() - 1) ? bm_packet.last_keep : 16'hFFFF;
+    end
+  endtask
+
+  // RESET MONITOR
+  task automatic reset_tick();
+    if (!rst_n) begin
+      reset_low++;
+      since_release = -1;
+      crd_init_seen = 0;
+      tready_due = 0;
+      if (reset_low > 4) begin
+        if (s_tready || crd_valid || lane_tvalid != 4'h0 || conn_open != 4'h0 || conn_close != 4'h0)
+          model.fail($sformatf("active while the block is in reset: s_axis_tready %0d, crd_valid %0d, laneN_tvalid %b, connN_open %b, connN_close %b",
+                               s_tready, crd_valid, lane_tvalid, conn_open, conn_close));
+        if (lane_reset !== 1'b1)
+          model.fail("lane_reset low while the block is in reset");
+      end
+      return;
+    end
+    reset_low = 0;
+    since_release++;
+    if (tready_due) begin
+      if (!s_tready)
+        model.fail("s_axis_tready not high in the cycle after crd_init");
+      tready_due = 0;
+    end
+    if (!crd_init_seen && s_tready && since_release >= 0)
+      model.fail("s_axis_tready high before crd_init");
+    if (crd_init && !crd_init_seen)
+      tready_due = 1;
+  endtask
+
+  // Link layers, port layer and the buffer manager follow the block's reset.
+  task automatic reset_everything();
+    model.reset_all();
+    bm_packet = null;
+    bm_busy = 0;
+    bm_queue.delete();
+    for (int n = 0; n < 4; n++) begin
+      if (rx_count[n] > 0)
+        reset_hit_partial_frame = 1;
+      rx_count[n] = 0;
+      presented[n] = 0;
+      stalled[n] = 0;
+      conn_state[n] = C_IDLE;
+      expect_dest[n] = -1;
+      last_reject_cycle[n] = -100000;
+      last_due[n] = 0;
+    end
+    foreach (reopen[t])
+      reopen[t] = null;
+    first_beat_cycle = -1;
+    resets++;
+  endtask
+
+  // LINK LAYERS
+  // The link layer throws away the frame it is receiving; its tag may then be
+  // sent again with or without CHANGING DATA POINTER.
+  task automatic discard_partial(int n);
+    bit [31:0] words[$];
+    if (rx_count[n] == 0 || rx_reported[n])
+      return;
+    for (int i = 0; i < rx_count[n] && i < 300; i++)
+      words.push_back(rx_buffer[n][i]);
+    model.frame_lost(words);
+    rx_lost[n] = 1;
+    rx_reported[n] = 1;
+  endtask
+
+  task automatic lane_falls(int n);
+    int partner = partner_lane(n, model.lane_map);
+    int moved = -1;
+    int parked = -1;
+    int oldest;
+    int poisoned = model.unanswered_of(n);
+    down_cycle[n] = cycle;
+    discard_partial(n);
+    if (failover_rule) begin
+      if (link_up[partner])
+        moved = partner;
+      else
+        parked = port_of_lane(n, model.lane_map);
+    end
+    oldest = model.lane_lost(n, moved, parked);
+    if (moved >= 0) begin
+      moved_frames += poisoned;
+      if (oldest >= 0 && expect_dest[partner] < 0 &&
+          !(conn_state[partner] == C_OPEN && conn_init[partner] == oldest))
+        expect_dest[partner] = oldest;
+    end
+    if (parked >= 0)
+      parked_frames += poisoned;
+    if (conn_state[n] == C_OPEN)
+      end_connection(n, 1);
+    conn_state[n] = C_IDLE;
+    expect_dest[n] = -1;
+  endtask
+
+  task automatic lane_rises(int n);
+    discard_partial(n);
+    rx_count[n] = 0;
+    presented[n] = 0;
+    stalled[n] = 0;
+    if (failover_rule)
+      model.port_up(n);
+  endtask
+
+  task automatic up_tick(int n);
+    bit next_up;
+    if (lane_reset && follow_reset[n])
+      retrain_left[n] = retrain[n];
+    else if (retrain_left[n] > 0)
+      retrain_left[n]--;
+    next_up = !test_down[n] && retrain_left[n] == 0 && !(lane_reset && follow_reset[n]);
+    if (lane_reset)
+      usable[n] = 0;
+    if (lane_reset)
+      seen_low[n] = 0;
+    else if (!link_up[n])
+      seen_low[n] = 1;
+    if (!lane_reset && seen_low[n] && link_up[n])
+      usable[n] = 1;
+    if (link_up[n] && !next_up)
+      lane_falls(n);
+    else if (!link_up[n] && next_up)
+      lane_rises(n);
+    link_up[n] = next_up;
+    lane_up[n] <= next_up;
+  endtask
+
+  task automatic frame_start(int n);
+    if (window && conn_state[n] == C_OPEN) begin
+      if (conn_frames[n] == 0)
+        head_cycles[n] += cycle - conn_opened_cycle[n];
+      else
+        gap_cycles[n] += cycle - last_dword_cycle[n] - 1;
+    end
+    rx_start[n] = cycle;
+    rx_lost[n] = 0;
+    rx_reported[n] = 0;
+    rx_too_long[n] = 0;
+    rx_init[n] = conn_init[n];
+    if (!usable[n]) begin
+      model.fail($sformatf("lane %0d: frame started before lane%0d_up was seen low then high after reset", n, n));
+      rx_lost[n] = 1;
+    end else if (!link_up[n]) begin
+      if (cycle > down_cycle[n] + 4)
+        model.fail($sformatf("lane %0d: frame started %0d cycles after the lane went down", n, cycle - down_cycle[n]));
+      rx_lost[n] = 1;
+    end else if (conn_state[n] != C_OPEN) begin
+      if (!conn_end_remote[n] || cycle > conn_end_cycle[n] + 4)
+        model.fail($sformatf("lane %0d: frame started outside an open connection", n));
+      rx_lost[n] = 1;
+    end
+  endtask
+
+  task automatic frame_end(int n);
+    bit [31:0] words[$];
+    ref_sent   sent;
+    string     text;
+    int        count = rx_count[n] > 300 ? 300 : rx_count[n];
+    int        bytes;
+    for (int i = 0; i < count; i++)
+      words.push_back(rx_buffer[n][i]);
+    if (rx_lost[n] || rx_too_long[n]) begin
+      if (!rx_reported[n])
+        model.frame_lost(words);
+      return;
+    end
+    sent = model.frame_taken(n, words, rx_init[n], rx_start[n], text);
+    if (trace)
+      $display("%0d: lane %0d frame %s, %0d dwords, CDP %0d", cycle, n, text, count, words[2][16]);
+    if (sent == null)
+      return;
+    frames_on_lane[n]++;
+    sent.due = cycle + random_range(ack_min[n], ack_max[n]);
+    if (sent.due <= last_due[n])
+      sent.due = last_due[n] + 1;
+    last_due[n] = sent.due;
+    bytes = 4 * (count - HEADER_DWORDS);
+    if (burst_from >= 0 && conn_opened_cycle[n] > burst_from &&
+        (burst_until < 0 || rx_start[n] < burst_until)) begin
+      if (conn_frames[n] == 0)
+        burst_connections++;
+      else if (model.max_burst > 0 && conn_bytes[n] + bytes > model.max_burst)
+        model.fail($sformatf("lane %0d: %s takes the connection to %0d bytes, past MAX_BURST %0d",
+                             n, text, conn_bytes[n] + bytes, model.max_burst));
+    end
+    conn_frames[n]++;
+    conn_bytes[n] += bytes;
+    if (window) begin
+      window_frames[n]++;
+      ideal_cycles[n] += count;
+    end
+  endtask
+
+  task automatic lane_tick(int n);
+    bit        valid = lane_tvalid[n];
+    bit        ready = lane_tready[n];
+    bit        last = lane_tlast[n];
+    bit [31:0] data = lane_tdata[n];
+    bit        checking = rst_n && !lane_reset && link_up[n] && usable[n];
+
+    if (!rst_n || lane_reset) begin
+      rx_count[n] = 0;
+      presented[n] = 0;
+      stalled[n] = 0;
+      lane_tready[n] <= 1'b1;
+      return;
+    end
+
+    // A frame on the wire at a remote close is cut: the link layer drops the
+    // dwords that still come, up to the cycle in which tvalid falls.
+    if (remote_cut[n]) begin
+      if (!valid || (ready && last))
+        remote_cut[n] = 0;
+      rx_count[n] = 0;
+      presented[n] = 0;
+      stalled[n] = 0;
+    end else begin
+
+    // stream rules
+    if (checking) begin
+      if (stalled[n] && (!valid || data != stalled_data[n] || last != stalled_last[n]))
+        model.fail($sformatf("lane %0d: tvalid, tdata or tlast changed while tready was low", n));
+      else if (presented[n] && !valid) begin
+        model.fail($sformatf("lane %0d: tvalid dropped inside a frame after %0d dwords", n, rx_count[n]));
+        discard_partial(n);
+        rx_count[n] = 0;
+        presented[n] = 0;
+      end
+    end
+    stalled[n] = valid && !ready;
+    stalled_data[n] = data;
+    stalled_last[n] = last;
+    if (valid)
+      presented[n] = 1;
+
+    // dword taken
+    if (valid && ready) begin
+      if (rx_count[n] == 0)
+        frame_start(n);
+      if (rx_count[n] < 300)
+        rx_buffer[n][rx_count[n]] = data;
+      rx_count[n]++;
+      if (rx_count[n] > HEADER_DWORDS && window && conn_state[n] == C_OPEN)
+        payload_dwords[n]++;
+      if (rx_count[n] == HEADER_DWORDS + 257 && !rx_lost[n]) begin
+        model.fail($sformatf("lane %0d: frame longer than 262 dwords", n));
+        rx_too_long[n] = 1;
+      end
+      if (last) begin
+        last_dword_cycle[n] = cycle;
+        frame_end(n);
+        rx_count[n] = 0;
+        presented[n] = 0;
+      end
+    end
+    end
+
+    // tready for the next cycle
+    if (!link_up[n])
+      lane_tready[n] <= 1'b1;
+    else
+      lane_tready[n] <= (tready_percent[n] >= 100) ? 1'b1 : chance(tready_percent[n]);
+  endtask
+
+  task automatic response_tick(int n);
+    ref_sent head;
+    bit      nak;
+    lane_ack[n] <= 1'b0;
+    lane_nak[n] <= 1'b0;
+    if (!rst_n || lane_reset || !link_up[n] || model.lanes[n].unanswered.size() == 0)
+      return;
+    head = model.lanes[n].unanswered[0];
+    if (head.due > cycle)
+      return;
+    nak = 0;
+    if (nak_armed[n] && !head.poisoned) begin
+      if (model.lanes[n].fresh_count() >= 4 || (model.lanes[n].fresh_count() == 3 && rx_count[n] > 0) ||
+          cycle >= head.end_cycle + 532) begin
+        nak = 1;
+        nak_armed[n] = 0;
+      end else begin
+        return;
+      end
+    end else if (nak_percent > 0 && !head.poisoned && chance(nak_percent)) begin
+      nak = 1;
+    end
+    if (trace)
+      $display("%0d: lane %0d %s", cycle, n, nak ? "NAK" : "ACK");
+    if (nak && model.lanes[n].fresh_count() + (rx_count[n] > 0 ? 1 : 0) >= 4)
+      naks_with_four++;
+    model.response(n, nak);
+    if (nak) begin
+      lane_nak[n] <= 1'b1;
+      naks_sent[n]++;
+    end else begin
+      lane_ack[n] <= 1'b1;
+      acks_sent[n]++;
+    end
+  endtask
+
+  // PORT LAYER
+  task automatic end_connection(int n, bit remote);
+    conn_end_cycle[n] = cycle;
+    conn_end_remote[n] = remote;
+    if (conn_frames[n] == 0 && !remote) begin
+      empty_connections++;
+      if (empty_rule && burst_from >= 0 && conn_opened_cycle[n] > burst_from)
+        model.fail($sformatf("lane %0d: connection to initiator %0d opened and closed with no frame",
+                             n, conn_init[n]));
+    end
+  endtask
+
+  function automatic bit other_initiator_waiting(int initiator);
+    foreach (model.transfers[i]) begin
+      ref_transfer t = model.transfers[i];
+      if (!t.ended && !t.dead && !t.aborted && t.initiator != initiator)
+        for (int k = t.high; k < t.frames.size(); k++)
+          if (t.frames[k].source.end_cycle >= 0 && cycle - t.frames[k].source.end_cycle > 16)
+            return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic conn_tick(int n);
+    int dest = int'(conn_dest[n]);
+    conn_opened[n] <= 1'b0;
+    conn_rejected[n] <= 1'b0;
+    conn_closed[n] <= 1'b0;
+    if (!rst_n || lane_reset) begin
+      conn_state[n] = C_IDLE;
+      return;
+    end
+    if (window && conn_state[n] == C_OPEN && !conn_close[n])
+      open_cycles[n]++;
+
+    // requests
+    if (conn_open[n] && conn_close[n])
+      model.fail($sformatf("conn%0d_open and conn%0d_close in one cycle", n, n));
+    if (trace && conn_open[n])
+      $display("%0d: lane %0d open to %0d", cycle, n, dest);
+    if (trace && conn_close[n])
+      $display("%0d: lane %0d close", cycle, n);
+    if (conn_open[n]) begin
+      opens++;
+      if (!usable[n])
+        model.fail($sformatf("conn%0d_open before lane%0d_up was seen low then high after reset", n, n));
+      else if (!link_up[n] && cycle > down_cycle[n] + 4)
+        down_opens++;
+      if (conn_state[n] != C_IDLE)
+        model.fail($sformatf("conn%0d_open while a connection is open or pending", n));
+      if (cycle - last_reject_cycle[n] < 64)
+        model.fail($sformatf("lane %0d: open %0d cycles after a rejection, at least 64 expected",
+                             n, cycle - last_reject_cycle[n]));
+      if (expect_dest[n] >= 0 && dest != expect_dest[n])
+        model.fail($sformatf("lane %0d: opens to initiator %0d while frames of initiator %0d wait to be sent again",
+                             n, dest, expect_dest[n]));
+      expect_dest[n] = -1;
+      if (reject_rule && last_reject_dest[n] >= 0) begin
+        if (dest != last_reject_dest[n])
+          open_other_after_reject++;
+        else if (other_initiator_waiting(dest))
+          model.fail($sformatf("lane %0d: retries initiator %0d after a rejection while another initiator has frames",
+                               n, dest));
+        else
+          open_same_after_reject++;
+      end
+      last_reject_dest[n] = -1;
+      conn_state[n] = C_OPENING;
+      conn_init[n] = dest;
+      conn_answer_at[n] = cycle + (answer_delay_max > 0 ? random_range(0, answer_delay_max) : 0);
+      if (hold_answers)
+        conn_answer_at[n] = 1 << 30;
+      conn_reject_next[n] = reject_left[dest] > 0;
+      if (reject_left[dest] > 0)
+        reject_left[dest]--;
+    end
+    if (conn_close[n]) begin
+      if (conn_state[n] != C_OPEN) begin
+        model.fail($sformatf("conn%0d_close without an open connection", n));
+      end else begin
+        if (model.unanswered_of(n) != 0 || rx_count[n] != 0)
+          model.fail($sformatf("conn%0d_close with %0d frames unanswered or one in progress", n, model.unanswered_of(n)));
+        end_connection(n, 0);
+        if (window && conn_frames[n] > 0)
+          tail_cycles[n] += cycle - last_dword_cycle[n];
+        closes++;
+        conn_state[n] = C_CLOSING;
+        conn_answer_at[n] = cycle + (answer_delay_max > 0 ? random_range(0, answer_delay_max) : 0);
+      end
+    end
+
+    // answers
+    if (!link_up[n])
+      return;
+    if (conn_state[n] == C_OPENING && cycle >= conn_answer_at[n]) begin
+      if (conn_reject_next[n]) begin
+        conn_rejected[n] <= 1'b1;
+        conn_state[n] = C_IDLE;
+        rejects++;
+        last_reject_cycle[n] = cycle;
+        last_reject_dest[n] = conn_init[n];
+      end else begin
+        conn_opened[n] <= 1'b1;
+        conn_state[n] = C_OPEN;
+        conn_opened_cycle[n] = cycle;
+        conn_frames[n] = 0;
+        conn_bytes[n] = 0;
+        if (window)
+          window_connections[n]++;
+      end
+    end else if (conn_state[n] == C_CLOSING && cycle >= conn_answer_at[n]) begin
+      conn_closed[n] <= 1'b1;
+      conn_state[n] = C_IDLE;
+    end else if (remote_close_req[n] && conn_state[n] == C_OPEN) begin
+      int poisoned = model.unanswered_of(n);
+      int oldest;
+      conn_closed[n] <= 1'b1;
+      conn_state[n] = C_IDLE;
+      end_connection(n, 1);
+      discard_partial(n);
+      remote_cut[n] = 1;
+      oldest = model.lane_lost(n, -1, -1);
+      if (oldest >= 0)
+        expect_dest[n] = oldest;
+      remote_closes++;
+      remote_close_poisoned += poisoned;
+    end
+    remote_close_req[n] = 0;
+  endtask
+
+  // CYCLE
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > max_cycles) begin
+      model.fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
+      finish_run();
+    end
+
+    // reset in mid-traffic, from the reset run
+    if (reset_armed && rst_n && bm_busy && bm_packet.kind == TYPE_DATA &&
+        bm_packet.beats.size() == 64 && bm_beat == 40 && bm_credits < 8 * num_banks &&
+        (rx_count[0] > 20 || rx_count[1] > 20 || rx_count[2] > 20 || rx_count[3] > 20)) begin
+      reset_armed = 0;
+      reset_hit_partial_packet = 1;
+      reset_hold = 10;
+      rst_n <= 1'b0;
+    end else if (reset_hold > 0) begin
+      reset_hold--;
+      if (reset_hold == 0)
+        rst_n <= 1'b1;
+    end
+
+    if (!rst_n && reset_low == 0 && cycle > 2) begin
+      reset_everything();
+      reset_taken = 1;
+    end
+    reset_tick();
+    credit_tick();
+    for (int n = 0; n < 4; n++) begin
+      lane_tick(n);
+      conn_tick(n);
+      response_tick(n);
+      up_tick(n);
+    end
+    bm_tick();
+
+    // steady-state window
+    if (!window && window_from_packets >= 0 && bm_data_sent >= window_from_packets &&
+        bm_data_sent < window_to_packets)
+      window = 1;
+    else if (window && bm_data_sent >= window_to_packets)
+      window = 0;
+    if (window)
+      window_cycles++;
+  end
+
+  // RUN HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  int next_serial = 1;
+
+  typedef struct {
+    int        serial;
+    int        initiator;
+    int        length;
+    int        next_byte;
+    bit [31:0] offset;
+    bit [15:0] ssp_tag;
+    bit [15:0] tptt;
+  } stream_t;
+
+  stream_t streams[64];
+
+  function automatic sdp_packet open_stream(int tag, int initiator, int length);
+    sdp_packet p;
+    int serial = next_serial++;
+    if (serial == 16'h5A5A)
+      serial = next_serial++;
+    streams[tag].serial = serial;
+    streams[tag].initiator = initiator;
+    streams[tag].length = length;
+    streams[tag].next_byte = 0;
+    streams[tag].offset = random_word() & 32'hFFFF_FFFC;
+    streams[tag].ssp_tag = 16'(serial);
+    streams[tag].tptt = 16'(serial) ^ 16'hC3C3;
+    p = make_open(tag, initiator, length, streams[tag].offset, streams[tag].ssp_tag, streams[tag].tptt);
+    p.serial = serial;
+    return p;
+  endfunction
+
+  function automatic sdp_packet special_stream(int tag, int initiator);
+    sdp_packet p;
+    streams[tag].serial = 16'h5A5A;
+    streams[tag].initiator = initiator;
+    streams[tag].length = 1 << 20;
+    streams[tag].next_byte = 0;
+    streams[tag].offset = 32'hFFFF_FC00;
+    streams[tag].ssp_tag = 16'h5A5A;
+    streams[tag].tptt = 16'hA5A5;
+    p = make_open(tag, initiator, 1 << 20, 32'hFFFF_FC00, 16'h5A5A, 16'hA5A5);
+    p.serial = 16'h5A5A;
+    return p;
+  endfunction
+
+  function automatic int frames_left(int tag);
+    return (streams[tag].length - streams[tag].next_byte + FRAME_BYTES - 1) / FRAME_BYTES;
+  endfunction
+
+  function automatic sdp_packet next_data(int tag);
+    int bytes = streams[tag].length - streams[tag].next_byte;
+    sdp_packet p;
+    if (bytes > FRAME_BYTES)
+      bytes = FRAME_BYTES;
+    p = make_data(tag, streams[tag].serial, streams[tag].next_byte, bytes);
+    streams[tag].next_byte += bytes;
+    return p;
+  endfunction
+
+  function automatic sdp_packet address_config();
+    sdp_packet p = make_config(REG_PORT0_ADDR, 32'h00A0_B1C2);
+    add_config_beat(p, REG_PORT1_ADDR, 32'h005D_6E7F);
+    for (int i = 0; i < 8; i++)
+      add_config_beat(p, REG_INIT_ADDR + i, 32'h0011_2030 * 32'(i + 1) ^ 32'h00F0_0F0F);
+    return p;
+  endfunction
+
+  // Interleaves the DATA packets of the given transfers, `active` at a time,
+  // each one opened when it joins.
+  task automatic queue_streams(int tags[$], int lengths[$], int initiators[$], int active, int limit_frames[$]);
+    int pending[$];
+    int running[$];
+    int sent_frames[64];
+    foreach (tags[i]) begin
+      pending.push_back(i);
+      sent_frames[tags[i]] = 0;
+    end
+    while (pending.size() > 0 || running.size() > 0) begin
+      while (running.size() < active && pending.size() > 0) begin
+        int i = pending.pop_front();
+        if (lengths[i] < 0)
+          bm_queue.push_back(special_stream(tags[i], initiators[i]));
+        else
+          bm_queue.push_back(open_stream(tags[i], initiators[i], lengths[i]));
+        running.push_back(i);
+      end
+      for (int r = 0; r < running.size(); r++) begin
+        int i = running[r];
+        int tag = tags[i];
+        bm_queue.push_back(next_data(tag));
+        sent_frames[tag]++;
+        if (frames_left(tag) == 0 || (limit_frames[i] > 0 && sent_frames[tag] >= limit_frames[i])) begin
+          running.delete(r);
+          r--;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit lanes_quiet();
+    for (int n = 0; n < 4; n++)
+      if (model.unanswered_of(n) != 0 || rx_count[n] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic show_state();
+    $display("state: %0d packets queued, %0d credits held, %0d tags live", bm_queue.size(), bm_credits,
+             model.live_count());
+    $display("  QUANTUM %0d, MAX_BURST %0d, CONNECT_LIMIT %0d, LANE_MAP %0d", model.quantum, model.max_burst,
+             model.connect_limit, model.lane_map);
+    foreach (model.live[t])
+      if (model.live[t] != null)
+        $display("  tag %0d initiator %0d: %0d of %0d bytes in, %0d frames staged, %0d sent, %0d ACKed%s",
+                 t, model.live[t].initiator, model.live[t].received, model.live[t].length,
+                 model.live[t].frames.size(), model.live[t].high, model.live[t].delivered,
+                 model.live[t].aborted ? ", aborted" : "");
+    for (int n = 0; n < 4; n++)
+      $display("  lane %0d: up %0d, connection state %0d to %0d, %0d unanswered, %0d dwords of a frame",
+               n, link_up[n], conn_state[n], conn_init[n], model.unanswered_of(n), rx_count[n]);
+  endtask
+
+  task automatic drain(int limit);
+    int start = cycle;
+    while (!(bm_queue.size() == 0 && !bm_busy && model.live_count() == 0 && lanes_quiet() &&
+             bm_credits == 8 * num_banks) && cycle - start < limit)
+      @(negedge clk);
+    if (cycle - start >= limit) begin
+      model.fail($sformatf("traffic not drained after %0d cycles", limit));
+      show_state();
+    end
+    wait_cycles(64);
+    model.drain_check(bm_credits, int'(crd_drops));
+  endtask
+
+  task automatic set_ack(int low, int high);
+    for (int n = 0; n < 4; n++) begin
+      ack_min[n] = low;
+      ack_max[n] = high;
+    end
+  endtask
+
+  task automatic finish_run();
+    int acks = 0;
+    int naks = 0;
+    int resends = 0;
+    int cdp_frames = 0;
+    int late = 0;
+    for (int n = 0; n < 4; n++) begin
+      acks += acks_sent[n];
+      naks += naks_sent[n];
+    end
+    $display("run %s: %0d cycles, %0d packets, %0d frames checked (%0d/%0d/%0d/%0d per lane), %0d ACK, %0d NAK",
+             test, cycle, bm_packets_sent, model.frames_checked, frames_on_lane[0], frames_on_lane[1],
+             frames_on_lane[2], frames_on_lane[3], acks, naks);
+    $display("run %s: %0d opens, %0d rejected, %0d closed, %0d remote closes, %0d drops, %0d crd_tag_done",
+             test, opens, rejects, closes, remote_closes, model.drops, model.tag_done_pulses);
+    foreach (model.transfers[i]) begin
+      resends += model.transfers[i].resends;
+      cdp_frames += model.transfers[i].cdp_frames;
+    end
+    for (int n = 0; n < 4; n++)
+      late += model.lanes[n].late_frames;
+    $display("run %s: %0d resends begun, %0d frames with CHANGING DATA POINTER, %0d frames sent after a NAK before the resend",
+             test, resends, cdp_frames, late);
+    if (empty_connections > 0)
+      $display("note: %0d connections opened and closed with no frame", empty_connections);
+    if (down_opens > 0)
+      $display("note: %0d connection requests on a lane that was down", down_opens);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    int mix[8] = '{4160, 1040, 16384, 8192, 4096, 12288, 2048, 5200};
+    int data_packets;
+    int frame_cycles = 0;
+    int special = 37;
+    bit ready;
+    set_ack(20, 500);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 64; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 8);
+      lengths.push_back(t == special ? -1 : mix[(t * 3 + t / 8) % 8]);
+      limits.push_back(t == special ? 6 : 0);
+    end
+    queue_streams(tags, lengths, initiators, 4, limits);
+    data_packets = 0;
+    foreach (bm_queue[i])
+      if (bm_queue[i].kind == TYPE_DATA)
+        data_packets++;
+    window_from_packets = data_packets * 15 / 100;
+    window_to_packets = data_packets;
+    max_cycles = 400000;
+
+    // the 1 MB transfer ends by TAG_ABORT once its six frames are ACKed
+    ready = 0;
+    while (!ready) begin
+      @(negedge clk);
+      ready = bm_queue.size() == 0 && model.live[special] != null && model.live[special].delivered == 6;
+    end
+    bm_queue.push_back(make_abort(special));
+    drain(60000);
+
+    for (int n = 0; n < 4; n++) begin
+      int lane_figure = payload_dwords[n] > 0 ? int'((open_cycles[n] * 256 + payload_dwords[n] - 1) / payload_dwords[n]) : 0;
+      int ideal = payload_dwords[n] > 0 ? int'((ideal_cycles[n] * 256 + payload_dwords[n] - 1) / payload_dwords[n]) : 0;
+      $display("lane %0d: %0d cycles connected, %0d payload dwords, %0d frames, %0d connections in %0d window cycles; %0d cycles per 256 dwords, %0d if sent back to back",
+               n, open_cycles[n], payload_dwords[n], window_frames[n], window_connections[n], window_cycles,
+               lane_figure, ideal);
+      $display("lane %0d: idle while connected: %0d cycles before the first frame, %0d between frames, %0d after the last",
+               n, head_cycles[n], gap_cycles[n], tail_cycles[n]);
+      if (lane_figure > frame_cycles)
+        frame_cycles = lane_figure;
+      if (payload_dwords[n] == 0)
+        model.fail($sformatf("lane %0d sent no payload in the steady-state window", n));
+    end
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE ingress_stalls %0d", ingress_stalls);
+    // frame_cycles is held to its limit by the sign-off's goal check, not here
+    if (ingress_stalls > 0)
+      model.fail($sformatf("ingress_stalls %0d over the limit of 0", ingress_stalls));
+    if (model.by_ssp.exists(16'h5A5A) && model.by_ssp[16'h5A5A].frames_sent < 6)
+      model.fail("the 1 MB transfer did not send its six frames");
+  endtask
+
+  // GO-BACK-N
+  task automatic run_nak();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    set_ack(20, 200);
+    for (int n = 0; n < 4; n++)
+      nak_armed[n] = 1;
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 12; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 4);
+      lengths.push_back(6144);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 8, limits);
+    wait_cycles(6000);
+    nak_armed[0] = 1;
+    nak_armed[2] = 1;
+    drain(40000);
+    $display("NAKs with four frames unanswered: %0d", naks_with_four);
+    if (naks_with_four < 3)
+      model.fail("case not reached: fewer than three NAKs of the first of four frames in flight");
+  endtask
+
+  // REMOTE CLOSE
+  task automatic run_remote_close();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    bit hit;
+    int start;
+    for (int n = 1; n < 4; n++)
+      test_down[n] = 1;
+    set_ack(20, 100);
+    ack_min[0] = 515;
+    ack_max[0] = 520;
+    bm_queue.push_back(address_config());
+    tags = '{2, 6, 14, 22};
+    initiators = '{2, 6, 6, 6};
+    lengths = '{8192, 6144, 6144, 6144};
+    limits = '{0, 0, 0, 0};
+    queue_streams(tags, lengths, initiators, 1, limits);
+
+    // close while initiator 2 has frames unanswered and initiator 6 more staged
+    hit = 0;
+    start = cycle;
+    while (!hit && cycle - start < 30000) begin
+      int staged_2 = 0;
+      int staged_6 = 0;
+      @(negedge clk);
+      foreach (model.transfers[i]) begin
+        if (model.transfers[i].initiator == 2)
+          staged_2 += model.transfers[i].frames.size() - model.transfers[i].high;
+        else
+          staged_6 += model.transfers[i].frames.size() - model.transfers[i].high;
+      end
+      hit = conn_state[0] == C_OPEN && conn_init[0] == 2 && model.lanes[0].fresh_count() >= 2 &&
+            rx_count[0] > 60 && rx_count[0] < 200 && staged_6 > staged_2 && staged_2 > 0;
+    end
+    if (!hit) begin
+      model.fail("case not reached: no moment with initiator 2 frames unanswered and initiator 6 ahead");
+      show_state();
+      finish_run();
+    end
+    remote_close_req[0] = 1;
+    wait_cycles(2);
+    ack_min[0] = 20;
+    ack_max[0] = 100;
+    $display("remote close at cycle %0d with %0d frames unanswered", cycle, remote_close_poisoned);
+    if (remote_close_poisoned < 2)
+      model.fail("case not reached: remote close with fewer than two frames unanswered");
+    drain(40000);
+  endtask
+
+  // LANE FAILURE
+  task automatic drop_lane_when_busy(int lane, int hold);
+    int start = cycle;
+    bit hit = 0;
+    ack_min[lane] = 500;
+    ack_max[lane] = 510;
+    while (!hit && cycle - start < 30000) begin
+      @(negedge clk);
+      hit = conn_state[lane] == C_OPEN && model.lanes[lane].fresh_count() >= 2 && rx_count[lane] > 30 &&
+            rx_count[lane] < 200;
+    end
+    if (!hit) begin
+      model.fail($sformatf("case not reached: lane %0d never had two frames unanswered and one in progress", lane));
+      show_state();
+      finish_run();
+    end
+    $display("lane %0d dropped at cycle %0d with %0d frames unanswered", lane, cycle, model.unanswered_of(lane));
+    test_down[lane] = 1;
+    ack_min[lane] = 20;
+    ack_max[lane] = 300;
+    wait_cycles(hold);
+    test_down[lane] = 0;
+  endtask
+
+  task automatic run_failover();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    failover_rule = 1;
+    set_ack(20, 300);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 8);
+      lengths.push_back(5120);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_lane_when_busy(0, 2500);
+    drain(40000);
+
+    // lane map 2 pairs lanes 0/3 and 1/2
+    bm_queue.push_back(make_config(REG_LANE_MAP, 2));
+    tags.delete();
+    for (int t = 16; t < 32; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_lane_when_busy(3, 2500);
+    drain(40000);
+    $display("frames moved to the partner lane: %0d", moved_frames);
+    if (moved_frames < 4)
+      model.fail("case not reached: fewer than two unanswered frames moved at each failure");
+  endtask
+
+  // PORT FAILURE
+  task automatic drop_port_when_busy();
+    int start = cycle;
+    bit hit = 0;
+    for (int n = 0; n < 2; n++) begin
+      ack_min[n] = 500;
+      ack_max[n] = 510;
+    end
+    while (!hit && cycle - start < 30000) begin
+      @(negedge clk);
+      hit = conn_state[0] == C_OPEN && conn_state[1] == C_OPEN && model.lanes[0].fresh_count() >= 2 &&
+            model.lanes[1].fresh_count() >= 2 && rx_count[0] > 30 && rx_count[0] < 200;
+    end
+    if (!hit) begin
+      model.fail("case not reached: lanes 0 and 1 never busy together");
+      show_state();
+      finish_run();
+    end
+    $display("port 0 dropped at cycle %0d with %0d and %0d frames unanswered", cycle, model.unanswered_of(0),
+             model.unanswered_of(1));
+    test_down[0] = 1;
+    wait_cycles(20);
+    test_down[1] = 1;
+    set_ack(20, 300);
+  endtask
+
+  task automatic run_port_down();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    failover_rule = 1;
+    set_ack(20, 300);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 8);
+      lengths.push_back(5120);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_port_when_busy();
+    wait_cycles(3000);
+    test_down[1] = 0;
+    wait_cycles(2000);
+    test_down[0] = 0;
+    drain(40000);
+    $display("frames parked: %0d", parked_frames);
+    if (parked_frames < 2)
+      model.fail("case not reached: fewer than two frames parked");
+  endtask
+
+  task automatic run_port_abort();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    int aborted[$];
+    failover_rule = 1;
+    set_ack(20, 300);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 8);
+      lengths.push_back(5120);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_port_when_busy();
+    wait_cycles(600);
+
+    // abort every tag whose frames are parked on port 0
+    foreach (model.transfers[i]) begin
+      ref_transfer t = model.transfers[i];
+      if (!t.ended && !t.dead && t.required_port == 0) begin
+        aborted.push_back(t.tag);
+        t.no_more_frames = 1;
+      end
+    end
+    foreach (aborted[a]) begin
+      for (int i = bm_queue.size() - 1; i >= 0; i--)
+        if (bm_queue[i].tag == aborted[a] && bm_queue[i].kind == TYPE_DATA)
+          bm_queue.delete(i);
+      bm_queue.push_back(make_abort(aborted[a]));
+    end
+    $display("aborted %0d tags with frames parked on port 0", aborted.size());
+    if (aborted.size() == 0) begin
+      model.fail("case not reached: no tag parked on port 0");
+      finish_run();
+    end
+    wait_cycles(1500);
+    foreach (aborted[a])
+      if (model.live[aborted[a]] != null) begin
+        model.fail($sformatf("tag %0d: no crd_tag_done 1500 cycles after TAG_ABORT with its frames parked",
+                             aborted[a]));
+      end
+    test_down[1] = 0;
+    wait_cycles(200);
+    test_down[0] = 0;
+    tags.delete();
+    for (int t = 16; t < 24; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drain(40000);
+  endtask
+
+  // REJECTED OPENS
+  task automatic run_reject();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    bit done_5;
+    reject_rule = 1;
+    for (int n = 1; n < 4; n++)
+      test_down[n] = 1;
+    set_ack(20, 100);
+    reject_left[3] = 1000;
+    bm_queue.push_back(address_config());
+    tags = '{3, 5};
+    initiators = '{3, 5};
+    lengths = '{4096, 4096};
+    limits = '{0, 0};
+    queue_streams(tags, lengths, initiators, 1, limits);
+    done_5 = 0;
+    while (!done_5 && cycle < 40000) begin
+      @(negedge clk);
+      foreach (model.transfers[i])
+        if (model.transfers[i].tag == 5 && model.transfers[i].delivered == 4)
+          done_5 = 1;
+    end
+    reject_left[3] = 2;
+    drain(20000);
+    $display("rejections %0d, then another initiator %0d times, the same one %0d times",
+             rejects, open_other_after_reject, open_same_after_reject);
+    if (rejects < 3 || open_other_after_reject < 1 || open_same_after_reject < 1)
+      model.fail("case not reached: rejections with and without another initiator waiting");
+  endtask
+
+  // CONFIGURATION IN MID-TRAFFIC
+  task automatic run_config();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    sdp_packet plan[$];
+    sdp_packet burst_on;
+    sdp_packet burst_off;
+    sdp_packet mixed;
+    int data_seen = 0;
+    empty_rule = 1;
+    set_ack(20, 200);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 8; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 4);
+      lengths.push_back(6144);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 8, limits);
+
+    // insert the writes between DATA packets
+    burst_on = make_config(REG_MAX_BURST, 512);
+    mixed = make_config(REG_QUANTUM, 2048);
+    add_config_beat(mixed, 8'h06, 5);
+    add_config_beat(mixed, REG_MAX_BURST, 0);
+    burst_off = mixed;
+    plan = bm_queue;
+    bm_queue.delete();
+    foreach (plan[i]) begin
+      bm_queue.push_back(plan[i]);
+      if (plan[i].kind == TYPE_DATA) begin
+        data_seen++;
+        if (data_seen == 10)
+          bm_queue.push_back(burst_on);
+        if (data_seen == 22)
+          bm_queue.push_back(make_config(REG_QUANTUM, 0));
+        if (data_seen == 34) begin
+          bm_queue.push_back(mixed);
+          bm_queue.push_back(make_config(REG_LANE_MAP, 3));
+        end
+        if (data_seen == 40)
+          bm_queue.push_back(make_config(REG_CONNECT_LIMIT, 400));
+      end
+    end
+    while (burst_on.sent_cycle < 0)
+      @(negedge clk);
+    burst_from = burst_on.sent_cycle + 20;
+    while (burst_off.sent_cycle < 0)
+      @(negedge clk);
+    burst_until = burst_off.sent_cycle;
+    drain(60000);
+    $display("connections opened under MAX_BURST 512: %0d; empty connections: %0d", burst_connections,
+             empty_connections);
+    if (burst_connections < 4)
+      model.fail("case not reached: fewer than four connections under MAX_BURST 512");
+    if (model.drops != 2)
+      model.fail($sformatf("bench: expected two refused CONFIG beats, the model counted %0d", model.drops));
+  endtask
+
+  // TAG REUSE AND MALFORMED PACKETS
+  task automatic run_reuse();
+    sdp_packet p;
+    bit quiet;
+    set_ack(20, 100);
+    bm_queue.push_back(address_config());
+
+    // malformed packets
+    bm_queue.push_back(make_data(40, 900, 0, 256));
+    bm_queue.push_back(open_stream(41, 1, 2048));
+    bm_queue.push_back(make_data(41, streams[41].serial, 0, 512));
+    bm_queue.push_back(next_data(41));
+    bm_queue.push_back(next_data(41));
+    bm_queue.push_back(open_stream(42, 2, 400));
+    bm_queue.push_back(make_data(42, streams[42].serial, 0, 448));
+    bm_queue.push_back(next_data(42));
+    bm_queue.push_back(open_stream(43, 3, 1012));
+    p = make_data(43, streams[43].serial, 0, 1012);
+    p.last_keep = 16'h00F0;
+    bm_queue.push_back(p);
+    bm_queue.push_back(next_data(43));
+    bm_queue.push_back(make_open(44, 4, 0, 0, 16'hF000, 0));
+    bm_queue.push_back(make_open(44, 4, 6, 0, 16'hF001, 0));
+    p = make_open(44, 4, 64, 0, 16'hF002, 0);
+    p.beats.push_back(128'h0);
+    bm_queue.push_back(p);
+    bm_queue.push_back(make_abort(45));
+    p = make_abort(41);
+    p.beats.push_back(128'h0);
+    bm_queue.push_back(p);
+    bm_queue.push_back(open_stream(46, 5, 8192));
+    bm_queue.push_back(next_data(46));
+    bm_queue.push_back(next_data(46));
+    bm_queue.push_back(next_data(46));
+    bm_queue.push_back(make_abort(46));
+    p = make_abort(46);
+    p.glued = 1;
+    bm_queue.push_back(p);
+    bm_queue.push_back(next_data(46));
+    quiet = 0;
+    while (!quiet && cycle < 30000) begin
+      @(negedge clk);
+      quiet = bm_queue.size() == 0 && !bm_busy && model.live_count() == 0;
+    end
+    bm_queue.push_back(make_data(41, streams[41].serial, 0, 1024));
+    drain(10000);
+    $display("malformed packets: %0d drops", model.drops);
+    if (model.drops != 12)
+      model.fail($sformatf("bench: expected 12 drops from the malformed packets, the model counted %0d", model.drops));
+
+    // each tag again in the cycle after its last DATA and after its crd_tag_done
+    for (int group = 0; group < 8; group++) begin
+      bit all_reopened;
+      for (int t = 8 * group; t < 8 * group + 8; t++) begin
+        bm_queue.push_back(open_stream(t, t % 8, 512));
+        bm_queue.push_back(next_data(t));
+        p = make_open(t, t % 8, 512, 0, 16'hE000 + 16'(t), 0);
+        p.glued = 1;
+        bm_queue.push_back(p);
+      end
+      for (int t = 8 * group; t < 8 * group + 8; t++) begin
+        reopen[t] = open_stream(t, (t + 3) % 8, 256);
+        reopen_done_cycle[t] = -1;
+      end
+      all_reopened = 0;
+      while (!all_reopened && cycle < max_cycles) begin
+        @(negedge clk);
+        all_reopened = 1;
+        for (int t = 8 * group; t < 8 * group + 8; t++)
+          if (reopen[t] != null || bm_queue.size() != 0 || bm_busy)
+            all_reopened = 0;
+      end
+      for (int t = 8 * group; t < 8 * group + 8; t++)
+        bm_queue.push_back(next_data(t));
+      drain(10000);
+    end
+    $display("TAG_OPEN after the last DATA: %0d glued, %0d late; after crd_tag_done: %0d next cycle, %0d late",
+             glue_hits, glue_misses, reopen_hits, reopen_misses);
+    if (glue_hits < 64 || reopen_hits < 64 || glue_misses + reopen_misses > 0)
+      model.fail("case not reached: not every tag was reused in the cycle after its last DATA and its crd_tag_done");
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  task automatic run_reset();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    set_ack(20, 300);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 8);
+      lengths.push_back(4096);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 8, limits);
+    follow_reset[3] = 0;
+    reset_armed = 1;
+    while (!reset_taken && cycle < 30000)
+      @(negedge clk);
+    if (!reset_taken) begin
+      model.fail("case not reached: no reset at beat 40 of a DATA packet with a frame half sent");
+      show_state();
+      finish_run();
+    end
+
+    // the same traffic with new transfers, offered as soon as tready rises
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++)
+      lengths[t] = 3072 + 1024 * (t % 3);
+    queue_streams(tags, lengths, initiators, 8, limits);
+    while (rst_n == 1'b0 || !bm_started)
+      @(negedge clk);
+    wait_cycles(1500);
+    test_down[3] = 1;
+    wait_cycles(16);
+    test_down[3] = 0;
+    follow_reset[3] = 1;
+    drain(40000);
+    $display("reset: partial packet %0d, partial frame %0d, crd_init at %0d, first beat taken at %0d",
+             reset_hit_partial_packet, reset_hit_partial_frame, crd_init_cycle, first_beat_cycle);
+    if (first_beat_cycle != crd_init_cycle + 1)
+      model.fail("the beat offered in the first cycle of s_axis_tready was not taken then");
+    if (!reset_hit_partial_frame)
+      model.fail("case not reached: no frame half sent at the reset");
+  endtask
+
+  // RANDOM BACKPRESSURE
+  task automatic run_backpressure();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    int mix[8] = '{4160, 1040, 3072, 2048, 8192, 512, 64, 5200};
+    set_ack(20, 500);
+    nak_percent = 3;
+    bm_gap_percent = 30;
+    answer_delay_max = 12;
+    for (int n = 0; n < 4; n++)
+      tready_percent[n] = 60;
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 24; t++) begin
+      tags.push_back(t);
+      initiators.push_back((t * 5) % 8);
+      lengths.push_back(mix[t % 8]);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drain(80000);
+  endtask
+
+  // CHAIN RACE
+  // The dispatch of a staged frame waits for connN_opened, so holding the
+  // answer places that dispatch against the last beat of the next packet.
+  task automatic run_chain_race();
+    int offsets = 0;
+    set_ack(20, 60);
+    hold_answers = 1;
+    bm_queue.push_back(address_config());
+    for (int rep = 0; rep < 31; rep++) begin
+      int offset = rep - 6;
+      int initiator = rep % 8;
+      int lane = -1;
+      int start;
+      int now;
+      sdp_packet second;
+      while (!(bm_queue.size() == 0 && !bm_busy && lanes_quiet() && model.live_count() == 0 &&
+               conn_state[0] == C_IDLE && conn_state[1] == C_IDLE && conn_state[2] == C_IDLE &&
+               conn_state[3] == C_IDLE) && cycle < max_cycles)
+        @(negedge clk);
+      bm_queue.push_back(open_stream(rep, initiator, 1040));
+      bm_queue.push_back(next_data(rep));
+      second = next_data(rep);
+      start = cycle;
+      while (lane < 0 && cycle - start < 5000) begin
+        @(negedge clk);
+        for (int n = 0; n < 4; n++)
+          if (conn_state[n] == C_OPENING && conn_init[n] == initiator && bm_queue.size() == 0 && !bm_busy)
+            lane = n;
+      end
+      if (lane < 0) begin
+        model.fail($sformatf("case not reached: no open to initiator %0d with one frame staged", initiator));
+        show_state();
+        finish_run();
+      end
+
+      // the second packet's only beat is taken at now + 41, connN_opened is
+      // seen at now + 41 - offset
+      now = cycle;
+      second.start_at = now + 40;
+      bm_queue.push_back(second);
+      for (int n = 0; n < 4; n++)
+        if (conn_state[n] == C_OPENING)
+          conn_answer_at[n] = now + 40 - offset;
+      wait_cycles(50);
+      if (second.sent_cycle == now + 41)
+        offsets++;
+      for (int n = 0; n < 4; n++)
+        if (conn_state[n] == C_OPENING && conn_answer_at[n] > cycle + 1000)
+          conn_answer_at[n] = cycle;
+    end
+    hold_answers = 0;
+    for (int n = 0; n < 4; n++)
+      if (conn_state[n] == C_OPENING)
+        conn_answer_at[n] = cycle;
+    drain(20000);
+    $display("last beat of the next packet placed from 6 before to 24 after connN_opened: %0d of 31 placed", offsets);
+    if (offsets != 31)
+      model.fail("case not reached: not every offset of the last beat against the dispatch was placed");
+  endtask
+
+  // RUNS
+  bit setup_done = 0;
+
+  initial begin
+    wait (setup_done);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "nak") begin
+      run_nak();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "remote_close") begin
+      run_remote_close();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "failover") begin
+      run_failover();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "port_down") begin
+      run_port_down();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "port_abort") begin
+      run_port_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "reject") begin
+      run_reject();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "config") begin
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "reuse") begin
+      run_reuse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "reset") begin
+      run_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "chain_race") begin
+      run_chain_race();
+      finish_run();
+    end
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("num_banks=%d", num_banks));
+    trace = $test$plusargs("trace");
+    random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    model = new(num_banks);
+    for (int n = 0; n < 4; n++) begin
+      tready_percent[n] = 100;
+      ack_min[n] = 20;
+      ack_max[n] = 100;
+      follow_reset[n] = 1;
+      retrain[n] = 24 + 8 * n;
+      expect_dest[n] = -1;
+      last_reject_cycle[n] = -100000;
+      last_reject_dest[n] = -1;
+      conn_end_cycle[n] = -100;
+    end
+    foreach (reopen_done_cycle[t])
+      reopen_done_cycle[t] = -1;
+    $display("run %s: NUM_BANKS %0d, clock %0.3f ns", test, num_banks, period_ns);
+
+    // power-on reset
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+
+    setup_done = 1;
+    if (!(test inside {"workload", "nak", "remote_close", "failover", "port_down", "port_abort", "reject",
+                       "config", "reuse", "reset", "backpressure", "chain_race"})) begin
+      model.fail($sformatf("unknown test %s", test));
+      finish_run();
+    end
+  end
+
+endmodule
