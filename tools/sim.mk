@@ -1,0 +1,118 @@
+SDP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_WORK ?= $(SDP_ROOT)/build/tb
+
+SIM_RTL := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv %/sdp_top.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard $(SDP_ROOT)/models/*.v))
+BENCH_FILES := $(SDP_ROOT)/tb/sdp_ref_pkg.sv $(SDP_ROOT)/tb/sdp_tb.sv
+BENCH_TESTS := workload nak remote_close failover port_down port_abort reject config reuse reset backpressure chain_race
+PERIOD_NS := 0.889
+BENCH_SECONDS := 15
+
+# Warnings stop nothing, as in sign-off, and the build stays at four jobs.
+# The generated C++ is split so that those jobs share it; unsplit, it took
+# about fifteen minutes to compile.
+VERILATOR_FLAGS := --binary --timing -j 4 --output-split 20000 --output-split-cfuncs 2000 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	--timescale 1ns/1ps
+
+.PHONY: bench bench-build bank-latency bank-latency-bad xcheck xcheck-bad bank-sweep bench-json
+
+# TESTBENCH
+$(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(SIM_WORK)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sdp_tb -Mdir $(SIM_WORK)/bench -o Vsdp_tb \
+		$(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) > $(SIM_WORK)/bench.build.log 2>&1 \
+		|| (tail -30 $(SIM_WORK)/bench.build.log; exit 1)
+
+bench-build: $(SIM_WORK)/bench/Vsdp_tb
+
+bench: bench-build
+	@cd $(SDP_ROOT) && fails=0; start=$$(date +%s.%N); \
+	for t in $(BENCH_TESTS); do \
+		t0=$$(date +%s.%N); \
+		$(SIM_WORK)/bench/Vsdp_tb +test=$$t +period_ns=$(PERIOD_NS) > $(SIM_WORK)/run_$$t.log 2>&1; \
+		t1=$$(date +%s.%N); \
+		last=$$(grep -v '^- ' $(SIM_WORK)/run_$$t.log | tail -1); \
+		printf '%-14s %6.2f s  %s\n' $$t $$(echo "$$t1 - $$t0" | bc) "$$last"; \
+		grep -h '^FIGURE' $(SIM_WORK)/run_$$t.log || true; \
+		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
+	done; \
+	printf 'all runs %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$fails; \
+	[ $$fails -eq 0 ]
+
+# BANK LATENCY
+# The planned bank count and both ends of the allowed range.
+LATENCY_BANKS := 12 10 14
+
+$(SIM_WORK)/latency_%/Vbank_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SDP_ROOT)/tests/bank_latency_tb.sv
+	@mkdir -p $(SIM_WORK)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bank_latency_tb -GNUM_BANKS=$* -Mdir $(SIM_WORK)/latency_$* \
+		-o Vbank_latency_tb $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/tests/bank_latency_tb.sv \
+		> $(SIM_WORK)/latency_$*.build.log 2>&1 || (tail -30 $(SIM_WORK)/latency_$*.build.log; exit 1)
+
+bank-latency: $(foreach banks,$(LATENCY_BANKS),$(SIM_WORK)/latency_$(banks)/Vbank_latency_tb)
+	@fails=0; for banks in $(LATENCY_BANKS); do \
+		$(SIM_WORK)/latency_$$banks/Vbank_latency_tb > $(SIM_WORK)/bank_latency_$$banks.log 2>&1; \
+		grep -v '^- ' $(SIM_WORK)/bank_latency_$$banks.log; \
+		grep -v '^- ' $(SIM_WORK)/bank_latency_$$banks.log | tail -1 | grep -qx 'BENCH PASS' || fails=$$((fails + 1)); \
+	done; [ $$fails -eq 0 ]
+
+# The same reads held to five cycles must fail.
+bank-latency-bad: $(SIM_WORK)/latency_12/Vbank_latency_tb
+	@$(SIM_WORK)/latency_12/Vbank_latency_tb +latency=5 > $(SIM_WORK)/bank_latency_bad.log 2>&1; \
+	if grep -v '^- ' $(SIM_WORK)/bank_latency_bad.log | tail -1 | grep -q 'BENCH FAIL'; then \
+		echo 'bank latency bench fails against a five-cycle budget, as it must'; \
+	else echo 'bank latency bench passed a five-cycle budget'; exit 1; fi
+
+# FOUR-STATE CHECK
+XCHECK_FILES := $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SDP_ROOT)/tests/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(SIM_WORK)/xcheck
+	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 \
+		$(XCHECK_FILES) > xcheck.log 2>&1; status=$$?; tail -3 xcheck.log; \
+		[ $$status -eq 0 ] && tail -1 xcheck.log | grep -qx 'BENCH PASS'
+
+# The same check with reset never applied must fail.
+xcheck-bad:
+	@mkdir -p $(SIM_WORK)/xcheck
+	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 +no_reset \
+		$(XCHECK_FILES) > xcheck_bad.log 2>&1; status=$$?; tail -3 xcheck_bad.log; \
+		if [ $$status -ne 0 ] || tail -1 xcheck_bad.log | grep -q 'BENCH FAIL'; then \
+			echo 'xcheck without reset fails, as it must'; \
+		else echo 'xcheck without reset passed'; exit 1; fi
+
+# OTHER BANK COUNTS
+# The bench may not override parameters, so each count gets a copy of the
+# top with another default.
+SWEEP_BANKS := 10 14
+
+.SECONDARY: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/sdp_top.sv)
+
+$(SIM_WORK)/banks_%/sdp_top.sv: $(SDP_ROOT)/rtl/sdp_top.sv
+	@mkdir -p $(dir $@)
+	sed 's/parameter int NUM_BANKS = [0-9]*/parameter int NUM_BANKS = $*/' $< > $@
+	@grep -q 'parameter int NUM_BANKS = $*' $@
+
+$(SIM_WORK)/banks_%/Vsdp_tb: $(SIM_WORK)/banks_%/sdp_top.sv $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sdp_tb -Mdir $(SIM_WORK)/banks_$*/obj -o ../Vsdp_tb \
+		$(SIM_MODELS) $(SIM_RTL) $< $(BENCH_FILES) > $(SIM_WORK)/banks_$*/build.log 2>&1 \
+		|| (tail -30 $(SIM_WORK)/banks_$*/build.log; exit 1)
+
+bank-sweep: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
+	@cd $(SDP_ROOT) && fails=0; for banks in $(SWEEP_BANKS); do \
+		$(SIM_WORK)/banks_$$banks/Vsdp_tb +test=workload +num_banks=$$banks +period_ns=$(PERIOD_NS) \
+			> $(SIM_WORK)/banks_$$banks/workload.log 2>&1; \
+		last=$$(grep -v '^- ' $(SIM_WORK)/banks_$$banks/workload.log | tail -1); \
+		echo "NUM_BANKS $$banks: $$(grep -h '^FIGURE' $(SIM_WORK)/banks_$$banks/workload.log | tr '\n' ' ')$$last"; \
+		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
+	done; [ $$fails -eq 0 ]
+
+# BENCH ENTRY OF design.json
+bench-json:
+	@mkdir -p $(SIM_WORK)
+	@printf '{"top": "sdp_tb", "files": ["tb/sdp_ref_pkg.sv", "tb/sdp_tb.sv"], "inc": [], "data": [],\n' > $(SIM_WORK)/bench.json
+	@printf ' "timescale": "1ns/1ps", "seconds": $(BENCH_SECONDS),\n "plusargs": [%s]}\n' \
+		"$$(for t in $(BENCH_TESTS); do printf '"+test=%s", ' $$t; done | sed 's/, $$//')" >> $(SIM_WORK)/bench.json
+	@cat $(SIM_WORK)/bench.json
