@@ -1,0 +1,48 @@
+SDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SDP_TOP := sdp_top
+THREADS ?= 8
+RTL_FILES := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
+FLOW_WORK := $(SDP_ROOT)/build/flow
+SIGNOFF_CONFIG := signoff/sdp.toml
+
+.DEFAULT_GOAL := placed
+
+include $(SDP_ROOT)/tools/flow.mk
+include $(SDP_ROOT)/tools/sim.mk
+include $(SDP_ROOT)/model/model.mk
+-include $(SDP_ROOT)/tests/scan/scan.mk
+-include $(SDP_ROOT)/tools/scan.mk
+
+# UNIT TESTBENCHES
+UNIT_BENCHES := sdp_datapath sdp_ingress sdp_sched sdp_fb
+UNIT_WORK := $(SDP_ROOT)/build/unit
+
+.PHONY: units $(addprefix unit-,$(UNIT_BENCHES))
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(UNIT_WORK)/$*
+	cd $(SDP_ROOT) && $(VERILATOR) --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $*_tb -f tests/unit/$*.f -Mdir $(UNIT_WORK)/$* -o sim > $(UNIT_WORK)/$*/build.log 2>&1 \
+		|| (tail -20 $(UNIT_WORK)/$*/build.log; exit 1)
+	cd $(SDP_ROOT) && $(UNIT_WORK)/$*/sim +verilator+seed+1 > $(UNIT_WORK)/$*/run.log 2>&1; \
+		grep -q '^UNIT PASS' $(UNIT_WORK)/$*/run.log || (tail -20 $(UNIT_WORK)/$*/run.log; exit 1)
+	@grep '^UNIT' $(UNIT_WORK)/$*/run.log
+
+# SIGN-OFF
+# Each run of the sign-off command gets its own output folder, since a run empties it.
+.PHONY: signoff-function signoff-early signoff
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: placed
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff: finish routed
+	signoff run $(SIGNOFF_CONFIG)
+
+# CHECKS RUN ON EVERY LANDING
+.PHONY: test
+test:
+	bash $(SDP_ROOT)/tests/run_checks.sh
+

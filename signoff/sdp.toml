@@ -1,0 +1,59 @@
+include = "signoff/sdp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/sdp_top.v"
+def = "build/flow/routed.def"
+gds = "build/flow/results/asap7/sdp/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The locked limits give the functional budgets. This entry adds the stated driver and load for every
+# port, clk included, and the least budget for the scan ports and for shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; the RTL holds the scan ports, with scan_out tied low"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and reaches only the two-flop synchronizer u_rst.u_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode takes rst_n around the synchronizer straight into the reset tree, which scan holds static"
