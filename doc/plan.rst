@@ -37,7 +37,13 @@ sdp_reset       reset synchroniser and reset tree                          under
 =============== ========================================================== =========
 
 The cell counts are plan estimates and add up to about 56k before scan. The
-first synthesis replaces them. SRAMs, the clock gate and the synchroniser sit
+first synthesis of the whole RTL (run synth-n12) gave 87,812 cells, 27,040 of
+them registers, because the flop tables below came out larger than planned
+(frame builders 10.9k registers, scheduler 6.4k, ingress 3.3k). At
+``NUM_BANKS`` = 10 the count is 82,700 (run synth-n10), so no bank count in
+the allowed range comes near 50,000. We keep ``NUM_BANKS`` at 12, the count
+that the requirements, the floorplan ring and the per-bank report are built
+for, and that leaves 28 spare staging lines against 12 at 10 banks. SRAMs, the clock gate and the synchroniser sit
 behind the wrappers ``sdp_sram_sp``, ``sdp_sram_2p``, ``sdp_clock_gate`` and
 ``sdp_sync``.
 
@@ -326,11 +332,13 @@ the macro area:
 
   A_macro = 12 x 16.72 x 42.0 + 8 x 16.72 x 21.6 + 8.36 x 28.0 = 11,550 um2
 
-The plan estimates A_cells at about 7,900 um2 (50,000 cells at 0.16 um2),
-which gives 19,450 um2 and a side of about 193 um. Both figures are the
-plan's estimate until the first synthesis runs. The flow then computes the
-side from the netlist, counting each plain flop at the area of its scan flop,
-and rounds it up to a whole row (0.27 um). Each 1,000 um2 of cells adds about
+The plan estimated A_cells at about 7,900 um2 (50,000 cells at 0.16 um2),
+which gave 19,450 um2 and a side of about 193 um. The first synthesis gave
+13,581 um2 of cells. The flow computes the side from the netlist, counting
+each plain flop at the area of its scan flop, and rounds it up to a whole row
+(0.27 um). For that netlist the core side is 229.5 um and the die 231.7 um,
+with 52.0% utilization at the start and 53.5% after placement (run place-3).
+The outline is fixed at RTL freeze from the netlist of that time. Each 1,000 um2 of cells adds about
 5 um. At N = 10 or 14 the side moves by about 7 um and the ring is
 re-planned.
 

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are
+setup at SS with the flow's constraints (5% derates, 27 ps uncertainty),
+hold is at the fast corner where the run reached the clock tree, and area
+is standard-cell area without taps. Commits are those of the RTL and flow
+that the run used; runs made while the RTL was still being completed name
+the nearest commit and say so in their record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-n12
+     - e10793b
+     - synthesis, 87,812 cells
+     - -7 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 13,581
+     - synth-trial.rst
+   * - synth-n10
+     - e10793b
+     - synthesis, 82,700 cells
+     - -12 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 13,237
+     - synth-trial.rst
+   * - place-1
+     - before e10793b
+     - global placement
+     - -55.4
+     - -163.1
+     - -9.9 (SS, no repair)
+     - 
+     - 
+     - 16,749
+     - place-trial.rst
+   * - place-2
+     - before e10793b
+     - global placement
+     - -49.9
+     - -268.7
+     - -10.0 (SS, no repair)
+     - 
+     - 
+     - 16,688
+     - place-trial.rst
+   * - place-3
+     - e10793b
+     - global placement
+     - +2.9
+     - 0
+     - -10.3 (SS, no repair)
+     - 0.099 (placement)
+     - 
+     - 16,641
+     - place-trial.rst
