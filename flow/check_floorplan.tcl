@@ -61,6 +61,30 @@ foreach macro $macros {
 }
 judge "macros upright" [expr {![llength $turned]}] [expr {[llength $turned] ? $turned : "all R0 or MY"}]
 
+# The manufacturing grid of the kit is 1 nm.
+set illegal {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend illegal "$name outside the die"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal "$name [$macro getPlacementStatus]"
+    }
+    if {[$box xMin] % ($dbu / 1000) || [$box yMin] % ($dbu / 1000)} {
+        lappend illegal "$name off the grid"
+    }
+    foreach other $macros {
+        if {$other eq $macro || [string compare [$other getName] $name] < 0} { continue }
+        set them [$other getBBox]
+        if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+            lappend illegal "$name overlaps [$other getName]"
+        }
+    }
+}
+judge "macros legal" [expr {![llength $illegal]}] [expr {[llength $illegal] ? [lrange $illegal 0 4] : "inside the die, fixed, on the grid, no overlap"}]
+
 # KEEP-OUTS
 # No cell other than a tap or endcap within 2 um of a macro, no row within 2 um of one, no row under 14 um.
 set halo [expr {round(2.0 * $dbu)}]
