@@ -57,3 +57,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode takes rst_n around the synchronizer straight into the reset tree, which scan holds static"
+
+# DIRECTED RUNS
+[[extra_bench]]
+top = "sdp_tb"
+files = ["tb/sdp_ref_pkg.sv", "tb/sdp_tb.sv"]
+plusargs = ["+test=ring_stall", "+test=drr"]

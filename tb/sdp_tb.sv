@@ -204,6 +204,9 @@ module sdp_tb;
   int        acks_sent[4] = '{default: 0};
   int        naks_sent[4] = '{default: 0};
   int        naks_with_four = 0;        // NAK of the oldest of four frames sent or being sent
+  int        stall_at[4] = '{default: -1};   // dword count of a frame at which tready falls
+  int        stall_length[4] = '{default: 0};
+  int        stall_left[4] = '{default: 0};
 
   // PORT LAYER STATE
   localparam int C_IDLE    = 0;
@@ -245,6 +248,16 @@ module sdp_tb;
   int        burst_connections = 0;
   int        moved_frames = 0;
   int        parked_frames = 0;
+
+  // DEFICIT ROUND ROBIN CHECK
+  // Every frame of the checked tags is staged before the lane comes up, so
+  // the staged set is known at each dispatch and the lane sends in dispatch
+  // order.
+  bit        drr_on = 0;
+  int        drr_quantum = 1024;
+  int        drr_left[64] = '{default: 0};     // full frames still to send
+  int        drr_deficit[64] = '{default: 0};
+  int        drr_earns = 0;
 
   // THROUGHPUT WINDOW
   bit        window = 0;
@@ -432,6 +445,27 @@ module sdp_tb;
     resets++;
   endtask
 
+  function automatic void drr_frame(int tag, int bytes);
+    if (drr_left[tag] == 0) begin
+      model.fail($sformatf("tag %0d: frame beyond those staged for the round robin check", tag));
+      return;
+    end
+    if (drr_deficit[tag] < bytes) begin
+      foreach (drr_left[t])
+        if (drr_left[t] > 0 && drr_deficit[t] >= FRAME_BYTES)
+          model.fail($sformatf("tag %0d earned QUANTUM while tag %0d had deficit %0d for its next frame",
+                               tag, t, drr_deficit[t]));
+      foreach (drr_left[t])
+        if (drr_left[t] > 0)
+          drr_deficit[t] += drr_quantum;
+      drr_earns++;
+    end
+    drr_deficit[tag] -= bytes;
+    drr_left[tag]--;
+    if (drr_left[tag] == 0)
+      drr_deficit[tag] = 0;
+  endfunction
+
   // LINK LAYERS
   // The link layer throws away the frame it is receiving; its tag may then be
   // sent again with or without CHANGING DATA POINTER.
@@ -551,6 +585,8 @@ module sdp_tb;
       $display("%0d: lane %0d frame %s, %0d dwords, CDP %0d", cycle, n, text, count, words[2][16]);
     if (sent == null)
       return;
+    if (drr_on)
+      drr_frame(sent.transfer.tag, 4 * (count - HEADER_DWORDS));
     frames_on_lane[n]++;
     sent.due = cycle + random_range(ack_min[n], ack_max[n]);
     if (sent.due <= last_due[n])
@@ -624,6 +660,8 @@ module sdp_tb;
       rx_count[n]++;
       if (rx_count[n] > HEADER_DWORDS && window && conn_state[n] == C_OPEN)
         payload_dwords[n]++;
+      if (rx_count[n] == stall_at[n])
+        stall_left[n] = stall_length[n];
       if (rx_count[n] == HEADER_DWORDS + 257 && !rx_lost[n]) begin
         model.fail($sformatf("lane %0d: frame longer than 262 dwords", n));
         rx_too_long[n] = 1;
@@ -638,10 +676,14 @@ module sdp_tb;
     end
 
     // tready for the next cycle
-    if (!link_up[n])
+    if (!link_up[n]) begin
       lane_tready[n] <= 1'b1;
-    else
+    end else if (stall_left[n] > 0) begin
+      lane_tready[n] <= 1'b0;
+      stall_left[n]--;
+    end else begin
       lane_tready[n] <= (tready_percent[n] >= 100) ? 1'b1 : chance(tready_percent[n]);
+    end
   endtask
 
   task automatic response_tick(int n);
@@ -1118,6 +1160,26 @@ module sdp_tb;
     nak_armed[0] = 1;
     nak_armed[2] = 1;
     drain(40000);
+
+    // one frame a round, so the frames unanswered on a lane are of different tags
+    bm_queue.push_back(make_config(REG_QUANTUM, 1024));
+    tags.delete();
+    lengths.delete();
+    initiators.delete();
+    limits.delete();
+    for (int t = 12; t < 24; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 4);
+      lengths.push_back(8192);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 12, limits);
+    repeat (8) begin
+      wait_cycles(1200);
+      for (int n = 0; n < 4; n++)
+        nak_armed[n] = 1;
+    end
+    drain(40000);
     $display("NAKs with four frames unanswered: %0d", naks_with_four);
     if (naks_with_four < 3)
       model.fail("case not reached: fewer than three NAKs of the first of four frames in flight");
@@ -1230,28 +1292,30 @@ module sdp_tb;
   endtask
 
   // PORT FAILURE
-  task automatic drop_port_when_busy();
+  // The second lane falls 20 cycles after the first and holds the frames of both.
+  task automatic drop_port_when_busy(int first_lane = 0, int second_lane = 1);
     int start = cycle;
     bit hit = 0;
-    for (int n = 0; n < 2; n++) begin
-      ack_min[n] = 500;
-      ack_max[n] = 510;
-    end
+    ack_min[first_lane] = 500;
+    ack_max[first_lane] = 510;
+    ack_min[second_lane] = 500;
+    ack_max[second_lane] = 510;
     while (!hit && cycle - start < 30000) begin
       @(negedge clk);
-      hit = conn_state[0] == C_OPEN && conn_state[1] == C_OPEN && model.lanes[0].fresh_count() >= 2 &&
-            model.lanes[1].fresh_count() >= 2 && rx_count[0] > 30 && rx_count[0] < 200;
+      hit = conn_state[first_lane] == C_OPEN && conn_state[second_lane] == C_OPEN &&
+            model.lanes[first_lane].fresh_count() >= 2 && model.lanes[second_lane].fresh_count() >= 2 &&
+            rx_count[first_lane] > 30 && rx_count[first_lane] < 200;
     end
     if (!hit) begin
-      model.fail("case not reached: lanes 0 and 1 never busy together");
+      model.fail($sformatf("case not reached: lanes %0d and %0d never busy together", first_lane, second_lane));
       show_state();
       finish_run();
     end
-    $display("port 0 dropped at cycle %0d with %0d and %0d frames unanswered", cycle, model.unanswered_of(0),
-             model.unanswered_of(1));
-    test_down[0] = 1;
+    $display("lanes %0d and %0d dropped at cycle %0d with %0d and %0d frames unanswered", first_lane, second_lane,
+             cycle, model.unanswered_of(first_lane), model.unanswered_of(second_lane));
+    test_down[first_lane] = 1;
     wait_cycles(20);
-    test_down[1] = 1;
+    test_down[second_lane] = 1;
     set_ack(20, 300);
   endtask
 
@@ -1286,7 +1350,6 @@ module sdp_tb;
     int lengths[$];
     int initiators[$];
     int limits[$];
-    int aborted[$];
     failover_rule = 1;
     set_ack(20, 300);
     bm_queue.push_back(address_config());
@@ -1299,11 +1362,48 @@ module sdp_tb;
     queue_streams(tags, lengths, initiators, 6, limits);
     drop_port_when_busy();
     wait_cycles(600);
+    abort_parked(0);
+    test_down[1] = 0;
+    wait_cycles(200);
+    test_down[0] = 0;
+    tags.delete();
+    for (int t = 16; t < 24; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drain(40000);
 
-    // abort every tag whose frames are parked on port 0
+    // port 1, parked on lane 3
+    tags.delete();
+    for (int t = 24; t < 40; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_port_when_busy(2, 3);
+    wait_cycles(600);
+    abort_parked(1);
+    test_down[2] = 0;
+    wait_cycles(200);
+    test_down[3] = 0;
+
+    // port 0 again, parked on lane 0
+    tags.delete();
+    for (int t = 40; t < 56; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drop_port_when_busy(1, 0);
+    wait_cycles(600);
+    abort_parked(0);
+    test_down[0] = 0;
+    wait_cycles(200);
+    test_down[1] = 0;
+    drain(40000);
+  endtask
+
+  // Aborts every tag whose frames are parked on the port.
+  task automatic abort_parked(int port);
+    int aborted[$];
     foreach (model.transfers[i]) begin
       ref_transfer t = model.transfers[i];
-      if (!t.ended && !t.dead && t.required_port == 0) begin
+      if (!t.ended && !t.dead && t.required_port == port) begin
         aborted.push_back(t.tag);
         t.no_more_frames = 1;
       end
@@ -1314,9 +1414,9 @@ module sdp_tb;
           bm_queue.delete(i);
       bm_queue.push_back(make_abort(aborted[a]));
     end
-    $display("aborted %0d tags with frames parked on port 0", aborted.size());
+    $display("aborted %0d tags with frames parked on port %0d", aborted.size(), port);
     if (aborted.size() == 0) begin
-      model.fail("case not reached: no tag parked on port 0");
+      model.fail($sformatf("case not reached: no tag parked on port %0d", port));
       finish_run();
     end
     wait_cycles(1500);
@@ -1325,14 +1425,6 @@ module sdp_tb;
         model.fail($sformatf("tag %0d: no crd_tag_done 1500 cycles after TAG_ABORT with its frames parked",
                              aborted[a]));
       end
-    test_down[1] = 0;
-    wait_cycles(200);
-    test_down[0] = 0;
-    tags.delete();
-    for (int t = 16; t < 24; t++)
-      tags.push_back(t);
-    queue_streams(tags, lengths, initiators, 6, limits);
-    drain(40000);
   endtask
 
   // REJECTED OPENS
@@ -1427,6 +1519,23 @@ module sdp_tb;
       model.fail("case not reached: fewer than four connections under MAX_BURST 512");
     if (model.drops != 2)
       model.fail($sformatf("bench: expected two refused CONFIG beats, the model counted %0d", model.drops));
+
+    // one full frame and half of the next
+    burst_on = make_config(REG_MAX_BURST, 1536);
+    bm_queue.push_back(burst_on);
+    tags.delete();
+    for (int t = 8; t < 16; t++)
+      tags.push_back(t);
+    queue_streams(tags, lengths, initiators, 8, limits);
+    while (burst_on.sent_cycle < 0)
+      @(negedge clk);
+    burst_from = burst_on.sent_cycle + 20;
+    burst_until = -1;
+    burst_connections = 0;
+    drain(60000);
+    $display("connections opened under MAX_BURST 1536: %0d", burst_connections);
+    if (burst_connections < 4)
+      model.fail("case not reached: fewer than four connections under MAX_BURST 1536");
   endtask
 
   // TAG REUSE AND MALFORMED PACKETS
@@ -1641,6 +1750,79 @@ module sdp_tb;
       model.fail("case not reached: not every offset of the last beat against the dispatch was placed");
   endtask
 
+  // ROUND ROBIN AMONG TAGS OF ONE INITIATOR
+  // The frames are all staged while lane 0 is down; then the lane comes up
+  // alone and every dispatch is checked against the deficits.
+  task automatic drr_round(int tags[$], int frames, int quantum);
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    test_down[0] = 1;
+    bm_queue.push_back(make_config(REG_QUANTUM, quantum));
+    foreach (tags[i]) begin
+      lengths.push_back(frames * FRAME_BYTES);
+      initiators.push_back(2);
+      limits.push_back(0);
+      drr_left[tags[i]] = frames;
+      drr_deficit[tags[i]] = 0;
+    end
+    queue_streams(tags, lengths, initiators, tags.size(), limits);
+    while (bm_queue.size() != 0 || bm_busy)
+      @(negedge clk);
+    wait_cycles(100);
+    drr_quantum = quantum;
+    drr_earns = 0;
+    drr_on = 1;
+    test_down[0] = 0;
+    drain(40000);
+    drr_on = 0;
+    $display("round robin with QUANTUM %0d: %0d tags, %0d rounds", quantum, tags.size(), drr_earns);
+    foreach (tags[i])
+      if (drr_left[tags[i]] != 0)
+        model.fail($sformatf("tag %0d: %0d frames not seen in the round robin check", tags[i], drr_left[tags[i]]));
+  endtask
+
+  task automatic run_drr();
+    for (int n = 1; n < 4; n++)
+      test_down[n] = 1;
+    set_ack(20, 60);
+    bm_queue.push_back(address_config());
+    drr_round('{13, 21, 61, 30, 43, 5}, 4, 1024);
+    drr_round('{21, 61, 13}, 8, 4096);
+    drr_round('{61, 21, 40, 13}, 6, 2048);
+  endtask
+
+  // STALLS NEAR THE END OF A FRAME
+  // Lane 1 alone, its tready held low for a while at one dword of each frame,
+  // a dword later each time, while the next frames wait in its queue.
+  task automatic run_ring_stall();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    for (int n = 0; n < 4; n++)
+      if (n != 1)
+        test_down[n] = 1;
+    set_ack(20, 60);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 8; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t % 2);
+      lengths.push_back(12288);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 8, limits);
+    stall_length[1] = 300;
+    for (int p = 200; p <= 256; p++) begin
+      int frames = frames_on_lane[1];
+      stall_at[1] = HEADER_DWORDS + p;
+      while (frames_on_lane[1] == frames && cycle < max_cycles)
+        @(negedge clk);
+    end
+    stall_at[1] = -1;
+    drain(40000);
+  endtask
+
   // RUNS
   bit setup_done = 0;
 
@@ -1740,6 +1922,22 @@ module sdp_tb;
     end
   end
 
+  initial begin
+    wait (setup_done);
+    if (test == "ring_stall") begin
+      run_ring_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "drr") begin
+      run_drr();
+      finish_run();
+    end
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -1772,7 +1970,7 @@ module sdp_tb;
 
     setup_done = 1;
     if (!(test inside {"workload", "nak", "remote_close", "failover", "port_down", "port_abort", "reject",
-                       "config", "reuse", "reset", "backpressure", "chain_race"})) begin
+                       "config", "reuse", "reset", "backpressure", "chain_race", "ring_stall", "drr"})) begin
       model.fail($sformatf("unknown test %s", test));
       finish_run();
     end
