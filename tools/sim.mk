@@ -16,7 +16,7 @@ BENCH_SECONDS := 15
 VERILATOR_FLAGS := --binary --timing -j 4 --output-split 20000 --output-split-cfuncs 2000 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	--timescale 1ns/1ps
 
-.PHONY: bench bench-build bank-latency bank-latency-bad xcheck xcheck-bad bank-sweep bench-json
+.PHONY: bench bench-build bench-directed bank-latency bank-latency-bad xcheck xcheck-bad bank-sweep bench-json
 
 # TESTBENCH
 $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
@@ -27,9 +27,10 @@ $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $
 
 bench-build: $(SIM_WORK)/bench/Vsdp_tb
 
-bench: bench-build
+# Runs the tests given as the argument and fails if any of them fails.
+define run_bench
 	@cd $(SDP_ROOT) && fails=0; start=$$(date +%s.%N); \
-	for t in $(BENCH_TESTS); do \
+	for t in $(1); do \
 		t0=$$(date +%s.%N); \
 		$(SIM_WORK)/bench/Vsdp_tb +test=$$t +period_ns=$(PERIOD_NS) > $(SIM_WORK)/run_$$t.log 2>&1; \
 		t1=$$(date +%s.%N); \
@@ -40,6 +41,18 @@ bench: bench-build
 	done; \
 	printf 'all runs %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$fails; \
 	[ $$fails -eq 0 ]
+endef
+
+bench: bench-build
+	$(call run_bench,$(BENCH_TESTS))
+
+# DIRECTED RUNS
+# Sign-off runs these as a second bench of the same testbench, since the
+# first is at its limit of twelve runs.
+DIRECTED_TESTS := ring_stall drr
+
+bench-directed: bench-build
+	$(call run_bench,$(DIRECTED_TESTS))
 
 # BANK LATENCY
 # The planned bank count and both ends of the allowed range.
