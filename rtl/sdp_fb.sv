@@ -58,9 +58,11 @@ module sdp_fb
   output logic                      exp_valid,
   input  logic                      exp_ready,
   output frame_desc_t               exp_desc,
+  output logic                      exp_moving,   // a move to the partner has started and not ended
   input  logic                      imp_valid,
   output logic                      imp_ready,
   input  frame_desc_t               imp_desc,
+  input  logic                      imp_moving,   // the partner's move to this lane has not ended
 
   // FILL ENGINE AND CROSSBAR
   output logic                      fill_valid,
@@ -105,8 +107,9 @@ module sdp_fb
   end
 
   // LANE STATUS
-  // lane_ok also stays low until an export has emptied the queue, so that
-  // no tag is left split between the two lanes.
+  // A move to the partner runs until the queue is empty, whatever either
+  // lane does meanwhile, and lane_ok stays low until then, so no tag is
+  // left split between the two lanes and no move starts the other way.
   logic armed;
   logic up_ok;
   logic exporting;
@@ -122,6 +125,7 @@ module sdp_fb
   assign live     = conn_active && lane_ok;
   assign settled  = !lane_ok && !ok_d;
   assign exp_fire = exp_valid && exp_ready;
+  assign exp_moving = exporting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,7 +135,7 @@ module sdp_fb
       live_d    <= 1'b0;
     end else begin
       armed     <= armed || !up_q;
-      exporting <= exp_fire || (exporting && lq_count != 0 && !(up_ok && !exp_ready));
+      exporting <= exp_fire || (exporting && lq_count != 0);
       ok_d      <= lane_ok;
       live_d    <= live;
     end
@@ -225,6 +229,7 @@ module sdp_fb
     .ret_count      (ret_count),
     .ret_lines      (ret_lines),
     .lane_ok        (lane_ok),
+    .import_ok      (lane_ok || imp_moving),
     .settled        (settled),
     .rewind         (rewind),
     .start          (start),

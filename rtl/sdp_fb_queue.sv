@@ -30,6 +30,7 @@ module sdp_fb_queue
 
   // BUILDER CONTROL
   input  logic                      lane_ok,
+  input  logic                      import_ok,    // lane ok, or a move into it under way
   input  logic                      settled,      // lane not ok in this cycle and the last
   input  logic                      rewind,
   input  logic                      start,
@@ -154,7 +155,7 @@ module sdp_fb_queue
   assign exp_desc  = head;
 
   assign lq_count   = count + 5'(disp_held);
-  assign imp_ready  = lane_ok && !abort_busy && lq_count < 5'(LQ_DEPTH - 1);
+  assign imp_ready  = import_ok && !abort_busy && lq_count < 5'(LQ_DEPTH - 1);
   assign disp_ready = !disp_held && !abort_busy && lq_count < 5'(LQ_DEPTH);
   assign disp_load  = disp_valid && disp_ready;
 

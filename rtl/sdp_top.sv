@@ -223,6 +223,8 @@ module sdp_top
   // LANE TO LANE TRANSFER
   logic [3:0]              exp_valid;
   logic [3:0]              exp_ready;
+  logic [3:0]              exp_moving;
+  logic [3:0]              imp_moving;
   frame_desc_t [3:0]       exp_desc;
   logic [3:0]              imp_valid;
   logic [3:0]              imp_ready;
@@ -456,6 +458,7 @@ module sdp_top
     assign partner      = partner_of(2'(n), cfg_lane_map);
     assign imp_valid[n] = exp_valid[partner];
     assign imp_desc[n]  = exp_desc[partner];
+    assign imp_moving[n] = exp_moving[partner];
     assign exp_ready[n] = imp_ready[partner_of(2'(n), cfg_lane_map)];
 
     sdp_fb #(
@@ -507,9 +510,11 @@ module sdp_top
       .exp_valid      (exp_valid[n]),
       .exp_ready      (exp_ready[n]),
       .exp_desc       (exp_desc[n]),
+      .exp_moving     (exp_moving[n]),
       .imp_valid      (imp_valid[n]),
       .imp_ready      (imp_ready[n]),
       .imp_desc       (imp_desc[n]),
+      .imp_moving     (imp_moving[n]),
       .fill_valid     (fill_valid[n]),
       .fill_ready     (fill_ready[n]),
       .fill_lines     (fill_lines[n]),

@@ -81,6 +81,7 @@ module sdp_fb_tb;
   logic [1:0]                     exp_valid;
   logic [1:0]                     exp_ready;
   frame_desc_t [1:0]              exp_desc;
+  logic [1:0]                     exp_moving;
   logic [1:0]                     imp_valid;
   logic [1:0]                     imp_ready;
   frame_desc_t [1:0]              imp_desc;
@@ -164,6 +165,8 @@ module sdp_fb_tb;
       .exp_valid     (exp_valid[n]),
       .exp_ready     (exp_ready[n]),
       .exp_desc      (exp_desc[n]),
+      .exp_moving    (exp_moving[n]),
+      .imp_moving    (exp_moving[1 - n]),
       .imp_valid     (imp_valid[n]),
       .imp_ready     (imp_ready[n]),
       .imp_desc      (imp_desc[n]),
