@@ -62,4 +62,4 @@ reason = "in shift mode test_mode takes rst_n around the synchronizer straight i
 [[extra_bench]]
 top = "sdp_tb"
 files = ["tb/sdp_ref_pkg.sv", "tb/sdp_tb.sv"]
-plusargs = ["+test=ring_stall", "+test=drr"]
+plusargs = ["+test=ring_stall", "+test=drr", "+test=rebind", "+test=pair_cap", "+test=export_back", "+test=export_split"]

@@ -452,7 +452,7 @@ package sdp_ref_pkg;
     // FRAMES
     // Judges a complete frame taken by the link layer of a lane that is up and
     // inside a connection to conn_init. Returns the record put on the lane.
-    function ref_sent frame_taken(int lane, bit [31:0] words[$], int conn_init, int start_cycle,
+    function ref_sent frame_taken(int lane, bit [31:0] words[$], int conn_init, int start_cycle, int port,
                                   output string tag_text);
       ref_transfer t;
       ref_frame    f;
@@ -500,13 +500,13 @@ package sdp_ref_pkg;
 
       // header
       dest = init_addr[t.initiator];
-      source = port_addr[port_of_lane(lane, lane_map)];
+      source = port_addr[port];
       if (words[0] != {dest[7:0], dest[15:8], dest[23:16], 8'h01})
         fail($sformatf("lane %0d %s: header dword 0 %08h, expected type 01 and destination %06h",
                        lane, tag_text, words[0], dest));
       if (words[1] != {source[7:0], source[15:8], source[23:16], 8'h00})
         fail($sformatf("lane %0d %s: header dword 1 %08h, expected source %06h (port %0d)",
-                       lane, tag_text, words[1], source, port_of_lane(lane, lane_map)));
+                       lane, tag_text, words[1], source, port));
       if ((words[2] & ~32'h0001_0000) != 32'h0)
         fail($sformatf("lane %0d %s: header dword 2 %08h, only CHANGING DATA POINTER may be set",
                        lane, tag_text, words[2]));
@@ -538,6 +538,18 @@ package sdp_ref_pkg;
                        t.required_lane));
       if (t.required_port >= 0 && port_of_lane(lane, lane_map) != t.required_port)
         fail($sformatf("lane %0d %s: parked frames must stay on port %0d", lane, tag_text, t.required_port));
+
+      // A response still due on another lane means the tag has a frame in
+      // flight there, ignored responses included: they come before the ACK
+      // of any frame sent again on that lane.
+      for (int m = 0; m < 4; m++)
+        if (m != lane)
+          foreach (lanes[m].unanswered[i])
+            if (lanes[m].unanswered[i].transfer == t) begin
+              fail($sformatf("lane %0d %s: sent while frame %0d of the tag waits for a response on lane %0d",
+                             lane, tag_text, lanes[m].unanswered[i].index, m));
+              break;
+            end
       t.required_lane = -1;
       t.required_port = -1;
 

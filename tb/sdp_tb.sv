@@ -197,6 +197,7 @@ module sdp_tb;
   bit        rx_reported[4] = '{default: 0};
   bit        rx_too_long[4] = '{default: 0};
   bit        presented[4] = '{default: 0};
+  int        rx_port[4] = '{default: 0};       // port of the lane when the frame's first dword was offered
   bit        stalled[4] = '{default: 0};
   bit [31:0] stalled_data[4] = '{default: 0};
   bit        stalled_last[4] = '{default: 0};
@@ -580,7 +581,7 @@ module sdp_tb;
         model.frame_lost(words);
       return;
     end
-    sent = model.frame_taken(n, words, rx_init[n], rx_start[n], text);
+    sent = model.frame_taken(n, words, rx_init[n], rx_start[n], rx_port[n], text);
     if (trace)
       $display("%0d: lane %0d frame %s, %0d dwords, CDP %0d", cycle, n, text, count, words[2][16]);
     if (sent == null)
@@ -648,6 +649,8 @@ module sdp_tb;
     stalled[n] = valid && !ready;
     stalled_data[n] = data;
     stalled_last[n] = last;
+    if (valid && !presented[n])
+      rx_port[n] = port_of_lane(n, model.lane_map);
     if (valid)
       presented[n] = 1;
 
@@ -1823,6 +1826,204 @@ module sdp_tb;
     drain(40000);
   endtask
 
+  // DIRECTED RUN HELPERS
+  task automatic wait_frames(int lane, int count, int limit);
+    int start = cycle;
+    while (frames_on_lane[lane] < count && cycle - start < limit)
+      @(negedge clk);
+    if (frames_on_lane[lane] < count) begin
+      model.fail($sformatf("case not reached: lane %0d sent %0d frames, %0d expected", lane,
+                           frames_on_lane[lane], count));
+      show_state();
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_connected(int lane, int initiator, int limit);
+    int start = cycle;
+    while (!(conn_state[lane] == C_OPEN && conn_init[lane] == initiator) && cycle - start < limit)
+      @(negedge clk);
+    if (conn_state[lane] != C_OPEN || conn_init[lane] != initiator) begin
+      model.fail($sformatf("case not reached: lane %0d never connected to initiator %0d", lane, initiator));
+      show_state();
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_staged();
+    while (bm_queue.size() != 0 || bm_busy)
+      @(negedge clk);
+  endtask
+
+  // tready falls at dword 10 of the lane's next frame and stays low, so the
+  // link layer knows the tag of a frame cut by a lane failure
+  task automatic hold_lane(int lane);
+    stall_at[lane] = HEADER_DWORDS + 4;
+    stall_length[lane] = max_cycles;
+  endtask
+
+  task automatic release_lane(int lane);
+    stall_at[lane] = -1;
+    stall_left[lane] = 0;
+  endtask
+
+  // TAG BINDING ACROSS LANES
+  // Tag 20 is parked on port 0 while lane 2 connects to the same initiator
+  // and sends tag 43. Lane 0 then opens for the parked frames, so two lanes
+  // are connected to initiator 5, and tag 43 must stay on lane 2. Lane 2
+  // answers late, so a frame of tag 43 on lane 0 would pass one still due
+  // on lane 2.
+  task automatic run_rebind();
+    failover_rule = 1;
+    for (int n = 0; n < 4; n++)
+      test_down[n] = 1;
+    set_ack(20, 100);
+    ack_min[2] = 1500;
+    ack_max[2] = 1600;
+    bm_queue.push_back(address_config());
+    bm_queue.push_back(open_stream(20, 5, 4 * FRAME_BYTES));
+    repeat (4)
+      bm_queue.push_back(next_data(20));
+    wait_staged();
+    hold_lane(1);
+    test_down[1] = 0;
+    wait_connected(1, 5, 10000);
+    wait_cycles(600);
+    test_down[1] = 1;
+    wait_cycles(100);
+    release_lane(1);
+
+    bm_queue.push_back(open_stream(43, 5, 16 * FRAME_BYTES));
+    repeat (16)
+      bm_queue.push_back(next_data(43));
+    test_down[2] = 0;
+    wait_frames(2, 2, 10000);
+    test_down[0] = 0;
+    wait_connected(0, 5, 10000);
+    test_down[1] = 0;
+    drain(40000);
+    $display("tag 43: %0d frames on lane 0, %0d on lane 2", frames_on_lane[0] - 4, frames_on_lane[2]);
+  endtask
+
+  // MOVE BACK TO A RETURNING LANE
+  // Lane 3 moves a stalled queue to lane 2, which fails a few cycles into
+  // the move. Lane 3 comes back up at once, so the frames of both lanes
+  // belong on lane 3 while lane 2 stays down. The export_back run gives
+  // lane 3 one-frame transfers only. The export_split run gives it one
+  // transfer of eight frames, which the design cuts in two here and sends
+  // out of order, so that run is kept out of sign-off until the design
+  // is fixed.
+  task automatic run_export_back(bit one_tag);
+    int sent_before;
+    failover_rule = 1;
+    for (int n = 0; n < 4; n++)
+      test_down[n] = n != 2;
+    set_ack(20, 100);
+    bm_queue.push_back(address_config());
+    bm_queue.push_back(open_stream(51, 7, 16 * FRAME_BYTES));
+    repeat (16)
+      bm_queue.push_back(next_data(51));
+    wait_connected(2, 7, 10000);
+    hold_lane(3);
+    if (one_tag) begin
+      bm_queue.push_back(open_stream(50, 6, 8 * FRAME_BYTES));
+      repeat (8)
+        bm_queue.push_back(next_data(50));
+    end else begin
+      for (int t = 50; t < 58; t++) begin
+        bm_queue.push_back(open_stream(t, 6, FRAME_BYTES));
+        bm_queue.push_back(next_data(t));
+      end
+    end
+    wait_staged();
+    test_down[3] = 0;
+    wait_connected(3, 6, 10000);
+    wait_cycles(600);
+    $display("lane 3 down at cycle %0d, lane 2 three cycles later", cycle);
+    test_down[3] = 1;
+    wait_cycles(3);
+    test_down[2] = 1;
+    wait_cycles(3);
+    release_lane(3);
+    test_down[3] = 0;
+    sent_before = frames_on_lane[3];
+    wait_cycles(4000);
+    $display("lane 3 sent %0d frames while lane 2 was down", frames_on_lane[3] - sent_before);
+    if (frames_on_lane[3] - sent_before < 4)
+      model.fail($sformatf("lane 3 sent %0d frames in 4000 cycles while lane 2 was down; the frames of port 1 belong on lane 3",
+                           frames_on_lane[3] - sent_before));
+    test_down[2] = 0;
+    drain(40000);
+  endtask
+
+  // DISPATCH CAPS OF A LANE PAIR
+  // Under LANE_MAP 1 lanes 0 and 2 stall with six frames each and lane 0
+  // fails, so lane 2 holds the twelve frames of its pair. Lane 3, of the
+  // other pair, must still dispatch. Then LANE_MAP 0 pairs lane 2 with a
+  // stalled lane 3, whose failure fills lane 2 to 15 frames.
+  task automatic run_pair_cap();
+    int delivered;
+    failover_rule = 1;
+    for (int n = 0; n < 4; n++)
+      test_down[n] = 1;
+    set_ack(20, 100);
+    bm_queue.push_back(address_config());
+    bm_queue.push_back(make_config(REG_LANE_MAP, 1));
+
+    // six frames on each of lanes 2 and 0
+    hold_lane(2);
+    hold_lane(0);
+    bm_queue.push_back(open_stream(10, 2, 7 * FRAME_BYTES));
+    repeat (7)
+      bm_queue.push_back(next_data(10));
+    wait_staged();
+    test_down[2] = 0;
+    wait_connected(2, 2, 10000);
+    bm_queue.push_back(open_stream(11, 0, 7 * FRAME_BYTES));
+    repeat (7)
+      bm_queue.push_back(next_data(11));
+    wait_staged();
+    test_down[0] = 0;
+    wait_connected(0, 0, 10000);
+    wait_cycles(600);
+    $display("lane 0 dropped at cycle %0d, its frames move to lane 2", cycle);
+    test_down[0] = 1;
+    wait_cycles(600);
+
+    // lane 3 is paired with lane 1, which holds nothing
+    bm_queue.push_back(open_stream(12, 3, 4 * FRAME_BYTES));
+    repeat (4)
+      bm_queue.push_back(next_data(12));
+    test_down[3] = 0;
+    wait_cycles(3000);
+    delivered = model.live[12] == null ? 4 : model.live[12].delivered;
+    $display("lane 3 sent %0d frames while lane 2 held the frames of its pair", frames_on_lane[3]);
+    if (delivered < 4)
+      model.fail($sformatf("tag 12: %0d of 4 frames ACKed on lane 3 in 3000 cycles; lane 2's frames count only against lane 0",
+                           delivered));
+
+    // six more frames on lane 3, then lane 3 fails under LANE_MAP 0
+    hold_lane(3);
+    bm_queue.push_back(open_stream(14, 3, 6 * FRAME_BYTES));
+    repeat (6)
+      bm_queue.push_back(next_data(14));
+    wait_staged();
+    wait_cycles(600);
+    bm_queue.push_back(make_config(REG_LANE_MAP, 0));
+    wait_staged();
+    wait_cycles(20);
+    $display("lane 3 dropped at cycle %0d, its frames move to lane 2", cycle);
+    test_down[3] = 1;
+    wait_cycles(100);
+    release_lane(2);
+    wait_cycles(3000);
+    release_lane(0);
+    release_lane(3);
+    test_down[3] = 0;
+    test_down[0] = 0;
+    drain(40000);
+  endtask
+
   // RUNS
   bit setup_done = 0;
 
@@ -1938,6 +2139,38 @@ module sdp_tb;
     end
   end
 
+  initial begin
+    wait (setup_done);
+    if (test == "rebind") begin
+      run_rebind();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "pair_cap") begin
+      run_pair_cap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "export_back") begin
+      run_export_back(0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "export_split") begin
+      run_export_back(1);
+      finish_run();
+    end
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -1970,7 +2203,8 @@ module sdp_tb;
 
     setup_done = 1;
     if (!(test inside {"workload", "nak", "remote_close", "failover", "port_down", "port_abort", "reject",
-                       "config", "reuse", "reset", "backpressure", "chain_race", "ring_stall", "drr"})) begin
+                       "config", "reuse", "reset", "backpressure", "chain_race", "ring_stall", "drr",
+                       "rebind", "pair_cap", "export_back", "export_split"})) begin
       model.fail($sformatf("unknown test %s", test));
       finish_run();
     end
