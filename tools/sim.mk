@@ -49,7 +49,7 @@ bench: bench-build
 # DIRECTED RUNS
 # Sign-off runs these as a second bench of the same testbench, since the
 # first is at its limit of twelve runs.
-DIRECTED_TESTS := ring_stall drr
+DIRECTED_TESTS := ring_stall drr rebind pair_cap export_back export_split
 
 bench-directed: bench-build
 	$(call run_bench,$(DIRECTED_TESTS))
