@@ -69,12 +69,29 @@ flow-inputs: $(SYNTH_NETLIST)
 	$(call restart_after,2_1_floorplan.odb,$(addprefix $(SDP_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl config.mk) $(wildcard $(SDP_ROOT)/floorplan/pins_*.txt))
 	$(call restart_after,3_5_place_dp.odb,$(SDP_ROOT)/flow/pdn_check.tcl)
 	$(call restart_after,3_3_place_gp.odb,$(SDP_ROOT)/flow/scan_stitch.tcl)
+	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk))
+	$(call restart_after,6_1_fill.odb,$(SDP_ROOT)/flow/final_rc.tcl)
 
 floorplan: flow-inputs
 	$(ORFS) floorplan
 
 place: flow-inputs
 	$(ORFS) place
+
+# CLOCK TREE, ROUTING AND GDS
+# finish runs fill, the final report and the GDS merge.
+.PHONY: cts grt route finish
+cts: flow-inputs
+	$(ORFS) cts
+
+grt: flow-inputs
+	$(ORFS) grt
+
+route: flow-inputs
+	$(ORFS) route
+
+finish: flow-inputs
+	$(ORFS) finish
 
 # PLACED VIEWS
 # The router's database is read only by itself, so the placed design leaves it as DEF and a netlist.
@@ -92,7 +109,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(SDP_ROOT)/flow/placed_report.tcl
 	cat $(FLOW_WORK)/reports/placed_summary.txt
 
 placed-image: $(PLACED_DEF)
-	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$(FLOW_WORK)/placed.png \
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) IMAGE=$(FLOW_WORK)/placed.png IMAGE_WIDTH=1400 \
 	PLATFORM_DIR=$(ASAP7) $(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/image.tcl > $(FLOW_WORK)/image.log 2>&1 \
 		|| (tail -20 $(FLOW_WORK)/image.log; exit 1)
 
@@ -102,6 +119,31 @@ vt-check: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	cd $(FLOW_WORK) && PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(ASAP7) SDP_ROOT=$(SDP_ROOT) \
 	$(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/check_floorplan.tcl
+
+# ROUTED VIEWS
+# Sign-off reads the routed design as DEF, written by the router from its final database. The bank
+# report times the read path of every bank on the extracted wires at SS.
+ROUTED_DEF := $(FLOW_WORK)/routed.def
+
+.PHONY: routed routed-image bank-report
+routed: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(RESULTS)/6_final.odb $(SDP_ROOT)/flow/routed_def.tcl
+	cd $(FLOW_WORK) && ROUTED_ODB=$< ROUTED_DEF=$@ \
+	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/routed_def.tcl > $(FLOW_WORK)/routed_def.log 2>&1 \
+		|| (tail -30 $(FLOW_WORK)/routed_def.log; exit 1)
+
+routed-image: $(ROUTED_DEF)
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_DEF) IMAGE=$(FLOW_WORK)/routed.png IMAGE_WIDTH=800 \
+	PLATFORM_DIR=$(ASAP7) $(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/image.tcl > $(FLOW_WORK)/routed_image.log 2>&1 \
+		|| (tail -20 $(FLOW_WORK)/routed_image.log; exit 1)
+
+bank-report: $(RESULTS)/6_final.odb
+	cd $(FLOW_WORK) && ROUTED_ODB=$< REPORT=$(FLOW_WORK)/reports/bank_latency_routed.txt \
+	PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" SDC=$(SDP_ROOT)/constraints/func.sdc \
+	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/bank_report.tcl > $(FLOW_WORK)/bank_report.log 2>&1 \
+		|| (tail -30 $(FLOW_WORK)/bank_report.log; exit 1)
+	cat $(FLOW_WORK)/reports/bank_latency_routed.txt
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through links, so each check runs in the real
