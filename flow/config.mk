@@ -43,3 +43,6 @@ export POST_GLOBAL_PLACE_TCL = $(SDP_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 # Supplies are checked once every cell stands in a row; tie cells sit off the rows until placement.
 export POST_DETAIL_PLACE_TCL = $(SDP_ROOT)/flow/pdn_check.tcl
+
+# CLOCK TREE, ROUTING AND FINISH
+include $(SDP_ROOT)/flow/route.mk

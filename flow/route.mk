@@ -1,0 +1,18 @@
+# CLOCK TREE
+# Macro clock pins come off the clock before the tree and go back on it after. One skew bound for the
+# whole tree keeps the port registers near the mean arrival. The two clustering flags are the stock
+# flow's, which CTS_ARGS replaces.
+export PRE_CTS_TCL = $(SDP_ROOT)/flow/cts_macros_off.tcl
+export POST_CTS_TCL = $(SDP_ROOT)/flow/cts_repair.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 25 -max_sink_slew 80
+
+# TIMING REPAIR
+# The SDC is sourced again after the tree, so the flow's own repair at this stage is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# FINISH
+# No macro has a layout. The platform's pattern (fakeram.*) misses the context macro.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(SDP_ROOT)/flow/final_rc.tcl

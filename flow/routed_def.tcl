@@ -1,0 +1,2 @@
+read_db $::env(ROUTED_ODB)
+write_def $::env(ROUTED_DEF)
