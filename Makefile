@@ -33,13 +33,22 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 # Each run of the sign-off command gets its own output folder, since a run empties it.
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: placed
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
+# The whole sign-off on the routed layout, then the project's own checks of what it
+# does not measure: scan shift through every chain of the final netlist, the four-state
+# reset check, the SLVT share, and the bank latency.
 signoff: finish routed
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
+	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
+	exit $$status
 
 # CHECKS RUN ON EVERY LANDING
 .PHONY: test

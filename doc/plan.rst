@@ -237,11 +237,14 @@ clock pins are taken off the clock net before clock tree synthesis and hung
 on the register tree afterwards. Macros and flops then share one insertion
 delay, and the macros do not pull the tree's balance.
 
-Each SRAM clock pin is hung on a planned early tap, a tree node whose
-arrival is 40 to 60 ps ahead of the leaves that clock the macro's input
-registers. This meets the SRAM's 50 ps hold (see SRAM stages below). The
-short input-register-to-SRAM setup path pays for the tap, and the read path
-out of the SRAM gains it.
+Each SRAM clock pin is hung on a planned early tap. A buffer at the pin is
+fed from a net of the register tree above the leaf that clocks the macro's
+nearest input register, never below a clock gate. The tap climbs one net at
+a time until every input of the macro meets hold at FF with 10 ps to spare,
+before any hold repair. This meets the SRAM's 50 ps hold (see SRAM stages
+below) without hold buffers. The short input-register-to-SRAM setup path
+pays for the tap, and the read path out of the SRAM gains it. The buffer
+keeps the macro pin's load off the upper net.
 
 Clock gates (``sdp_clock_gate`` around the kit's ICG) cover the bank input
 registers, crossbar stages, builder datapaths, deficit counters and queues.
@@ -256,7 +259,11 @@ Every flop is a scan flop (``SDFH``), in eight chains of equal length
 (within one flop) from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
 The chains are stitched after the first global placement, in order of
 position, so each link is short. Their length is the first synthesis' flop
-count divided by eight. ``test_mode`` bypasses the reset synchroniser, so in
+count divided by eight. Once the clock tree is built, each chain is
+reordered so that the flops of one leaf net follow each other. A shift
+between them then sees no clock skew, which spares most of the scan hold
+buffers. Every chain keeps its flops, and each ``scan_out`` port gets a
+buffer of its own. ``test_mode`` bypasses the reset synchroniser, so in
 shift mode ``rst_n`` drives the reset tree directly.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The timer then
