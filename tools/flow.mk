@@ -93,6 +93,14 @@ route: flow-inputs
 finish: flow-inputs
 	$(ORFS) finish
 
+# A stage's database that is missing is made by running the flow up to it; an existing one is
+# refreshed by 'make place' or 'make finish', which restart from the stage whose inputs changed.
+$(RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory finish
+
 # PLACED VIEWS
 # The router's database is read only by itself, so the placed design leaves it as DEF and a netlist.
 PLACED_DEF := $(FLOW_WORK)/placed.def
