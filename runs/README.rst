@@ -71,3 +71,43 @@ the nearest commit and say so in their record.
      - 
      - 16,641
      - place-trial.rst
+   * - route-a
+     - 5aa4d9a + hooks
+     - clock tree
+     - 
+     - 
+     - -70 (FF)
+     - 
+     - 
+     - 
+     - route-first.rst
+   * - route-b
+     - 5aa4d9a + hooks
+     - clock tree
+     - 
+     - 
+     - -200 (FF)
+     - 
+     - 
+     - 
+     - route-first.rst
+   * - route-d
+     - 99360aa + hooks
+     - GDS
+     - +26.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 
+     - route-first.rst
+   * - route-e
+     - 99360aa + 4e272b6
+     - GDS, whole sign-off
+     - +42.6 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 (58 unconfirmed)
+     - 17,948
+     - route-first.rst
