@@ -8,6 +8,8 @@ is standard-cell area without taps. Commits are those of the RTL and flow
 that the run used; runs made while the RTL was still being completed name
 the nearest commit and say so in their record.
 
+The workload at other bank counts is in bank-sweep.rst.
+
 .. list-table::
    :header-rows: 1
 

@@ -75,6 +75,17 @@ DRC                         0 beyond the kit's stock    0
 - goals: frame_cycles 320 against 262 (see doc/plan.rst, Throughput).
 - record: no figures recorded yet.
 
+Scan shift on the routed netlist
+--------------------------------
+
+``make scan-shift`` on the routed netlist (``6_final.v``) finds the eight
+chains at 3,380 and 3,381 flops, but chains 1, 2 and 3 differ from their
+input pattern in the first cycle in which it reaches ``scan_out`` (cycle
+3,380), and chain 0 comes out inverted with 3,381 flops. The same check
+passes on the placed netlist, so the chain reorder or the scan_out buffers
+added after the clock tree are the suspects. It is listed as an open item
+(scan-shift-routed) and was not looked into further.
+
 Per-bank read path
 ------------------
 
