@@ -82,9 +82,12 @@ Scan shift on the routed netlist
 chains at 3,380 and 3,381 flops, but chains 1, 2 and 3 differ from their
 input pattern in the first cycle in which it reaches ``scan_out`` (cycle
 3,380), and chain 0 comes out inverted with 3,381 flops. The same check
-passes on the placed netlist, so the chain reorder or the scan_out buffers
-added after the clock tree are the suspects. It is listed as an open item
-(scan-shift-routed) and was not looked into further.
+passed on the placed netlist of the earlier RTL, so the chain reorder or the scan_out buffers
+added after the clock tree were the first suspects. A later fresh build of
+the placed netlist of the current RTL fails the same way, and also shows the
+reset synchroniser's first stage followed in its chain by a queue flop, since
+the stitching orders flops by position alone. It is listed as an open item
+(scan-shift).
 
 Per-bank read path
 ------------------

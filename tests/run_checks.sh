@@ -17,6 +17,7 @@ checks=(
   floorplan-check
   vt-check
   signoff-early
+  equiv-synth
   equiv-placed
   scan-shift
   scan-shift-bad
