@@ -74,6 +74,16 @@ for {set k 0} {$k < 8} {incr k} {
         lset order $keep $moved
     }
 
+    # The synchronizer's second stage follows its first stage, which feeds nothing else.
+    set q [lsearch -glob [lmap flop $order { $flop getName }] *u_rst_sync.q*]
+    if {$q >= 0} {
+        set second [lindex $order $q]
+        set order [lreplace $order $q $q]
+        set meta [lsearch -glob [lmap flop $order { $flop getName }] *u_rst_sync.meta*]
+        if {$meta < 0} { error "scan reorder: the synchronizer's stages stand in different chains" }
+        set order [linsert $order [expr {$meta + 1}] $second]
+    }
+
     # Rewire, then drop buffers left with no load.
     set orphans {}
     foreach flop $order {

@@ -56,6 +56,8 @@ proc take_over {block port net} {
     odb::dbNet_destroy $old
 }
 
+# CHAINS BY POSITION
+set chains {}
 set start 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set length [expr {$total / $chain_count + ($k < $total % $chain_count ? 1 : 0)}]
@@ -64,18 +66,39 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set half [expr {$length / 2}]
     set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set chain [lmap flop [concat $up $down] { lindex $flop 0 }]
+    lappend chains [lmap flop [concat $up $down] { lindex $flop 0 }]
+}
 
-    set end [expr {[llength $chain] - 1}]
-    set keep $end
-    while {$keep >= 0 && [string match *u_rst_sync* [[lindex $chain $keep] getName]]} { incr keep -1 }
-    if {$keep < 0} { error "scan stitch: chain $k holds only synchronizer flops" }
-    if {$keep != $end} {
-        set tail [lindex $chain $end]
-        lset chain $end [lindex $chain $keep]
-        lset chain $keep $tail
+# SYNCHRONIZER STAGES
+# The first stage's output may reach nothing but the second stage, so the second stage follows it
+# in its chain, by a swap that keeps every chain's length, and the first stage never ends a chain.
+proc find_flop {chains pattern} {
+    for {set k 0} {$k < [llength $chains]} {incr k} {
+        set index [lsearch -glob [lmap inst [lindex $chains $k] { $inst getName }] $pattern]
+        if {$index >= 0} { return [list $k $index] }
     }
+    error "scan stitch: no flop matches $pattern"
+}
 
+proc swap_flops {chains a b} {
+    lassign $a ka ia
+    lassign $b kb ib
+    set first [lindex $chains $ka $ia]
+    lset chains $ka $ia [lindex $chains $kb $ib]
+    lset chains $kb $ib $first
+    return $chains
+}
+
+lassign [find_flop $chains *u_rst_sync.meta*] k index
+if {$index == [llength [lindex $chains $k]] - 1} {
+    set chains [swap_flops $chains [list $k $index] [list $k [expr {$index - 1}]]]
+    incr index -1
+}
+set chains [swap_flops $chains [find_flop $chains *u_rst_sync.q*] [list $k [expr {$index + 1}]]]
+
+# STITCHING
+for {set k 0} {$k < $chain_count} {incr k} {
+    set chain [lindex $chains $k]
     set bterm [$block findBTerm "scan_in\[$k\]"]
     set net [$bterm getNet]
     if {$net eq "NULL"} {

@@ -38,6 +38,13 @@ module scan_shift_tb;
     record = $fopen(record_path, "w");
     if (record == 0) $fatal(1, "cannot write %s", record_path);
 
+    // Scan enable is held for a few clocks before the pattern starts, so
+    // that every clock gate's latch has opened on SE.
+    repeat (4) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+
     // SHIFT
     // scan_in is set while the clock is low and scan_out is read just before
     // the rising edge, so a chain of n flops returns a bit n cycles later.
