@@ -78,16 +78,14 @@ DRC                         0 beyond the kit's stock    0
 Scan shift on the routed netlist
 --------------------------------
 
-``make scan-shift`` on the routed netlist (``6_final.v``) finds the eight
-chains at 3,380 and 3,381 flops, but chains 1, 2 and 3 differ from their
-input pattern in the first cycle in which it reaches ``scan_out`` (cycle
-3,380), and chain 0 comes out inverted with 3,381 flops. The same check
-passed on the placed netlist of the earlier RTL, so the chain reorder or the scan_out buffers
-added after the clock tree were the first suspects. A later fresh build of
-the placed netlist of the current RTL fails the same way, and also shows the
-reset synchroniser's first stage followed in its chain by a queue flop, since
-the stitching orders flops by position alone. It is listed as an open item
-(scan-shift).
+``make scan-shift`` on the routed netlist (``6_final.v``) first found chains
+1 to 3 differing from their input pattern in the first shifted bit, and a
+fresh placement of the current RTL showed in addition the reset
+synchroniser's first stage followed in its chain by a queue flop. After the
+stitch was made to keep the two synchroniser stages together and the check's
+bench to hold scan enable for four clocks before the pattern (commit
+ca5d242), the check passes on the routed netlist of this run and on a fresh
+placement: eight chains of 3,381 and 3,380 flops, chain 0 inverting.
 
 Per-bank read path
 ------------------
