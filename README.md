@@ -20,7 +20,8 @@ does not pass yet (SIGNOFF FAIL, run route-e in `runs/`): static IR drop,
 the router's own check, the reset crossing and one throughput figure are
 open. Figures below come from commit 99360aa (RTL) with the flow of commit
 4e272b6, except where a row names another run; the builder fix of commit
-8c3f81a is not yet in a layout.
+8c3f81a and the scan stitch change of commit ca5d242 are not yet in a routed
+layout.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
