@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# scan_en and test_mode stay free here, unlike in the sign-off modes: the timer then passes clock
+# scan_en stays free here, unlike in the sign-off modes: the timer then passes clock
 # edges through the clock gates and sees the shift paths, so those registers get timed and hold-repaired.
 
 # DRIVE AND LOAD
@@ -52,8 +52,8 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # SOUTH EDGE: test controls
-set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # SOUTH EDGE: reset
 # rst_n is asynchronous at the pin and enters a two-flop synchronizer, so it has no clocked budget.

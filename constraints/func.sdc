@@ -6,8 +6,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # MODE
 # Functional mode: scan shift off, so the scan flops capture D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchronizer is in the reset path.
-set_case_analysis 0 [get_ports test_mode]
 
 # DRIVE AND LOAD
 # Inputs, clk included, are driven by the kit's BUFx4, and every output drives 10 fF.

@@ -6,8 +6,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # MODE
 # Shift mode: the scan flops take SI, and the clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset synchronizer is bypassed, so rst_n reaches the reset tree directly.
-set_case_analysis 1 [get_ports test_mode]
 
 # DRIVE AND LOAD
 # Inputs, clk included, are driven by the kit's BUFx4, and every output drives 10 fF.

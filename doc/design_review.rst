@@ -131,7 +131,7 @@ each case; their results are in the README and in runs/.
        through the gates, so the flow leaves gated registers unrepaired for
        hold while sign-off times them.
      - Medium
-     - The flow's constraints leave scan_en and test_mode free. The
+     - The flow's constraints leave scan_en free. The
        sign-off modes set them by case analysis.
      - Shift-mode hold at FF in the first full sign-off run
    * - S1

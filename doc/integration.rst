@@ -17,10 +17,10 @@ earlier than its neighbours' registers by the block's mean insertion delay,
 which the block's Liberty model gives. That figure comes from the routed
 run, which has not been made yet.
 
-In scan shift the clock runs at 100 MHz with ``scan_en`` and ``test_mode``
-both high. In function both are low. Neither pin is timed against the clock,
-so the test controller must change them only while the clock is stopped or
-at least one shift period before the next edge.
+In scan shift the clock runs at 100 MHz with ``scan_en`` high, and in
+function ``scan_en`` is low. The pin is not timed against the clock, so the
+test controller must change it only while the clock is stopped or at least
+one shift period before the next edge.
 
 Reset
 -----
@@ -95,7 +95,7 @@ edge  ports                                        external     inside
 west  ``s_axis_*``, ``crd_*``                      400 ps       462 ps
 east  ``laneN_*``, ``connN_*``, ``lane_reset``     578 ps       284 ps
 south ``scan_in``, ``scan_out``                    400 ps       462 ps
-south ``scan_en``, ``test_mode``                   static
+south ``scan_en``                                  static
 south ``rst_n``                                    asynchronous
 south ``clk``                                      clock
 ===== ============================================ ============ ==========

@@ -63,7 +63,6 @@ port              dir  width  use
 clk               in   1      the only clock
 rst_n             in   1      reset, active low, asynchronous at the pin
 scan_en           in   1      scan shift enable, 0 in function
-test_mode         in   1      test mode, 0 in function
 scan_in           in   8      scan chain inputs
 scan_out          out  8      scan chain outputs
 ================  ===  =====  ====================================================
@@ -90,6 +89,7 @@ field         bits        meaning
 ============  ==========  =====================================================
 length        [23:0]      transfer length in bytes, a multiple of 4, 4 to 16,777,212
 initiator     [26:24]     initiator connection, 0 to 7
+port          [27]        port that reaches the initiator: 0 holds lane 0, 1 the other
 offset        [63:32]     data offset of the first byte
 ssp_tag       [79:64]     SSP TAG of the command
 tptt          [95:80]     target port transfer tag
@@ -141,8 +141,9 @@ address  register       bits     reset       meaning
 
 A write takes effect for decisions made after it. A write of MAX_BURST or
 CONNECT_LIMIT applies to the open connections at once: their counts are kept
-and compared with the new value. A write of LANE_MAP applies to lane failures
-after it.
+and compared with the new value. A write of LANE_MAP applies to the ports of
+the lanes and to lane failures after it. It must be made while no tag is live,
+since it moves lanes between ports; the block does not check this.
 
 Credits and tags
 ----------------
@@ -207,22 +208,34 @@ and is clear on every other frame. RETRANSMIT is never set.
 Scheduling and connections
 --------------------------
 
+Each lane belongs to one of the two ports. Port 0 holds lane 0 and the lane
+that LANE_MAP pairs with it, and port 1 holds the other two lanes. A tag
+belongs to the port named in its TAG_OPEN, and a lane counts, opens for and
+dispatches only tags of its own port. The buffer manager names the port
+through which the tag's command came, and the tag's frames leave by that
+port.
+
 Each lane is a connection to one initiator at a time. A lane dispatches
 frames only of tags whose initiator it is connected to. A tag is bound to one
 lane while it has frames in flight, so frames of a tag leave in offset order.
 
 Tags earn bytes by deficit round robin. A tag is eligible on a lane when it
-has a whole frame staged, its deficit covers that frame, it is bound to no
-other lane, and its initiator is the lane's. When no tag of the connected
-initiator is eligible only for lack of deficit, every tag of that initiator
-with a frame staged earns QUANTUM. A tag with nothing staged keeps no deficit.
+belongs to the lane's port, has a whole frame staged, its deficit covers that
+frame, it is bound to no other lane, and its initiator is the lane's. When no
+tag of the connected initiator is eligible only for lack of deficit, every
+tag of that initiator and port with a frame staged earns QUANTUM. A tag with
+nothing staged keeps no deficit.
 
 Opening. A lane without a connection that has frames waiting to be sent again
-opens to the initiator of the oldest of them. Otherwise it opens to the
-initiator with the most staged frames, in rotating order among equals.
-``connN_open`` is one pulse, and the block waits for ``connN_opened`` or
-``connN_rejected``. After a rejection the lane waits 64 cycles and then tries
-again, on another initiator if one has frames waiting.
+opens to the initiator of the oldest of them. Otherwise it opens to the first
+initiator, in rotating order after the one it tried last, that has a tag of
+the lane's port with a whole frame staged and bound to no other lane. Each
+lane keeps its own rotation over the eight initiators. An initiator that has
+such a tag is therefore tried by every lane of the port that opens, within
+eight of that lane's attempts, not counting attempts for frames to be sent
+again. ``connN_open`` is one pulse, and the block waits for ``connN_opened``
+or ``connN_rejected``. After a rejection the lane waits 64 cycles and then
+tries again, on the next initiator in its rotation that has frames waiting.
 
 Dispatch stops when the next frame would take the connection past MAX_BURST
 (the first frame of a connection is always allowed), when CONNECT_LIMIT cycles
@@ -245,7 +258,8 @@ Its unanswered frames count as NAKed, and they and any frame not yet sent are
 sent again in a later connection to the same initiator. Responses that arrive
 after it are ignored.
 
-Lane failure. While ``laneN_up`` is low the lane sends nothing and its
+Lane failure. A lane fails when ``laneN_up`` is low in any cycle, even a
+single one. While ``laneN_up`` is low the lane sends nothing and its
 responses and connection answers are ignored; its connection is taken as
 gone. Its frames in flight, sent or not, move in order to the other lane of
 the same port, which sends them inside a connection to their initiator after
@@ -270,7 +284,7 @@ Reset
 reset from the fifth rising edge of ``clk`` after ``rst_n`` falls. While it is
 in reset, ``s_axis_tready``, ``crd_valid``, every ``laneN_tvalid``,
 ``connN_open`` and ``connN_close`` are low, ``lane_reset`` is high, and every
-input but ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is ignored.
+input but ``clk``, ``rst_n`` and ``scan_en`` is ignored.
 ``crd_init`` pulses within 8 cycles after ``rst_n`` rises.
 
 The block resets as a whole, and the buffer manager, link layers and port
@@ -312,6 +326,8 @@ TAG_OPEN in the cycle after the    dropped: the tag is live until its
 tag's last DATA packet             ``crd_tag_done``.
 two lanes connected to one         allowed; a tag still uses one lane at a
 initiator                          time.
+one initiator reached through      allowed; its tags of each port are sent
+both ports                         only on the lanes of that port.
 CONFIG during traffic              takes effect for later decisions, as above.
 =================================  ==========================================
 

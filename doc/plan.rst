@@ -263,13 +263,16 @@ count divided by eight. Once the clock tree is built, each chain is
 reordered so that the flops of one leaf net follow each other. A shift
 between them then sees no clock skew, which spares most of the scan hold
 buffers. Every chain keeps its flops, and each ``scan_out`` port gets a
-buffer of its own. ``test_mode`` bypasses the reset synchroniser, so in
-shift mode ``rst_n`` drives the reset tree directly.
+buffer of its own.
 
-The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The timer then
-passes clock edges through the gates, and the shift paths are timed and
-repaired for hold. The sign-off modes set both to 0 in ``func`` (889 ps)
-and both to 1 in ``shift`` (10 ns, 100 MHz) by case analysis.
+The reset is synchronous and every flop, the reset tree included, is loaded
+through the chains, so test needs no reset bypass. ``rst_n`` reaches only the
+two-flop synchroniser in every mode, and the block has no test mode pin.
+
+The flow's SDC leaves ``scan_en`` free. The timer then passes clock edges
+through the gates, and the shift paths are timed and repaired for hold. The
+sign-off modes set it to 0 in ``func`` (889 ps) and to 1 in ``shift``
+(10 ns, 100 MHz) by case analysis.
 
 Floorplan
 ---------
@@ -287,7 +290,7 @@ freeze. The floorplan script finds every macro by query and places it.
    (M6)  | B3   | scheduler, context, read   | B9   |      | F3 F3  | lane3 | (M4)
          |pins  | issue, crossbar            |pins  |      |        |       |
          | east |   B10 >|  channel  |< B11  | west |      |        |       |
-  south (M5): scan 0-3, rst_n, clk, test_mode, scan_en, scan 4-7
+  south (M5): scan 0-3, rst_n, clk, scan_en, scan 4-7
 
 - Every macro stands upright (R0 or MY). Its pins lie on one long edge on
   M4, and its obstructions stop at M4, so M5 to M7 route over it.

@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export SDP_START_UTILIZATION = 0.52
-export SDP_CORE_SIDE ?=
+export SDP_CORE_SIDE ?= 229.77
 export PRE_FLOORPLAN_TCL = $(SDP_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(SDP_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SDP_ROOT)/flow/scan_swap.tcl

@@ -4,7 +4,6 @@ module sdp_reset #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
   output logic                 rst_ingress,
   output logic                 rst_cfg,
   output logic                 rst_linemgr,
@@ -18,16 +17,12 @@ module sdp_reset #(
 
   // SYNCHRONISER
   logic rst_n_sync;
-  logic rst_n_mux;
 
   sdp_sync u_rst_sync (
     .clk (clk),
     .d   (rst_n),
     .q   (rst_n_sync)
   );
-
-  // Scan shift drives the tree straight from the pin.
-  assign rst_n_mux = test_mode ? rst_n : rst_n_sync;
 
   // TREE
   // One flop per destination, so all units enter and leave reset together.
@@ -36,15 +31,15 @@ module sdp_reset #(
   logic lane_stage;
 
   always_ff @(posedge clk) begin
-    rst_ingress <= !rst_n_mux;
-    rst_cfg     <= !rst_n_mux;
-    rst_linemgr <= !rst_n_mux;
-    rst_sched   <= !rst_n_mux;
-    rst_rdissue <= !rst_n_mux;
-    rst_xbar    <= !rst_n_mux;
-    rst_bank    <= {NUM_BANKS{!rst_n_mux}};
-    rst_fb      <= {4{!rst_n_mux}};
-    lane_stage  <= !rst_n_mux;
+    rst_ingress <= !rst_n_sync;
+    rst_cfg     <= !rst_n_sync;
+    rst_linemgr <= !rst_n_sync;
+    rst_sched   <= !rst_n_sync;
+    rst_rdissue <= !rst_n_sync;
+    rst_xbar    <= !rst_n_sync;
+    rst_bank    <= {NUM_BANKS{!rst_n_sync}};
+    rst_fb      <= {4{!rst_n_sync}};
+    lane_stage  <= !rst_n_sync;
     lane_reset  <= lane_stage;
   end
 

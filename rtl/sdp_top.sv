@@ -7,7 +7,6 @@ module sdp_top
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
 
@@ -105,7 +104,6 @@ module sdp_top
   ) u_rst (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (test_mode),
     .rst_ingress (rst_ingress),
     .rst_cfg     (rst_cfg),
     .rst_linemgr (rst_linemgr),

@@ -40,7 +40,7 @@ model = ["models/fakeregfile_64x64.v"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; the RTL holds the scan ports, with scan_out tied low"
@@ -51,12 +51,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-flop synchronizer u_rst.u_rst_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode takes rst_n around the synchronizer straight into the reset tree, which scan holds static"
 
 # DIRECTED RUNS
 [[extra_bench]]

@@ -46,7 +46,6 @@ module sdp_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
     .s_axis_tdata   (s_tdata),

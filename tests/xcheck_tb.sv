@@ -40,7 +40,6 @@ module xcheck_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
     .s_axis_tdata   (s_tdata),

@@ -7,7 +7,6 @@ module scan_shift_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
-  logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
@@ -19,7 +18,6 @@ module scan_shift_tb;
   sdp_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)

@@ -10,7 +10,6 @@ module sdp_ingress_tb;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   int   cycle = 0;
 
@@ -99,7 +98,6 @@ module sdp_ingress_tb;
   ) u_rst (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (test_mode),
     .rst_ingress (rst_ingress),
     .rst_cfg     (rst_cfg),
     .rst_linemgr (rst_linemgr),
@@ -734,22 +732,6 @@ module sdp_ingress_tb;
   endtask
 
   // TESTS
-  task automatic test_reset_tree();
-    // Test mode takes the reset straight from the pin, past the synchroniser.
-    @(negedge clk);
-    test_mode = 1'b1;
-    rst_n     = 1'b0;
-    wait_cycles(3);
-    rst_n = 1'b1;
-    @(negedge clk);
-    if (!lane_reset) fail("test mode: reset left early");
-    @(negedge clk);
-    if (lane_reset) fail("test mode: reset not released after two stages");
-    rst_n = 1'b0;
-    wait_cycles(3);
-    test_mode = 1'b0;
-  endtask
-
   task automatic test_reset_start();
     int release_cycle;
     int ready_cycle;
@@ -1115,7 +1097,6 @@ module sdp_ingress_tb;
   endtask
 
   initial begin
-    test_reset_tree();
     test_reset_start();
     test_config();
     test_good_packets();
