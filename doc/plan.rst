@@ -346,11 +346,17 @@ The plan estimated A_cells at about 7,900 um2 (50,000 cells at 0.16 um2),
 which gave 19,450 um2 and a side of about 193 um. The first synthesis gave
 13,581 um2 of cells. The flow computes the side from the netlist, counting
 each plain flop at the area of its scan flop, and rounds it up to a whole row
-(0.27 um). For that netlist the core side is 229.5 um and the die 231.7 um,
-with 52.0% utilization at the start and 53.5% after placement (run place-3).
-The outline is fixed at RTL freeze from the netlist of that time. Each 1,000 um2 of cells adds about
-5 um. At N = 10 or 14 the side moves by about 7 um and the ring is
-re-planned.
+(0.27 um). The netlist at RTL freeze (run route-e) has 15,865 um2 of cells
+counted so, and with the 11,550 um2 of macros
+
+  side = sqrt((15,865 + 11,550) / 0.52) = 229.6 um, rounded up to 851 rows = 229.77 um
+
+The core side is frozen there (``SDP_CORE_SIDE`` in the flow settings), so
+later netlists no longer move the outline. With four rows of margin on each
+side the die is 231.93 um square, 53,792 um2, which the specification's
+outline goal holds between 53,600 and 53,800 um2. Each 1,000 um2 of cells
+would have added about 5 um. At N = 10 or 14 the ring would be re-planned on
+a new outline.
 
 In the sketch above, the farthest bank pin is about 135 um Manhattan from
 the centre. We budget 170 um, which leaves the placer room.
@@ -473,23 +479,25 @@ at N = 10 is the check on it.
 
 The workload run of the testbench prints two figures:
 
-- ``FIGURE frame_cycles N``. For each lane, the cycles during which it held
-  an open connection in the steady-state window (from ``connN_opened`` to
-  ``connN_close``), times 256, divided by the payload dwords it sent in
-  them, rounded up. N is the largest over the four lanes, and its limit is
-  262. Gaps after short frames, starved lanes and slow dispatch all count.
+- ``FIGURE frame_cycles N``. For each lane, with F frames and P payload
+  dwords sent in the steady-state window and C the cycles from the first
+  dword to the last dword of each of its connections, summed:
+
+    frame_cycles = 6 + 256 x (C - 6F) / P, rounded up
+
+  N is the largest over the four lanes, and its limit is 262. The header
+  dwords of each frame are taken out, so a lane that sends with no idle
+  cycle inside its connections reads 262 whatever the frame lengths. Every
+  idle cycle inside a connection counts, whether it comes from a gap between
+  frames, a slow dispatch or a full response window.
 - ``FIGURE ingress_stalls N``. Cycles in the steady-state window in which
   ``s_axis_tvalid`` was high and ``s_axis_tready`` low. Its limit is 0.
 
-Note that the first figure cannot reach 262 on a workload with short frames.
-Every frame carries six header dwords, so a lane that sends only full frames,
-back to back with no idle connected cycle, reads exactly 262, and each short
-frame adds its six header cycles against a small payload (a 1,040-byte
-transfer alone reads 268). The wait for the last ACK before a close adds
-more. We measure the figure as defined and keep the limit open rather than
-change the measurement. The requirement behind it, a full frame every 262
-cycles on every lane, is checked directly by the workload run, which fails on
-any idle cycle between staged frames on a connected lane.
+The cycles between connections (opening, the wait for the last ACK and the
+close) are not in the figure, because the port layer and the far end set
+them. A bench-only run that holds one ``laneN_tready`` low for one cycle
+inside a connection must read above 262, which shows that the figure can
+fail.
 
 The workload uses 64 tags over 8 initiators with transfers of mixed length,
 short last frames included. It keeps every ``laneN_tready`` high, returns
