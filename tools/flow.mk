@@ -43,6 +43,21 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDP_ROOT)/constraints/flow.sdc $(SDP_ROOT)/tool
 	mv $@.tmp $@
 	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
 
+# CELLS BY UNIT
+# The same synthesis with every module boundary kept, for the unit table of the synthesis record only.
+SYNTH_UNITS_DIR := $(FLOW_WORK)/synth_units
+
+.PHONY: synth-units
+synth-units: $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_UNITS_DIR)
+	SYNTH_TOP=$(SDP_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc \
+	SYNTH_NETLIST=$(SYNTH_UNITS_DIR)/$(SDP_TOP).v SYNTH_THREADS=$(THREADS) SYNTH_KEEP_HIERARCHY=1 \
+	SYNTH_UNITS_REPORT=$(SYNTH_UNITS_DIR)/cell_usage.txt \
+	$(GATESYN) $(SDP_ROOT)/tools/synth.tcl > $(SYNTH_UNITS_DIR)/synth.log 2>&1 \
+		|| (tail -30 $(SYNTH_UNITS_DIR)/synth.log; exit 1)
+	$(PYTHON) $(SDP_ROOT)/flow/unit_cells.py $(SYNTH_UNITS_DIR)/$(SDP_TOP).v $(SYNTH_NETLIST)
+
 # PLACE AND ROUTE
 # The flow's own synthesis is skipped: its netlist and SDC are copied in, and make is told (-o) never
 # to rebuild them. A changed netlist or SDC clears the first stage, and a changed hook the stage that

@@ -32,6 +32,11 @@ set_design_rules -same_polarity -keep_macros
 # Each constant output gets its own tie cell, so that scan stitching can take over scan_out one bit at a time.
 set_tie_cells -per_port
 
+# Kept module boundaries serve only the cell count by unit, never the flow's netlist.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) eq "1"} {
+    set_keep_hierarchy -all
+}
+
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -49,5 +54,9 @@ report_cell_usage -flat
 report_wns -max
 report_tns -max
 report_checks -path_count 5 -format end
+
+if {[info exists ::env(SYNTH_UNITS_REPORT)] && $::env(SYNTH_UNITS_REPORT) ne ""} {
+    report_cell_usage > $::env(SYNTH_UNITS_REPORT)
+}
 
 write_netlist $::env(SYNTH_NETLIST)
