@@ -314,6 +314,52 @@ freeze. The floorplan script finds every macro by query and places it.
   either wider than 18 um, with rows, or have their rows cut.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
+Bank placement
+~~~~~~~~~~~~~~
+
+The bank positions are those of the sketch above. No placer, search or
+wirelength figure chose them. The floorplan script computes the ring from
+the core edges and the macro sizes and puts bank k at a fixed place of it. We
+did not seed the ring with OrderPlace, the order-driven greedy placement that
+leads the published methods of the Chip Macro Placement benchmark (section
+The published methods), nor with any other macro placer.
+
+An order search would have little to work on. Every bank has the same
+connections, an issue register on the way in and a crossbar input register
+on the way out, each a full cycle away (see Bank read pipeline). Exchanging
+two banks only changes which of these registers the placer draws towards
+which place of the ring. The ring is drawn for what does matter, pin edges
+that face the centre and channels that stay open (see Bank distance).
+
+In designs whose macros each have neighbours of their own, random exchanges
+of same-size macros cost wirelength. The MacroPlacement progress notes (Our
+Progress: A Chronology, entry of November 27 on the macro shuffling
+experiments) report that shuffles raised wirelength by 16% on Ariane and by
+33% on BlackParrot in their place-and-route flow, on average over six
+shuffles of each design. We checked our ring with one exchange at global
+placement (run bank-swap). Banks 3 and 7, the farthest from and the nearest
+to the crossbar (139 and 80 um from the mean position of its cells to the
+bank pins), swap places and orientations. The netlist and every other
+setting stay the same.
+
+============================================= ============== ==============
+figure                                        ring           3 and 7 swapped
+============================================= ============== ==============
+placer HPWL at global placement (um)          798,534        792,204
+signal nets, scan inputs left out (um)        733,773        727,608
+nets with a pin in the crossbar (um)          25,927         28,801
+bank read hops, to crossbar input (um)        7,581          6,610
+setup WNS and TNS at global placement (ps)    -14.7, -34.0   -13.0, -36.4
+setup WNS after repair and legalization (ps)  +14.3          +6.4
+============================================= ============== ==============
+
+The exchange moves the total by -0.8%. The nets at the crossbar grow by
+2.9 mm and the rest shrink by more. Each floorplan was placed once, so the
+placer's own spread is unknown, and we read this as no change. Every bank
+stage kept at least 184 ps of setup slack after placement in both runs. We
+keep the ring as drawn and would check it again only if the banks stop being
+connected alike.
+
 Power grid
 ----------
 

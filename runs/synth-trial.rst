@@ -33,3 +33,6 @@ synthesized cells) holds.
 
 Both runs estimated the clock as missed by 7 and 12 ps after layout; the
 placement runs below are the figures that count.
+
+The cells and flops of each unit and of each register group, on the RTL of
+commit 654ef88, are in synth-units.rst.
