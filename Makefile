@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/sdp.toml
 .DEFAULT_GOAL := placed
 
 include $(SDP_ROOT)/tools/flow.mk
+include $(SDP_ROOT)/tools/handoff.mk
 include $(SDP_ROOT)/tools/sim.mk
 include $(SDP_ROOT)/model/model.mk
 -include $(SDP_ROOT)/tests/scan/scan.mk
@@ -41,14 +42,39 @@ signoff-early: placed
 # The whole sign-off on the routed layout, then the project's own checks of what it
 # does not measure: scan shift through every chain of the final netlist, the four-state
 # reset check, the SLVT share, and the bank latency.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
+SIGNOFF_RECORD ?=
 signoff: finish routed
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
 	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
 	exit $$status
+
+# PIN ORDER
+# The east and west pin tables for the neighbouring units are generated from the routed DEF and committed.
+# pin-order-check-bad moves one pin of a copy and expects the check to find it.
+PIN_ORDER := $(PYTHON) $(SDP_ROOT)/floorplan/pin_order.py
+
+.PHONY: pin-order pin-order-check pin-order-check-bad
+pin-order:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	$(PIN_ORDER) $(ROUTED_DEF) --out $(SDP_ROOT)/floorplan
+
+pin-order-check:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	$(PIN_ORDER) $(ROUTED_DEF) --check $(SDP_ROOT)/floorplan
+
+pin-order-check-bad:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	@copy=$$(mktemp -d); trap 'rm -rf $$copy' EXIT; \
+	cp $(SDP_ROOT)/floorplan/pin_order_east.csv $(SDP_ROOT)/floorplan/pin_order_west.csv $$copy; \
+	sed -i '3s/,[0-9.]*,\([^,]*\)$$/,0.000,\1/' $$copy/pin_order_east.csv; \
+	$(PIN_ORDER) $(ROUTED_DEF) --check $$copy; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "pin-order-check-bad: expected status 1, got $$status"; exit 1; fi; \
+	echo "pin-order-check-bad: the moved pin was found"
 
 # CHECKS RUN ON EVERY LANDING
 .PHONY: test

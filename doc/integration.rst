@@ -2,20 +2,35 @@ Odemira-SDP integration notes
 =============================
 
 The pacer is one flat hard block (``sdp_top``) with one clock, ``clk``, at
-1.125 GHz. Its west edge faces the buffer manager, its east edge the four SSP
-link layers and the port layer, and its south edge carries the clock, reset
-and scan. The ports and their behaviour are specified in the Odemira-SDP
-interface. These notes cover what the chip must do around the block.
+1.125 GHz, on a square die of 231.93 um. Its west edge faces the buffer
+manager, its east edge the four SSP link layers and the port layer, and its
+south edge carries the clock, reset and scan. The ports and their behaviour
+are specified in the Odemira-SDP interface. These notes cover what the chip
+must do around the block.
+
+The layout figures below come from the routed run route-e (RTL of commit
+99360aa) and will be refreshed on the final layout. That layout predates the
+removal of the test-mode reset bypass, so its views still carry a
+``test_mode`` input on the south edge, which the chip must tie low. The
+final layout has no such pin.
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge and feeds one tree inside the
 block. The port budgets below count from the mean clock arrival at the
-block's registers. The chip's tree should therefore reach the ``clk`` pin
-earlier than its neighbours' registers by the block's mean insertion delay,
-which the block's Liberty model gives. That figure comes from the routed
-run, which has not been made yet.
+block's registers, so the chip's tree should reach the ``clk`` pin earlier
+than the neighbours' registers by that mean insertion delay. Measured from
+the ``clk`` pin to the clock pin of every register, without derates (the
+SRAMs hang on early taps of the tree and are left out):
+
+======  ========  ========  ========
+corner  mean      earliest  latest
+======  ========  ========  ========
+SS      311.9 ps  299.2 ps  349.4 ps
+TT      233.3 ps  221.9 ps  263.0 ps
+FF      188.2 ps  176.0 ps  213.5 ps
+======  ========  ========  ========
 
 In scan shift the clock runs at 100 MHz with ``scan_en`` high, and in
 function ``scan_en`` is low. The pin is not timed against the clock, so the
@@ -27,20 +42,31 @@ Reset
 
 ``rst_n`` is active low and asynchronous at the pin. It must stay low for at
 least 8 cycles of ``clk``. Inside, it passes a two-flop synchroniser and a
-one-stage reset tree, so the block enters and leaves reset about four cycles
-after ``rst_n`` changes. Transfers in those cycles take place as usual and
-are then lost with the rest of the block's state. In test mode the
-synchroniser is bypassed and ``rst_n`` drives the tree directly.
+two-stage reset tree, so the block enters and leaves reset about four cycles
+after ``rst_n`` changes, in every mode. Transfers in those cycles take place
+as usual and are then lost with the rest of the block's state. The block
+always resets as a whole, and its neighbours must follow it:
 
-The block always resets as a whole. ``lane_reset`` is high while it is in
-reset, and ``crd_init`` pulses within 8 cycles after ``rst_n`` rises.
+================  ===================  ==================================================
+signal            unit                 duty
+================  ===================  ==================================================
+``crd_init``      buffer manager       drop any partial packet, reload 8 x ``NUM_BANKS``
+                                       credits (96) and start again at a packet boundary;
+                                       ``s_axis_tready`` rises in the next cycle
+``lane_reset``    link layers          end any frame received from the block without a
+                                       good CRC and take ``laneN_up`` low
+``lane_reset``    port layer           close every connection of the block and discard
+                                       the ACK and NAK responses still due
+``laneN_up``      link layer N         after reset, go low and then high; the block uses
+                                       lane N only once it has seen both
+================  ===================  ==================================================
+
+``lane_reset`` is high while the block is in reset, and ``crd_init`` pulses
+within 8 cycles after ``rst_n`` rises.
 
 Buffer manager
 --------------
 
-- On ``crd_init`` the buffer manager drops any partial packet, reloads
-  8 x ``NUM_BANKS`` credits (96) and starts again at a packet boundary.
-  ``s_axis_tready`` rises in the cycle after ``crd_init``.
 - A DATA packet of B bytes takes ceil(B / 256) credits, and it is sent only
   while the buffer manager holds them. Each ``crd_valid`` pulse returns
   ``crd_lines`` credits.
@@ -48,6 +74,13 @@ Buffer manager
   the transfer for the last one. The beat and ``s_axis_tkeep`` rules, and
   those for TAG_OPEN, CONFIG and TAG_ABORT, are in the interface, section
   Packets on the ingress stream.
+- Bit 27 of TAG_OPEN names the port of the tag, and it must be the port
+  through which the tag's command came. Port 0 holds lane 0 and the lane
+  that LANE_MAP pairs with it. A lane counts, opens for and dispatches only
+  the tags of its own port, so a tag with the wrong port bit leaves by the
+  wrong port, or waits for an initiator that its lanes cannot reach. The rule
+  answers case S3 of the Design review, and the interface gives it in
+  section Scheduling and connections.
 - A tag may be opened again only after the credit pulse that carries its
   ``crd_tag_done``. A TAG_OPEN before that is dropped.
 - ``crd_drops`` counts dropped packets and wraps at 256. Firmware can sample
@@ -56,20 +89,9 @@ Buffer manager
 Link and port layers
 --------------------
 
-While ``lane_reset`` is high:
-
-- each link layer ends any frame that it was receiving from the block
-  without a good CRC, and takes its ``laneN_up`` low;
-- the port layer closes every connection of the block and discards the
-  ACK and NAK responses still due.
-
-After reset the block uses a lane only once its ``laneN_up`` has been seen
-low and then high. ``laneN_ack`` and ``laneN_nak`` must answer the frames of
-a lane in order, one pulse each. The link layers' own clock crossing is on
-their side of the east edge.
-
-Staging held by a dead port
----------------------------
+``laneN_ack`` and ``laneN_nak`` must answer the frames of a lane in order,
+one pulse each. The link layers' own clock crossing is on their side of the
+east edge.
 
 When both lanes of a port are down, the frames already handed to them stay
 parked in order, and staged frames of initiators that only that port reaches
@@ -86,7 +108,7 @@ Port timing
 
 Every port meets a flop at its pin, and no path runs from an input to an
 output. External delays count from the mean clock arrival at the block's
-registers. Minimum delays are 0 ps.
+registers, in the table of the Clock section. Minimum delays are 0 ps.
 
 ===== ============================================ ============ ==========
 edge  ports                                        external     inside
@@ -100,38 +122,153 @@ south ``rst_n``                                    asynchronous
 south ``clk``                                      clock
 ===== ============================================ ============ ==========
 
-The inside figures are for ``func`` (889 ps) before the 5% OCV derate. Scan
-ports shift at 10 ns, with the same external delay. The west pins are on M6
-over the west bank column, the east pins on M4, and the south pins on M5.
+The inside figure is the period of ``func`` (889 ps) less the external
+delay and 27 ps of setup uncertainty, before the 5% OCV derate. Scan ports
+shift at 10 ns, with the same external delay. The SDCs set each port delay
+against the register whose clock arrives nearest the mean, through the
+sign-off's port budget helper, which they source.
 
-Pin order
----------
+Pin order and abutment
+----------------------
 
-The west and east pin orders are in ``floorplan/pins_west.txt`` and
-``floorplan/pins_east.txt``, one port bit a line, north to south. The south
-order is in ``floorplan/pins_south.txt``, west to east. Lane k and its
-connection pins sit in the middle of the k-th quarter of the east edge,
-counted from the north. The neighbouring units should order their pins the
-same way to keep the channel between them free of crossings.
+The west pins are on M6 over the west bank column, the east pins on M4 and
+the south pins on M5. The tables ``floorplan/pin_order_east.csv`` and
+``floorplan/pin_order_west.csv`` give every pin bit north to south, with its
+layer, its position from the die's south-west corner and its group. They are
+generated from the routed layout (``make pin-order``), and ``make
+pin-order-check`` fails when they no longer match it.
+
+The east edge is abutted by the four link layers in lane order, lane 0 at
+the north end and lane 3 at the south end. Builder k owns the k-th quarter of
+the east edge, counted from the north: its frame buffers stand in the middle
+of that quarter, with its lane flops between them and the edge, and lane k's
+pins sit in the middle of the same quarter (the Odemira-SDP plan, section
+Floorplan). Each link layer opposite its own quarter therefore takes its 46
+lane and connection wires straight across the channel, and no lane crosses
+another. With the reset value of LANE_MAP, the two lanes of each x2 port are
+also neighbours (lanes 0 and 1 in the north half, 2 and 3 in the south). The
+port layer's connection pins of lane k lie in lane k's group, so its
+connection control for each lane should sit beside that lane's link layer.
+``lane_reset`` is the northmost east pin and reaches every link layer and
+the port layer.
+
+==============  ==========================  ==============
+group           east pins, y (um)           abutted by
+==============  ==========================  ==============
+all lanes       215.4 (``lane_reset``)      link and port layers
+lane 0          214.8 to 188.9              link layer 0
+lane 1          157.6 to 131.7              link layer 1
+lane 2          100.2 to 74.3               link layer 2
+lane 3          42.8 to 16.9                link layer 3
+==============  ==========================  ==============
+
+The buffer manager abuts the whole west edge. Its credit return pins
+(``crd_*``, 204.4 to 185.1 um) are at the north end, and the ingress stream
+(``s_axis_tready``, ``tvalid``, ``tlast``, ``tuser``, ``tkeep``, then
+``tdata`` from bit 127 down to bit 0, 184.1 to 27.5 um) runs south from
+them.
 
 Hand-off views
 --------------
 
-The flow builds these views through the Makefile. The file names under
-``build/`` are to be confirmed when the hand-off target lands.
+``make handoff`` builds every view from the routed database into
+``build/handoff`` (``HANDOFF_DIR``), and ``make handoff-check`` compares the
+timing models with full timing of the same layout.
 
-=========== ================================ ===================================
-view        file (to be confirmed)           content
-=========== ================================ ===================================
-layout      ``build/sdp/sdp_top.gds``        routed block with its macros
-abstract    ``build/sdp/sdp_top.lef``        outline, pins, obstructions on M1 to
-                                             M7, supply pins on M9
-timing      ``build/sdp/sdp_top_CORNER.lib`` one model per corner (SS 0.63 V
-                                             100 C, FF, typical)
-netlist     ``build/sdp/sdp_top.v``          scan chains stitched
-parasitics  ``build/sdp/sdp_top.spef``       the kit's one RC set
-constraints ``build/sdp/sdp_top_MODE.sdc``   ``func`` and ``shift``
-=========== ================================ ===================================
+==================================  ==================================================
+file                                content and use
+==================================  ==================================================
+``sdp_top.gds``                     layout with its power grid; the SRAMs have no
+                                    layout in the kit and are placed as empty cells
+``sdp_top.lef``                     abstract: outline, pins, M1 to M7 closed, M8
+                                    straps as obstructions, supply pins on M9
+``sdp_top_SS.lib``, ``_TT``,        timing model of ``func`` at SS (0.63 V, 100 C),
+``_FF``                             TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+``sdp_top_CORNER_pin_wires.txt``    wire delay from each output's driver to its pin
+``sdp_top.v``                       netlist, scan chains stitched, no taps or fillers
+``sdp_top.spef``                    parasitics of the kit's one RC corner, used by
+                                    sign-off at SS, TT and FF
+``sdp_top_func.sdc``,               the sign-off constraints of ``func`` and ``shift``
+``sdp_top_shift.sdc``
+==================================  ==================================================
 
-The timing models rest on SRAM views that exist at the typical corner only,
-derated by 10%, so their figures for the macro paths are estimates.
+The abstract of route-e has 175 west pins on M6, 185 east pins on M4 and 20
+south pins on M5, with 22 M8 straps and 7 VDD and 7 VSS pins on M9.
+
+The timing models are written one corner at a time from ``func``, without
+the driving cells of the SDC. Their setup and hold arcs already carry the
+block's derates (5% on cells and wires, 10% on the SRAMs), and the chip must
+not derate them again. Their clock-to-output arcs carry none, so the chip
+derates them as it does any cell's delays. The SRAM views exist at the
+typical corner only, so the SRAM paths of every model are estimates.
+
+The model check times four to eight ports of each edge (``s_axis_*`` and
+``crd_*``, ``laneN_*`` and ``connN_*``, ``scan_in`` and ``scan_out``) on the
+same database and SPEF, and fails beyond 5 ps, the hold margin that the flow
+leaves at the registers. On route-e every setup and hold arc agrees exactly.
+The clock-to-output arcs, however, leave out most of the delay of the wire
+from an output's driver to its pin, and where that wire is long they read
+early:
+
+======  ======================  ======================  ==================
+corner  worst output, model     longest pin wire        arcs beyond 5 ps
+        against full timing                             (of 72)
+======  ======================  ======================  ==================
+SS      -15.7 ps                20.0 ps                 10
+TT      -11.2 ps                20.1 ps                 8
+FF      -9.3 ps                 19.8 ps                 8
+======  ======================  ======================  ==================
+
+The worst is on ``conn2_dest[2]`` at every corner, ``crd_tag[5]`` is also
+beyond 5 ps, and at SS ``s_axis_tready`` too. Of all 186 outputs, twenty
+have a pin wire over 5 ps. Until the output drivers stand at their pins,
+``make handoff`` fails its model check, and the chip should add the listed
+pin wire to each late clock-to-output arc of the model. The early arcs read
+early and are safe for hold as written.
+
+Supply and IR drop
+------------------
+
+The block's supply pins are seven VDD and seven VSS straps on M9, 1.6 um
+wide and 36 um apart per net, over the full height of the die. The chip's
+grid must connect to them. The M8 straps (21.6 um pitch) lie under them, so
+the chip's M8 may not cross the block.
+
+The specification allows a static drop of 3% on each rail inside the block,
+measured from its M9 pins. The drop of the chip's grid from the bumps to
+those pins comes on top and is the chip's own budget. The sign-off of
+route-e read 7.2% on VDD (50 mV at TT, 0.7 V) and 7.1% on VSS. It assumed
+144 mW of macro power, since it added the specification's 74 mW to each
+macro model's own power. The current limits count each macro at its model's
+power, plus 0.84 mW for each bank, which brings every macro to at least the
+specification's figure. The drop under that assumption has not been
+measured yet, and the grid is being reworked for the final layout.
+
+SLVT share
+----------
+
+SLVT cells are 3.5% of the standard cells of route-e (3,688 of 105,876, taps,
+fillers and decaps excluded), against a limit of 25%.
+
+What sign-off covered
+---------------------
+
+The sign-off of route-e covered:
+
+- setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
+  parasitics delivered here;
+- DRC against the kit's deck, with nothing beyond its stock markers;
+- static IR drop, which is still over its limit;
+- equivalence of the routed netlist with the synthesized one, simulation of
+  the synthesized netlist, and scan shift through all eight chains of the
+  routed netlist.
+
+It did not cover:
+
+- the SRAMs beyond their typical view, which sign-off derates by 10% at
+  every corner;
+- LVS, since the kit has no LVS deck; only the pins were traced;
+- antennas, since the kit has no antenna rules;
+- the router's own check, which ran out of memory and must be repeated;
+- the reset crossing, which failed through the test-mode bypass that the RTL
+  has since dropped.

@@ -99,5 +99,6 @@ OpenROAD, and the synthesis, layout, simulation and equivalence tools named in
 | `make units`, `make bench`, `make bank-latency`, `make xcheck` | unit benches, the top-level bench, the bank latency bench, the four-state check |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | the whole sign-off on the current layout |
+| `make handoff`, `make pin-order` | the views for the chip team from the routed layout, and the east and west pin order tables (integration notes) |
 
 Build results go to `build/`, which may be a link to a cache folder.
