@@ -16,7 +16,8 @@ BENCH_SECONDS := 15
 VERILATOR_FLAGS := --binary --timing -j 4 --output-split 20000 --output-split-cfuncs 2000 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	--timescale 1ns/1ps
 
-.PHONY: bench bench-build bench-directed bank-latency bank-latency-bad xcheck xcheck-bad bank-sweep bench-json
+.PHONY: bench bench-build bench-directed bench-figure bench-figure-bad bank-latency bank-latency-bad xcheck xcheck-bad \
+	bank-sweep bank-sweep-directed bench-json
 
 # TESTBENCH
 $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
@@ -49,10 +50,39 @@ bench: bench-build
 # DIRECTED RUNS
 # Sign-off runs these as a second bench of the same testbench, since the
 # first is at its limit of twelve runs.
-DIRECTED_TESTS := ring_stall drr rebind pair_cap export_back export_split
+DIRECTED_TESTS := ring_stall drr rebind pair_cap export_back export_split ports starve abort_empty lane_blip
 
 bench-directed: bench-build
 	$(call run_bench,$(DIRECTED_TESTS))
+
+# THROUGHPUT FIGURE
+# The workload's frame_cycles against the sign-off's limit. With one idle
+# cycle forced inside a frame on each lane it must fail.
+FIGURE_LIMIT = $(shell awk '/figure = "bench_frame_cycles"/ {found = 1} found && $$1 == "max" {print $$3; exit}' \
+	$(SDP_ROOT)/signoff/sdp.limits.toml)
+
+define figure_of
+$$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1)
+endef
+
+bench-figure: bench-build
+	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=workload +period_ns=$(PERIOD_NS) > $(SIM_WORK)/figure.log 2>&1; \
+	figure=$(call figure_of,$(SIM_WORK)/figure.log); limit=$(FIGURE_LIMIT); \
+	grep '^lane .* per 1,024-byte frame' $(SIM_WORK)/figure.log; \
+	if [ -z "$$limit" ]; then echo 'no frame_cycles limit in signoff/sdp.limits.toml'; exit 1; fi; \
+	if [ -z "$$figure" ]; then echo 'no frame_cycles figure in the workload log'; exit 1; fi; \
+	if [ $$figure -gt $$limit ]; then echo "frame_cycles $$figure, over the limit of $$limit"; exit 1; fi; \
+	echo "frame_cycles $$figure, limit $$limit"; \
+	grep -v '^- ' $(SIM_WORK)/figure.log | tail -1 | grep -qx 'BENCH PASS'
+
+bench-figure-bad: bench-build
+	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=workload +idle_inject=1 +period_ns=$(PERIOD_NS) \
+		> $(SIM_WORK)/figure_bad.log 2>&1; \
+	figure=$(call figure_of,$(SIM_WORK)/figure_bad.log); limit=$(FIGURE_LIMIT); \
+	grep 'tready held low\|^lane .* per 1,024-byte frame' $(SIM_WORK)/figure_bad.log; \
+	if [ -n "$$limit" ] && [ -n "$$figure" ] && [ $$figure -gt $$limit ]; then \
+		echo "frame_cycles $$figure with forced idle cycles, over the limit of $$limit, as it must be"; \
+	else echo "frame_cycles '$$figure' with forced idle cycles is not over the limit '$$limit'"; exit 1; fi
 
 # BANK LATENCY
 # The planned bank count and both ends of the allowed range.
@@ -121,6 +151,18 @@ bank-sweep: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
 		echo "NUM_BANKS $$banks: $$(grep -h '^FIGURE' $(SIM_WORK)/banks_$$banks/workload.log | tr '\n' ' ')$$last"; \
 		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
 	done; [ $$fails -eq 0 ]
+
+# The directed runs that the bank count can affect
+SWEEP_DIRECTED := ports starve abort_empty lane_blip
+
+bank-sweep-directed: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
+	@cd $(SDP_ROOT) && fails=0; for banks in $(SWEEP_BANKS); do for t in $(SWEEP_DIRECTED); do \
+		$(SIM_WORK)/banks_$$banks/Vsdp_tb +test=$$t +num_banks=$$banks +period_ns=$(PERIOD_NS) \
+			> $(SIM_WORK)/banks_$$banks/$$t.log 2>&1; \
+		last=$$(grep -v '^- ' $(SIM_WORK)/banks_$$banks/$$t.log | tail -1); \
+		echo "NUM_BANKS $$banks $$t: $$last"; \
+		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
+	done; done; [ $$fails -eq 0 ]
 
 # BENCH ENTRY OF design.json
 bench-json:
