@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan review worked concrete cases through the architecture and found
-R1 to R12 and N1. A second review of the plan found S1 and S2. Every fault
-below is fixed in the plan, and the interface specification carries the
+R1 to R12 and N1. A second review found S1 to S6. Every fault below is
+fixed in the plan or the RTL, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
 
@@ -156,6 +156,67 @@ each case; their results are in the README and in runs/.
        pending responses, and the block uses a lane only after seeing
        laneN_up low and then high.
      - +test=reset
+   * - S3
+     - A tag's frames can leave by the wrong port. TAG_OPEN named no port,
+       so any lane connected to the initiator could send the tag, and data
+       for a command that came in through port 0 went out of port 1, with
+       port 1's source address, to an initiator that port 1 may not reach.
+     - High
+     - TAG_OPEN carries the port in bit 27, held per tag. Port 0 holds lane
+       0 and the lane that LANE_MAP pairs with it. A lane counts, opens for
+       and dispatches only tags of its own port. RTL assertions check that
+       no lane dispatches a tag of the other port or opens to an initiator
+       with no tag of its port.
+     - +test=ports (initiators reachable through one port only, a port
+       model that rejects every other destination, no lane opening or
+       sending across ports); ports case of the scheduler unit testbench
+   * - S4
+     - The opening rule, initiator with the most staged frames and rotation
+       only among equals, starves an initiator with one staged frame while
+       the others are refilled. Every lane that opens picks a refilled
+       initiator, and the single frame waits indefinitely.
+     - High
+     - Each lane rotates over the eight initiators from the one it tried
+       last and opens to the first with a tag of its port that has a whole
+       frame staged and is bound to no other lane, passing over one that the
+       other lane of the port holds. Frames waiting to be sent again still go
+       first and do not move the rotation. After a rejection
+       the lane waits 64 cycles and tries the next initiator. Such an
+       initiator is tried by every lane of the port that opens within eight
+       of that lane's attempts, resends not counted.
+     - +test=starve (five saturated initiators and one with a single frame,
+       the bound asserted) and a rerun of +test=workload; starve case of
+       the scheduler unit testbench
+   * - S5
+     - TAG_ABORT of a tag with nothing staged or in flight. No line is left
+       to return, but the tag stays live until a pulse with crd_tag_done,
+       so that pulse must carry crd_lines of 0. A buffer manager that
+       expects lines with every pulse would never see the tag end. The
+       cover run also found a TAG_ABORT that reaches the pins a cycle or two
+       after the ACK of the tag's last frame. The ingress takes it while the
+       tag is live, the scheduler takes it after that ACK has ended the tag,
+       and its flush of the empty chain sends a second crd_tag_done.
+     - High
+     - The flush of an empty chain gives one credit pulse of 0 lines with
+       crd_tag_done. It is the only pulse with crd_lines of 0 (interface
+       specification, Credits and tags). The scheduler drops an abort of a
+       tag whose frames have all been received and acknowledged, so the tag
+       ends once.
+     - +test=abort_empty; empty chain case of the ingress unit testbench,
+       abort after end case of the scheduler unit testbench
+   * - S6
+     - The throughput figure was measured wrongly. It divided every cycle
+       from connN_opened to connN_close by the payload dwords, so the wait
+       for the first frame, the wait for the last ACK and the header of
+       each short frame all counted. It read 320 on the workload against a
+       limit of 262 (R3) and could not show whether a lane idled between
+       frames.
+     - Medium
+     - For each lane the figure is 6 + 256 x (C - 6F) / P, rounded up, with
+       F frames and P payload dwords sent and C the cycles from each
+       connection's first dword to its last. A lane that sends with no idle
+       cycle inside its connections reads 262 for any mix of frame lengths.
+     - +test=workload with the new figure
    * - M1
      - Found by the lane model, after the plan's failover rule was written
        down: lane 1 fails while holding two unsent frames of one tag and
@@ -170,3 +231,20 @@ each case; their results are in the README and in runs/.
      - Lanes model; +test=export_split and +test=export_back in the extra
        bench (export_split failed until the builder was changed to finish
        every move)
+   * - U1
+     - Found in the RTL against the lane failure rule, and shown by the
+       frame builder unit testbench: laneN_up low for a single cycle in
+       mid-frame, with frames unanswered, cuts the frame and drops the
+       connection, but the move to the partner starts only after two cycles
+       down. The frames stay and are sent again on the same lane. A frame
+       committed to the lane just before a short failure could also reach
+       its queue after the move had ended, so frames of one tag were left
+       on both lanes.
+     - High
+     - A failure holds lane_ok low from its first cycle until the move to
+       the partner has started, or the lane has nothing to move, or the
+       partner is down as well (this lane is then the first back and keeps
+       its frames). The hold and the move also wait for frames that the
+       scheduler has committed to the lane and not yet handed over.
+     - +test=lane_blip; lane blip cases, on each lane of a pair, in the
+       frame builder unit testbench (both fail on the previous builder)

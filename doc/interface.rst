@@ -229,12 +229,14 @@ nothing staged keeps no deficit.
 Opening. A lane without a connection that has frames waiting to be sent again
 opens to the initiator of the oldest of them. Otherwise it opens to the first
 initiator, in rotating order after the one it tried last, that has a tag of
-the lane's port with a whole frame staged and bound to no other lane. Each
+the lane's port with a whole frame staged and bound to no other lane, and
+that the other lane of the port is not opening to or connected to. Each
 lane keeps its own rotation over the eight initiators. An initiator that has
 such a tag is therefore tried by every lane of the port that opens, within
 eight of that lane's attempts, not counting attempts for frames to be sent
-again. ``connN_open`` is one pulse, and the block waits for ``connN_opened``
-or ``connN_rejected``. After a rejection the lane waits 64 cycles and then
+again, unless the other lane of the port holds it meanwhile. ``connN_open``
+is one pulse, and the block waits for ``connN_opened`` or
+``connN_rejected``. After a rejection the lane waits 64 cycles and then
 tries again, on the next initiator in its rotation that has frames waiting.
 
 Dispatch stops when the next frame would take the connection past MAX_BURST

@@ -38,13 +38,15 @@ Ingress to scheduler
 --------------------
 
 ``ev`` (``ing_event_t``) with ``ev_valid`` and ``ev_ready`` carries, in stream
-order, EV_OPEN for an accepted TAG_OPEN, EV_FRAME for a good DATA packet
-(after its lines are appended), and EV_ABORT for an accepted TAG_ABORT. The
-ingress keeps a live bit and the bytes still to receive for each tag, and
-decides the drops. ``tag_end_valid`` and ``tag_end_tag`` tell it that a tag
-ended; the scheduler raises it no later than the cycle in which it hands the
-tag's last release to the line manager, so the live bit is clear before
-``crd_tag_done`` reaches the pins.
+order, EV_OPEN for an accepted TAG_OPEN with its fields and port bit, EV_FRAME
+for a good DATA packet (after its lines are appended), and EV_ABORT for an
+accepted TAG_ABORT. An EV_ABORT that reaches the scheduler after the tag's
+last ACK has ended it is taken and ignored. The ingress keeps a live bit and
+the bytes still to receive for each tag, and decides the drops.
+``tag_end_valid`` and ``tag_end_tag`` tell it that a tag ended; the scheduler
+raises it no later than the cycle in which it hands the tag's last release to
+the line manager, so the live bit is clear before ``crd_tag_done`` reaches the
+pins.
 
 ``cfg_wr_*`` carries one CONFIG register write a beat. ``cfg_wr_bad`` is a
 pulse, one cycle after a write, when the address is unknown or the value is
@@ -80,11 +82,12 @@ Scheduler and frame builders (one set per lane)
 =============  ====  ==============================================================
 signal         dir   meaning
 =============  ====  ==============================================================
-lane_ok        fb    ``laneN_up`` registered, and low after reset until it was seen low once
+lane_ok        fb    ``laneN_up`` registered, low after reset until it was seen low once, and low from a failure until the lane's move to the partner has ended (see below)
 lq_count       fb    frames in the lane queue, 0 to 16
 lq_wait_valid  fb    the queue holds a frame not yet sent, at the send position
 lq_wait_init   fb    its initiator
 lq_done        fb    no frame is being sent or waits for a response, and no frame of ``conn_init`` waits to be sent
+disp_pending   sch   a frame committed to the lane has not yet reached ``lq_count`` (registered)
 opened         fb    ``connN_opened`` registered (a pulse), zero while the lane is not ok
 rejected       fb    ``connN_rejected`` registered
 closed         fb    ``connN_closed`` registered
@@ -109,6 +112,31 @@ rewound tag gets CHANGING DATA POINTER. Responses are ignored while
 When its lane is not ok and the partner's is, a builder moves its whole queue,
 oldest first, to the partner by ``exp_*`` and the partner's ``imp_*``; the
 partner appends them to its queue. The partner is set by LANE_MAP.
+
+A lane fails when its registered ``laneN_up`` is low in any cycle. The builder
+then holds ``lane_ok`` low, even if ``laneN_up`` is back in the next cycle,
+until one of these:
+
+- the move has started (``exp_valid`` and ``exp_ready``), after which
+  ``lane_ok`` stays low until the queue is empty;
+- nothing is left to move: ``lq_count`` is 0 and ``disp_pending`` is low;
+- the partner's ``lane_alive`` is low, so this lane is the first of the port
+  back up and keeps its frames.
+
+``lane_alive`` is high while ``laneN_up`` is up and no failure holds the lane.
+The builder gives it to its partner as ``partner_alive``. ``disp_pending``
+also keeps a move running, so a frame committed before the failure that
+reaches the queue late still follows the frames of its tag to the partner.
+
+Each lane's port is registered from LANE_MAP in the scheduler. The scan, the
+quantum earn and the opening choice see only tags of the lane's port
+(``ev.port`` of their EV_OPEN), so a lane never counts, opens for or
+dispatches a tag of the other port. The opening choice probes one initiator a
+cycle for the lane, starting after the initiator of the lane's last open by
+rotation, and answers within ten cycles with the first that has a staged tag
+of the lane's port bound to no other lane and that the partner lane is not
+opening to or connected to. An open for frames waiting to be sent again does
+not move the rotation.
 
 Frame builders to fill engines
 ------------------------------

@@ -29,6 +29,7 @@ module sdp_fb
 
   // SCHEDULER
   output logic                      lane_ok,
+  output logic                      lane_alive,   // up and not held by a failure
   output logic                      opened,
   output logic                      rejected,
   output logic                      closed,
@@ -44,6 +45,7 @@ module sdp_fb
   output logic                      lq_wait_valid,
   output logic [2:0]                lq_wait_init,
   output logic                      lq_done,
+  input  logic                      disp_pending, // a frame committed to this lane is not yet in lq_count
   output logic                      ret_valid,
   input  logic                      ret_ready,
   output logic [5:0]                ret_tag,
@@ -63,6 +65,7 @@ module sdp_fb
   output logic                      imp_ready,
   input  frame_desc_t               imp_desc,
   input  logic                      imp_moving,   // the partner's move to this lane has not ended
+  input  logic                      partner_alive,
 
   // FILL ENGINE AND CROSSBAR
   output logic                      fill_valid,
@@ -110,32 +113,43 @@ module sdp_fb
   // A move to the partner runs until the queue is empty, whatever either
   // lane does meanwhile, and lane_ok stays low until then, so no tag is
   // left split between the two lanes and no move starts the other way.
+  // A failure holds the lane down after laneN_up returns, even if it was low
+  // for a single cycle, until its move has started. The hold ends at once
+  // when the lane has nothing to move and no frame committed to it on the
+  // way, or when the partner is down too, in which case this lane is the
+  // first back and keeps its frames.
   logic armed;
   logic up_ok;
+  logic failed;
   logic exporting;
+  logic queued;
   logic ok_d;
   logic live;
   logic live_d;
   logic settled;
   logic exp_fire;
 
-  assign up_ok    = up_q && armed;
-  assign lane_ok  = up_ok && !exporting;
-  assign opened   = opened_q && lane_ok;
-  assign live     = conn_active && lane_ok;
-  assign settled  = !lane_ok && !ok_d;
-  assign exp_fire = exp_valid && exp_ready;
+  assign up_ok      = up_q && armed;
+  assign lane_alive = up_ok && !failed;
+  assign lane_ok    = lane_alive && !exporting;
+  assign opened     = opened_q && lane_ok;
+  assign live       = conn_active && lane_ok;
+  assign settled    = !lane_ok && !ok_d;
+  assign exp_fire   = exp_valid && exp_ready;
   assign exp_moving = exporting;
+  assign queued     = lq_count != 0 || disp_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed     <= 1'b0;
+      failed    <= 1'b0;
       exporting <= 1'b0;
       ok_d      <= 1'b0;
       live_d    <= 1'b0;
     end else begin
       armed     <= armed || !up_q;
-      exporting <= exp_fire || (exporting && lq_count != 0);
+      failed    <= (armed && !up_q) || (failed && queued && partner_alive && !exp_fire);
+      exporting <= exp_fire || (exporting && queued);
       ok_d      <= lane_ok;
       live_d    <= live;
     end

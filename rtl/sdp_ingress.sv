@@ -58,7 +58,7 @@ module sdp_ingress
   typedef struct packed {
     logic [1:0]  kind;
     logic [5:0]  tag;
-    logic [90:0] body;
+    logic [91:0] body;
   } entry_t;
 
   localparam int BODY_BYTES = 32;
@@ -512,7 +512,7 @@ module sdp_ingress
 
   always_comb begin
     push_entry.tag  = cur_tag;
-    push_entry.body = {beat.data[26:24], beat.data[23:0], beat.data[63:32], beat.data[79:64], beat.data[95:80]};
+    push_entry.body = {beat.data[27:24], beat.data[23:0], beat.data[63:32], beat.data[79:64], beat.data[95:80]};
     case (cur_type)
       PKT_OPEN:  push_entry.kind = EV_OPEN;
       PKT_ABORT: push_entry.kind = EV_ABORT;
@@ -626,6 +626,7 @@ module sdp_ingress
     ev.kind        = entry[0].kind;
     ev.tag         = entry[0].tag;
     ev.initiator   = entry[0].body[90:88];
+    ev.port        = entry[0].body[91];
     ev.length      = entry[0].body[87:64];
     ev.offset      = entry[0].body[63:32];
     ev.ssp_tag     = entry[0].body[31:16];

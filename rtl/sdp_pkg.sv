@@ -25,6 +25,7 @@ package sdp_pkg;
     logic [1:0]  kind;        // EV_OPEN, EV_FRAME or EV_ABORT
     logic [5:0]  tag;
     logic [2:0]  initiator;   // EV_OPEN
+    logic        port;        // EV_OPEN: 0 is the port that holds lane 0
     logic [23:0] length;      // EV_OPEN: transfer bytes
     logic [31:0] offset;      // EV_OPEN: first data offset
     logic [15:0] ssp_tag;     // EV_OPEN

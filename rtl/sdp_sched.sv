@@ -43,6 +43,7 @@ module sdp_sched
   input  logic [3:0]                     lq_wait_valid,
   input  logic [3:0][2:0]                lq_wait_init,
   input  logic [3:0]                     lq_done,
+  output logic [3:0]                     disp_pending,
   input  logic [3:0]                     conn_opened,
   input  logic [3:0]                     conn_rejected,
   input  logic [3:0]                     conn_closed,
@@ -75,6 +76,7 @@ module sdp_sched
   logic [NUM_TAGS-1:0]                   all_rx;
   logic [NUM_TAGS-1:0]                   pending;    // quantum earned, not yet added
   logic [NUM_TAGS-1:0][2:0]              tag_init;
+  logic [NUM_TAGS-1:0]                   tag_port;
   logic [NUM_TAGS-1:0][31:0]             label;      // SSP TAG, target port transfer tag
   logic [NUM_TAGS-1:0][7:0]              final_dwords_m1;
   logic [NUM_TAGS-1:0][DEFICIT_BITS-1:0] deficit;
@@ -84,6 +86,7 @@ module sdp_sched
   logic [NUM_TAGS-1:0] inflight_nz;
   logic [NUM_TAGS-1:0] next_final;
   logic [NUM_TAGS-1:0] last_out;    // a retire now would end the tag
+  logic [NUM_TAGS-1:0] ended;       // every frame received and acknowledged
 
   // ONE-HOT UPDATES
   logic [NUM_TAGS-1:0] ev_onehot;
@@ -103,6 +106,7 @@ module sdp_sched
     logic [1:0]  kind;
     logic [5:0]  tag;
     logic [2:0]  initiator;
+    logic        port;
     logic [23:0] length;
     logic [31:0] offset;
     logic [15:0] ssp_tag;
@@ -123,8 +127,7 @@ module sdp_sched
   logic             do_open;
   logic             do_frame;
   logic             do_abort;
-  logic [2:0]       ev_tag_init;
-  logic [4:0]       ev_tag_staged;
+  logic             ev_ended;
   logic [7:0]       ev_final_dwords_m1;
 
   // SCAN, PICK AND CHECK
@@ -134,10 +137,12 @@ module sdp_sched
   logic [1:0]          scan_lane;
   logic [1:0]          scan_next;
   logic [2:0]          scan_init;
+  logic                scan_port;
   logic [NUM_TAGS-1:0] scan_base;
   logic                s_valid;
   logic [1:0]          s_lane;
   logic [2:0]          s_init;
+  logic                s_port;
   logic [NUM_TAGS-1:0] s_elig;
   logic                s_work;
   logic                s_blocked;
@@ -157,7 +162,6 @@ module sdp_sched
   logic [7:0]          c_final;
   logic [DEFICIT_BITS-1:0] c_deficit;
   logic                c_pending;
-  logic [2:0]          c_init;
   logic [24:0]         c_room;
   logic                c_fits;
   logic                c_cap_ok;
@@ -171,7 +175,6 @@ module sdp_sched
   logic [5:0]              commit_tag;
   logic [NUM_TAGS-1:0]     commit_onehot;
   logic [1:0]              commit_lane;
-  logic [2:0]              commit_init;
   logic [DEFICIT_BITS-1:0] commit_sum;      // deficit plus any quantum earned
   logic [10:0]             commit_bytes;
   logic [7:0]              commit_dwords_m1;
@@ -199,6 +202,7 @@ module sdp_sched
   logic [3:0][5:0]         pair_total;     // the same for the lane and its partner
   logic [3:0][4:0]         total_next;
   logic [3:0][1:0]         partner;
+  logic [3:0]              lane_port;
   logic [3:0]              handed;
   logic [3:0]              busy;
   logic [1:0]              job_count;
@@ -222,13 +226,11 @@ module sdp_sched
   logic                      pipe_hit;
 
   // OPENING CHOICE
-  logic [NUM_INITS-1:0][6:0] staged_count;
   logic [3:0]                choose_req;
   logic [3:0]                choose_done;
   logic                      choose_found;
   logic [2:0]                choose_init;
-  logic [3:0]                excl_valid;
-  logic [3:0][2:0]           excl_init;
+  logic [3:0][2:0]           last_init;
   logic [3:0]                claim;
 
   // EVENT QUEUE
@@ -275,6 +277,7 @@ module sdp_sched
         kind:            ev.kind,
         tag:             ev.tag,
         initiator:       ev.initiator,
+        port:            ev.port,
         length:          ev.length,
         offset:          ev.offset,
         ssp_tag:         ev.ssp_tag,
@@ -296,16 +299,19 @@ module sdp_sched
   assign ev_take  = ev_head_valid && !ev_stall;
   assign do_open  = ev_take && ev_head.kind == EV_OPEN;
   assign do_frame = ev_take && ev_head.kind == EV_FRAME;
-  assign do_abort = ev_take && ev_head.kind == EV_ABORT;
+  assign do_abort = ev_take && ev_head.kind == EV_ABORT && !ev_ended;
 
-  assign ev_tag_init        = tag_init[ev_head.tag];
-  assign ev_tag_staged      = staged[ev_head.tag];
   assign ev_final_dwords_m1 = ev_head.final_dwords_m1;
 
   always_comb begin
     ev_onehot = '0;
     ev_onehot[ev_head.tag] = 1'b1;
   end
+
+  // A TAG_ABORT taken at the pins just before the tag's last ACK may reach
+  // the queue head after that ACK has ended the tag. It is dropped here, so
+  // the tag ends once.
+  assign ev_ended = |(ev_onehot & ended);
 
   assign open_hit  = do_open ? ev_onehot : '0;
   assign frame_hit = do_frame ? ev_onehot : '0;
@@ -331,6 +337,7 @@ module sdp_sched
     logic                    tag_cov;      // deficit covers the next frame
     logic                    tag_pending;
     logic [2:0]              tag_initiator;
+    logic                    tag_on_port;
     logic [31:0]             tag_label;
     logic [7:0]              tag_final;
     logic [DEFICIT_BITS-1:0] tag_deficit;
@@ -408,6 +415,7 @@ module sdp_sched
 
     always_ff @(posedge table_clk) begin
       tag_initiator <= ev_head.initiator;
+      tag_on_port   <= ev_head.port;
       tag_label     <= {ev_head.ssp_tag, ev_head.tptt};
     end
 
@@ -439,6 +447,7 @@ module sdp_sched
     assign all_rx[t]          = tag_all_rx;
     assign pending[t]         = tag_pending;
     assign tag_init[t]        = tag_initiator;
+    assign tag_port[t]        = tag_on_port;
     assign label[t]           = tag_label;
     assign final_dwords_m1[t] = tag_final;
     assign deficit[t]         = tag_deficit;
@@ -448,24 +457,7 @@ module sdp_sched
     assign inflight_nz[t] = tag_inflight != 0;
     assign next_final[t]  = tag_all_rx && tag_staged == 5'd1;
     assign last_out[t]    = (tag_all_rx || tag_aborted) && tag_staged == 0 && tag_inflight == 4'd1;
-  end
-
-  // PER-INITIATOR STAGED FRAMES
-  for (genvar i = 0; i < NUM_INITS; i++) begin : g_init
-    logic [6:0] count;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        count <= '0;
-      end else begin
-        count <= count
-               + 7'(do_frame && ev_tag_init == 3'(i))
-               - 7'(commit_u && commit_init == 3'(i))
-               - ((do_abort && ev_tag_init == 3'(i)) ? 7'(ev_tag_staged) : 7'd0);
-      end
-    end
-
-    assign staged_count[i] = count;
+    assign ended[t]       = tag_all_rx && !tag_aborted && tag_staged == 0 && tag_inflight == 0;
   end
 
   // LANES
@@ -493,8 +485,7 @@ module sdp_sched
       .choose_done       (choose_done[k]),
       .choose_found      (choose_found),
       .choose_init       (choose_init),
-      .excl_valid        (excl_valid[k]),
-      .excl_init         (excl_init[k]),
+      .last_init         (last_init[k]),
       .claim             (claim[k]),
       .want              (want[k]),
       .first             (first[k]),
@@ -523,6 +514,16 @@ module sdp_sched
     assign busy[k] = (pend[k] != 0) || (commit_u && commit_lane == 2'(k));
   end
 
+  // A lane that fails holds its frames until every frame committed to it
+  // has reached its queue, so none lands behind a move to the partner.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disp_pending <= '0;
+    end else begin
+      disp_pending <= busy;
+    end
+  end
+
   // LANE QUEUE TOTALS
   // Registered a cycle ahead from pend_next, so a check right after a
   // commit counts it. Decreases in lq_count show a cycle late, which only
@@ -534,11 +535,13 @@ module sdp_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       partner    <= '0;
+      lane_port  <= '0;
       lane_total <= '0;
       pair_total <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         partner[k]    <= partner_of(2'(k), cfg_lane_map);
+        lane_port[k]  <= port_of(2'(k), cfg_lane_map);
         lane_total[k] <= total_next[k];
         pair_total[k] <= 6'(total_next[k]) + 6'(total_next[partner[k]]);
       end
@@ -549,13 +552,13 @@ module sdp_sched
     .clk          (clk),
     .rst          (rst),
     .req          (choose_req),
-    .excl_valid   (excl_valid),
-    .excl_init    (excl_init),
+    .last_init    (last_init),
+    .lane_port    (lane_port),
     .claim_valid  (claim),
     .claim_init   (conn_dest),
-    .staged_count (staged_count),
     .ready        (ready),
     .tag_init     (tag_init),
+    .tag_port     (tag_port),
     .inflight_nz  (inflight_nz),
     .bound_lane   (bound_lane),
     .done         (choose_done),
@@ -575,9 +578,11 @@ module sdp_sched
   end
 
   assign scan_init = conn_init[scan_lane];
+  assign scan_port = lane_port[scan_lane];
 
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_scan
-    assign scan_base[t] = ready[t] && tag_init[t] == scan_init && (!inflight_nz[t] || bound_lane[t] == scan_lane);
+    assign scan_base[t] = ready[t] && tag_init[t] == scan_init && tag_port[t] == scan_port
+                       && (!inflight_nz[t] || bound_lane[t] == scan_lane);
   end
 
   always_ff @(posedge clk) begin
@@ -586,6 +591,7 @@ module sdp_sched
       s_valid   <= 1'b0;
       s_lane    <= '0;
       s_init    <= '0;
+      s_port    <= 1'b0;
       s_work    <= 1'b0;
       s_blocked <= 1'b0;
     end else begin
@@ -593,6 +599,7 @@ module sdp_sched
       s_valid   <= want[scan_lane];
       s_lane    <= scan_lane;
       s_init    <= scan_init;
+      s_port    <= scan_port;
       s_work    <= |scan_base;
       s_blocked <= |(scan_base & ~covered);
     end
@@ -615,9 +622,11 @@ module sdp_sched
   );
 
   // A round ends for the lane's initiator when nothing is eligible and some
-  // tag waits only for deficit: every tag of it that is short earns.
+  // tag waits only for deficit: every tag of it and of the lane's port that
+  // is short earns.
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_earn
-    assign earn[t] = s_valid && s_elig == 0 && s_blocked && ready[t] && tag_init[t] == s_init && !covered[t];
+    assign earn[t] = s_valid && s_elig == 0 && s_blocked && ready[t] && tag_init[t] == s_init && tag_port[t] == s_port
+                  && !covered[t];
   end
 
   always_ff @(posedge clk) begin
@@ -647,7 +656,6 @@ module sdp_sched
     c_final      = '0;
     c_deficit    = '0;
     c_pending    = 1'b0;
-    c_init       = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       if (c_onehot[t]) begin
         c_ok         = c_ok | (ready[t] && covered[t] && (!inflight_nz[t] || bound_lane[t] == c_lane));
@@ -657,7 +665,6 @@ module sdp_sched
         c_final      = c_final | final_dwords_m1[t];
         c_deficit    = c_deficit | deficit[t];
         c_pending    = c_pending | pending[t];
-        c_init       = c_init | tag_init[t];
       end
     end
   end
@@ -691,7 +698,6 @@ module sdp_sched
     commit_tag       <= c_tag;
     commit_onehot    <= c_onehot;
     commit_lane      <= c_lane;
-    commit_init      <= c_init;
     commit_sum       <= c_deficit + (c_pending ? DEFICIT_BITS'(quantum) : '0);
     commit_bytes     <= c_next_final ? {c_final + 9'd1, 2'b00} : 11'd1024;
     commit_dwords_m1 <= c_next_final ? c_final : 8'd255;
@@ -938,9 +944,30 @@ module sdp_sched
   end
 
   // INVARIANTS
+  // A lane opens only to an initiator that has a tag of the lane's port
+  // staged or in flight. The tag under flush covers an abort that lands
+  // between the choice and the open, which are at most three cycles apart.
+  function automatic logic port_has_tag(input logic [2:0] initiator, input logic port);
+    logic hit;
+    hit = 1'b0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      hit = hit | (tag_init[t] == initiator && tag_port[t] == port
+                   && (staged[t] != 0 || inflight_nz[t] || (flush_busy && flush_tag == 6'(t))));
+    end
+    return hit;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      for (int k = 0; k < 4; k++) begin
+        if (conn_open_req[k]) begin
+          assert (port_has_tag(conn_dest[k], lane_port[k]))
+            else $error("sdp_sched: lane %0d opens to initiator %0d with no tag of its port", k, conn_dest[k]);
+        end
+      end
       if (commit_u) begin
+        assert (tag_port[commit_tag] == lane_port[commit_lane])
+          else $error("sdp_sched: tag %0d of port %0d dispatched on lane %0d", commit_tag, tag_port[commit_tag], commit_lane);
         assert (commit_sum >= DEFICIT_BITS'(commit_bytes))
           else $error("sdp_sched: tag %0d committed without deficit", commit_tag);
         assert (ctx_remaining >= 24'(commit_bytes))

@@ -28,8 +28,7 @@ module sdp_sched_lane (
   input  logic        choose_done,
   input  logic        choose_found,
   input  logic [2:0]  choose_init,
-  output logic        excl_valid,
-  output logic [2:0]  excl_init,
+  output logic [2:0]  last_init,     // initiator of the last open made by rotation
   output logic        claim,         // opening or connected to dest
 
   // STATE
@@ -81,8 +80,7 @@ module sdp_sched_lane (
       dest       <= '0;
       conn_init  <= '0;
       backoff    <= '0;
-      excl_valid <= 1'b0;
-      excl_init  <= '0;
+      last_init  <= 3'd7;
     end else begin
       open_req  <= 1'b0;
       close_req <= 1'b0;
@@ -110,9 +108,10 @@ module sdp_sched_lane (
               dest     <= lq_wait_init;
               state    <= OPENING;
             end else if (choose_found) begin
-              open_req <= 1'b1;
-              dest     <= choose_init;
-              state    <= OPENING;
+              open_req  <= 1'b1;
+              dest      <= choose_init;
+              last_init <= choose_init;
+              state     <= OPENING;
             end else begin
               state <= IDLE;
             end
@@ -122,14 +121,11 @@ module sdp_sched_lane (
           if (!lane_ok) begin
             state <= IDLE;
           end else if (opened) begin
-            state      <= ACTIVE;
-            conn_init  <= dest;
-            excl_valid <= 1'b0;
+            state     <= ACTIVE;
+            conn_init <= dest;
           end else if (rejected) begin
-            state      <= IDLE;
-            backoff    <= 6'd63;
-            excl_valid <= 1'b1;
-            excl_init  <= dest;
+            state   <= IDLE;
+            backoff <= 6'd63;
           end
         end
         ACTIVE: begin

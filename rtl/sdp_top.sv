@@ -180,6 +180,7 @@ module sdp_top
   logic [3:0]                    lq_wait_valid;
   logic [3:0][2:0]               lq_wait_init;
   logic [3:0]                    lq_done;
+  logic [3:0]                    disp_pending;
   logic [3:0]                    conn_opened;
   logic [3:0]                    conn_rejected;
   logic [3:0]                    conn_closed;
@@ -223,6 +224,8 @@ module sdp_top
   logic [3:0]              exp_ready;
   logic [3:0]              exp_moving;
   logic [3:0]              imp_moving;
+  logic [3:0]              lane_alive;
+  logic [3:0]              partner_alive;
   frame_desc_t [3:0]       exp_desc;
   logic [3:0]              imp_valid;
   logic [3:0]              imp_ready;
@@ -356,6 +359,7 @@ module sdp_top
     .lq_wait_valid     (lq_wait_valid),
     .lq_wait_init      (lq_wait_init),
     .lq_done           (lq_done),
+    .disp_pending      (disp_pending),
     .conn_opened       (conn_opened),
     .conn_rejected     (conn_rejected),
     .conn_closed       (conn_closed),
@@ -458,6 +462,7 @@ module sdp_top
     assign imp_desc[n]  = exp_desc[partner];
     assign imp_moving[n] = exp_moving[partner];
     assign exp_ready[n] = imp_ready[partner_of(2'(n), cfg_lane_map)];
+    assign partner_alive[n] = lane_alive[partner];
 
     sdp_fb #(
       .LANE (n)
@@ -481,6 +486,7 @@ module sdp_top
       .conn_rejected  (conn_rejected_pin[n]),
       .conn_closed    (conn_closed_pin[n]),
       .lane_ok        (lane_ok[n]),
+      .lane_alive     (lane_alive[n]),
       .opened         (conn_opened[n]),
       .rejected       (conn_rejected[n]),
       .closed         (conn_closed[n]),
@@ -496,6 +502,7 @@ module sdp_top
       .lq_wait_valid  (lq_wait_valid[n]),
       .lq_wait_init   (lq_wait_init[n]),
       .lq_done        (lq_done[n]),
+      .disp_pending   (disp_pending[n]),
       .ret_valid      (ret_valid[n]),
       .ret_ready      (ret_ready[n]),
       .ret_tag        (ret_tag[n]),
@@ -513,6 +520,7 @@ module sdp_top
       .imp_ready      (imp_ready[n]),
       .imp_desc       (imp_desc[n]),
       .imp_moving     (imp_moving[n]),
+      .partner_alive  (partner_alive[n]),
       .fill_valid     (fill_valid[n]),
       .fill_ready     (fill_ready[n]),
       .fill_lines     (fill_lines[n]),

@@ -86,12 +86,13 @@ package sdp_ref_pkg;
     endfunction
   endclass
 
-  function automatic sdp_packet make_open(int tag, int initiator, int length, bit [31:0] offset,
+  function automatic sdp_packet make_open(int tag, int initiator, int port, int length, bit [31:0] offset,
                                           bit [15:0] ssp_tag, bit [15:0] tptt);
     sdp_packet p = new();
     bit [127:0] beat = '0;
     beat[23:0]  = 24'(length);
     beat[26:24] = 3'(initiator);
+    beat[27]    = 1'(port);
     beat[63:32] = offset;
     beat[79:64] = ssp_tag;
     beat[95:80] = tptt;
@@ -164,6 +165,7 @@ package sdp_ref_pkg;
     int        tag = 0;
     int        serial = 0;
     int        initiator = 0;
+    int        port = 0;
     int        length = 0;
     bit [31:0] offset = 0;
     bit [15:0] ssp_tag = 0;
@@ -235,6 +237,7 @@ package sdp_ref_pkg;
     int        connect_limit = 0;
     int        lane_map = 0;
     bit [23:0] port_addr[2];
+    bit        port_rule = 0;         // frames of a tag only on the lanes of its port
     bit [23:0] init_addr[8];
 
     // tags
@@ -251,6 +254,7 @@ package sdp_ref_pkg;
     int returned[64];
     int releasable[64];
     int last_drop_cycle[64];
+    int done_cycle[64];
 
     ref_lane lanes[4];
 
@@ -289,6 +293,7 @@ package sdp_ref_pkg;
         returned[t] = 0;
         releasable[t] = 0;
         last_drop_cycle[t] = -100000;
+        done_cycle[t] = -1;
       end
       for (int n = 0; n < 4; n++) begin
         lanes[n].unanswered.delete();
@@ -357,7 +362,8 @@ package sdp_ref_pkg;
       ref_transfer t;
       bit [127:0] beat = p.beats[0];
       int length = int'(beat[23:0]);
-      if (live[p.tag] != null)
+      // the tag is live up to and including the cycle of its crd_tag_done
+      if (live[p.tag] != null || done_cycle[p.tag] == cycle)
         count_drop(p, "TAG_OPEN for a live tag");
       else if (length == 0 || length > MAX_LENGTH || length % 4 != 0)
         count_drop(p, "TAG_OPEN with a bad length");
@@ -369,6 +375,7 @@ package sdp_ref_pkg;
       t.tag = p.tag;
       t.serial = p.serial;
       t.initiator = int'(beat[26:24]);
+      t.port = int'(beat[27]);
       t.length = length;
       t.offset = beat[63:32];
       t.ssp_tag = beat[79:64];
@@ -447,6 +454,7 @@ package sdp_ref_pkg;
         fail($sformatf("crd_tag_done for tag %0d with %0d lines not returned", tag, taken[tag] - returned[tag]));
       t.ended = 1;
       live[tag] = null;
+      done_cycle[tag] = cycle;
     endfunction
 
     // FRAMES
@@ -530,6 +538,8 @@ package sdp_ref_pkg;
       end
 
       // connection
+      if (port_rule && t.port != port)
+        fail($sformatf("lane %0d %s: tag of port %0d sent on a lane of port %0d", lane, tag_text, t.port, port));
       if (t.initiator != conn_init)
         fail($sformatf("lane %0d %s: initiator %0d sent inside a connection to initiator %0d",
                        lane, tag_text, t.initiator, conn_init));

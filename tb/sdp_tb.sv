@@ -215,6 +215,8 @@ module sdp_tb;
   localparam int C_CLOSING = 3;
 
   int        conn_state[4] = '{default: 0};
+  bit [1:0]  reach[8] = '{default: 0};         // ports through which each initiator is reached
+  int        wrong_port_opens = 0;
   int        conn_init[4] = '{default: 0};
   int        conn_answer_at[4] = '{default: 0};
   bit        conn_reject_next[4] = '{default: 0};
@@ -248,6 +250,19 @@ module sdp_tb;
   int        burst_connections = 0;
   int        moved_frames = 0;
   int        parked_frames = 0;
+  int        opens_on_lane[4] = '{default: 0};
+  int        tag_pulses[64] = '{default: 0};       // credit pulses since the count was cleared
+  int        tag_pulse_lines[64] = '{default: 0};
+  int        tag_done_at[64] = '{default: -1};
+  int        ack_taken_at[4] = '{default: -1};     // edge at which the lane's last ACK is sampled
+
+  // OPENING ROTATION CHECK
+  int        starve_init = -1;
+  int        starve_from = 0;
+  bit        starve_open = 0;                      // counting the lanes' attempts
+  int        starve_attempts[4] = '{default: 0};
+  int        starve_tried[4] = '{default: -1};
+  int        starve_resends = 0;
 
   // DEFICIT ROUND ROBIN CHECK
   // Every frame of the checked tags is staged before the lane comes up, so
@@ -274,6 +289,25 @@ module sdp_tb;
   longint    tail_cycles[4] = '{default: 0};        // last dword to connN_close
   int        last_dword_cycle[4] = '{default: 0};
 
+  // FRAME CYCLES FIGURE
+  // Spans run from the first dword of a connection's first frame in the
+  // window to the last dword of its last one.
+  longint    span_cycles[4] = '{default: 0};
+  longint    span_payload[4] = '{default: 0};
+  int        span_frames[4] = '{default: 0};
+  int        span_first[4] = '{default: -1};
+  int        span_last[4] = '{default: -1};
+  bit        rx_in_window[4] = '{default: 0};
+  string     last_frame_text[4];
+  int        idle_from[4] = '{default: -1};        // first idle cycle after a frame inside a span
+  string     idle_state[4];
+  int        idle_gaps[4] = '{default: 0};
+  longint    idle_between[4] = '{default: 0};
+  longint    idle_inside[4] = '{default: 0};
+  int        idle_prints = 0;
+  int        idle_inject = 0;                      // one tready low cycle mid-frame on each lane
+  int        idle_injected[4] = '{default: 0};
+
   // CREDIT RETURN MONITOR
   task automatic credit_tick();
     if (!rst_n || since_release < 0)
@@ -299,6 +333,10 @@ module sdp_tb;
       bm_credits += int'(crd_lines);
       if (bm_credits > 8 * num_banks)
         model.fail($sformatf("buffer manager holds %0d credits, more than %0d", bm_credits, 8 * num_banks));
+      tag_pulses[crd_tag]++;
+      tag_pulse_lines[crd_tag] = int'(crd_lines);
+      if (crd_tag_done)
+        tag_done_at[crd_tag] = cycle;
       if (crd_tag_done && reopen[crd_tag] != null) begin
         bm_queue.push_front(reopen[crd_tag]);
         reopen[crd_tag] = null;
@@ -542,6 +580,7 @@ module sdp_tb;
   endtask
 
   task automatic frame_start(int n);
+    rx_in_window[n] = window && conn_state[n] == C_OPEN;
     if (window && conn_state[n] == C_OPEN) begin
       if (conn_frames[n] == 0)
         head_cycles[n] += cycle - conn_opened_cycle[n];
@@ -607,7 +646,88 @@ module sdp_tb;
       window_frames[n]++;
       ideal_cycles[n] += count;
     end
+    if (rx_in_window[n])
+      span_frame(n, count, text, sent.transfer.frames[sent.index].source.end_cycle);
   endtask
+
+  // Adds a frame to the connection's span and reports any idle cycle since
+  // the previous one.
+  task automatic span_frame(int n, int count, string text, int packet_end);
+    int stalled_cycles = cycle - rx_start[n] + 1 - count;
+    if (span_first[n] < 0) begin
+      span_first[n] = rx_start[n];
+    end else if (rx_start[n] > span_last[n] + 1) begin
+      int gap = rx_start[n] - span_last[n] - 1;
+      idle_gaps[n]++;
+      idle_between[n] += gap;
+      if (idle_prints < 60)
+        $display("idle: lane %0d, %0d cycles from cycle %0d, connection to initiator %0d, after %s and before %s, whose DATA packet ended %0d cycles %s the idle began; %s",
+                 n, gap, span_last[n] + 1, conn_init[n], last_frame_text[n], text,
+                 packet_end > span_last[n] ? packet_end - span_last[n] : span_last[n] - packet_end,
+                 packet_end > span_last[n] ? "after" : "before", idle_state[n]);
+      idle_prints++;
+    end
+    if (stalled_cycles > 0) begin
+      idle_inside[n] += stalled_cycles;
+      if (idle_prints < 60)
+        $display("idle: lane %0d, %0d cycles inside %s, which started at cycle %0d", n, stalled_cycles, text, rx_start[n]);
+      idle_prints++;
+    end
+    span_last[n] = cycle;
+    span_frames[n]++;
+    span_payload[n] += count - HEADER_DWORDS;
+    last_frame_text[n] = text;
+    idle_from[n] = -1;
+  endtask
+
+  task automatic span_end(int n);
+    if (span_first[n] >= 0)
+      span_cycles[n] += span_last[n] - span_first[n] + 1;
+    span_first[n] = -1;
+    idle_from[n] = -1;
+  endtask
+
+  // What the lane had to send at the first idle cycle after a frame
+  function automatic string lane_supply(int n);
+    int staged = 0;
+    int arriving = 0;
+    int bound = 0;
+    int queued = 0;
+    int ahead = -1;
+    int other = 0;
+    int port = port_of_lane(n, model.lane_map);
+    foreach (model.transfers[i]) begin
+      ref_transfer t = model.transfers[i];
+      bit elsewhere = 0;
+      if (t.ended || t.dead || t.aborted)
+        continue;
+      for (int m = 0; m < 4; m++)
+        if (m != n)
+          foreach (model.lanes[m].unanswered[u])
+            if (model.lanes[m].unanswered[u].transfer == t)
+              elsewhere = 1;
+      for (int k = t.last_sent + 1; k < t.frames.size(); k++) begin
+        if (t.initiator != conn_init[n]) begin
+          if (t.port == port && t.frames[k].source.end_cycle >= 0)
+            other++;
+        end else if (t.frames[k].source.end_cycle < 0)
+          arriving++;
+        else if (elsewhere)
+          bound++;
+        else
+          staged++;
+      end
+    end
+    foreach (bm_queue[i])
+      if (bm_queue[i].kind == TYPE_DATA && streams[bm_queue[i].tag].initiator == conn_init[n]) begin
+        queued++;
+        if (ahead < 0)
+          ahead = i;
+      end
+    return $sformatf("then %0d unanswered; initiator %0d: %0d frames staged, %0d bound to another lane, %0d on the ingress, %0d queued at the buffer manager (first behind %0d packets); %0d staged for other initiators of port %0d; buffer manager %s, %0d credits",
+                     model.lanes[n].fresh_count(), conn_init[n], staged, bound, arriving, queued, ahead, other, port,
+                     bm_busy ? "sending" : (bm_queue.size() > 0 ? "waiting" : "idle"), bm_credits);
+  endfunction
 
   task automatic lane_tick(int n);
     bit        valid = lane_tvalid[n];
@@ -639,7 +759,9 @@ module sdp_tb;
       if (stalled[n] && (!valid || data != stalled_data[n] || last != stalled_last[n]))
         model.fail($sformatf("lane %0d: tvalid, tdata or tlast changed while tready was low", n));
       else if (presented[n] && !valid) begin
-        model.fail($sformatf("lane %0d: tvalid dropped inside a frame after %0d dwords", n, rx_count[n]));
+        // a frame already lost to a lane failure may end anywhere
+        if (!rx_lost[n])
+          model.fail($sformatf("lane %0d: tvalid dropped inside a frame after %0d dwords", n, rx_count[n]));
         discard_partial(n);
         rx_count[n] = 0;
         presented[n] = 0;
@@ -677,6 +799,22 @@ module sdp_tb;
     end
     end
 
+    // idle inside a span
+    if (span_first[n] >= 0 && conn_state[n] == C_OPEN && rx_count[n] == 0 && !(valid && ready) &&
+        idle_from[n] < 0) begin
+      idle_from[n] = cycle;
+      idle_state[n] = lane_supply(n);
+    end
+
+    // forced idle cycle for the figure's own check
+    if (idle_injected[n] < idle_inject && window && conn_state[n] == C_OPEN && rx_in_window[n] &&
+        rx_count[n] == HEADER_DWORDS + 100 && valid && ready && !last) begin
+      $display("lane %0d: tready held low for one cycle after dword %0d of a frame, at cycle %0d", n,
+               rx_count[n], cycle);
+      stall_left[n] = 1;
+      idle_injected[n]++;
+    end
+
     // tready for the next cycle
     if (!link_up[n]) begin
       lane_tready[n] <= 1'b1;
@@ -693,7 +831,8 @@ module sdp_tb;
     bit      nak;
     lane_ack[n] <= 1'b0;
     lane_nak[n] <= 1'b0;
-    if (!rst_n || lane_reset || !link_up[n] || model.lanes[n].unanswered.size() == 0)
+    // none in the cycle the lane falls, since the block would ignore it
+    if (!rst_n || lane_reset || !link_up[n] || test_down[n] || model.lanes[n].unanswered.size() == 0)
       return;
     head = model.lanes[n].unanswered[0];
     if (head.due > cycle)
@@ -721,11 +860,13 @@ module sdp_tb;
     end else begin
       lane_ack[n] <= 1'b1;
       acks_sent[n]++;
+      ack_taken_at[n] = cycle + 1;
     end
   endtask
 
   // PORT LAYER
   task automatic end_connection(int n, bit remote);
+    span_end(n);
     conn_end_cycle[n] = cycle;
     conn_end_remote[n] = remote;
     if (conn_frames[n] == 0 && !remote) begin
@@ -736,10 +877,10 @@ module sdp_tb;
     end
   endtask
 
-  function automatic bit other_initiator_waiting(int initiator);
+  function automatic bit other_initiator_waiting(int initiator, int port);
     foreach (model.transfers[i]) begin
       ref_transfer t = model.transfers[i];
-      if (!t.ended && !t.dead && !t.aborted && t.initiator != initiator)
+      if (!t.ended && !t.dead && !t.aborted && t.initiator != initiator && t.port == port)
         for (int k = t.high; k < t.frames.size(); k++)
           if (t.frames[k].source.end_cycle >= 0 && cycle - t.frames[k].source.end_cycle > 16)
             return 1;
@@ -768,6 +909,9 @@ module sdp_tb;
       $display("%0d: lane %0d close", cycle, n);
     if (conn_open[n]) begin
       opens++;
+      opens_on_lane[n]++;
+      if (starve_open)
+        starve_attempt(n, dest, expect_dest[n] >= 0);
       if (!usable[n])
         model.fail($sformatf("conn%0d_open before lane%0d_up was seen low then high after reset", n, n));
       else if (!link_up[n] && cycle > down_cycle[n] + 4)
@@ -781,10 +925,16 @@ module sdp_tb;
         model.fail($sformatf("lane %0d: opens to initiator %0d while frames of initiator %0d wait to be sent again",
                              n, dest, expect_dest[n]));
       expect_dest[n] = -1;
+      if (!reach[dest][port_of_lane(n, model.lane_map)]) begin
+        wrong_port_opens++;
+        if (model.port_rule)
+          model.fail($sformatf("lane %0d: opens to initiator %0d, which port %0d does not reach", n, dest,
+                               port_of_lane(n, model.lane_map)));
+      end
       if (reject_rule && last_reject_dest[n] >= 0) begin
         if (dest != last_reject_dest[n])
           open_other_after_reject++;
-        else if (other_initiator_waiting(dest))
+        else if (other_initiator_waiting(dest, port_of_lane(n, model.lane_map)))
           model.fail($sformatf("lane %0d: retries initiator %0d after a rejection while another initiator has frames",
                                n, dest));
         else
@@ -796,7 +946,7 @@ module sdp_tb;
       conn_answer_at[n] = cycle + (answer_delay_max > 0 ? random_range(0, answer_delay_max) : 0);
       if (hold_answers)
         conn_answer_at[n] = 1 << 30;
-      conn_reject_next[n] = reject_left[dest] > 0;
+      conn_reject_next[n] = reject_left[dest] > 0 || (model.port_rule && !reach[dest][port_of_lane(n, model.lane_map)]);
       if (reject_left[dest] > 0)
         reject_left[dest]--;
     end
@@ -911,6 +1061,7 @@ module sdp_tb;
   typedef struct {
     int        serial;
     int        initiator;
+    int        port;
     int        length;
     int        next_byte;
     bit [31:0] offset;
@@ -920,19 +1071,26 @@ module sdp_tb;
 
   stream_t streams[64];
 
-  function automatic sdp_packet open_stream(int tag, int initiator, int length);
+  // port 0 unless the initiator is reached through port 1 only
+  function automatic int port_for(int initiator);
+    return reach[initiator] == 2'b10 ? 1 : 0;
+  endfunction
+
+  function automatic sdp_packet open_stream(int tag, int initiator, int length, int port = -1);
     sdp_packet p;
     int serial = next_serial++;
     if (serial == 16'h5A5A)
       serial = next_serial++;
     streams[tag].serial = serial;
     streams[tag].initiator = initiator;
+    streams[tag].port = port < 0 ? port_for(initiator) : port;
     streams[tag].length = length;
     streams[tag].next_byte = 0;
     streams[tag].offset = random_word() & 32'hFFFF_FFFC;
     streams[tag].ssp_tag = 16'(serial);
     streams[tag].tptt = 16'(serial) ^ 16'hC3C3;
-    p = make_open(tag, initiator, length, streams[tag].offset, streams[tag].ssp_tag, streams[tag].tptt);
+    p = make_open(tag, initiator, streams[tag].port, length, streams[tag].offset, streams[tag].ssp_tag,
+                  streams[tag].tptt);
     p.serial = serial;
     return p;
   endfunction
@@ -941,12 +1099,13 @@ module sdp_tb;
     sdp_packet p;
     streams[tag].serial = 16'h5A5A;
     streams[tag].initiator = initiator;
+    streams[tag].port = port_for(initiator);
     streams[tag].length = 1 << 20;
     streams[tag].next_byte = 0;
     streams[tag].offset = 32'hFFFF_FC00;
     streams[tag].ssp_tag = 16'h5A5A;
     streams[tag].tptt = 16'hA5A5;
-    p = make_open(tag, initiator, 1 << 20, 32'hFFFF_FC00, 16'h5A5A, 16'hA5A5);
+    p = make_open(tag, initiator, streams[tag].port, 1 << 20, 32'hFFFF_FC00, 16'h5A5A, 16'hA5A5);
     p.serial = 16'h5A5A;
     return p;
   endfunction
@@ -1019,8 +1178,8 @@ module sdp_tb;
              model.connect_limit, model.lane_map);
     foreach (model.live[t])
       if (model.live[t] != null)
-        $display("  tag %0d initiator %0d: %0d of %0d bytes in, %0d frames staged, %0d sent, %0d ACKed%s",
-                 t, model.live[t].initiator, model.live[t].received, model.live[t].length,
+        $display("  tag %0d initiator %0d port %0d: %0d of %0d bytes in, %0d frames staged, %0d sent, %0d ACKed%s",
+                 t, model.live[t].initiator, model.live[t].port, model.live[t].received, model.live[t].length,
                  model.live[t].frames.size(), model.live[t].high, model.live[t].delivered,
                  model.live[t].aborted ? ", aborted" : "");
     for (int n = 0; n < 4; n++)
@@ -1120,16 +1279,21 @@ module sdp_tb;
     drain(60000);
 
     for (int n = 0; n < 4; n++) begin
-      int lane_figure = payload_dwords[n] > 0 ? int'((open_cycles[n] * 256 + payload_dwords[n] - 1) / payload_dwords[n]) : 0;
-      int ideal = payload_dwords[n] > 0 ? int'((ideal_cycles[n] * 256 + payload_dwords[n] - 1) / payload_dwords[n]) : 0;
-      $display("lane %0d: %0d cycles connected, %0d payload dwords, %0d frames, %0d connections in %0d window cycles; %0d cycles per 256 dwords, %0d if sent back to back",
-               n, open_cycles[n], payload_dwords[n], window_frames[n], window_connections[n], window_cycles,
-               lane_figure, ideal);
-      $display("lane %0d: idle while connected: %0d cycles before the first frame, %0d between frames, %0d after the last",
-               n, head_cycles[n], gap_cycles[n], tail_cycles[n]);
+      int connected = payload_dwords[n] > 0 ? int'((open_cycles[n] * 256 + payload_dwords[n] - 1) / payload_dwords[n]) : 0;
+      int lane_figure = 0;
+      span_end(n);
+      if (span_payload[n] > 0)
+        lane_figure = HEADER_DWORDS +
+                      int'(((span_cycles[n] - HEADER_DWORDS * span_frames[n]) * 256 + span_payload[n] - 1) / span_payload[n]);
+      $display("lane %0d: %0d frames, %0d payload dwords, %0d cycles from first to last dword of its connections, %0d connections; %0d cycles per 1,024-byte frame",
+               n, span_frames[n], span_payload[n], span_cycles[n], window_connections[n], lane_figure);
+      $display("lane %0d: idle inside connections: %0d cycles in %0d gaps between frames, %0d inside frames",
+               n, idle_between[n], idle_gaps[n], idle_inside[n]);
+      $display("lane %0d: connected %0d of %0d window cycles, %0d per 256 payload dwords; idle while connected: %0d cycles before the first frame, %0d between frames, %0d after the last",
+               n, open_cycles[n], window_cycles, connected, head_cycles[n], gap_cycles[n], tail_cycles[n]);
       if (lane_figure > frame_cycles)
         frame_cycles = lane_figure;
-      if (payload_dwords[n] == 0)
+      if (span_payload[n] == 0)
         model.fail($sformatf("lane %0d sent no payload in the steady-state window", n));
     end
     $display("FIGURE frame_cycles %0d", frame_cycles);
@@ -1140,6 +1304,8 @@ module sdp_tb;
     if (model.by_ssp.exists(16'h5A5A) && model.by_ssp[16'h5A5A].frames_sent < 6)
       model.fail("the 1 MB transfer did not send its six frames");
   endtask
+
+  int two_per_port[4] = '{0, 1, 4, 5};
 
   // GO-BACK-N
   task automatic run_nak();
@@ -1153,7 +1319,7 @@ module sdp_tb;
     bm_queue.push_back(address_config());
     for (int t = 0; t < 12; t++) begin
       tags.push_back(t);
-      initiators.push_back(t % 4);
+      initiators.push_back(two_per_port[t % 4]);
       lengths.push_back(6144);
       limits.push_back(0);
     end
@@ -1171,7 +1337,7 @@ module sdp_tb;
     limits.delete();
     for (int t = 12; t < 24; t++) begin
       tags.push_back(t);
-      initiators.push_back(t % 4);
+      initiators.push_back(two_per_port[t % 4]);
       lengths.push_back(8192);
       limits.push_back(0);
     end
@@ -1202,29 +1368,29 @@ module sdp_tb;
     ack_max[0] = 520;
     bm_queue.push_back(address_config());
     tags = '{2, 6, 14, 22};
-    initiators = '{2, 6, 6, 6};
+    initiators = '{2, 3, 3, 3};
     lengths = '{8192, 6144, 6144, 6144};
     limits = '{0, 0, 0, 0};
     queue_streams(tags, lengths, initiators, 1, limits);
 
-    // close while initiator 2 has frames unanswered and initiator 6 more staged
+    // close while initiator 2 has frames unanswered and initiator 3 more staged
     hit = 0;
     start = cycle;
     while (!hit && cycle - start < 30000) begin
       int staged_2 = 0;
-      int staged_6 = 0;
+      int staged_3 = 0;
       @(negedge clk);
       foreach (model.transfers[i]) begin
         if (model.transfers[i].initiator == 2)
           staged_2 += model.transfers[i].frames.size() - model.transfers[i].high;
         else
-          staged_6 += model.transfers[i].frames.size() - model.transfers[i].high;
+          staged_3 += model.transfers[i].frames.size() - model.transfers[i].high;
       end
       hit = conn_state[0] == C_OPEN && conn_init[0] == 2 && model.lanes[0].fresh_count() >= 2 &&
-            rx_count[0] > 60 && rx_count[0] < 200 && staged_6 > staged_2 && staged_2 > 0;
+            rx_count[0] > 60 && rx_count[0] < 200 && staged_3 > staged_2 && staged_2 > 0;
     end
     if (!hit) begin
-      model.fail("case not reached: no moment with initiator 2 frames unanswered and initiator 6 ahead");
+      model.fail("case not reached: no moment with initiator 2 frames unanswered and initiator 3 ahead");
       show_state();
       finish_run();
     end
@@ -1443,7 +1609,7 @@ module sdp_tb;
     reject_left[3] = 1000;
     bm_queue.push_back(address_config());
     tags = '{3, 5};
-    initiators = '{3, 5};
+    initiators = '{3, 1};
     lengths = '{4096, 4096};
     limits = '{0, 0};
     queue_streams(tags, lengths, initiators, 1, limits);
@@ -1478,7 +1644,7 @@ module sdp_tb;
     bm_queue.push_back(address_config());
     for (int t = 0; t < 8; t++) begin
       tags.push_back(t);
-      initiators.push_back(t % 4);
+      initiators.push_back(two_per_port[t % 4]);
       lengths.push_back(6144);
       limits.push_back(0);
     end
@@ -1561,9 +1727,9 @@ module sdp_tb;
     p.last_keep = 16'h00F0;
     bm_queue.push_back(p);
     bm_queue.push_back(next_data(43));
-    bm_queue.push_back(make_open(44, 4, 0, 0, 16'hF000, 0));
-    bm_queue.push_back(make_open(44, 4, 6, 0, 16'hF001, 0));
-    p = make_open(44, 4, 64, 0, 16'hF002, 0);
+    bm_queue.push_back(make_open(44, 4, port_for(4), 0, 0, 16'hF000, 0));
+    bm_queue.push_back(make_open(44, 4, port_for(4), 6, 0, 16'hF001, 0));
+    p = make_open(44, 4, port_for(4), 64, 0, 16'hF002, 0);
     p.beats.push_back(128'h0);
     bm_queue.push_back(p);
     bm_queue.push_back(make_abort(45));
@@ -1596,7 +1762,7 @@ module sdp_tb;
       for (int t = 8 * group; t < 8 * group + 8; t++) begin
         bm_queue.push_back(open_stream(t, t % 8, 512));
         bm_queue.push_back(next_data(t));
-        p = make_open(t, t % 8, 512, 0, 16'hE000 + 16'(t), 0);
+        p = make_open(t, t % 8, port_for(t % 8), 512, 0, 16'hE000 + 16'(t), 0);
         p.glued = 1;
         bm_queue.push_back(p);
       end
@@ -1871,16 +2037,18 @@ module sdp_tb;
   // and sends tag 43. Lane 0 then opens for the parked frames, so two lanes
   // are connected to initiator 5, and tag 43 must stay on lane 2. Lane 2
   // answers late, so a frame of tag 43 on lane 0 would pass one still due
-  // on lane 2.
+  // on lane 2. Initiator 5 is reached through both ports here, the only run
+  // where an initiator is.
   task automatic run_rebind();
     failover_rule = 1;
+    reach[5] = 2'b11;
     for (int n = 0; n < 4; n++)
       test_down[n] = 1;
     set_ack(20, 100);
     ack_min[2] = 1500;
     ack_max[2] = 1600;
     bm_queue.push_back(address_config());
-    bm_queue.push_back(open_stream(20, 5, 4 * FRAME_BYTES));
+    bm_queue.push_back(open_stream(20, 5, 4 * FRAME_BYTES, 0));
     repeat (4)
       bm_queue.push_back(next_data(20));
     wait_staged();
@@ -1892,7 +2060,7 @@ module sdp_tb;
     wait_cycles(100);
     release_lane(1);
 
-    bm_queue.push_back(open_stream(43, 5, 16 * FRAME_BYTES));
+    bm_queue.push_back(open_stream(43, 5, 16 * FRAME_BYTES, 1));
     repeat (16)
       bm_queue.push_back(next_data(43));
     test_down[2] = 0;
@@ -1908,10 +2076,8 @@ module sdp_tb;
   // Lane 3 moves a stalled queue to lane 2, which fails a few cycles into
   // the move. Lane 3 comes back up at once, so the frames of both lanes
   // belong on lane 3 while lane 2 stays down. The export_back run gives
-  // lane 3 one-frame transfers only. The export_split run gives it one
-  // transfer of eight frames, which the design cuts in two here and sends
-  // out of order, so that run is kept out of sign-off until the design
-  // is fixed.
+  // lane 3 one-frame transfers only, and the export_split run one transfer
+  // of eight frames, which must not be cut in two by the move.
   task automatic run_export_back(bit one_tag);
     int sent_before;
     failover_rule = 1;
@@ -1958,8 +2124,9 @@ module sdp_tb;
   // DISPATCH CAPS OF A LANE PAIR
   // Under LANE_MAP 1 lanes 0 and 2 stall with six frames each and lane 0
   // fails, so lane 2 holds the twelve frames of its pair. Lane 3, of the
-  // other pair, must still dispatch. Then LANE_MAP 0 pairs lane 2 with a
-  // stalled lane 3, whose failure fills lane 2 to 15 frames.
+  // other pair, must still dispatch. The same follows under LANE_MAP 0 with
+  // lane 3 failing onto lane 2 and lane 0 left to dispatch. LANE_MAP is
+  // written only with no tag live, since it moves lanes between ports.
   task automatic run_pair_cap();
     int delivered;
     failover_rule = 1;
@@ -1990,7 +2157,7 @@ module sdp_tb;
     wait_cycles(600);
 
     // lane 3 is paired with lane 1, which holds nothing
-    bm_queue.push_back(open_stream(12, 3, 4 * FRAME_BYTES));
+    bm_queue.push_back(open_stream(12, 4, 4 * FRAME_BYTES));
     repeat (4)
       bm_queue.push_back(next_data(12));
     test_down[3] = 0;
@@ -2001,26 +2168,363 @@ module sdp_tb;
       model.fail($sformatf("tag 12: %0d of 4 frames ACKed on lane 3 in 3000 cycles; lane 2's frames count only against lane 0",
                            delivered));
 
-    // six more frames on lane 3, then lane 3 fails under LANE_MAP 0
-    hold_lane(3);
-    bm_queue.push_back(open_stream(14, 3, 6 * FRAME_BYTES));
-    repeat (6)
-      bm_queue.push_back(next_data(14));
-    wait_staged();
-    wait_cycles(600);
-    bm_queue.push_back(make_config(REG_LANE_MAP, 0));
-    wait_staged();
-    wait_cycles(20);
-    $display("lane 3 dropped at cycle %0d, its frames move to lane 2", cycle);
-    test_down[3] = 1;
-    wait_cycles(100);
+    // the same under LANE_MAP 0, written once every tag has ended
     release_lane(2);
-    wait_cycles(3000);
     release_lane(0);
-    release_lane(3);
-    test_down[3] = 0;
     test_down[0] = 0;
     drain(40000);
+    bm_queue.push_back(make_config(REG_LANE_MAP, 0));
+    test_down[0] = 1;
+    test_down[2] = 1;
+    test_down[3] = 1;
+    wait_staged();
+    wait_cycles(100);
+    hold_lane(2);
+    hold_lane(3);
+    bm_queue.push_back(open_stream(14, 4, 7 * FRAME_BYTES));
+    repeat (7)
+      bm_queue.push_back(next_data(14));
+    wait_staged();
+    test_down[2] = 0;
+    wait_connected(2, 4, 10000);
+    bm_queue.push_back(open_stream(15, 5, 7 * FRAME_BYTES));
+    repeat (7)
+      bm_queue.push_back(next_data(15));
+    wait_staged();
+    test_down[3] = 0;
+    wait_connected(3, 5, 10000);
+    wait_cycles(600);
+    $display("lane 3 dropped at cycle %0d, its frames move to lane 2", cycle);
+    test_down[3] = 1;
+    wait_cycles(600);
+
+    // lane 0 is paired with lane 1, which holds nothing
+    bm_queue.push_back(open_stream(16, 0, 4 * FRAME_BYTES));
+    repeat (4)
+      bm_queue.push_back(next_data(16));
+    test_down[0] = 0;
+    wait_cycles(3000);
+    delivered = model.live[16] == null ? 4 : model.live[16].delivered;
+    $display("lane 0 sent %0d frames while lane 2 held the frames of its pair", frames_on_lane[0]);
+    if (delivered < 4)
+      model.fail($sformatf("tag 16: %0d of 4 frames ACKed on lane 0 in 3000 cycles; lane 2's frames count only against lane 3",
+                           delivered));
+    release_lane(2);
+    release_lane(3);
+    test_down[3] = 0;
+    drain(40000);
+  endtask
+
+  // PORT OF EACH TAG
+  // Each port alone, then both under every lane map. The port layer
+  // refuses an open to an initiator that the lane's port does not reach.
+  task automatic ports_phase(string name, int first_tag, int initiators[$], int lane_map);
+    int tags[$];
+    int lengths[$];
+    int limits[$];
+    int frames_before[4];
+    int opens_before[4];
+    bm_queue.push_back(make_config(REG_LANE_MAP, lane_map));
+    foreach (initiators[i]) begin
+      tags.push_back(first_tag + i);
+      lengths.push_back(1024 * random_range(2, 6) + (i % 3 == 0 ? 16 * random_range(1, 60) : 0));
+      limits.push_back(0);
+    end
+    for (int n = 0; n < 4; n++) begin
+      frames_before[n] = frames_on_lane[n];
+      opens_before[n] = opens_on_lane[n];
+    end
+    queue_streams(tags, lengths, initiators, 6, limits);
+    drain(60000);
+    for (int n = 0; n < 4; n++) begin
+      int port = port_of_lane(n, lane_map);
+      bit used = 0;
+      foreach (initiators[i])
+        if (reach[initiators[i]][port])
+          used = 1;
+      $display("%s, LANE_MAP %0d: lane %0d (port %0d) %0d opens, %0d frames", name, lane_map, n, port,
+               opens_on_lane[n] - opens_before[n], frames_on_lane[n] - frames_before[n]);
+      if (!used && opens_on_lane[n] != opens_before[n])
+        model.fail($sformatf("%s: lane %0d opened %0d connections with no tag of port %0d live", name, n,
+                             opens_on_lane[n] - opens_before[n], port));
+      if (used && frames_on_lane[n] == frames_before[n])
+        model.fail($sformatf("case not reached: %s, LANE_MAP %0d: lane %0d sent no frame", name, lane_map, n));
+    end
+  endtask
+
+  task automatic run_ports();
+    int port0[$];
+    int port1[$];
+    int both[$];
+    model.port_rule = 1;
+    set_ack(20, 200);
+    bm_queue.push_back(address_config());
+    for (int t = 0; t < 16; t++) begin
+      port0.push_back(t % 4);
+      port1.push_back(4 + t % 4);
+    end
+    for (int t = 0; t < 24; t++)
+      both.push_back((t * 3) % 8);
+    ports_phase("port 0 only", 0, port0, 0);
+    ports_phase("port 1 only", 16, port1, 0);
+    ports_phase("both ports", 32, both, 0);
+    ports_phase("both ports", 0, both, 1);
+    ports_phase("both ports", 24, both, 2);
+    ports_phase("port 1 only", 48, port1, 2);
+    $display("opens refused for a port that does not reach the initiator: %0d", wrong_port_opens);
+  endtask
+
+  // OPENING ROTATION
+  // Five initiators stay saturated on port 0 while a sixth gets a single
+  // frame. MAX_BURST ends each connection after two frames, so the lanes
+  // keep opening, and each must try the sixth within eight attempts.
+  task automatic starve_attempt(int n, int dest, bit resend);
+    if (cycle <= starve_from || port_of_lane(n, model.lane_map) != 0)
+      return;
+    if (resend) begin
+      starve_resends++;
+      return;
+    end
+    starve_attempts[n]++;
+    if (dest == starve_init) begin
+      starve_tried[n] = starve_attempts[n];
+      starve_open = 0;
+    end else if (starve_attempts[n] >= 8) begin
+      model.fail($sformatf("lane %0d: %0d opens since cycle %0d without trying initiator %0d, which has a frame staged",
+                           n, starve_attempts[n], starve_from, starve_init));
+      starve_open = 0;
+    end
+  endtask
+
+  task automatic starve_round(int tag, int round, ref int worst);
+    sdp_packet open = open_stream(tag, starve_init, FRAME_BYTES);
+    sdp_packet data = next_data(tag);
+    int start;
+    bm_queue.push_front(data);
+    bm_queue.push_front(open);
+    while (data.end_cycle < 0 && cycle < max_cycles)
+      @(negedge clk);
+
+    // opens decided before the frame was staged do not count
+    starve_from = data.end_cycle + 16;
+    for (int n = 0; n < 4; n++) begin
+      starve_attempts[n] = 0;
+      starve_tried[n] = -1;
+    end
+    starve_open = 1;
+    start = cycle;
+    while (model.live[tag] != null && model.live[tag].frames_sent == 0 && cycle - start < 12000)
+      @(negedge clk);
+    if (model.live[tag] != null && model.live[tag].frames_sent == 0)
+      model.fail($sformatf("tag %0d: its single frame not sent %0d cycles after it was staged", tag, cycle - start));
+    starve_open = 0;
+    for (int t = 0; t < 5; t++)
+      if (model.live[t] == null)
+        model.fail($sformatf("case not reached: initiator %0d no longer saturated in round %0d", t, round));
+    $display("round %0d: frame staged at cycle %0d, sent after %0d cycles; opens since: lane 0 %0d, lane 1 %0d; initiator %0d tried at attempt %0d of lane 0, %0d of lane 1",
+             round, data.end_cycle, cycle - data.end_cycle, starve_attempts[0], starve_attempts[1], starve_init,
+             starve_tried[0], starve_tried[1]);
+    for (int n = 0; n < 2; n++)
+      if (starve_attempts[n] > worst)
+        worst = starve_attempts[n];
+  endtask
+
+  task automatic run_starve();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    int worst = 0;
+    model.port_rule = 1;
+    for (int i = 0; i < 8; i++)
+      reach[i] = i < 6 ? 2'b01 : 2'b10;
+    test_down[2] = 1;
+    test_down[3] = 1;
+    set_ack(20, 200);
+    starve_init = 5;
+    max_cycles = 300000;
+    bm_queue.push_back(address_config());
+    bm_queue.push_back(make_config(REG_MAX_BURST, 2 * FRAME_BYTES));
+    for (int t = 0; t < 5; t++) begin
+      tags.push_back(t);
+      initiators.push_back(t);
+      lengths.push_back(96 * FRAME_BYTES);
+      limits.push_back(0);
+    end
+    queue_streams(tags, lengths, initiators, 5, limits);
+    wait_cycles(4000);
+    for (int round = 0; round < 10; round++) begin
+      starve_round(40 + round, round, worst);
+      wait_cycles(random_range(100, 1200));
+    end
+    $display("most opens of a lane before initiator %0d was tried: %0d (bound 8); %0d opens for frames sent again",
+             starve_init, worst, starve_resends);
+    drain(80000);
+  endtask
+
+  // TAG_ABORT WITH NOTHING TO RETURN
+  // Before any DATA, the abort's pulse carries 0 lines and crd_tag_done.
+  // After the tag's last frame is sent, the abort is placed from two cycles
+  // before its ACK to one cycle after the done pulse. Every tag is then
+  // opened again and run to its end.
+  // The TAG_OPEN is either armed for the cycle after crd_tag_done or sent now.
+  task automatic run_reopened(int tag, bit armed, int initiator = 0, int length = 0);
+    int start = cycle;
+    if (!armed)
+      bm_queue.push_back(open_stream(tag, initiator, length));
+    while (reopen[tag] != null && cycle - start < 20000)
+      @(negedge clk);
+    if (reopen[tag] != null) begin
+      model.fail($sformatf("tag %0d: never opened again", tag));
+      reopen[tag] = null;
+    end
+    for (int b = 0; b < streams[tag].length; b += FRAME_BYTES)
+      bm_queue.push_back(next_data(tag));
+    drain(20000);
+  endtask
+
+  task automatic abort_before_data(int tag, int initiator, int delay);
+    sdp_packet open = open_stream(tag, initiator, 3 * FRAME_BYTES);
+    sdp_packet abort = make_abort(tag);
+    int start = cycle;
+    tag_pulses[tag] = 0;
+    tag_done_at[tag] = -1;
+    abort.glued = delay == 0;
+    abort.gap = delay;
+    bm_queue.push_back(open);
+    bm_queue.push_back(abort);
+    reopen[tag] = open_stream(tag, initiator, 2 * FRAME_BYTES + 64);
+    reopen_done_cycle[tag] = -1;
+    while (tag_done_at[tag] < 0 && cycle - start < 2000)
+      @(negedge clk);
+    $display("abort %0d cycles after the open of tag %0d: taken at %0d, crd_tag_done at %0d, %0d pulses, last with %0d lines",
+             abort.sent_cycle - open.sent_cycle, tag, abort.sent_cycle, tag_done_at[tag], tag_pulses[tag],
+             tag_pulse_lines[tag]);
+    if (tag_done_at[tag] < 0)
+      model.fail($sformatf("tag %0d: no crd_tag_done within 2000 cycles of a TAG_ABORT before any DATA", tag));
+    else if (tag_pulses[tag] != 1 || tag_pulse_lines[tag] != 0)
+      model.fail($sformatf("tag %0d: TAG_ABORT before any DATA gave %0d pulses, the last with %0d lines; one pulse of 0 lines expected",
+                           tag, tag_pulses[tag], tag_pulse_lines[tag]));
+    run_reopened(tag, 1);
+  endtask
+
+  // Gives the done pulse's cycle less the ACK's, or -1.
+  task automatic abort_after_data(int tag, int initiator, int offset, output int latency, output bit in_window);
+    sdp_packet abort = make_abort(tag);
+    int lane = -1;
+    int start = cycle;
+    int ack_at;
+    latency = -1;
+    in_window = 0;
+    tag_pulses[tag] = 0;
+    tag_done_at[tag] = -1;
+    set_ack(1 << 20, 1 << 20);
+    bm_queue.push_back(open_stream(tag, initiator, 2 * FRAME_BYTES));
+    bm_queue.push_back(next_data(tag));
+    bm_queue.push_back(next_data(tag));
+    while (lane < 0 && cycle - start < 10000) begin
+      @(negedge clk);
+      for (int n = 0; n < 4; n++)
+        if (model.lanes[n].unanswered.size() == 2 && model.lanes[n].unanswered[1].transfer == model.live[tag])
+          lane = n;
+    end
+    if (lane < 0) begin
+      model.fail($sformatf("case not reached: the two frames of tag %0d never both sent", tag));
+      show_state();
+      finish_run();
+    end
+
+    // first frame answered now, the last at edge ack_at, the abort taken at ack_at + offset
+    ack_at = cycle + 40;
+    model.lanes[lane].unanswered[0].due = cycle;
+    model.lanes[lane].unanswered[1].due = ack_at - 1;
+    last_due[lane] = ack_at - 1;
+    set_ack(20, 60);
+    abort.start_at = ack_at + offset - 1;
+    bm_queue.push_back(abort);
+    while ((tag_done_at[tag] < 0 || abort.sent_cycle < 0) && cycle - start < 20000)
+      @(negedge clk);
+    wait_cycles(4);
+    if (abort.sent_cycle != ack_at + offset || ack_taken_at[lane] != ack_at)
+      model.fail($sformatf("bench: TAG_ABORT taken at %0d and ACK at %0d, expected %0d and %0d", abort.sent_cycle,
+                           ack_taken_at[lane], ack_at + offset, ack_at));
+    if (tag_done_at[tag] >= 0) begin
+      latency = tag_done_at[tag] - ack_at;
+      in_window = abort.sent_cycle >= ack_at && abort.sent_cycle < tag_done_at[tag];
+    end
+    $display("tag %0d on lane %0d: last ACK at %0d, TAG_ABORT at %0d, crd_tag_done at %0d, %0d pulses, drops %0d%s",
+             tag, lane, ack_at, abort.sent_cycle, tag_done_at[tag], tag_pulses[tag], model.drops,
+             in_window ? ", abort between the ACK and crd_tag_done" : "");
+    if (tag_done_at[tag] < 0)
+      model.fail($sformatf("tag %0d: no crd_tag_done", tag));
+    if (abort.sent_cycle == tag_done_at[tag])
+      model.fail("bench: TAG_ABORT placed in the cycle of crd_tag_done");
+    run_reopened(tag, 0, initiator, FRAME_BYTES + 256);
+  endtask
+
+  task automatic run_abort_empty();
+    int latency;
+    int windows = 0;
+    bit in_window;
+    set_ack(20, 60);
+    bm_queue.push_back(address_config());
+
+    abort_before_data(9, 1, 0);
+    abort_before_data(9, 1, 30);
+    abort_before_data(50, 6, 0);
+    abort_before_data(50, 6, 200);
+
+    // the first abort comes well after the done pulse and gives its latency
+    abort_after_data(21, 2, 60, latency, in_window);
+    if (latency < 1) begin
+      model.fail($sformatf("crd_tag_done %0d cycles after the last ACK; no window for TAG_ABORT", latency));
+      finish_run();
+    end
+    for (int offset = -2; offset <= latency + 1; offset++) begin
+      int tag = offset % 2 == 0 ? 21 : 58;
+      int measured;
+      if (offset == latency)
+        continue;
+      abort_after_data(tag, offset % 2 == 0 ? 2 : 7, offset, measured, in_window);
+      windows += in_window;
+    end
+    $display("crd_tag_done %0d cycles after the last ACK; %0d aborts placed between them", latency, windows);
+    if (windows < latency)
+      model.fail("case not reached: not every cycle between the last ACK and crd_tag_done held a TAG_ABORT");
+  endtask
+
+  // ONE-CYCLE LANE FAILURE
+  task automatic run_lane_blip();
+    int tags[$];
+    int lengths[$];
+    int initiators[$];
+    int limits[$];
+    int blips[4] = '{1, 0, 2, 3};
+    int next_tag = 0;
+    failover_rule = 1;
+    set_ack(20, 300);
+    bm_queue.push_back(address_config());
+    foreach (blips[b]) begin
+      int moved_before = moved_frames;
+      tags.delete();
+      lengths.delete();
+      initiators.delete();
+      limits.delete();
+      for (int i = 0; i < 16; i++) begin
+        tags.push_back(next_tag);
+        initiators.push_back(next_tag % 8);
+        lengths.push_back(5120 + (i % 4 == 1 ? 528 : 0));
+        limits.push_back(0);
+        next_tag = (next_tag + 1) % 64;
+      end
+      queue_streams(tags, lengths, initiators, 6, limits);
+      drop_lane_when_busy(blips[b], 1);
+      drain(40000);
+      $display("lane %0d: %0d frames moved to lane %0d", blips[b], moved_frames - moved_before,
+               partner_lane(blips[b], model.lane_map));
+      if (moved_frames - moved_before < 2)
+        model.fail($sformatf("case not reached: fewer than two frames unanswered when lane %0d fell", blips[b]));
+    end
   endtask
 
   // RUNS
@@ -2170,6 +2674,38 @@ module sdp_tb;
     end
   end
 
+  initial begin
+    wait (setup_done);
+    if (test == "ports") begin
+      run_ports();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "starve") begin
+      run_starve();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "abort_empty") begin
+      run_abort_empty();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "lane_blip") begin
+      run_lane_blip();
+      finish_run();
+    end
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -2177,9 +2713,11 @@ module sdp_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("num_banks=%d", num_banks));
+    void'($value$plusargs("idle_inject=%d", idle_inject));
     trace = $test$plusargs("trace");
     random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     model = new(num_banks);
+    model.port_rule = $test$plusargs("port_rule");
     for (int n = 0; n < 4; n++) begin
       tready_percent[n] = 100;
       ack_min[n] = 20;
@@ -2193,6 +2731,8 @@ module sdp_tb;
     end
     foreach (reopen_done_cycle[t])
       reopen_done_cycle[t] = -1;
+    for (int i = 0; i < 8; i++)
+      reach[i] = i < 4 ? 2'b01 : 2'b10;
     $display("run %s: NUM_BANKS %0d, clock %0.3f ns", test, num_banks, period_ns);
 
     // power-on reset
@@ -2203,7 +2743,8 @@ module sdp_tb;
     setup_done = 1;
     if (!(test inside {"workload", "nak", "remote_close", "failover", "port_down", "port_abort", "reject",
                        "config", "reuse", "reset", "backpressure", "chain_race", "ring_stall", "drr",
-                       "rebind", "pair_cap", "export_back", "export_split"})) begin
+                       "rebind", "pair_cap", "export_back", "export_split", "ports", "starve", "abort_empty",
+                       "lane_blip"})) begin
       model.fail($sformatf("unknown test %s", test));
       finish_run();
     end

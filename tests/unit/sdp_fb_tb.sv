@@ -54,6 +54,7 @@ module sdp_fb_tb;
   logic [1:0]                     conn_rejected = '0;
   logic [1:0]                     conn_closed = '0;
   logic [1:0]                     lane_ok;
+  logic [1:0]                     lane_alive;
   logic [1:0]                     opened;
   logic [1:0]                     rejected;
   logic [1:0]                     closed;
@@ -100,6 +101,7 @@ module sdp_fb_tb;
   frame_desc_t [1:0] sched_desc;
   logic [1:0]        early_valid = '0;
   frame_desc_t [1:0] early_desc;
+  logic [1:0]        commit_hold = '0;   // a committed frame not yet handed over
 
   assign disp_valid = sched_valid | early_valid;
 
@@ -138,6 +140,7 @@ module sdp_fb_tb;
       .conn_rejected (conn_rejected[n]),
       .conn_closed   (conn_closed[n]),
       .lane_ok       (lane_ok[n]),
+      .lane_alive    (lane_alive[n]),
       .opened        (opened[n]),
       .rejected      (rejected[n]),
       .closed        (closed[n]),
@@ -153,6 +156,7 @@ module sdp_fb_tb;
       .lq_wait_valid (lq_wait_valid[n]),
       .lq_wait_init  (lq_wait_init[n]),
       .lq_done       (lq_done[n]),
+      .disp_pending  (disp_valid[n] || commit_hold[n]),
       .ret_valid     (ret_valid[n]),
       .ret_ready     (ret_ready[n]),
       .ret_tag       (ret_tag[n]),
@@ -167,6 +171,7 @@ module sdp_fb_tb;
       .exp_desc      (exp_desc[n]),
       .exp_moving    (exp_moving[n]),
       .imp_moving    (exp_moving[1 - n]),
+      .partner_alive (lane_alive[1 - n]),
       .imp_valid     (imp_valid[n]),
       .imp_ready     (imp_ready[n]),
       .imp_desc      (imp_desc[n]),
@@ -1100,6 +1105,116 @@ module sdp_fb_tb;
     close_conn(1, 1'b1);
   endtask
 
+  task automatic lane_blip(input int n);
+    int f [6];
+    int late;
+    int parked;
+    int m;
+    m = 1 - n;
+    $display("lane %0d low for one cycle in mid-frame, frames unanswered", n);
+    reset_all();
+    rst <= 1'b0;
+    foreach (f[k]) begin
+      f[k] = new_frame(14 + k % 2, 2, 128 + 16 * k);
+      disp_list[n].push_back(f[k]);
+    end
+    resp_delay[n] = 1000;
+    raise_lane(0);
+    raise_lane(1);
+    open_conn(n, 2);
+    wait_headers(n, 3, 3000);
+    clocks(40);
+    if (!(n == 0 ? g_link[0].in_frame : g_link[1].in_frame)) begin
+      fail("lane blip: not inside a frame");
+    end
+    // The scheduler drops the connection when lane_ok falls. A frame of the
+    // last tag was committed just before and reaches the queue only after
+    // the parked frames have moved; it must follow them.
+    parked = int'(lq_count[n]);
+    late   = new_frame(14 + 5 % 2, 2, 64);
+    commit_hold[n] <= 1'b1;
+    lane_up[n] <= 1'b0;
+    clocks(1);
+    lane_up[n] <= 1'b1;
+    conn_want[n] = 1'b0;
+    clocks(2);
+    if (lane_tvalid[n] || lane_ok[n]) begin
+      fail("lane blip: lane still sending or ok");
+    end
+    clocks(parked + 10);
+    if (lane_ok[n]) begin
+      fail("lane blip: lane ok with a committed frame still to come");
+    end
+    dispatch_now(n, late);
+    commit_hold[n] <= 1'b0;
+    clocks(40);
+    if (xfer_log[n].size() != parked + 1 || lq_count[n] != 0 || int'(lq_count[m]) != parked + 1) begin
+      fail($sformatf("lane blip: %0d of %0d frames moved, %0d left", xfer_log[n].size(), parked + 1, lq_count[n]));
+    end
+    for (int k = 0; k < xfer_log[n].size(); k++) begin
+      if (xfer_log[n][k] != int'(db[k < parked ? f[6 - parked + k] : late].tag)) begin
+        fail("lane blip: transfer order");
+      end
+    end
+    if (!lane_ok[n]) begin
+      fail("lane blip: lane not back after its move");
+    end
+    if (!lq_wait_valid[m] || lq_wait_init[m] != 3'd2) begin
+      fail("lane blip: partner does not ask for the initiator");
+    end
+    open_conn(m, 2);
+    wait_retired(10000);
+    close_conn(m, 1'b1);
+  endtask
+
+  task automatic abort_pair_down();
+    int f [6];
+    int tags [6] = '{24, 25, 24, 25, 24, 25};
+    $display("abort: both lanes down one after the other, frames parked on the second");
+    reset_all();
+    rst <= 1'b0;
+    foreach (tags[k]) begin
+      f[k] = new_frame(tags[k], 3, 60);
+      disp_list[0].push_back(f[k]);
+      drop_ok[f[k]] = tags[k] == 24;
+    end
+    resp_auto[0] = 1'b0;
+    raise_lane(0);
+    raise_lane(1);
+    open_conn(0, 3);
+    wait_headers(0, 2, 3000);
+    clocks(10);
+    lane_up[0] <= 1'b0;
+    conn_want[0] = 1'b0;
+    clocks(20);
+    lane_up[1] <= 1'b0;
+    clocks(20);
+    if (lq_count[0] != 0 || lq_count[1] != 5'd6) begin
+      fail($sformatf("abort pair: %0d and %0d frames on the lanes", lq_count[0], lq_count[1]));
+    end
+    abort_tag   <= 6'd24;
+    abort_valid <= 1'b1;
+    clocks(1);
+    abort_valid <= 1'b0;
+    clocks(40);
+    for (int k = 0; k < 6; k++) begin
+      if ((ret_seen[f[k]] == 1) != (tags[k] == 24)) begin
+        fail($sformatf("abort pair: frame %0d retired %0d times", f[k], ret_seen[f[k]]));
+      end
+    end
+    resp_auto[0] = 1'b1;
+    resp_auto[1] = 1'b1;
+    raise_lane(1);
+    raise_lane(0);
+    open_conn(1, 3);
+    wait_retired(5000);
+    want(f[1], 1'b1);
+    want(f[3], 1'b0);
+    want(f[5], 1'b0);
+    check_wire(1);
+    close_conn(1, 1'b1);
+  endtask
+
   task automatic abort_import();
     int own [7];
     int other [2];
@@ -1197,6 +1312,9 @@ module sdp_fb_tb;
     abort_parked();
     abort_export();
     lane_flap();
+    lane_blip(0);
+    lane_blip(1);
+    abort_pair_down();
     abort_import();
     backpressure();
     if (errors == 0) begin

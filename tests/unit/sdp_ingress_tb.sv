@@ -290,6 +290,7 @@ module sdp_ingress_tb;
     logic [10:0] bytes;
     logic        final_frame;
     logic [2:0]  initiator;
+    logic        port;
     logic [23:0] length;
     logic [31:0] offset;
     logic [15:0] ssp_tag;
@@ -364,8 +365,8 @@ module sdp_ingress_tb;
     end
     case (want.kind)
       EV_OPEN: begin
-        if ((ev.initiator !== want.initiator) || (ev.length !== want.length) || (ev.offset !== want.offset)
-            || (ev.ssp_tag !== want.ssp_tag) || (ev.tptt !== want.tptt)) begin
+        if ((ev.initiator !== want.initiator) || (ev.port !== want.port) || (ev.length !== want.length)
+            || (ev.offset !== want.offset) || (ev.ssp_tag !== want.ssp_tag) || (ev.tptt !== want.tptt)) begin
           fail($sformatf("EV_OPEN fields of tag %0d", want.tag));
         end
       end
@@ -570,12 +571,14 @@ module sdp_ingress_tb;
   endtask
 
   task automatic send_open(input int tag, input int length, input bit good,
-                           input int beats = 1, input int initiator = 0);
+                           input int beats = 1, input int initiator = 0, input bit port = 0);
     logic [127:0] data;
     expect_t      want;
     data          = '0;
     data[23:0]    = 24'(length);
     data[26:24]   = 3'(initiator);
+    data[27]      = port;
+    data[31:28]   = 4'hA;   // reserved
     data[63:32]   = 32'(32'hFFFF_FC00 + tag);
     data[79:64]   = 16'(16'h5A00 + tag);
     data[95:80]   = 16'(16'hA500 + tag);
@@ -588,6 +591,7 @@ module sdp_ingress_tb;
       want.kind      = EV_OPEN;
       want.tag       = 6'(tag);
       want.initiator = data[26:24];
+      want.port      = data[27];
       want.length    = data[23:0];
       want.offset    = data[63:32];
       want.ssp_tag   = data[79:64];
@@ -822,7 +826,7 @@ module sdp_ingress_tb;
     end
     count_stalls = 1;
     for (int t = 0; t < 16; t++) begin
-      send_open(16 + t, length_of[t], 1, 1, t % 8);
+      send_open(16 + t, length_of[t], 1, 1, t % 8, t / 8);
     end
     // Interleave the tags' packets, keeping each tag's order
     for (int step = 0; step < 400; step++) begin

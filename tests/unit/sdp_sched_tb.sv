@@ -44,6 +44,7 @@ module sdp_sched_tb;
   logic [3:0]                     lq_wait_valid = '0;
   logic [3:0][2:0]                lq_wait_init = '0;
   logic [3:0]                     lq_done = '1;
+  logic [3:0]                     disp_pending;
   logic [3:0]                     conn_opened = '0;
   logic [3:0]                     conn_rejected = '0;
   logic [3:0]                     conn_closed = '0;
@@ -96,6 +97,7 @@ module sdp_sched_tb;
     .lq_wait_valid     (lq_wait_valid),
     .lq_wait_init      (lq_wait_init),
     .lq_done           (lq_done),
+    .disp_pending      (disp_pending),
     .conn_opened       (conn_opened),
     .conn_rejected     (conn_rejected),
     .conn_closed       (conn_closed),
@@ -129,6 +131,7 @@ module sdp_sched_tb;
   staged_frame_t expect_frames [64][$];
   logic [31:0]   next_offset [64];
   logic [2:0]    tag_initiator [64];
+  logic          tag_port [64];
   logic [31:0]   tag_label [64];
   int            done_count [64];
   int            end_count [64];
@@ -156,8 +159,12 @@ module sdp_sched_tb;
   int            reject_budget [4];
   logic [3:0]    remote_close = '0;
   int            open_log_dest [$];
+  int            open_log_lane [$];
   longint        open_log_cycle [$];
   longint        reject_cycle [4];
+
+  // saturated initiators of the starvation test
+  logic          starve_fill = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -298,6 +305,7 @@ module sdp_sched_tb;
           open_timer[k] = REPLY_TIME;
           frames_in_conn[k] = 0;
           open_log_dest.push_back(int'(conn_dest[k]));
+          open_log_lane.push_back(k);
           open_log_cycle.push_back(cycle);
         end else if (open_timer[k] > 0) begin
           open_timer[k]--;
@@ -341,6 +349,9 @@ module sdp_sched_tb;
     if (!conn_active[k] || conn_init[k] != desc.initiator) begin
       fail($sformatf("tag %0d dispatched to lane %0d outside a connection to its initiator", desc.tag, k));
     end
+    if (tag_port[desc.tag] != port_of(2'(k), cfg_lane_map)) begin
+      fail($sformatf("tag %0d of port %0d dispatched to lane %0d", desc.tag, tag_port[desc.tag], k));
+    end
     if (expect_frames[desc.tag].size() == 0) begin
       fail($sformatf("tag %0d dispatched with no frame staged", desc.tag));
       return;
@@ -373,13 +384,26 @@ module sdp_sched_tb;
     end
   end
 
+  // Tags 30 to 34 keep two frames staged while the fill is on.
+  always @(posedge clk) begin
+    if (starve_fill) begin
+      for (int i = 0; i < 5; i++) begin
+        if (expect_frames[30 + i].size() < 2) begin
+          stage_frame(30 + i, 1024, 1'b0);
+        end
+      end
+    end
+  end
+
   // STIMULUS
-  task automatic open_tag(input int tag, input int initiator, input int length, input logic [31:0] offset, input logic [31:0] label);
+  task automatic open_tag(input int tag, input int initiator, input int length, input logic [31:0] offset,
+                          input logic [31:0] label, input bit port = 1'b0);
     ing_event_t event_word;
     event_word           = '0;
     event_word.kind      = EV_OPEN;
     event_word.tag       = 6'(tag);
     event_word.initiator = 3'(initiator);
+    event_word.port      = port;
     event_word.length    = 24'(length);
     event_word.offset    = offset;
     event_word.ssp_tag   = label[31:16];
@@ -387,6 +411,7 @@ module sdp_sched_tb;
     event_queue.push_back(event_word);
     next_offset[tag]   = offset;
     tag_initiator[tag] = 3'(initiator);
+    tag_port[tag]      = port;
     tag_label[tag]     = label;
     done_count[tag]    = 0;
     end_count[tag]     = 0;
@@ -459,6 +484,8 @@ module sdp_sched_tb;
   initial begin
     int base;
     int opens;
+    int attempts;
+    int hit;
     for (int i = 0; i < NUM_LINES; i++) begin
       free_lines.push_back(i);
     end
@@ -607,11 +634,12 @@ module sdp_sched_tb;
     if (open_log_dest.size() < opens + 2) begin
       fail("no second open after the rejection");
     end else begin
+      // the lane last opened to initiator 4 by rotation
       if (open_log_dest[opens] != 5) begin
-        fail($sformatf("first open went to %0d, not to the initiator with most frames", open_log_dest[opens]));
+        fail($sformatf("first open went to %0d, not to the next initiator in the rotation", open_log_dest[opens]));
       end
       if (open_log_dest[opens + 1] != 6) begin
-        fail($sformatf("open after rejection went to %0d, not to the other waiting initiator", open_log_dest[opens + 1]));
+        fail($sformatf("open after rejection went to %0d, not to the next waiting initiator", open_log_dest[opens + 1]));
       end
       if (open_log_cycle[opens + 1] - reject_cycle[0] < 64) begin
         fail($sformatf("open %0d cycles after the rejection", open_log_cycle[opens + 1] - reject_cycle[0]));
@@ -655,6 +683,133 @@ module sdp_sched_tb;
     end
     wait_closed(0, 500);
     cfg_max_burst <= 24'd0;
+
+    // ABORT BEHIND THE LAST ACK
+    // The abort was taken at the pins while the tag was still live and
+    // reaches the scheduler after the ACK of its last frame has ended it.
+    $display("test abort after end");
+    lane_ok[0] <= 1'b1;
+    open_tag(13, 2, 1024, 32'h0, 32'h000D_000D);
+    stage_frame(13, 1024, 1'b1);
+    while (!(tag_end_valid && tag_end_tag == 6'd13)) begin
+      @(posedge clk);
+    end
+    abort(13);
+    repeat (40) @(posedge clk);
+    if (end_count[13] != 1 || done_count[13] != 1 || abort_count[13] != 0) begin
+      fail($sformatf("abort after the end of tag 13: %0d ends, %0d done, %0d aborts passed on",
+                     end_count[13], done_count[13], abort_count[13]));
+    end
+    wait_closed(0, 500);
+
+    // PORTS
+    // LANE_MAP 0 puts lanes 0 and 1 on port 0 and lanes 2 and 3 on port 1.
+    // Initiator 3 is reached through both ports, initiator 4 through port 1
+    // only. Lane 2 comes up only after lane 0 has sent tag 21, so lane 0 is
+    // connected to initiator 3 while a tag of 3 on port 1 waits.
+    $display("test ports");
+    lane_ok <= 4'b0001;
+    base  = dispatch_log_tag.size();
+    opens = open_log_dest.size();
+    open_tag(20, 3, 2048, 32'h0, 32'h0014_0014, 1'b1);
+    open_tag(21, 3, 2048, 32'h0, 32'h0015_0015, 1'b0);
+    open_tag(22, 4, 2048, 32'h0, 32'h0016_0016, 1'b1);
+    for (int i = 0; i < 2; i++) begin
+      stage_frame(20, 1024, i == 1);
+      stage_frame(21, 1024, i == 1);
+      stage_frame(22, 1024, i == 1);
+    end
+    settle(21, 4000);
+    wait_closed(0, 500);
+    repeat (200) @(posedge clk);
+    if (dispatch_log_tag.size() != base + 2) begin
+      fail("a tag of port 1 was sent while no lane of port 1 was up");
+    end
+    lane_ok <= 4'b0101;
+    settle(20, 4000);
+    settle(22, 4000);
+    for (int i = base; i < dispatch_log_tag.size(); i++) begin
+      if (dispatch_log_lane[i] != (dispatch_log_tag[i] == 21 ? 0 : 2)) begin
+        fail($sformatf("tag %0d sent on lane %0d", dispatch_log_tag[i], dispatch_log_lane[i]));
+      end
+    end
+    for (int i = opens; i < open_log_dest.size(); i++) begin
+      if (open_log_lane[i] == 0 && open_log_dest[i] == 4) begin
+        fail("lane 0 opened to an initiator with no tag of its port");
+      end
+    end
+    wait_closed(0, 500);
+    wait_closed(2, 500);
+
+    // Under LANE_MAP 1 lane 1 is on port 1.
+    lane_ok <= 4'b0000;
+    repeat (4) @(posedge clk);
+    cfg_lane_map <= 2'd1;
+    repeat (4) @(posedge clk);
+    lane_ok <= 4'b0011;
+    base = dispatch_log_tag.size();
+    open_tag(23, 5, 1024, 32'h0, 32'h0017_0017, 1'b1);
+    open_tag(24, 5, 1024, 32'h0, 32'h0018_0018, 1'b0);
+    stage_frame(23, 1024, 1'b1);
+    stage_frame(24, 1024, 1'b1);
+    settle(23, 4000);
+    settle(24, 4000);
+    for (int i = base; i < dispatch_log_tag.size(); i++) begin
+      if (dispatch_log_lane[i] != (dispatch_log_tag[i] == 23 ? 1 : 0)) begin
+        fail($sformatf("LANE_MAP 1: tag %0d sent on lane %0d", dispatch_log_tag[i], dispatch_log_lane[i]));
+      end
+    end
+    wait_closed(0, 500);
+    wait_closed(1, 500);
+    lane_ok <= 4'b0000;
+    repeat (4) @(posedge clk);
+    cfg_lane_map <= 2'd0;
+    repeat (4) @(posedge clk);
+
+    // STARVATION
+    // Initiators 0 to 4 always have frames staged, and a burst of 1024 bytes
+    // gives one frame a connection. Initiator 7 gets a single short frame
+    // while the lane is connected to initiator 0, just past 7 in its
+    // rotation, and the lane must try it within eight attempts, two of them
+    // rejected.
+    $display("test starve");
+    cfg_max_burst <= 24'd1024;
+    for (int i = 0; i < 5; i++) begin
+      open_tag(30 + i, i, 24'hFF_FF00, 32'h0, {16'h001E, 16'(i)});
+    end
+    starve_fill = 1'b1;
+    lane_ok <= 4'b0001;
+    repeat (800) @(posedge clk);
+    while (!conn_active[0] || conn_init[0] != 3'd0) begin
+      @(posedge clk);
+    end
+    opens = open_log_dest.size();
+    reject_budget[0] = 2;
+    open_tag(35, 7, 256, 32'h0, 32'h0023_0023);
+    stage_frame(35, 256, 1'b1);
+    settle(35, 6000);
+    attempts = 0;
+    hit = 0;
+    for (int i = opens; i < open_log_dest.size() && hit == 0; i++) begin
+      if (open_log_lane[i] == 0) begin
+        attempts++;
+        hit = open_log_dest[i] == 7;
+      end
+    end
+    $display("starve: initiator 7 tried at attempt %0d", attempts);
+    if (hit == 0 || attempts > 8) begin
+      fail($sformatf("initiator 7 not tried within eight attempts (%0d, tried %0d)", attempts, hit));
+    end
+    starve_fill = 1'b0;
+    repeat (10) @(posedge clk);
+    for (int i = 0; i < 5; i++) begin
+      abort(30 + i);
+    end
+    for (int i = 0; i < 5; i++) begin
+      settle(30 + i, 4000);
+    end
+    cfg_max_burst <= 24'd0;
+    wait_closed(0, 500);
 
     // END CHECKS
     repeat (20) @(posedge clk);
