@@ -159,7 +159,11 @@ A tag is live from an accepted TAG_OPEN until the credit pulse that carries
 sent and acknowledged, or, after TAG_ABORT, when no frame of it is left in
 flight. Exactly one pulse carries ``crd_tag_done`` for each live tag; it has
 ``crd_lines`` of 0 only when no line of the tag is left to return. A TAG_OPEN
-for the tag is accepted from the cycle after that pulse.
+for the tag is accepted from the cycle after that pulse, and dropped before
+it. A TAG_ABORT taken while the tag is live but after its last frame was
+acknowledged has no effect: it is not counted as a drop, and the tag still
+gets its one pulse. A TAG_ABORT taken in the cycle of the pulse or later is
+dropped.
 
 TAG_ABORT drops the frames of the tag that are staged and not dispatched, and
 the frames that a lane holds while its ``laneN_up`` is low (parked, or about
@@ -239,12 +243,22 @@ is one pulse, and the block waits for ``connN_opened`` or
 ``connN_rejected``. After a rejection the lane waits 64 cycles and then
 tries again, on the next initiator in its rotation that has frames waiting.
 
-Dispatch stops when the next frame would take the connection past MAX_BURST
-(the first frame of a connection is always allowed), when CONNECT_LIMIT cycles
-have passed since ``connN_opened``, when the initiator has no eligible frame,
-or when frames of another initiator wait to be sent again on the lane. Once
+A lane does not wait idle between the frames of a connection for a frame
+that is still being filled. Once its first frame
+has been dispatched, the lane dispatches another frame of the connection only
+while the dwords it still has to send, in the frame on the wire and in the
+frames queued behind it, number at least FILL_LEAD (192). The frame is then
+filled in time to follow them back to back while ``laneN_tready`` stays
+high.
+
+Dispatch stops for the rest of the connection when the lane's dwords still to
+send fall below FILL_LEAD with no frame dispatched, when the next frame would
+take the connection past MAX_BURST (the first frame of a connection is always
+allowed), when CONNECT_LIMIT cycles have passed since ``connN_opened``, or
+when frames of another initiator wait to be sent again on the lane. Once
 every frame sent on the connection is acknowledged, the block pulses
-``connN_close`` and waits for ``connN_closed``.
+``connN_close`` and waits for ``connN_closed``. Frames staged meanwhile wait
+for a later connection.
 
 Responses. ``laneN_ack`` and ``laneN_nak`` answer the frames sent on the lane
 in order, one pulse each. At most four frames per lane are sent and not
