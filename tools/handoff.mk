@@ -65,13 +65,15 @@ $(HANDOFF_DIR)/sdp_top_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_DIR)/sdp_top.spef
 		$(SDP_ROOT)/flow/handoff_views.tcl
 	cd $(HANDOFF_WORK) && HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$< \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/sdp_top.spef HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc PLATFORM_DIR=$(ASAP7) \
-	HANDOFF_LIB=$@.tmp HANDOFF_REPORT=$(HANDOFF_WORK)/clock_$*.txt HANDOFF_WIRES=$(HANDOFF_DIR)/sdp_top_$*_pin_wires.txt \
+	HANDOFF_LIB=$@.tmp HANDOFF_REPORT=$(HANDOFF_WORK)/clock_$*.txt \
 	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 		|| (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
 	mv $@.tmp $@
 
 # MODEL CHECK
 # Full timing of sample ports on each edge, on the same database and SPEF, compared with each model.
+# laypnr gives each output pin of the model the capacitance of its net inside the block and indexes the
+# clock-to-output tables by the load including it, so the check adds it to the SDC's load as a timer does.
 $(HANDOFF_WORK)/full_%.txt: $(RESULTS)/6_final.odb $(HANDOFF_DIR)/sdp_top.spef $(HANDOFF_WORK)/model.sdc \
 		$(SDP_ROOT)/flow/model_check.tcl
 	cd $(HANDOFF_WORK) && CHECK_CORNER=$* CHECK_LIBS="$(call handoff_libs,$*)" CHECK_ODB=$< \
@@ -99,7 +101,6 @@ $(HANDOFF_BAD)/sdp_top_SS.lib: $(RESULTS)/$(HANDOFF_BAD_STAGE).odb $(HANDOFF_WOR
 	@mkdir -p $(@D)
 	cd $(HANDOFF_BAD) && HANDOFF_CORNER=SS HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_ODB=$< HANDOFF_SPEF= \
 	HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc PLATFORM_DIR=$(ASAP7) HANDOFF_LIB=$@.tmp HANDOFF_REPORT=$(HANDOFF_BAD)/clock_SS.txt \
-	HANDOFF_WIRES=$(HANDOFF_BAD)/pin_wires_SS.txt \
 	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/handoff_views.tcl > $(HANDOFF_BAD)/views_SS.log 2>&1 \
 		|| (tail -20 $(HANDOFF_BAD)/views_SS.log; exit 1)
 	mv $@.tmp $@
