@@ -184,7 +184,6 @@ file                                content and use
                                     straps as obstructions, supply pins on M9
 ``sdp_top_SS.lib``, ``_TT``,        timing model of ``func`` at SS (0.63 V, 100 C),
 ``_FF``                             TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
-``sdp_top_CORNER_pin_wires.txt``    wire delay from each output's driver to its pin
 ``sdp_top.v``                       netlist, scan chains stitched, no taps or fillers
 ``sdp_top.spef``                    parasitics of the kit's one RC corner, used by
                                     sign-off at SS, TT and FF
@@ -205,26 +204,30 @@ typical corner only, so the SRAM paths of every model are estimates.
 The model check times four to eight ports of each edge (``s_axis_*`` and
 ``crd_*``, ``laneN_*`` and ``connN_*``, ``scan_in`` and ``scan_out``) on the
 same database and SPEF, and fails beyond 5 ps, the hold margin that the flow
-leaves at the registers. On route-e every setup and hold arc agrees exactly.
-The clock-to-output arcs, however, leave out most of the delay of the wire
-from an output's driver to its pin, and where that wire is long they read
-early:
+leaves at the registers.
 
-======  ======================  ======================  ==================
-corner  worst output, model     longest pin wire        arcs beyond 5 ps
-        against full timing                             (of 72)
-======  ======================  ======================  ==================
-SS      -15.7 ps                20.0 ps                 10
-TT      -11.2 ps                20.1 ps                 8
-FF      -9.3 ps                 19.8 ps                 8
-======  ======================  ======================  ==================
+Each output pin of a model carries the capacitance of its net inside the
+block (up to 5.3 fF, on ``conn2_dest[2]``), and the clock-to-output tables
+are indexed by the total load including it. The chip's timer adds that
+capacitance to the load of the net, as it does for any cell, and the arcs
+then contain the wire from the output's driver to its pin. The check reads
+the tables in the same way. On route-e every setup and hold arc agrees
+exactly, and the clock-to-output arcs agree as follows:
 
-The worst is on ``conn2_dest[2]`` at every corner, ``crd_tag[5]`` is also
-beyond 5 ps, and at SS ``s_axis_tready`` too. Of all 186 outputs, twenty
-have a pin wire over 5 ps. Until the output drivers stand at their pins,
-``make handoff`` fails its model check, and the chip should add the listed
-pin wire to each late clock-to-output arc of the model. The early arcs read
-early and are safe for hold as written.
+======  ==========================  ==================
+corner  worst output, model         arcs beyond 5 ps
+        against full timing         (of 72)
+======  ==========================  ==================
+SS      -0.42 ps                    0
+TT      -0.32 ps                    0
+FF      -0.26 ps                    0
+======  ==========================  ==================
+
+A timer reading the SS model under a small wrapper netlist gives the same
+arrivals as the check. At 40 fF on every output the SS arcs agree within
+0.43 ps as well. Note that the delay from a driver to its pin grows with the
+load (20 ps at 10 fF and 66 ps at 40 fF on ``conn2_dest[2]`` at SS), and that
+it is already in the models. The chip must not add it again.
 
 Supply and IR drop
 ------------------

@@ -49,23 +49,3 @@ set stream [open $::env(HANDOFF_REPORT) w]
 puts $stream [format "corner %s registers %d mean %.1f earliest %.1f latest %.1f" $corner \
     [llength $arrivals] $mean [lindex $arrivals 0] [lindex $arrivals end]]
 close $stream
-
-# OUTPUT PIN WIRES
-# The model's clock-to-output arcs leave out most of the delay of the wire from each output's driver to its
-# pin, so that wire is listed for every output, late and without derates, at the SDC's load.
-set rows {}
-foreach port [all_outputs] {
-    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-    if {[llength $driver] != 1} { error "views: output [get_full_name $port] has [llength $driver] drivers" }
-    set wires {}
-    foreach transition {rise fall} {
-        lappend wires [expr {[get_property $port arrival_max_$transition] - [get_property $driver arrival_max_$transition]}]
-    }
-    lappend rows [list [get_full_name $port] {*}$wires]
-}
-set stream [open $::env(HANDOFF_WIRES) w]
-puts $stream "port rise_ps fall_ps"
-foreach row [lsort -index 0 $rows] {
-    puts $stream [format "%s %.2f %.2f" {*}$row]
-}
-close $stream

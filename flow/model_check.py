@@ -143,11 +143,25 @@ CHECKS = {
 }
 
 
+def pin_capacitance(pin, transition):
+    for name in (f'{transition}_capacitance', 'capacitance'):
+        if name in pin.attributes:
+            return float(pin.attributes[name])
+    raise CheckError(f'{pin.args[0]}: no capacitance')
+
+
+# A timer adds the capacitance that the model gives an output pin to the load on its net, and the
+# clock-to-output tables are indexed by that sum, so the check looks them up there as well.
 def model_value(pins, templates, port, check, transition, conditions):
     pin = pins.get(port)
     if pin is None:
         raise CheckError(f'the model has no pin {port}')
     timing_type, early, table_name = CHECKS[check]
+    capacitance = None
+    if timing_type == 'rising_edge':
+        capacitance = pin_capacitance(pin, transition)
+        conditions = dict(conditions)
+        conditions['total_output_net_capacitance'] += capacitance
     arcs = [arc for arc in pin.find('timing')
             if arc.attributes.get('timing_type') == timing_type
             and arc.attributes.get('related_pin') == 'clk'
@@ -157,7 +171,7 @@ def model_value(pins, templates, port, check, transition, conditions):
     tables = arcs[0].find(table_name.format(transition))
     if len(tables) != 1:
         raise CheckError(f'{port}: no {table_name.format(transition)} table for {check}')
-    return lookup(tables[0], templates, conditions)
+    return lookup(tables[0], templates, conditions), capacitance
 
 
 # FULL TIMING
@@ -192,6 +206,11 @@ def main():
     try:
         library = read_liberty(options.liberty)
         header, rows = read_timing(options.timing)
+        time_unit = library.attributes.get('time_unit')
+        load_unit = ''.join(library.attributes.get('capacitive_load_unit', []))
+        if (time_unit, load_unit) != ('1ps', '1fF'):
+            raise CheckError(f'{options.liberty} counts time in {time_unit} and load in {load_unit}, '
+                             'not in 1ps and 1fF')
         cells = [cell for cell in library.find('cell') if cell.args == ['sdp_top']]
         if len(cells) != 1:
             raise CheckError(f'{options.liberty} has no cell sdp_top')
@@ -209,8 +228,8 @@ def main():
             raise CheckError(f'{options.timing} does not cover the west, east and south edges')
         results = []
         for edge, port, check, direction, full, wire in rows:
-            model = model_value(pins, templates, port, check, direction, conditions)
-            results.append((edge, port, check, direction, model, full, model - full, wire))
+            model, capacitance = model_value(pins, templates, port, check, direction, conditions)
+            results.append((edge, port, check, direction, model, full, model - full, capacitance, wire))
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         print(f'model check: cannot check: {error}')
         return 2
@@ -218,16 +237,20 @@ def main():
     print(f'Model {options.liberty}')
     print(f'against full timing {options.timing}, corner {header["corner"]}, '
           f'{header["load_ff"]} fF, {header["transition_ps"]} ps transitions')
-    print('Outputs also show the wire from their driver to the pin, whose delay the model largely leaves out.')
-    print(f'{"side":6} {"port":20} {"arc":6} {"edge":5} {"model":>9} {"full":>9} {"diff":>7} {"wire":>7}')
+    print('Outputs are looked up at the load plus the capacitance of their model pin (pin_ff), and show the '
+          'delay of the wire from their driver to the pin in full timing (wire_ps).')
+    print(f'{"side":6} {"port":20} {"arc":6} {"edge":5} {"model":>9} {"full":>9} {"diff":>7} {"pin_ff":>7} '
+          f'{"wire_ps":>7}')
     failures = 0
-    for edge, port, check, direction, model, full, difference, wire in results:
+    for edge, port, check, direction, model, full, difference, capacitance, wire in results:
         flag = ''
         if abs(difference) > options.tolerance:
             flag = '  beyond tolerance'
             failures += 1
+        capacitance = '' if capacitance is None else f'{capacitance:.2f}'
         wire = '' if wire is None else f'{wire:.2f}'
-        print(f'{edge:6} {port:20} {check:6} {direction:5} {model:9.2f} {full:9.2f} {difference:7.2f} {wire:>7}{flag}')
+        print(f'{edge:6} {port:20} {check:6} {direction:5} {model:9.2f} {full:9.2f} {difference:7.2f} '
+              f'{capacitance:>7} {wire:>7}{flag}')
     worst = max(results, key=lambda result: abs(result[6]))
     verdict = 'FAIL' if failures else 'PASS'
     print(f'model check {header["corner"]}: {len(results)} arcs, worst {worst[6]:+.2f} ps '

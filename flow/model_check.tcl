@@ -47,7 +47,7 @@ proc slack {args} {
 # The model's setup and hold arcs carry the SDC's derates, while its clock-to-output arcs are written
 # without them, since the top derates those as it does any cell's delays. Inputs are therefore timed with
 # the derates and outputs without. Each output row also gives the wire delay from the output's driver to
-# the pin, most of which the model's arcs leave out.
+# the pin, which the model holds through the capacitance of its output pin.
 proc measure {stream sample direction} {
     set period [get_property [get_clocks clk] period]
     dict for {edge names} $sample {
