@@ -1,14 +1,147 @@
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# PORT REGISTER CLOCKS
+# Port budgets count from the mean clock arrival at the registers, and every register on a port path must
+# stay within 30 ps of it at each corner. A port register whose clock lies further than port_window from
+# the mean moves to the nearest ungated leaf net within port_target of it. Registers behind a clock gate
+# stay under their gate.
+set port_window 10.0
+set port_target 6.0
+set port_reach 40.0                       ;# um from the register to the new leaf's sinks
+set port_moves_per_leaf 4
+
+proc mid_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+proc gated {clock_pin} {
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} { return 1 }
+        if {![string match BUF* [$master getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+estimate_parasitics -placement
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers $inst }
+}
+set mean [dict create]
+foreach scene {slow fast} {
+    set sum 0.0
+    set count 0
+    for {set i 0} {$i < [llength $registers]} {incr i 7} {
+        set at [mid_arrival [get_pins "[[lindex $registers $i] getName]/CLK"] $scene]
+        if {$at eq ""} continue
+        set sum [expr {$sum + $at}]
+        incr count
+    }
+    dict set mean $scene [expr {$sum / $count}]
+}
+
+set port_registers [get_cells -quiet [concat \
+    [get_fanout -from [get_ports -quiet {s_axis_* lane*_tready lane*_ack lane*_nak lane*_up conn*_opened conn*_rejected conn*_closed}] \
+        -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -quiet {s_axis_tready crd_* lane*_tdata* lane*_tvalid lane*_tlast lane_reset conn*_open conn*_close conn*_dest*}] \
+        -startpoints_only -only_cells]]]
+set kept 0
+set far {}
+foreach cell $port_registers {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set offsets [lmap scene {slow fast} { expr {[mid_arrival [get_pins "[$inst getName]/CLK"] $scene] - [dict get $mean $scene]} }]
+    if {[tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]] <= $port_window} {
+        incr kept
+    } else {
+        lappend far [list $inst [lindex $offsets 0]]
+    }
+}
+
+# Ungated leaf nets near the mean, with the centre of their sinks.
+set leaves {}
+if {[llength $far]} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { lappend sinks $iterm }
+        }
+        if {![llength $sinks] || [gated [lindex $sinks 0]]} continue
+        set pin [get_pins "[[[lindex $sinks 0] getInst] getName]/CLK"]
+        if {[tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {abs([mid_arrival $pin $scene] - [dict get $mean $scene])} }]] > $port_target} continue
+        set x 0
+        set y 0
+        foreach sink $sinks {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        lappend leaves [list $net [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    }
+}
+
+set moved 0
+set left {}
+set loads [dict create]
+foreach entry $far {
+    lassign $entry inst offset
+    set clock_pin [$inst findITerm CLK]
+    if {[gated $clock_pin]} {
+        lappend left "[$inst getName] (gated, [format %.1f $offset] ps)"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= $port_moves_per_leaf} continue
+        set gap [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$gap > $port_reach} continue
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net] }
+    }
+    if {$best eq ""} {
+        lappend left "[$inst getName] (no leaf in reach, [format %.1f $offset] ps)"
+        continue
+    }
+    set net [lindex $best 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    dict incr loads [$net getName]
+    incr moved
+}
+puts [format "Port registers: %d within %.0f ps of the mean clock arrival, %d moved to a leaf nearer the mean, %d left" \
+    $kept $port_window $moved [llength $left]]
+foreach entry [lrange $left 0 19] { puts "  left: $entry" }
+estimate_parasitics -placement
+
+# SCAN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # MACRO CLOCKS ON THE REGISTER TREE
 # Each macro clock pin gets an early tap: a buffer at the pin, fed from a net of the register tree above
 # the leaf of the macro's nearest input register. The tap climbs one net at a time until the macro's
-# inputs meet hold at the fast corner with 10 ps to spare. The SRAM inputs' 50 ps hold is met by the tap
+# inputs meet hold at the fast corner with tap_hold to spare. The SRAM inputs' 50 ps hold is met by the tap
 # rather than by hold buffers, the short path from the input registers into the SRAM pays for it, and
 # the read path gains it. The buffer keeps the macro pin's load off the upper net. Taps stay above every
 # clock gate, since the macros run on the free clock.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set tap_hold 10.0
 set tap_levels 4
 
@@ -111,6 +244,8 @@ set ::clock_tree_built 1
 source $::env(SDP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The helper takes its hold margin from the environment, and this stage has its own.
+set ::env(HOLD_SLACK_MARGIN) $::env(SDP_CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement

@@ -7,9 +7,13 @@ export POST_CTS_TCL = $(SDP_ROOT)/flow/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 25 -max_sink_slew 80
 
 # TIMING REPAIR
-# The SDC is sourced again after the tree, so the flow's own repair at this stage is skipped.
+# The SDC is sourced again after the tree, so the flow's own repair at this stage is skipped, and the
+# hook repairs with a hold margin of its own. Both stages aim for 5 ps. Detailed routing and extraction
+# took up to 3.4 ps of hold from ends that global route had left at 5 ps (run route-e). A margin under
+# 0 at global route saved more than half of its hold buffers but left ends at -0.4 ps (run route-phys2).
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
+export SDP_CTS_HOLD_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
 # FINISH

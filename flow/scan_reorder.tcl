@@ -1,15 +1,46 @@
 # SCAN ORDER BY CLOCK LEAF
-# With the tree built, each chain is reordered so that the flops of one leaf net follow each other. A
-# shift between them then sees no clock skew and no derate apart from the leaf, which spares most of the
-# hold buffers that scan would need. Every chain keeps its own flops, so lengths stay as stitched, and no
-# chain ends on a synchronizer's first stage.
+# With the tree built, each chain is reordered so that the flops of one leaf net follow each other, and
+# the leaves follow the tree. A shift link then sees little skew and little derate beyond the clock path
+# that both flops share, which spares most of the hold buffers that scan would need. Every chain keeps
+# its own flops, so lengths stay as stitched, and no chain ends on a synchronizer's first stage.
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return $term }
+proc leaf_arrival {flop} {
+    with_output_to_variable text {report_arrival -scene fast -digits 3 [get_pins "[$flop getName]/CLK"]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "scan order: no clock arrival at [$flop getName]"
     }
-    return ""
+    return $late
+}
+
+# Tree cells from the root down to the cell that drives a clock pin.
+proc clock_path {clock_pin} {
+    set path {}
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        if {[$inst findITerm $input] eq "NULL"} break
+        set path [linsert $path 0 [$inst getName]]
+        set net [[$inst findITerm $input] getNet]
+    }
+    return $path
+}
+
+proc tree_order {left right} {
+    set left_path [lindex $left 1]
+    set right_path [lindex $right 1]
+    foreach a $left_path b $right_path {
+        if {$a eq $b} continue
+        if {$a eq "" || $b eq ""} break
+        set gap [expr {[dict get $::scan_mean $b] - [dict get $::scan_mean $a]}]
+        if {$gap != 0} { return [expr {$gap > 0 ? 1 : -1}] }
+        return [string compare $a $b]
+    }
+    set gap [expr {[lindex $right 2] - [lindex $left 2]}]
+    expr {$gap > 0 ? 1 : ($gap < 0 ? -1 : [string compare [lindex $left 0] [lindex $right 0]])}
 }
 
 # Loads of a net, followed through buffers: {kind entry term}, where entry is the pin on the given net and
@@ -58,13 +89,39 @@ for {set k 0} {$k < 8} {incr k} {
         set net [[[$term getInst] findITerm QN] getNet]
     }
 
-    # Leaves in order of first appearance, flops in chain order within each.
+    # Leaves in depth-first order of the clock tree, so that a link between leaves mostly joins two
+    # siblings and the timer credits their common clock path. Below each tree cell its branches run from
+    # the latest mean arrival to the earliest, so a link that leaves a branch goes to an earlier clock.
     set groups [dict create]
     foreach flop $flops {
         dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
     }
+    set ::scan_mean [dict create]
+    set leaves {}
+    dict for {leaf members} $groups {
+        set arrival [leaf_arrival [lindex $members 0]]
+        set path [clock_path [[lindex $members 0] findITerm CLK]]
+        foreach node $path {
+            dict lappend ::scan_mean $node $arrival
+        }
+        lappend leaves [list $leaf $path $arrival]
+    }
+    dict for {node arrivals} $::scan_mean {
+        dict set ::scan_mean $node [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set leaves [lsort -command tree_order $leaves]
     set order {}
-    dict for {leaf members} $groups { lappend order {*}$members }
+    set crossings 0
+    set previous ""
+    foreach leaf $leaves {
+        lassign $leaf name path arrival
+        if {$previous ne "" && [lindex $previous end] ne [lindex $path end-1] && [lindex $previous end-1] ne [lindex $path end-1]} {
+            incr crossings
+        }
+        set previous $path
+        set members [lmap flop [dict get $groups $name] { list $flop [tcl::mathop::+ {*}[$flop getLocation]] }]
+        foreach member [lsort -integer -index 1 $members] { lappend order [lindex $member 0] }
+    }
     set last [expr {[llength $order] - 1}]
     set keep $last
     while {$keep >= 0 && [string match *u_rst_sync* [[lindex $order $keep] getName]]} { incr keep -1 }
@@ -112,7 +169,7 @@ for {set k 0} {$k < 8} {incr k} {
         if {$input ne "NULL"} { lappend orphans $input }
     }
     incr reordered [llength $order]
-    puts "Scan chain $k: [llength $order] flops on [dict size $groups] clock leaves"
+    puts "Scan chain $k: [llength $order] flops on [dict size $groups] clock leaves, $crossings links between leaves of different parents"
 
     # Every output port needs a buffer of its own, and the last flop's output also feeds logic.
     set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]

@@ -113,3 +113,53 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0 (58 unconfirmed)
      - 17,948
      - route-first.rst
+   * - route-phys1
+     - 654ef88 + scheduler changes then in progress
+     - GDS; sign-off slack, electrical and routing
+     - +31.0 (sign-off)
+     - 0
+     - +1.5 (FF, sign-off)
+     - 0 (14 edges over adjusted capacity)
+     - 0
+     - 17,550
+     - route-closure.rst
+   * - route-phys2
+     - as route-phys1, taps at 20 ps, margin -1 ps at global route
+     - GDS
+     - +3.9 (flow)
+     - 0
+     - +0.12 (FF, flow)
+     - 
+     - 
+     - 17,474
+     - route-closure.rst
+   * - route-phys3
+     - as route-phys1, taps at 20 ps
+     - GDS
+     - +2.8 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 
+     - 
+     - 17,573
+     - route-closure.rst
+   * - synth-units
+     - 654ef88
+     - synthesis with module boundaries kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - synth-units.rst
+   * - bank-swap
+     - 654ef88
+     - global placement, two floorplans
+     - -14.7 and -13.0 (no repair)
+     - -34.0 and -36.4
+     - 
+     - 
+     - 
+     - 
+     - bank-swap.rst
