@@ -363,15 +363,39 @@ connected alike.
 Power grid
 ----------
 
-Standard cells take their supply from rails on M1 and M2. Straps on M5 and
-M6 (10.8 um pitch) and M7 (21.6 um) climb to a mesh of M8 horizontal straps
-(21.6 um pitch) and M9 vertical straps 36 um apart, inside the 40 um pitch
-that we allow the mesh. The block's supply pins are the M9 straps.
+Standard cells take their supply from rails on M1 and M2. In the core, M5
+straps (5.4 um pitch), M6 straps (10.8 um) and M7 straps (21.6 um) climb to
+a mesh of horizontal M8 straps (5.4 um) and vertical M9 straps (10.8 um).
+M8 and M9 carry no signals. Every M9 strap is a block pin, 21 for VDD and 22
+for VSS, so the chip can feed the block anywhere along its width.
 
-Every macro has its own grid of M5 straps at 2.7 um pitch. They cross the
-macro's horizontal M4 supply stripes, take a via at each crossing and join
-the core grid on M6. No macro may be turned by 90 degrees, because its M4
-stripes would then run parallel to the M5 straps and never connect.
+Every macro has its own grid, and the core straps stop at its edge. M5
+straps cross the macro's horizontal M4 supply stripes with a via at each
+crossing, and M6 and M7 straps take the current straight up to the M8 mesh.
+No macro may be turned by 90 degrees, because its M4 stripes would then run
+parallel to the M5 straps and never connect.
+
+================  ======  ==========  ==========  ============================
+straps            layer   width (um)  pitch (um)  vias to the layer below
+================  ======  ==========  ==========  ============================
+rails             M1, M2  0.018       0.54        one cut every 36 nm
+core              M5      0.12        5.4         M2 to M5 stack
+core              M6      0.288       10.8        2 cuts a crossing
+core              M7      0.544       21.6        4 x 7 cuts, 0.078 um pitch
+mesh              M8      1.6         5.4         21 x 7 cuts
+mesh, block pins  M9      1.6         10.8        14 x 14 cuts, 0.114 um pitch
+context macro     M5      0.12        1.35        2 cuts on each M4 stripe
+context macro     M6      0.288       2.7         2 cuts a crossing
+context macro     M7      0.544       5.4         4 x 7 cuts, 0.078 um pitch
+banks, buffers    M5      0.12        2.7         2 cuts on each M4 stripe
+banks, buffers    M6      0.288       10.8        2 cuts a crossing
+banks, buffers    M7      0.544       5.4         4 x 7 cuts, 0.078 um pitch
+================  ======  ==========  ==========  ============================
+
+The pitch is that of one net. VDD and VSS straps stand side by side in each
+pitch. The M6 to M7 and M8 to M9 arrays take a wider cut pitch than the
+generated default, which breaks the kit's cut spacing. The derivation of
+these sizes is under Static IR drop.
 
 Sizes and margins
 -----------------
@@ -475,15 +499,67 @@ at SS, also a plan estimate.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows 3% on each rail, 18.9 mV at 0.63 V, and the
-block is held to it from its M9 supply pins. The drop of the chip's grid from
-the bumps to those pins comes on top, and the integration notes give it to the
-chip as its own budget.
+The specification allows 3% on each rail. Sign-off judges the drop at the
+typical corner, 0.7 V, so each rail has 21 mV from the block's M9 pins to
+any cell or macro pin. The drop of the chip's grid from the bumps to those
+pins comes on top, and the integration notes give it to the chip as its own
+budget.
 
-Macro power is 12 x 4 + 8 x 3 + 2 = 74 mW, as the specification assumes,
-about 117 mA on each rail at 0.63 V. The logic's power comes from the
-workload run on the routed netlist, which has not been made yet, and so
-does the drop figure.
+We size the grid from the currents of the workload run in the sign-off of
+route-e, with the macro power of the locked limits. Those limits add 0.84 mW
+to each bank's model power and nothing to the other macros, whose models
+already exceed the specification's figures.
+
+================  =========  ========  =====================================
+load              power      current   density
+================  =========  ========  =====================================
+bank (12)         4.03 mW    5.8 mA    8.2 uA/um2 of macro
+frame buffer (8)  3.19 mW    4.6 mA    12.6 uA/um2 of macro
+context macro     6.18 mW    8.8 mA    37.7 uA/um2 of macro
+standard cells    23.3 mW    33 mA     1.9 uA/um2 of cells, 0.8 over the rows
+total             103 mW     148 mA
+================  =========  ========  =====================================
+
+The context macro draws over four times the density of a bank, and the
+first sign-off (route-e, 7.2%) found its worst point there. We split the
+21 mV as follows and size each part from its share.
+
+==========================  =====  ======  ===================================
+part                        share  mV      sized by
+==========================  =====  ======  ===================================
+M8 between the M9 pins      15%    3.2     M9 and M8 pitch
+via stacks, V4 to V8        15%    3.2     crossings over each macro
+M5 to M7 straps             25%    5.2     macro strap pitches
+M1 and M2 rails             30%    6.3     core M5 pitch
+reserve                     15%    3.1
+==========================  =====  ======  ===================================
+
+- Rails. The two 18 nm rails of a row are 28 ohm/um together. A clock
+  leaf buffer draws about 36 uA, and a row that ends at a macro halo is fed
+  from one side only, so 6.3 mV allows 6.2 um of rail. The core M5 straps
+  stand 5.4 um apart, on the M8 pitch.
+- M8. Every M9 strap is a pin, so the mesh drops only along M8 between
+  pins. The context macro's 8.8 mA enters the five M8 straps of its net
+  that cross it, 1.8 mA each. With pins every 10.8 um no crossing is more
+  than 5.4 um from a pin on either side, which gives 0.25 ohm/um x 2.7 um x
+  1.8 mA = 1.2 mV.
+- Vias. The M7 to M8 (147 cuts) and M8 to M9 (196 cuts) arrays stay under
+  0.1 ohm. V4 and V5 take 2 cuts a crossing (5.9 ohm), so their count over
+  a macro sets its share. The context macro has 60 V5 crossings (0.1 ohm,
+  0.9 mV). A frame buffer, with M6 at the core pitch, has 12 (0.5 ohm,
+  2.2 mV).
+- Straps. The core straps stop at a macro's edge, so its own straps carry
+  all of its current. On the context macro no point of an M4 stripe is
+  more than 0.7 um from an M5 strap, and M5 meets M6 every 2.7 um (under
+  1 mV each). Over the banks and buffers M6 keeps the core pitch, since it
+  is the only horizontal signal layer there. Their M5 straps then carry up
+  to 2 mV, which M7 at 5.4 um keeps from growing on M6.
+
+On run grid-2 the sign-off reads 0.75% (5.3 mV) on VDD and 0.88% (6.2 mV)
+on VSS. The worst point is the end of a row that stops at the context
+macro's halo, 3.6 um from the nearest M5 strap. The frame buffers reach
+4.7 mV and the context macro 3.0 mV. The old grid on the same netlist (run
+grid-0) read 5.6% and 5.5%, worst at the context macro.
 
 Vt mix
 ~~~~~~

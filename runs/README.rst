@@ -163,3 +163,33 @@ The workload at other bank counts is in bank-sweep.rst.
      - 
      - 
      - bank-swap.rst
+   * - grid-0
+     - 26071f3 + scheduler changes then in progress, old grid
+     - GDS, sign-off ir
+     - +2.8 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 24
+     - 0
+     - 17,787
+     - ir-grid.rst
+   * - grid-1
+     - 26071f3 + scheduler changes then in progress
+     - GDS
+     - +5.0 (flow)
+     - 0
+     - +5.6 (FF, flow)
+     - 59
+     - 0
+     - 17,822
+     - ir-grid.rst
+   * - grid-2
+     - 26071f3 + scheduler changes then in progress
+     - GDS, sign-off ir, grid, macros
+     - +19.7 (flow)
+     - 0
+     - -0.4 (FF, flow)
+     - 9
+     - 0
+     - 17,696
+     - ir-grid.rst
