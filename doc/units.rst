@@ -28,6 +28,7 @@ alloc          the ingress takes the offered line in this cycle; a new one is of
 app_valid      append ``app_line`` to the tail of the chain of ``app_tag``, one line a cycle
 irel_*         return lines of a dropped DATA packet: ``irel_count`` (1 to 4) lines of ``irel_tag``, held until ``irel_ready``
 start          the ``crd_init`` flop: the ingress raises ``s_axis_tready`` in the next cycle
+done_valid     a pulse with ``crd_tag_done`` for ``done_tag`` is on the pins in the next cycle
 =============  =====================================================================
 
 The ingress appends the lines of a DATA packet only after its last beat was
@@ -43,10 +44,22 @@ for a good DATA packet (after its lines are appended), and EV_ABORT for an
 accepted TAG_ABORT. An EV_ABORT that reaches the scheduler after the tag's
 last ACK has ended it is taken and ignored. The ingress keeps a live bit and
 the bytes still to receive for each tag, and decides the drops.
-``tag_end_valid`` and ``tag_end_tag`` tell it that a tag ended; the scheduler
+``tag_end_valid`` and ``tag_end_tag`` tell it that a tag ended. The scheduler
 raises it no later than the cycle in which it hands the tag's last release to
-the line manager, so the live bit is clear before ``crd_tag_done`` reaches the
-pins.
+the line manager, so it always comes before the tag's ``crd_tag_done``.
+
+The live bit is cleared by ``done_valid``. A beat waiting in decode follows
+the tag end and ``done_valid`` for its tag, so a packet taken at the pins
+sees the tag as follows:
+
+======================================  =================  ================
+tag state when the packet is taken      TAG_ABORT          TAG_OPEN
+======================================  =================  ================
+live, before the tag end                accepted           dropped
+after the tag end, before the pulse     ignored, no drop   dropped
+cycle of the pulse                      dropped            dropped
+from the cycle after the pulse          dropped            accepted
+======================================  =================  ================
 
 ``cfg_wr_*`` carries one CONFIG register write a beat. ``cfg_wr_bad`` is a
 pulse, one cycle after a write, when the address is unknown or the value is
@@ -88,6 +101,7 @@ lq_wait_valid  fb    the queue holds a frame not yet sent, at the send position
 lq_wait_init   fb    its initiator
 lq_done        fb    no frame is being sent or waits for a response, and no frame of ``conn_init`` waits to be sent
 disp_pending   sch   a frame committed to the lane has not yet reached ``lq_count`` (registered)
+lead_ok        fb    the lane still has at least FILL_LEAD + 3 dwords to send (registered)
 opened         fb    ``connN_opened`` registered (a pulse), zero while the lane is not ok
 rejected       fb    ``connN_rejected`` registered
 closed         fb    ``connN_closed`` registered
@@ -103,9 +117,29 @@ abort_*        sch   pulse: drop the frames of ``abort_tag`` from a lane queue w
 
 The scheduler dispatches to a lane only while ``conn_active`` is high, the lane
 queue has fewer than ``LQ_CAP`` frames, and the lane and its partner hold
-fewer than ``PORT_CAP`` together. When ``conn_active`` falls (requested close
-done, remote close, lane failure) the builder rewinds: every frame sent and not
-acknowledged counts as NAKed, the ring is emptied, and the first frame of each
+fewer than ``PORT_CAP`` together. After the connection's first frame it also
+needs ``lead_ok``, registered once more in the scheduler.
+
+The builder counts the dwords it still has to send, header dwords included:
+the frames waiting to start, in the queue or its dispatch register, and the
+rest of the frame in the serializer. Dwords already in the output registers
+count as sent, and after a NAK only the frames to be sent again are counted,
+so the count never exceeds the true figure. It falls by at most one a cycle,
+so the two registers of ``lead_ok`` cost at most two dwords and the check at
+the commit still sees FILL_LEAD. When ``lead_ok`` is low and no frame is
+committed to the lane or on its way (``busy`` and ``disp_pending`` low),
+dispatch ends for the rest of the connection, which closes once ``lq_done``.
+Before its first frame a connection ends when the scan finds no frame of
+its initiator.
+
+``disp_desc.lead`` marks a frame committed after the connection's first. The
+builder keeps the mark for frames of its own dispatch until a rewind, and an
+assertion checks that such a frame is wholly in the ring in any cycle in
+which the lane could start it.
+
+When ``conn_active`` falls (requested close done, remote close, lane
+failure) the builder rewinds: every frame sent and not acknowledged counts
+as NAKed, the ring is emptied, and the first frame of each
 rewound tag gets CHANGING DATA POINTER. Responses are ignored while
 ``conn_active`` is low.
 

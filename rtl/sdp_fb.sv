@@ -46,6 +46,7 @@ module sdp_fb
   output logic [2:0]                lq_wait_init,
   output logic                      lq_done,
   input  logic                      disp_pending, // a frame committed to this lane is not yet in lq_count
+  output logic                      lead_ok,      // FILL_LEAD dwords or more left to send
   output logic                      ret_valid,
   input  logic                      ret_ready,
   output logic [5:0]                ret_tag,
@@ -206,6 +207,9 @@ module sdp_fb
   logic        start;
   logic        tx_busy;
   logic        frame_end;
+  logic        dword_out;
+  logic [12:0] waiting;
+  logic        send_lead;
 
   assign unanswered = 4'(sent) + 4'(ignore) + 4'(retire_count);
   assign can_start  = live && !rewind && !abort_busy && send_valid && send_init == conn_init
@@ -250,6 +254,7 @@ module sdp_fb
     .ack_take       (ack_take),
     .fill_take      (fill_take),
     .lq_count       (lq_count),
+    .waiting        (waiting),
     .sent           (sent),
     .retire_count   (retire_count),
     .abort_busy     (abort_busy),
@@ -262,6 +267,7 @@ module sdp_fb
     .send_tptt      (send_tptt),
     .send_offset    (send_offset),
     .send_dwords_m1 (send_dwords_m1),
+    .send_lead      (send_lead),
     .cand_valid     (cand_valid),
     .cand_lines     (cand_lines),
     .cand_words_m1  (cand_words_m1)
@@ -351,15 +357,51 @@ module sdp_fb
     .word_pop        (word_pop),
     .busy            (tx_busy),
     .frame_end       (frame_end),
+    .advance         (dword_out),
     .lane_tready     (lane_tready),
     .lane_tdata      (lane_tdata),
     .lane_tvalid     (lane_tvalid),
     .lane_tlast      (lane_tlast)
   );
 
+  // DWORDS TO SEND
+  // The frames waiting to start and the rest of the frame in the serializer.
+  // The dwords in the output registers count as sent. After a NAK the frame
+  // on the wire is already counted in full among the frames to send again,
+  // so the rest of it is no longer counted. lead_ok is registered here and
+  // again in the scheduler before the dispatch check, and the count drops by
+  // at most one a cycle, so the threshold carries three spare dwords.
+  logic [8:0]  on_wire;
+  logic [13:0] to_send;
+
+  assign to_send = 14'(waiting) + 14'(on_wire);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      on_wire <= '0;
+      lead_ok <= 1'b0;
+    end else begin
+      if (!live || rewind) begin
+        on_wire <= '0;
+      end else if (start) begin
+        on_wire <= 9'(send_dwords_m1) + 9'd7;
+      end else if (dword_out && on_wire != 0) begin
+        on_wire <= on_wire - 9'd1;
+      end
+      lead_ok <= to_send >= 14'(FILL_LEAD + 3);
+    end
+  end
+
   // INVARIANTS
   // An unknown reset, before the reset tree has settled, holds the checks off too.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) unanswered <= 4'd4)
     else $error("lane %0d: more than four frames unanswered", LANE);
+
+  // A frame dispatched under the fill lead is wholly in the ring by the cycle
+  // in which the lane could start it.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (live && !rewind && !abort_busy && send_valid && send_lead && send_init == conn_init && unanswered < 4'd4
+     && (!tx_busy || frame_end)) |-> send_filled)
+    else $error("lane %0d: frame dispatched under the fill lead not filled when it could start", LANE);
 
 endmodule

@@ -39,6 +39,7 @@ module sdp_fb_queue
 
   // STATUS
   output logic [4:0]                lq_count,
+  output logic [12:0]               waiting,      // dwords of the frames not yet started, headers included
   output logic [2:0]                sent,
   output logic [2:0]                retire_count,
   output logic                      abort_busy,
@@ -51,6 +52,7 @@ module sdp_fb_queue
   output logic [15:0]               send_tptt,
   output logic [31:0]               send_offset,
   output logic [7:0]                send_dwords_m1,
+  output logic                      send_lead,
   output logic                      cand_valid,
   output logic [3:0][LINE_BITS-1:0] cand_lines,
   output logic [6:0]                cand_words_m1
@@ -69,6 +71,7 @@ module sdp_fb_queue
   logic [LQ_DEPTH-1:0]  drop_mark;
   logic [LQ_DEPTH-1:0]  cdp_now;
   logic [LQ_DEPTH-1:0]  drop_now;
+  logic [LQ_DEPTH-1:0]  lead_flag;
 
   logic [4:0]  count;
   logic [2:0]  sent_q;
@@ -188,15 +191,18 @@ module sdp_fb_queue
     logic [DESC_BITS-1:1] behind;
     logic                 cdp_behind;
     logic                 drop_behind;
+    logic                 lead_behind;
 
     if (i < LQ_DEPTH - 1) begin : g_behind
       assign behind      = store[i+1];
       assign cdp_behind  = cdp_now[i+1];
       assign drop_behind = drop_now[i+1];
+      assign lead_behind = lead_flag[i+1];
     end else begin : g_last
       assign behind      = store[i];
       assign cdp_behind  = 1'b0;
       assign drop_behind = 1'b0;
+      assign lead_behind = 1'b0;
     end
 
     assign from_app = append && app_pos == 5'(i);
@@ -229,6 +235,18 @@ module sdp_fb_queue
       end else begin
         cdp_flag[i]  <= cdp_now[i];
         drop_flag[i] <= drop_now[i];
+      end
+    end
+
+    // Only dispatched frames keep the lead mark, and a rewind clears it, as
+    // their fill starts again.
+    always_ff @(posedge clk) begin
+      if (rst || rewind) begin
+        lead_flag[i] <= 1'b0;
+      end else if (from_app) begin
+        lead_flag[i] <= app_disp && disp_q.lead;
+      end else if (pop) begin
+        lead_flag[i] <= lead_behind;
       end
     end
   end
@@ -269,6 +287,7 @@ module sdp_fb_queue
   assign send_tptt      = entry[4'(sent_q)].tptt;
   assign send_offset    = entry[4'(sent_q)].offset;
   assign send_dwords_m1 = entry[4'(sent_q)].dwords_m1;
+  assign send_lead      = lead_flag[4'(sent_q)];
   assign wait_valid     = send_valid || disp_held;
   assign wait_init      = send_valid ? send_init : disp_q.initiator;
 
@@ -298,6 +317,50 @@ module sdp_fb_queue
     end else begin
       disp_held <= disp_load || (disp_held && !app_disp);
       disp_drop <= disp_held && !app_disp && disp_drop_now;
+    end
+  end
+
+  // DWORDS WAITING
+  // A frame counts its six header dwords and its payload. Frames started and
+  // unanswered go back to waiting on a rewind. Exports and the abort pass
+  // run only after a rewind, when every frame in the queue is waiting.
+  logic [10:0] started;       // dwords of the frames started and not yet answered
+  logic [8:0]  disp_dwords;
+  logic [8:0]  imp_dwords;
+  logic [8:0]  send_dwords;
+  logic [8:0]  head_dwords;
+  logic        head_out;
+
+  assign disp_dwords = 9'(disp_desc.dwords_m1) + 9'd7;
+  assign imp_dwords  = 9'(imp_desc.dwords_m1) + 9'd7;
+  assign send_dwords = 9'(send_dwords_m1) + 9'd7;
+  assign head_dwords = 9'(head.dwords_m1) + 9'd7;
+  assign head_out    = exp_fire || (abort_step && head_drop);
+
+  // start comes late in the cycle, so it only selects between sums
+  logic [12:0] waiting_kept;
+  logic [12:0] waiting_sent;
+  logic [10:0] started_kept;
+
+  assign waiting_kept = waiting
+                      + (disp_load ? 13'(disp_dwords) : 13'd0)
+                      + (app_import ? 13'(imp_dwords) : 13'd0)
+                      + (rewind ? 13'(started) : 13'd0)
+                      - (head_out ? 13'(head_dwords) : 13'd0);
+  assign waiting_sent = waiting_kept - 13'(send_dwords);
+  assign started_kept = started - (ack_take ? 11'(head_dwords) : 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= '0;
+      started <= '0;
+    end else begin
+      waiting <= start ? waiting_sent : waiting_kept;
+      if (rewind) begin
+        started <= '0;
+      end else begin
+        started <= start ? started_kept + 11'(send_dwords) : started_kept;
+      end
     end
   end
 
@@ -380,6 +443,8 @@ module sdp_fb_queue
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     retire_push |-> retire_count != 3'd4 || retire_pop);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    ((drop_flag | cdp_flag) >> count) == 0);
+    ((drop_flag | cdp_flag | lead_flag) >> count) == 0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (count == 0 && !disp_held) |-> waiting == 0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sent_q == 0 |-> started == 0);
 
 endmodule

@@ -22,6 +22,7 @@ module sdp_fb_tx (
 
   output logic        busy,
   output logic        frame_end,
+  output logic        advance,     // a dword leaves the serializer
 
   // LANE PINS
   input  logic        lane_tready,
@@ -66,7 +67,6 @@ module sdp_fb_tx (
   logic [31:0] new_data;
   logic        new_last;
   logic        accept;
-  logic        advance;
 
   // frame bytes 4i+k in bits [8k+7:8k], SAS fields most significant byte first
   always_comb begin

@@ -31,6 +31,8 @@ module sdp_ingress
   output ing_event_t                ev,
   input  logic                      tag_end_valid,
   input  logic [5:0]                tag_end_tag,
+  input  logic                      done_valid,   // crd_tag_done of done_tag is on the pins in the next cycle
+  input  logic [5:0]                done_tag,
   output logic                      cfg_wr_valid,
   output logic [7:0]                cfg_wr_addr,
   output logic [31:0]               cfg_wr_data,
@@ -112,6 +114,61 @@ module sdp_ingress
     skid_beat <= pin_beat;
   end
 
+  // PULSE ORDER
+  // A packet is judged against the crd_tag_done pulses of its tag by the
+  // cycle in which its beat was taken at the pins, not by when it reaches
+  // decode. Each held beat records a pulse of its tag in that cycle (at)
+  // and any pulse after it (late).
+  logic       pulse_now;       // crd_tag_done of pulse_tag is on the pins
+  logic [5:0] pulse_tag;
+  logic       pin_pulse;
+  logic [5:0] pin_pulse_tag;
+  logic       pin_at;
+  logic       pin_late_q;
+  logic       pin_late;
+  logic       skid_at;
+  logic       skid_late_q;
+  logic       skid_late;
+  logic       head_at;
+  logic       head_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pulse_now <= 1'b0;
+    end else begin
+      pulse_now <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pulse_tag <= done_tag;
+  end
+
+  always_ff @(posedge pin_clk) begin
+    pin_pulse     <= pulse_now;
+    pin_pulse_tag <= pulse_tag;
+  end
+
+  assign pin_at    = pin_pulse && pin_pulse_tag == pin_beat.user[5:0];
+  assign pin_late  = pin_late_q || (pulse_now && pulse_tag == pin_beat.user[5:0]);
+  assign skid_late = skid_late_q || (pulse_now && pulse_tag == skid_beat.user[5:0]);
+  assign head_at   = skid_valid ? skid_at : pin_at;
+  assign head_late = skid_valid ? skid_late : pin_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_late_q  <= 1'b0;
+      skid_late_q <= 1'b0;
+    end else begin
+      pin_late_q  <= !accept && pin_late;
+      skid_late_q <= pin_move ? pin_late : skid_late;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_at <= pin_at;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid     <= 1'b0;
@@ -131,7 +188,10 @@ module sdp_ingress
   end
 
   // TAG STATE
+  // A tag stays live until its crd_tag_done pulse. From the scheduler's tag
+  // end to that pulse it is ending, and a TAG_ABORT then has no effect.
   logic [NUM_TAGS-1:0]       tag_live;
+  logic [NUM_TAGS-1:0]       tag_ending;
   logic [NUM_TAGS-1:0]       tag_aborted;
   logic [NUM_TAGS-1:0][23:0] tag_remaining;
   logic                      state_open;      // TAG_OPEN accepted: live, not aborted
@@ -143,14 +203,21 @@ module sdp_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_live    <= '0;
+      tag_ending  <= '0;
       tag_aborted <= '0;
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
         if (state_open && (state_tag == 6'(t))) begin
           tag_live[t]    <= 1'b1;
+          tag_ending[t]  <= 1'b0;
           tag_aborted[t] <= 1'b0;
-        end else if (tag_end_valid && (tag_end_tag == 6'(t))) begin
-          tag_live[t] <= 1'b0;
+        end else begin
+          if (done_valid && (done_tag == 6'(t))) begin
+            tag_live[t] <= 1'b0;
+          end
+          if (tag_end_valid && (tag_end_tag == 6'(t))) begin
+            tag_ending[t] <= 1'b1;
+          end
         end
         if (state_abort && (state_tag == 6'(t))) begin
           tag_aborted[t] <= 1'b1;
@@ -180,8 +247,9 @@ module sdp_ingress
   // TAG LOOKUP
   // The head beat's tag is looked up on its way into the decode register. A write by
   // the beat leaving decode in that cycle is not in the table yet: only a flag is
-  // registered for it, and the value comes from the write register. A tag end is not
-  // forwarded, as a beat already inside was sent before the tag's crd_tag_done pulse.
+  // registered for it, and the value comes from the write register. A tag end can
+  // come while a beat waits in decode, so it is followed for the beat's tag from
+  // its lookup on.
   logic [5:0]  look_tag;
   logic        look_same;
   logic [23:0] written_remaining;
@@ -205,6 +273,7 @@ module sdp_ingress
   beat_t       beat;
   logic        beat_valid;
   logic        beat_live;
+  logic        beat_ending;
   logic        beat_aborted;
   logic [23:0] beat_remaining;
   logic        beat_after_open;
@@ -212,7 +281,13 @@ module sdp_ingress
   logic        beat_after_write;
   logic        beat_take;
   logic        beat_clk;
+  logic        beat_at;         // a crd_tag_done pulse of its tag when the beat was taken
+  logic        beat_late;       // such a pulse after the beat was taken, up to its lookup
+  logic        end_look;
+  logic        end_held;
+  logic        end_seen;        // a tag end for the beat's tag since its lookup
   logic        live_now;
+  logic        ending_now;
   logic        aborted_now;
   logic [23:0] remaining_now;
 
@@ -228,6 +303,9 @@ module sdp_ingress
   always_ff @(posedge beat_clk) begin
     beat             <= head_beat;
     beat_live        <= tag_live[look_tag];
+    beat_ending      <= tag_ending[look_tag];
+    beat_at          <= head_at;
+    beat_late        <= head_late;
     beat_aborted     <= tag_aborted[look_tag];
     beat_remaining   <= tag_remaining[look_tag];
     beat_after_open  <= state_open && look_same;
@@ -245,7 +323,22 @@ module sdp_ingress
     end
   end
 
-  assign live_now      = beat_live || beat_after_open;
+  // both tags are compared, so head_pop only selects
+  assign end_look = tag_end_valid && tag_end_tag == look_tag;
+  assign end_held = tag_end_valid && tag_end_tag == beat.user[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_seen <= 1'b0;
+    end else if (head_pop) begin
+      end_seen <= end_look;
+    end else begin
+      end_seen <= end_seen || end_held;
+    end
+  end
+
+  assign live_now      = beat_after_open || beat_live || beat_late;
+  assign ending_now    = !beat_after_open && (beat_ending || end_seen);
   assign aborted_now   = !beat_after_open && (beat_aborted || beat_after_abort);
   assign remaining_now = beat_after_write ? written_remaining : beat_remaining;
 
@@ -331,6 +424,7 @@ module sdp_ingress
   logic                      data_good;
   logic                      open_good;
   logic                      abort_good;
+  logic                      abort_void;
   logic                      good;
   logic                      event_full;
   logic                      push;
@@ -351,8 +445,9 @@ module sdp_ingress
       default: keep_expected = 16'hFFFF;
     endcase
     data_good  = !cur_doomed && !cur_long && at_last_index && (beat.keep == keep_expected);
-    open_good  = first && !live_now && (beat.data[23:0] != '0) && (beat.data[1:0] == 2'd0);
-    abort_good = first && live_now && !aborted_now;
+    open_good  = first && !live_now && !beat_at && (beat.data[23:0] != '0) && (beat.data[1:0] == 2'd0);
+    abort_good = first && live_now && !aborted_now && !ending_now;
+    abort_void = is_abort && first && live_now && !aborted_now && ending_now;
     case (cur_type)
       PKT_DATA:  good = data_good;
       PKT_OPEN:  good = open_good;
@@ -365,7 +460,7 @@ module sdp_ingress
       && !(is_data && (beat.last || spill) && irel_valid);
     alloc = beat_take && need_line;
     push  = beat_take && beat.last && good;
-    drop  = beat_take && beat.last && !is_config && !good;
+    drop  = beat_take && beat.last && !is_config && !good && !abort_void;
   end
 
   always_ff @(posedge clk) begin

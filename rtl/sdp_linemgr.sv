@@ -12,6 +12,8 @@ module sdp_linemgr
   output logic [5:0]                crd_tag,
   output logic                      crd_tag_done,
   output logic                      crd_init,
+  output logic                      done_valid,   // crd_tag_done of done_tag is on the pins in the next cycle
+  output logic [5:0]                done_tag,
   output logic                      start,
   output logic                      free_valid,
   output logic [LINE_BITS-1:0]      free_line,
@@ -387,6 +389,9 @@ module sdp_linemgr
       crd_tag_done <= pulse_valid && pulse_done;
     end
   end
+
+  assign done_valid = pulse_valid && pulse_done;
+  assign done_tag   = pulse_tag;
 
   // Released lines are free from the cycle their pulse is on the pins.
   always_ff @(posedge clk) begin

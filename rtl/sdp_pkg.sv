@@ -9,6 +9,7 @@ package sdp_pkg;
   localparam int LQ_DEPTH  = 16;  // lane queue entries
   localparam int LQ_CAP    = 6;   // dispatch stops at this many entries on a lane
   localparam int PORT_CAP  = 12;  // and at this many on the lane and its partner together
+  localparam int FILL_LEAD = 192; // dwords a lane must still have to send to take another frame
 
   // PACKET TYPES
   localparam logic [1:0] PKT_DATA   = 2'd0;
@@ -44,6 +45,7 @@ package sdp_pkg;
     logic [31:0]                 offset;
     logic [15:0]                 ssp_tag;
     logic [15:0]                 tptt;
+    logic                        lead;       // dispatched under the fill lead, after the connection's first frame
     logic                        cdp;        // changing data pointer
   } frame_desc_t;
 

@@ -44,6 +44,7 @@ module sdp_sched
   input  logic [3:0][2:0]                lq_wait_init,
   input  logic [3:0]                     lq_done,
   output logic [3:0]                     disp_pending,
+  input  logic [3:0]                     lead_ok,
   input  logic [3:0]                     conn_opened,
   input  logic [3:0]                     conn_rejected,
   input  logic [3:0]                     conn_closed,
@@ -205,6 +206,7 @@ module sdp_sched
   logic [3:0]              lane_port;
   logic [3:0]              handed;
   logic [3:0]              busy;
+  logic [3:0]              lead_q;         // lead_ok, registered
   logic [1:0]              job_count;
   logic [5:0]              label_tag;
 
@@ -481,6 +483,8 @@ module sdp_sched
       .commit            (commit_u && commit_lane == 2'(k)),
       .commit_bytes      (commit_bytes),
       .busy              (busy[k]),
+      .pending           (disp_pending[k]),
+      .lead_ok           (lead_q[k]),
       .choose_req        (choose_req[k]),
       .choose_done       (choose_done[k]),
       .choose_found      (choose_found),
@@ -519,8 +523,10 @@ module sdp_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       disp_pending <= '0;
+      lead_q       <= '0;
     end else begin
       disp_pending <= busy;
+      lead_q       <= lead_ok;
     end
   end
 
@@ -679,7 +685,8 @@ module sdp_sched
 
   // Commits are at least two cycles apart, so every check sees the state
   // that the previous commit wrote.
-  assign go = c_valid && c_ok && want[c_lane] && c_cap_ok && c_fits && !commit_u && job_count < 2'd2 && !c_abort_clash;
+  assign go = c_valid && c_ok && want[c_lane] && (first[c_lane] || lead_q[c_lane]) && c_cap_ok && c_fits && !commit_u
+           && job_count < 2'd2 && !c_abort_clash;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -785,6 +792,7 @@ module sdp_sched
     .push_num_lines (commit_num_lines),
     .push_dwords_m1 (commit_dwords_m1),
     .push_offset    (ctx_offset),
+    .push_lead      (!first[commit_lane]),
     .job_count      (job_count),
     .pop_valid      (pop_valid),
     .pop_tag        (pop_tag),

@@ -22,6 +22,8 @@ module sdp_sched_lane (
   input  logic        commit,
   input  logic [10:0] commit_bytes,
   input  logic        busy,          // a frame for this lane is not yet in lq_count
+  input  logic        pending,       // busy, registered
+  input  logic        lead_ok,       // the lane has FILL_LEAD dwords to send
 
   // OPENING CHOICE
   output logic        choose_req,
@@ -57,14 +59,15 @@ module sdp_sched_lane (
   logic        limit_hit;
   logic        no_work;
   logic        burst_block;
+  logic        lead_stop;
   logic        foreign;
   logic        stop;
   logic        close_now;
   logic [24:0] sum_sent;
 
   assign foreign     = lq_wait_valid && (lq_wait_init != conn_init);
-  assign want        = (state == ACTIVE) && lane_ok && !limit_hit && !foreign && !close_now;
-  assign stop        = limit_hit || foreign || no_work || burst_block;
+  assign want        = (state == ACTIVE) && lane_ok && !limit_hit && !foreign && !lead_stop && !close_now;
+  assign stop        = limit_hit || foreign || burst_block || lead_stop || (first && no_work);
   assign close_now   = (state == ACTIVE) && stop && lq_done && !busy;
   assign choose_req  = (state == CHOOSE);
   assign claim       = (state == OPENING) || (state == ACTIVE);
@@ -152,6 +155,9 @@ module sdp_sched_lane (
   // The room register takes the commit's bytes off its own value, since a
   // second commit on this lane can come two cycles later, before a fresh
   // MAX_BURST difference would be ready.
+  // After the first frame, dispatch ends for the connection once the lane
+  // runs short of FILL_LEAD dwords with no frame on its way to the queue.
+  // The pending term gives lead_ok a cycle to count a frame just handed over.
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles      <= '0;
@@ -161,6 +167,7 @@ module sdp_sched_lane (
       limit_hit   <= 1'b0;
       no_work     <= 1'b0;
       burst_block <= 1'b0;
+      lead_stop   <= 1'b0;
     end else begin
       if (state == OPENING && opened) begin
         cycles      <= '0;
@@ -170,8 +177,12 @@ module sdp_sched_lane (
         limit_hit   <= 1'b0;
         no_work     <= 1'b0;
         burst_block <= 1'b0;
+        lead_stop   <= 1'b0;
       end else begin
         limit_hit <= (cfg_connect_limit != 0) && (cycles >= cfg_connect_limit);
+        if (state == ACTIVE && !first && !lead_ok && !busy && !pending) begin
+          lead_stop <= 1'b1;
+        end
         if (state == ACTIVE && cycles != '1) begin
           cycles <= cycles + 24'd1;
         end

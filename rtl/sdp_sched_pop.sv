@@ -14,6 +14,7 @@ module sdp_sched_pop
   input  logic [2:0]           push_num_lines,
   input  logic [7:0]           push_dwords_m1,
   input  logic [31:0]          push_offset,
+  input  logic                 push_lead,
   output logic [1:0]           job_count,
 
   // LINE MANAGER
@@ -42,6 +43,7 @@ module sdp_sched_pop
   logic [1:0][2:0]                slot_num_lines;
   logic [1:0][7:0]                slot_dwords_m1;
   logic [1:0][31:0]               slot_offset;
+  logic [1:0]                     slot_lead;
   logic [1:0][3:0][LINE_BITS-1:0] slot_lines;
 
   logic       head;
@@ -61,6 +63,7 @@ module sdp_sched_pop
   logic [7:0]                desc_dwords_m1;
   logic [31:0]               desc_offset;
   logic [31:0]               desc_label;
+  logic                      desc_lead;
 
   assign job_count = 2'(slot_valid[0]) + 2'(slot_valid[1]);
   assign pop_valid = slot_valid[head] && (issued != slot_num_lines[head]);
@@ -122,6 +125,7 @@ module sdp_sched_pop
     logic [2:0]               num_lines;
     logic [7:0]               dwords_m1;
     logic [31:0]              offset;
+    logic                     lead;
     logic [3:0][LINE_BITS-1:0] lines;
 
     assign write_here   = push && tail == 1'(s);
@@ -143,6 +147,7 @@ module sdp_sched_pop
         num_lines <= push_num_lines;
         dwords_m1 <= push_dwords_m1;
         offset    <= push_offset;
+        lead      <= push_lead;
       end
       if (capture_here) begin
         lines[capture_index] <= pop_line;
@@ -155,6 +160,7 @@ module sdp_sched_pop
     assign slot_num_lines[s] = num_lines;
     assign slot_dwords_m1[s] = dwords_m1;
     assign slot_offset[s]    = offset;
+    assign slot_lead[s]      = lead;
     assign slot_lines[s]     = lines;
   end
 
@@ -175,6 +181,7 @@ module sdp_sched_pop
     desc_dwords_m1 <= slot_dwords_m1[head];
     desc_offset    <= slot_offset[head];
     desc_label     <= label;
+    desc_lead      <= slot_lead[head];
   end
 
   assign disp_desc = '{
@@ -186,6 +193,7 @@ module sdp_sched_pop
     offset:    desc_offset,
     ssp_tag:   desc_label[31:16],
     tptt:      desc_label[15:0],
+    lead:      desc_lead,
     cdp:       1'b0
   };
 

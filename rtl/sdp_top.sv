@@ -149,6 +149,8 @@ module sdp_top
   ing_event_t ev;
   logic       tag_end_valid;
   logic [5:0] tag_end_tag;
+  logic       done_valid;
+  logic [5:0] done_tag;
 
   // INGRESS TO READ ISSUE
   logic                 wr_valid;
@@ -181,6 +183,7 @@ module sdp_top
   logic [3:0][2:0]               lq_wait_init;
   logic [3:0]                    lq_done;
   logic [3:0]                    disp_pending;
+  logic [3:0]                    lead_ok;
   logic [3:0]                    conn_opened;
   logic [3:0]                    conn_rejected;
   logic [3:0]                    conn_closed;
@@ -262,6 +265,8 @@ module sdp_top
     .ev            (ev),
     .tag_end_valid (tag_end_valid),
     .tag_end_tag   (tag_end_tag),
+    .done_valid    (done_valid),
+    .done_tag      (done_tag),
     .cfg_wr_valid  (cfg_wr_valid),
     .cfg_wr_addr   (cfg_wr_addr),
     .cfg_wr_data   (cfg_wr_data),
@@ -298,6 +303,8 @@ module sdp_top
     .crd_tag      (crd_tag),
     .crd_tag_done (crd_tag_done),
     .crd_init     (crd_init),
+    .done_valid   (done_valid),
+    .done_tag     (done_tag),
     .start        (ingress_start),
     .free_valid   (free_valid),
     .free_line    (free_line),
@@ -360,6 +367,7 @@ module sdp_top
     .lq_wait_init      (lq_wait_init),
     .lq_done           (lq_done),
     .disp_pending      (disp_pending),
+    .lead_ok           (lead_ok),
     .conn_opened       (conn_opened),
     .conn_rejected     (conn_rejected),
     .conn_closed       (conn_closed),
@@ -503,6 +511,7 @@ module sdp_top
       .lq_wait_init   (lq_wait_init[n]),
       .lq_done        (lq_done[n]),
       .disp_pending   (disp_pending[n]),
+      .lead_ok        (lead_ok[n]),
       .ret_valid      (ret_valid[n]),
       .ret_ready      (ret_ready[n]),
       .ret_tag        (ret_tag[n]),

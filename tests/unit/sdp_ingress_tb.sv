@@ -72,6 +72,8 @@ module sdp_ingress_tb;
   ing_event_t ev;
   logic       tag_end_valid;
   logic [5:0] tag_end_tag;
+  logic       done_valid;
+  logic [5:0] done_tag;
 
   logic                 wr_valid;
   logic [LINE_BITS-1:0] wr_line;
@@ -139,6 +141,8 @@ module sdp_ingress_tb;
     .ev            (ev),
     .tag_end_valid (tag_end_valid),
     .tag_end_tag   (tag_end_tag),
+    .done_valid    (done_valid),
+    .done_tag      (done_tag),
     .cfg_wr_valid  (cfg_wr_valid),
     .cfg_wr_addr   (cfg_wr_addr),
     .cfg_wr_data   (cfg_wr_data),
@@ -175,6 +179,8 @@ module sdp_ingress_tb;
     .crd_tag      (crd_tag),
     .crd_tag_done (crd_tag_done),
     .crd_init     (crd_init),
+    .done_valid   (done_valid),
+    .done_tag     (done_tag),
     .start        (start),
     .free_valid   (free_valid),
     .free_line    (free_line),

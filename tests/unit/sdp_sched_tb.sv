@@ -45,6 +45,7 @@ module sdp_sched_tb;
   logic [3:0][2:0]                lq_wait_init = '0;
   logic [3:0]                     lq_done = '1;
   logic [3:0]                     disp_pending;
+  logic [3:0]                     lead_ok = '0;
   logic [3:0]                     conn_opened = '0;
   logic [3:0]                     conn_rejected = '0;
   logic [3:0]                     conn_closed = '0;
@@ -98,6 +99,7 @@ module sdp_sched_tb;
     .lq_wait_init      (lq_wait_init),
     .lq_done           (lq_done),
     .disp_pending      (disp_pending),
+    .lead_ok           (lead_ok),
     .conn_opened       (conn_opened),
     .conn_rejected     (conn_rejected),
     .conn_closed       (conn_closed),
@@ -150,6 +152,7 @@ module sdp_sched_tb;
   frame_desc_t   ret_queue [4][$];
   int            send_timer [4];
   logic [3:0]    ack_hold = '0;
+  logic [3:0]    ret_hold = '0;
   int            frames_in_conn [4];
   int            max_frames_in_conn [4];
 
@@ -289,7 +292,8 @@ module sdp_sched_tb;
       lq_wait_valid[k] <= lane_queue[k].size() > 0;
       lq_wait_init[k]  <= lane_queue[k].size() > 0 ? lane_queue[k][0].initiator : 3'd0;
       lq_done[k]       <= lane_done(k);
-      ret_valid[k]     <= ret_queue[k].size() > 0;
+      lead_ok[k]       <= lane_lead(k) >= FILL_LEAD + 3;
+      ret_valid[k]     <= ret_queue[k].size() > 0 && !ret_hold[k];
       if (ret_queue[k].size() > 0) begin
         ret_tag[k]   <= ret_queue[k][0].tag;
         ret_count[k] <= ret_queue[k][0].num_lines;
@@ -334,6 +338,20 @@ module sdp_sched_tb;
       end
     end
   end
+
+  // Dwords the model lane still has to send, the head frame in proportion
+  // to its send time.
+  function automatic int lane_lead(input int k);
+    int dwords;
+    dwords = 0;
+    foreach (lane_queue[k][i]) begin
+      dwords += int'(lane_queue[k][i].dwords_m1) + 7;
+    end
+    if (lane_queue[k].size() > 0) begin
+      dwords -= (int'(lane_queue[k][0].dwords_m1) + 7) * send_timer[k] / SEND_TIME;
+    end
+    return dwords;
+  endfunction
 
   function automatic logic lane_done(input int k);
     for (int i = 0; i < lane_queue[k].size(); i++) begin
@@ -699,6 +717,36 @@ module sdp_sched_tb;
     if (end_count[13] != 1 || done_count[13] != 1 || abort_count[13] != 0) begin
       fail($sformatf("abort after the end of tag 13: %0d ends, %0d done, %0d aborts passed on",
                      end_count[13], done_count[13], abort_count[13]));
+    end
+    wait_closed(0, 500);
+
+    // FILL LEAD
+    // The second frame is staged once the lane has sent the first and holds
+    // its connection only for the retire. The lane is then short of FILL_LEAD
+    // with no frame on the way, so the frame waits for a second connection.
+    $display("test fill lead");
+    lane_ok[0] <= 1'b1;
+    max_frames_in_conn[0] = 0;
+    opens = open_log_dest.size();
+    base  = dispatch_log_tag.size();
+    ret_hold[0] <= 1'b1;
+    open_tag(14, 5, 2048, 32'h0, 32'h000E_000E);
+    stage_frame(14, 1024, 1'b0);
+    wait_dispatched(base + 1, 1000);
+    while (lane_queue[0].size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    stage_frame(14, 1024, 1'b1);
+    repeat (100) @(posedge clk);
+    if (dispatch_log_tag.size() != base + 1) begin
+      fail("frame dispatched after the lane ran short of FILL_LEAD in its connection");
+    end
+    ret_hold[0] <= 1'b0;
+    settle(14, 2000);
+    if (max_frames_in_conn[0] != 1 || open_log_dest.size() < opens + 2) begin
+      fail($sformatf("fill lead: %0d frames in one connection, %0d opens", max_frames_in_conn[0],
+                     open_log_dest.size() - opens));
     end
     wait_closed(0, 500);
 
