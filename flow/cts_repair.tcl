@@ -244,6 +244,19 @@ set ::clock_tree_built 1
 source $::env(SDP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# PORT BUFFERS
+# Setup repair removes buffers it finds in the way, port buffers included, which left lane0_tready and
+# lane2_up straight on logic. A port net whose only cell is its buffer is held, so the buffer stays. The
+# scan inputs reach their first flop directly and stay free, since hold repair must buffer them.
+foreach port [get_ports *] {
+    if {[get_full_name $port] eq "clk"} continue
+    set net [get_nets -of_objects $port]
+    set cells [get_cells -of_objects [get_pins -of_objects $net]]
+    if {[llength $cells] != 1} continue
+    if {![string match BUF* [get_property $cells ref_name]]} continue
+    set_dont_touch $net
+}
+
 # The helper takes its hold margin from the environment, and this stage has its own.
 set ::env(HOLD_SLACK_MARGIN) $::env(SDP_CTS_HOLD_MARGIN)
 repair_timing_helper
