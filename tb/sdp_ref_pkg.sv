@@ -183,7 +183,7 @@ package sdp_ref_pkg;
     int        last_lane = -1;
     int        required_lane = -1;    // next frame must use this lane (failover)
     int        required_port = -1;    // next frame must use a lane of this port (parked)
-    bit        no_more_frames = 0;    // aborted while parked: nothing of it may be sent
+    bit        no_more_frames = 0;    // abort taken while parked: nothing of it may be sent
     int        frames_sent = 0;
     int        resends = 0;
     int        cdp_frames = 0;
@@ -397,6 +397,8 @@ package sdp_ref_pkg;
         return;
       t.aborted = 1;
       releasable[p.tag] = taken[p.tag];
+      if (t.required_port >= 0)
+        t.no_more_frames = 1;
     endfunction
 
     function void config_taken(sdp_packet p);

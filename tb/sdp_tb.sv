@@ -1566,33 +1566,71 @@ module sdp_tb;
     drain(40000);
   endtask
 
-  // Aborts every tag whose frames are parked on the port.
+  // Aborts every tag whose frames are parked on the port and checks that each
+  // ends within 1,500 cycles of its TAG_ABORT at the pins. The lanes of the
+  // port stay down until the last of those windows has passed.
   task automatic abort_parked(int port);
-    int aborted[$];
+    sdp_packet aborts[$];
+    int start;
+    int last_taken = 0;
+    bit waiting = 1;
     foreach (model.transfers[i]) begin
       ref_transfer t = model.transfers[i];
-      if (!t.ended && !t.dead && t.required_port == port) begin
-        aborted.push_back(t.tag);
-        t.no_more_frames = 1;
-      end
+      if (!t.ended && !t.dead && t.required_port == port)
+        aborts.push_back(make_abort(t.tag));
     end
-    foreach (aborted[a]) begin
-      for (int i = bm_queue.size() - 1; i >= 0; i--)
-        if (bm_queue[i].tag == aborted[a] && bm_queue[i].kind == TYPE_DATA)
-          bm_queue.delete(i);
-      bm_queue.push_back(make_abort(aborted[a]));
-    end
-    $display("aborted %0d tags with frames parked on port %0d", aborted.size(), port);
-    if (aborted.size() == 0) begin
+    $display("aborting %0d tags with frames parked on port %0d", aborts.size(), port);
+    if (aborts.size() == 0) begin
       model.fail($sformatf("case not reached: no tag parked on port %0d", port));
       finish_run();
     end
-    wait_cycles(1500);
-    foreach (aborted[a])
-      if (model.live[aborted[a]] != null) begin
-        model.fail($sformatf("tag %0d: no crd_tag_done 1500 cycles after TAG_ABORT with its frames parked",
-                             aborted[a]));
+
+    // queue ahead of waiting DATA
+    // TAG_ABORT takes no credits, while the DATA ahead of it may wait for the
+    // very lines that the abort frees, so the aborts go to the head.
+    for (int a = aborts.size() - 1; a >= 0; a--) begin
+      for (int i = bm_queue.size() - 1; i >= 0; i--)
+        if (bm_queue[i].tag == aborts[a].tag && bm_queue[i].kind == TYPE_DATA)
+          bm_queue.delete(i);
+      tag_done_at[aborts[a].tag] = -1;
+      bm_queue.push_front(aborts[a]);
+    end
+
+    // taken at the pins
+    start = cycle;
+    while (waiting && cycle - start < 5000) begin
+      @(negedge clk);
+      waiting = 0;
+      foreach (aborts[a])
+        if (aborts[a].sent_cycle < 0)
+          waiting = 1;
+    end
+    foreach (aborts[a]) begin
+      if (aborts[a].sent_cycle < 0) begin
+        model.fail($sformatf("tag %0d: TAG_ABORT not taken 5000 cycles after it was queued", aborts[a].tag));
+        show_state();
+        finish_run();
       end
+      if (aborts[a].sent_cycle > last_taken)
+        last_taken = aborts[a].sent_cycle;
+    end
+
+    // crd_tag_done within each window
+    wait_cycles(last_taken + 1500 - cycle);
+    foreach (aborts[a]) begin
+      int tag = aborts[a].tag;
+      int taken_at = aborts[a].sent_cycle;
+      $display("tag %0d: TAG_ABORT queued at %0d, taken at %0d, crd_tag_done at %0d", tag, start, taken_at,
+               tag_done_at[tag]);
+      if (aborts[a].dropped)
+        model.fail($sformatf("tag %0d: TAG_ABORT with its frames parked was dropped: %s", tag, aborts[a].note));
+      else if (tag_done_at[tag] < taken_at)
+        model.fail($sformatf("tag %0d: no crd_tag_done 1500 cycles after TAG_ABORT was taken with its frames parked",
+                             tag));
+      else if (tag_done_at[tag] > taken_at + 1500)
+        model.fail($sformatf("tag %0d: crd_tag_done %0d cycles after TAG_ABORT was taken with its frames parked",
+                             tag, tag_done_at[tag] - taken_at));
+    end
   endtask
 
   // REJECTED OPENS
