@@ -46,8 +46,7 @@ each case; their results are in the README and in runs/.
        short one. The builder arbitrates a fill write and a serializer read
        on one macro.
      - +test=workload with 4,160 and 1,040-byte transfers, frame_cycles at
-       most 262 (the run passes its checks; the figure reads 320, see the
-       sign-off's open items)
+       most 262 as redefined under S6
    * - R4
      - The throughput figures could not fail: a lane starved for 660
        cycles at 10 banks still read 262 cycles a frame and no stalls.
@@ -210,13 +209,23 @@ each case; their results are in the README and in runs/.
        for the first frame, the wait for the last ACK and the header of
        each short frame all counted. It read 320 on the workload against a
        limit of 262 (R3) and could not show whether a lane idled between
-       frames.
+       frames. Measured as redefined, it showed 47 idle gaps inside
+       connections: frames dispatched too late to be filled in time
+       (staging to wire 164 to 182 cycles), and dispatch resuming in a
+       connection after its lane had run dry.
      - Medium
      - For each lane the figure is 6 + 256 x (C - 6F) / P, rounded up, with
        F frames and P payload dwords sent and C the cycles from each
        connection's first dword to its last. A lane that sends with no idle
        cycle inside its connections reads 262 for any mix of frame lengths.
-     - +test=workload with the new figure
+       A frame joins a sending connection only while the lane still has
+       FILL_LEAD (192) dwords to send, and once the lane runs short with
+       nothing on the way, dispatch stops for the rest of the connection
+       (interface specification, Scheduling and connections).
+     - +test=workload with the new figure (it read 281 until the dispatch
+       lead below, and reads 262 at 10, 12 and 14 banks since); a bench
+       run with one idle cycle forced inside a frame on each lane, which
+       reads 263 and fails (bench-figure-bad)
    * - M1
      - Found by the lane model, after the plan's failover rule was written
        down: lane 1 fails while holding two unsent frames of one tag and
