@@ -1,6 +1,6 @@
 SDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SDP_TOP := sdp_top
-THREADS ?= 8
+THREADS ?= 6
 RTL_FILES := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
 FLOW_WORK := $(SDP_ROOT)/build/flow
 SIGNOFF_CONFIG := signoff/sdp.toml
