@@ -193,3 +193,33 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 17,696
      - ir-grid.rst
+   * - integ1
+     - 4dda2df
+     - GDS; sign-off crossings, slack, electrical
+     - +37.4 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 14 edges (adjusted capacity)
+     - 0
+     - 
+     - integration.rst
+   * - integ2
+     - 4f89d34, every port net held
+     - GDS; sign-off slack, electrical
+     - +0.8 (sign-off)
+     - 0
+     - -50.1 (shift, FF, sign-off)
+     - 30 edges (adjusted capacity)
+     - 0
+     - 
+     - integration.rst
+   * - integ3
+     - bb5a3a6, six threads
+     - GDS; sign-off slack, electrical
+     - +6.0 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 26 edges (adjusted capacity)
+     - 0
+     - 
+     - integration.rst
