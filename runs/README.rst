@@ -223,3 +223,13 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 
      - integration.rst
+   * - signoff-final
+     - 8354237, clean checkout, six threads
+     - GDS, whole sign-off (FAIL: mutants; open: power, ir)
+     - +6.0 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 26 edges (adjusted capacity)
+     - 0
+     - 17,899
+     - signoff-final.rst

@@ -1,0 +1,72 @@
+Whole sign-off from a clean checkout
+====================================
+
+Run signoff-final is ``make signoff SIGNOFF_RECORD=1`` in a fresh clone of
+commit 8354237 with an empty build folder, alone on the machine at six
+threads. It synthesized the RTL, ran the flow to GDS (5 minutes), ran the
+sign-off command (67 minutes) and then the project's own checks. The layout
+equals that of run integ3 (same flow, RTL and thread count).
+
+The command ended in SIGNOFF FAIL on one check, with two more open::
+
+  SIGNOFF FAIL sdp (not signed off): 24 passed; failed: mutants; open: power, ir;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  FAIL  mutants      1 of 2 items passed
+        fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+  OPEN  power        0 of 1 items passed
+        error run: power.macro_mw: fakeram7_128x64 must be a macro of the layout,
+        with a power above zero
+  OPEN  ir           0 of 1 items passed
+
+Every other check passed: placement, size, structure, design, grid, bench
+(15 items), crossings, macros, coverage, equiv, electrical, parasitics,
+corners, slack (36 items), lvs, gatesim, rtl, routing, drc, exceptions,
+clocks, constrained, sdc and goals. The lock check had nothing to compare
+in a clone outside the project's folder, and the record check wrote
+``runs/signoff.csv`` instead of comparing.
+
+==============================  ==================  ============================
+figure                          value               limit or target
+==============================  ==================  ============================
+setup slack, SS, func           +6.0 ps             0 or more (27 ps, 5% OCV)
+setup slack, SS, shift          +556 ps             0 or more
+hold slack, FF, both modes      +6.7 ps             0 or more (8 ps)
+port register skew              25.6 ps             30 ps
+clock insertion, SS mean        333 ps
+die                             231.93 um square,   53,600 to 53,800 um2
+                                53,792 um2
+placed cells                    104,020             100,000 synthesized at most
+synthesized cells               89,449
+registers                       27,346
+utilization, routed             56.2%
+wire length                     1.104 m
+router violations, DRC          0, 0 (94,554 stock
+                                markers of the kit)
+frame_cycles, ingress stalls    262, 0              262, 0
+lines and branches covered      99.3%, 98.0%        90%
+mutants caught, all and control 76.7%, 80.0%        85%, 70%
+==============================  ==================  ============================
+
+The project's checks after the command all passed: scan shift through the
+eight chains of the routed netlist (3,409 or 3,410 flops each, 27,275 in
+all), the four-state check (955 cycles, no unknown control output), the
+SLVT share (2,438 of 104,020 cells, 2.3%) and the bank latency bench (six
+cycles for every bank at 10, 12 and 14 banks). The per-bank report is in
+bank-report.rst. The make target still returned an error, since the
+command's verdict was FAIL.
+
+Open after this run
+-------------------
+
+- Mutants. Seven mutants of the ``all`` draw survived: the connection close
+  of lane 1, the append-and-pop race on tags with bit 2 set, the rotating
+  pick among a lane's tags, the move of tag 43's binding, two bits of the
+  dispatch lead count, a skid register's reset value and the clock gate of
+  one lane queue entry. Better tests followed; see the README for the
+  figure they reach.
+- Power and IR could not run, because the locked macro power gives two
+  macros 0.0 mW, which the command refuses. The same run with those two
+  entries left out of a scratch copy of the limits stands in for them.
+- The setup margin is thin (+6.0 ps). The worst path runs from
+  ``lane2_tready`` (578 ps of the period outside the block) to the
+  enables of the output skid registers of builder 2.
