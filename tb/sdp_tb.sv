@@ -256,6 +256,18 @@ module sdp_tb;
   int        tag_done_at[64] = '{default: -1};
   int        ack_taken_at[4] = '{default: -1};     // edge at which the lane's last ACK is sampled
 
+  // CLOSE CHECK
+  // A lane that has sent and seen answered every frame of its connection,
+  // and has nothing of the connection's initiator left to send, has stopped
+  // dispatch, so connN_close is due. The wait allowed is 64 cycles, the
+  // rejection back-off: closing needs only the last ACK through its pin flop
+  // and a decision made from the block's own state, so a close later than
+  // that means the lane keeps an idle connection.
+  localparam int CLOSE_WAIT = 64;
+  int        close_wait[4] = '{default: 0};
+  int        close_wait_max = 0;
+  int        close_checks = 0;
+
   // OPENING ROTATION CHECK
   int        starve_init = -1;
   int        starve_from = 0;
@@ -273,6 +285,7 @@ module sdp_tb;
   int        drr_left[64] = '{default: 0};     // full frames still to send
   int        drr_deficit[64] = '{default: 0};
   int        drr_earns = 0;
+  int        drr_last = -1;                    // tag of the connection's previous frame
 
   // THROUGHPUT WINDOW
   bit        window = 0;
@@ -483,11 +496,34 @@ module sdp_tb;
     resets++;
   endtask
 
-  function automatic void drr_frame(int tag, int bytes);
+  function automatic void drr_frame(int tag, int bytes, bit first);
+    bit covered = 0;
+    int next = -1;
     if (drr_left[tag] == 0) begin
       model.fail($sformatf("tag %0d: frame beyond those staged for the round robin check", tag));
       return;
     end
+
+    // rotation
+    // A frame of another tag than the previous one must come from the first
+    // tag after it, wrapping from 63 to 0, that is eligible once any earning
+    // for this frame is done. Where the first frame of a connection starts is
+    // not checked, and a tag may go on while its deficit covers its frames.
+    foreach (drr_left[t])
+      if (drr_left[t] > 0 && drr_deficit[t] >= FRAME_BYTES)
+        covered = 1;
+    if (!first && drr_last >= 0 && tag != drr_last) begin
+      for (int step = 1; step <= 64 && next < 0; step++) begin
+        int t = (drr_last + step) % 64;
+        if (drr_left[t] > 0 && (!covered || drr_deficit[t] >= FRAME_BYTES))
+          next = t;
+      end
+      if (tag != next)
+        model.fail($sformatf("tag %0d sent after tag %0d, but tag %0d is the next eligible tag in rotation",
+                             tag, drr_last, next));
+    end
+    drr_last = tag;
+
     if (drr_deficit[tag] < bytes) begin
       foreach (drr_left[t])
         if (drr_left[t] > 0 && drr_deficit[t] >= FRAME_BYTES)
@@ -625,7 +661,7 @@ module sdp_tb;
     if (sent == null)
       return;
     if (drr_on)
-      drr_frame(sent.transfer.tag, 4 * (count - HEADER_DWORDS));
+      drr_frame(sent.transfer.tag, 4 * (count - HEADER_DWORDS), conn_frames[n] == 0);
     frames_on_lane[n]++;
     sent.due = cycle + random_range(ack_min[n], ack_max[n]);
     if (sent.due <= last_due[n])
@@ -888,6 +924,36 @@ module sdp_tb;
     return 0;
   endfunction
 
+  // Frames of the initiator on the port not yet ACKed that the block holds
+  // whole, aborted tags included, since a lane still sends what it took.
+  function automatic bit initiator_has_work(int initiator, int port);
+    foreach (model.transfers[i]) begin
+      ref_transfer t = model.transfers[i];
+      if (!t.ended && !t.dead && t.initiator == initiator && t.port == port)
+        for (int k = t.delivered; k < t.frames.size(); k++)
+          if (t.frames[k].source.end_cycle >= 0)
+            return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic close_tick(int n);
+    if (!rst_n || lane_reset || conn_state[n] != C_OPEN || conn_close[n] || !link_up[n] || test_down[n] ||
+        model.unanswered_of(n) != 0 || rx_count[n] != 0 || lane_tvalid[n] ||
+        initiator_has_work(conn_init[n], port_of_lane(n, model.lane_map))) begin
+      close_wait[n] = 0;
+      return;
+    end
+    close_wait[n]++;
+    if (close_wait[n] > close_wait_max)
+      close_wait_max = close_wait[n];
+    if (close_wait[n] == 1)
+      close_checks++;
+    if (close_wait[n] == CLOSE_WAIT + 1)
+      model.fail($sformatf("lane %0d: connection to initiator %0d idle with every frame answered and nothing to send, no conn%0d_close within %0d cycles",
+                           n, conn_init[n], n, CLOSE_WAIT));
+  endtask
+
   task automatic conn_tick(int n);
     int dest = int'(conn_dest[n]);
     conn_opened[n] <= 1'b0;
@@ -1035,6 +1101,7 @@ module sdp_tb;
     credit_tick();
     for (int n = 0; n < 4; n++) begin
       lane_tick(n);
+      close_tick(n);
       conn_tick(n);
       response_tick(n);
       up_tick(n);
@@ -1234,6 +1301,8 @@ module sdp_tb;
       $display("note: %0d connections opened and closed with no frame", empty_connections);
     if (down_opens > 0)
       $display("note: %0d connection requests on a lane that was down", down_opens);
+    $display("run %s: %0d idle connections waited for connN_close, longest %0d cycles (limit %0d)", test,
+             close_checks, close_wait_max, CLOSE_WAIT);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -1295,6 +1364,10 @@ module sdp_tb;
         frame_cycles = lane_figure;
       if (span_payload[n] == 0)
         model.fail($sformatf("lane %0d sent no payload in the steady-state window", n));
+      // Every tready stays high here, so a connection may not idle between or inside its frames.
+      if (idle_inject == 0 && (idle_gaps[n] > 0 || idle_inside[n] > 0))
+        model.fail($sformatf("lane %0d idled inside its connections: %0d cycles in %0d gaps between frames, %0d inside frames",
+                             n, idle_between[n], idle_gaps[n], idle_inside[n]));
     end
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("FIGURE ingress_stalls %0d", ingress_stalls);
@@ -1405,7 +1478,15 @@ module sdp_tb;
   endtask
 
   // LANE FAILURE
-  task automatic drop_lane_when_busy(int lane, int hold);
+  function automatic bit lane_holds(int lane, int tag);
+    foreach (model.lanes[lane].unanswered[i])
+      if (model.lanes[lane].unanswered[i].transfer.tag == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  // With a tag given, the lane must also have a frame of it unanswered.
+  task automatic drop_lane_when_busy(int lane, int hold, int tag = -1);
     int start = cycle;
     bit hit = 0;
     ack_min[lane] = 500;
@@ -1413,10 +1494,11 @@ module sdp_tb;
     while (!hit && cycle - start < 30000) begin
       @(negedge clk);
       hit = conn_state[lane] == C_OPEN && model.lanes[lane].fresh_count() >= 2 && rx_count[lane] > 30 &&
-            rx_count[lane] < 200;
+            rx_count[lane] < 200 && (tag < 0 || lane_holds(lane, tag));
     end
     if (!hit) begin
-      model.fail($sformatf("case not reached: lane %0d never had two frames unanswered and one in progress", lane));
+      model.fail($sformatf("case not reached: lane %0d never had two frames unanswered%s and one in progress", lane,
+                           tag < 0 ? "" : $sformatf(", one of tag %0d,", tag)));
       show_state();
       finish_run();
     end
@@ -1899,14 +1981,17 @@ module sdp_tb;
   // CHAIN RACE
   // The dispatch of a staged frame waits for connN_opened, so holding the
   // answer places that dispatch against the last beat of the next packet.
+  // The offsets are swept twice, the second time with the complement of
+  // each tag, so every offset meets every tag bit both clear and set.
   task automatic run_chain_race();
     int offsets = 0;
     set_ack(20, 60);
     hold_answers = 1;
     bm_queue.push_back(address_config());
-    for (int rep = 0; rep < 31; rep++) begin
-      int offset = rep - 6;
-      int initiator = rep % 8;
+    for (int rep = 0; rep < 62; rep++) begin
+      int offset = rep % 31 - 6;
+      int tag = rep < 31 ? rep % 31 : 63 - rep % 31;
+      int initiator = tag % 8;
       int lane = -1;
       int start;
       int now;
@@ -1915,9 +2000,9 @@ module sdp_tb;
                conn_state[0] == C_IDLE && conn_state[1] == C_IDLE && conn_state[2] == C_IDLE &&
                conn_state[3] == C_IDLE) && cycle < max_cycles)
         @(negedge clk);
-      bm_queue.push_back(open_stream(rep, initiator, 1040));
-      bm_queue.push_back(next_data(rep));
-      second = next_data(rep);
+      bm_queue.push_back(open_stream(tag, initiator, 1040));
+      bm_queue.push_back(next_data(tag));
+      second = next_data(tag);
       start = cycle;
       while (lane < 0 && cycle - start < 5000) begin
         @(negedge clk);
@@ -1951,8 +2036,8 @@ module sdp_tb;
       if (conn_state[n] == C_OPENING)
         conn_answer_at[n] = cycle;
     drain(20000);
-    $display("last beat of the next packet placed from 6 before to 24 after connN_opened: %0d of 31 placed", offsets);
-    if (offsets != 31)
+    $display("last beat of the next packet placed from 6 before to 24 after connN_opened: %0d of 62 placed", offsets);
+    if (offsets != 62)
       model.fail("case not reached: not every offset of the last beat against the dispatch was placed");
   endtask
 
@@ -1978,6 +2063,7 @@ module sdp_tb;
     wait_cycles(100);
     drr_quantum = quantum;
     drr_earns = 0;
+    drr_last = -1;
     drr_on = 1;
     test_down[0] = 0;
     drain(40000);
@@ -1988,6 +2074,56 @@ module sdp_tb;
         model.fail($sformatf("tag %0d: %0d frames not seen in the round robin check", tags[i], drr_left[tags[i]]));
   endtask
 
+  // TAG JOINING A ROTATION
+  // Lane 0 stalls in its first frame, so it dispatches no more than a full
+  // lane queue of the first round while tag 61 is staged. Tag 61 has no
+  // deficit until the round ends, and the rotation must then reach it right
+  // after the last tag of the round instead of starting again from tag 13.
+  task automatic drr_late_tag();
+    int tags[$] = '{13, 21, 30};
+    int lengths[$] = '{5 * FRAME_BYTES, 5 * FRAME_BYTES, 5 * FRAME_BYTES};
+    int initiators[$] = '{2, 2, 2};
+    int limits[$] = '{0, 0, 0};
+    int start;
+    test_down[0] = 1;
+    bm_queue.push_back(make_config(REG_QUANTUM, 4096));
+    foreach (tags[i]) begin
+      drr_left[tags[i]] = 5;
+      drr_deficit[tags[i]] = 0;
+    end
+    queue_streams(tags, lengths, initiators, tags.size(), limits);
+    wait_staged();
+    wait_cycles(100);
+    drr_quantum = 4096;
+    drr_earns = 0;
+    drr_last = -1;
+    drr_on = 1;
+    hold_lane(0);
+    test_down[0] = 0;
+
+    start = cycle;
+    while (rx_count[0] == 0 && cycle - start < 10000)
+      @(negedge clk);
+    if (rx_count[0] == 0)
+      model.fail("case not reached: lane 0 never started a frame");
+    wait_cycles(1000);
+    bm_queue.push_back(open_stream(61, 2, 4 * FRAME_BYTES));
+    repeat (4)
+      bm_queue.push_back(next_data(61));
+    wait_staged();
+    wait_cycles(100);
+    drr_left[61] = 4;
+    drr_deficit[61] = 0;
+    release_lane(0);
+
+    drain(40000);
+    drr_on = 0;
+    $display("round robin with tag 61 joining: %0d rounds", drr_earns);
+    foreach (drr_left[t])
+      if (drr_left[t] != 0)
+        model.fail($sformatf("tag %0d: %0d frames not seen in the round robin check", t, drr_left[t]));
+  endtask
+
   task automatic run_drr();
     for (int n = 1; n < 4; n++)
       test_down[n] = 1;
@@ -1996,6 +2132,7 @@ module sdp_tb;
     drr_round('{13, 21, 61, 30, 43, 5}, 4, 1024);
     drr_round('{21, 61, 13}, 8, 4096);
     drr_round('{61, 21, 40, 13}, 6, 2048);
+    drr_late_tag();
   endtask
 
   // STALLS NEAR THE END OF A FRAME
@@ -2500,6 +2637,51 @@ module sdp_tb;
     run_reopened(tag, 0, initiator, FRAME_BYTES + 256);
   endtask
 
+  // ABORT WHILE A CONNECTION OPENS
+  // The lane opens for the tag's only frame, the answer is held and the
+  // abort drops that frame. The connection then opens with nothing to send
+  // and must be closed. The partner lane is held down, so the lane under
+  // test is the only one of its port that can open.
+  task automatic abort_while_opening(int lane, int tag);
+    int partner = partner_lane(lane, model.lane_map);
+    int initiator = 4 * port_of_lane(lane, model.lane_map) + lane;
+    int start;
+    test_down[partner] = 1;
+    wait_cycles(8);
+    tag_pulses[tag] = 0;
+    tag_done_at[tag] = -1;
+    hold_answers = 1;
+    bm_queue.push_back(open_stream(tag, initiator, FRAME_BYTES));
+    bm_queue.push_back(next_data(tag));
+
+    start = cycle;
+    while (!(conn_state[lane] == C_OPENING && conn_init[lane] == initiator) && cycle - start < 5000)
+      @(negedge clk);
+    if (conn_state[lane] != C_OPENING || conn_init[lane] != initiator) begin
+      model.fail($sformatf("case not reached: lane %0d never opened to initiator %0d", lane, initiator));
+      show_state();
+      finish_run();
+    end
+    bm_queue.push_back(make_abort(tag));
+    while (tag_done_at[tag] < 0 && cycle - start < 5000)
+      @(negedge clk);
+    if (tag_done_at[tag] < 0)
+      model.fail($sformatf("tag %0d: no crd_tag_done after a TAG_ABORT of its only staged frame", tag));
+
+    hold_answers = 0;
+    conn_answer_at[lane] = cycle;
+    start = cycle;
+    while (conn_state[lane] != C_IDLE && cycle - start < 2000)
+      @(negedge clk);
+    if (conn_state[lane] != C_IDLE)
+      model.fail($sformatf("lane %0d: connection with nothing to send still open after 2000 cycles", lane));
+    else
+      $display("lane %0d: connection opened after its only frame was aborted, idle again after %0d cycles", lane,
+               cycle - start);
+    test_down[partner] = 0;
+    drain(20000);
+  endtask
+
   task automatic run_abort_empty();
     int latency;
     int windows = 0;
@@ -2511,6 +2693,9 @@ module sdp_tb;
     abort_before_data(9, 1, 30);
     abort_before_data(50, 6, 0);
     abort_before_data(50, 6, 200);
+
+    for (int n = 0; n < 4; n++)
+      abort_while_opening(n, 33 + n);
 
     // the first abort comes well after the done pulse and gives its latency
     abort_after_data(21, 2, 60, latency, in_window);
@@ -2529,6 +2714,35 @@ module sdp_tb;
     $display("crd_tag_done %0d cycles after the last ACK; %0d aborts placed between them", latency, windows);
     if (windows < latency)
       model.fail("case not reached: not every cycle between the last ACK and crd_tag_done held a TAG_ABORT");
+  endtask
+
+  // BINDING OF A MOVED TAG
+  // Lane 0 sends tag 43 to initiator 3 while lane 1, slow to be answered,
+  // sends tag 40 to initiator 0. Lane 0 fails for a cycle and its frames of
+  // tag 43 move to lane 1, which reaches them only after its own connection.
+  // Lane 0 is back meanwhile and may open to initiator 3, but the next frame
+  // of tag 43 must still wait for lane 1.
+  task automatic blip_moved_binding();
+    int moved_before = moved_frames;
+    test_down[1] = 1;
+    bm_queue.push_back(open_stream(43, 3, 8 * FRAME_BYTES));
+    repeat (8)
+      bm_queue.push_back(next_data(43));
+    wait_connected(0, 3, 10000);
+    ack_min[1] = 500;
+    ack_max[1] = 510;
+    bm_queue.push_back(open_stream(40, 0, 8 * FRAME_BYTES));
+    repeat (8)
+      bm_queue.push_back(next_data(40));
+    test_down[1] = 0;
+    wait_connected(1, 0, 10000);
+    drop_lane_when_busy(0, 1, 43);
+    drain(40000);
+    ack_min[1] = 20;
+    ack_max[1] = 300;
+    $display("lane 0 with tag 43: %0d frames moved to lane 1", moved_frames - moved_before);
+    if (moved_frames - moved_before < 2)
+      model.fail("case not reached: fewer than two frames of tag 43 unanswered when lane 0 fell");
   endtask
 
   // ONE-CYCLE LANE FAILURE
@@ -2563,6 +2777,7 @@ module sdp_tb;
       if (moved_frames - moved_before < 2)
         model.fail($sformatf("case not reached: fewer than two frames unanswered when lane %0d fell", blips[b]));
     end
+    blip_moved_binding();
   endtask
 
   // RUNS
