@@ -8,11 +8,8 @@ south edge carries the clock, reset and scan. The ports and their behaviour
 are specified in the Odemira-SDP interface. These notes cover what the chip
 must do around the block.
 
-The layout figures below come from the routed run route-e (RTL of commit
-99360aa) and will be refreshed on the final layout. That layout predates the
-removal of the test-mode reset bypass, so its views still carry a
-``test_mode`` input on the south edge, which the chip must tie low. The
-final layout has no such pin.
+The layout figures below come from run signoff-final, the whole sign-off
+of commit 8354237 from a clean checkout, and its hand-off views.
 
 Clock
 -----
@@ -27,9 +24,9 @@ SRAMs hang on early taps of the tree and are left out):
 ======  ========  ========  ========
 corner  mean      earliest  latest
 ======  ========  ========  ========
-SS      311.9 ps  299.2 ps  349.4 ps
-TT      233.3 ps  221.9 ps  263.0 ps
-FF      188.2 ps  176.0 ps  213.5 ps
+SS      305.5 ps  281.8 ps  333.1 ps
+TT      228.8 ps  212.0 ps  249.9 ps
+FF      184.9 ps  172.0 ps  202.8 ps
 ======  ========  ========  ========
 
 In scan shift the clock runs at 100 MHz with ``scan_en`` high, and in
@@ -191,8 +188,8 @@ file                                content and use
 ``sdp_top_shift.sdc``
 ==================================  ==================================================
 
-The abstract of route-e has 175 west pins on M6, 185 east pins on M4 and 20
-south pins on M5, with 22 M8 straps and 7 VDD and 7 VSS pins on M9.
+The abstract has 175 west pins on M6, 185 east pins on M4 and 19 south pins
+on M5, with 85 M8 straps as obstructions and 21 VDD and 22 VSS pins on M9.
 
 The timing models are written one corner at a time from ``func``, without
 the driving cells of the SDC. Their setup and hold arcs already carry the
@@ -211,67 +208,69 @@ block (up to 5.3 fF, on ``conn2_dest[2]``), and the clock-to-output tables
 are indexed by the total load including it. The chip's timer adds that
 capacitance to the load of the net, as it does for any cell, and the arcs
 then contain the wire from the output's driver to its pin. The check reads
-the tables in the same way. On route-e every setup and hold arc agrees
-exactly, and the clock-to-output arcs agree as follows:
+the tables in the same way. On the views of run signoff-final every arc
+agrees as follows:
 
 ======  ==========================  ==================
-corner  worst output, model         arcs beyond 5 ps
+corner  worst arc, model            arcs beyond 5 ps
         against full timing         (of 72)
 ======  ==========================  ==================
-SS      -0.42 ps                    0
-TT      -0.32 ps                    0
-FF      -0.26 ps                    0
+SS      -0.33 ps                    0
+TT      +0.43 ps                    0
+FF      +0.36 ps                    0
 ======  ==========================  ==================
 
 A timer reading the SS model under a small wrapper netlist gives the same
-arrivals as the check. At 40 fF on every output the SS arcs agree within
-0.43 ps as well. Note that the delay from a driver to its pin grows with the
+arrivals as the check. At 40 fF on every output the SS arcs of run route-e
+agreed within 0.43 ps as well. Note that the delay from a driver to its pin grows with the
 load (20 ps at 10 fF and 66 ps at 40 fF on ``conn2_dest[2]`` at SS), and that
 it is already in the models. The chip must not add it again.
 
 Supply and IR drop
 ------------------
 
-The block's supply pins are seven VDD and seven VSS straps on M9, 1.6 um
-wide and 36 um apart per net, over the full height of the die. The chip's
-grid must connect to them. The M8 straps (21.6 um pitch) lie under them, so
-the chip's M8 may not cross the block.
+The block's supply pins are the M9 straps, 21 for VDD and 22 for VSS,
+1.6 um wide every 10.8 um across the die, each one a pin over the full
+height. The chip's grid must connect to them. The M8 straps (1.6 um every
+5.4 um) lie under them, so the chip's M8 may not cross the block.
 
 The specification allows a static drop of 3% on each rail inside the block,
 measured from its M9 pins. The drop of the chip's grid from the bumps to
-those pins comes on top and is the chip's own budget. The sign-off of
-route-e read 7.2% on VDD (50 mV at TT, 0.7 V) and 7.1% on VSS. It assumed
-144 mW of macro power, since it added the specification's 74 mW to each
-macro model's own power. The current limits count each macro at its model's
-power, plus 0.84 mW for each bank, which brings every macro to at least the
-specification's figure. The drop under that assumption has not been
-measured yet, and the grid is being reworked for the final layout.
+those pins comes on top and is the chip's own budget. The sign-off analyses
+the drop at TT (0.7 V) with each macro at its model's power plus 0.84 mW for
+each bank, which brings every macro to at least the specification's figure
+(4 mW a bank, 3 mW a frame buffer, 2 mW for the context macro). On the
+layout of run signoff-final this read 0.80% on VDD (5.6 mV, at a clock buffer
+near the centre) and 0.84% on VSS (5.9 mV, at a tap beside the context
+macro), from the same check with the two zero macro powers of the locked
+limits left out (run ir-final), since the command refuses them.
 
 SLVT share
 ----------
 
-SLVT cells are 3.5% of the standard cells of route-e (3,688 of 105,876, taps,
-fillers and decaps excluded), against a limit of 25%.
+SLVT cells are 2.3% of the standard cells of run signoff-final (2,438 of
+104,020, taps, fillers and decaps excluded), against a limit of 25%.
 
 What sign-off covered
 ---------------------
 
-The sign-off of route-e covered:
+The whole sign-off of run signoff-final covered:
 
 - setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
-  parasitics delivered here;
-- DRC against the kit's deck, with nothing beyond its stock markers;
-- static IR drop, which is still over its limit;
-- equivalence of the routed netlist with the synthesized one, simulation of
-  the synthesized netlist, and scan shift through all eight chains of the
-  routed netlist.
+  parasitics delivered here, with port budgets and port register skew;
+- DRC against the kit's deck, with nothing beyond its stock markers, the
+  router's own check, and LVS as far as the kit allows (pins traced);
+- the crossing search, equivalence of the routed netlist with the
+  synthesized one and with the RTL, and simulation of the netlist;
+- scan shift through all eight chains of the routed netlist, by the
+  project's own check.
 
 It did not cover:
 
+- power and static IR drop, which the command could not run on the locked
+  macro power (two macros are given 0.0 mW, which it refuses); the figure
+  above comes from the same check with those two entries left out;
 - the SRAMs beyond their typical view, which sign-off derates by 10% at
   every corner;
-- LVS, since the kit has no LVS deck; only the pins were traced;
-- antennas, since the kit has no antenna rules;
-- the router's own check, which ran out of memory and must be repeated;
-- the reset crossing, which failed through the test-mode bypass that the RTL
-  has since dropped.
+- a transistor-level LVS, since the kit has no LVS deck;
+- antennas, since the kit has no antenna rules.

@@ -233,3 +233,13 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 17,899
      - signoff-final.rst
+   * - ir-final
+     - 8354237, layout of signoff-final, scratch limits
+     - sign-off ir only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff-final.rst

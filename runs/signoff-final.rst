@@ -70,3 +70,18 @@ Open after this run
 - The setup margin is thin (+6.0 ps). The worst path runs from
   ``lane2_tready`` (578 ps of the period outside the block) to the
   enables of the output skid registers of builder 2.
+
+IR drop in place of the whole run's
+-----------------------------------
+
+Run ir-final is ``signoff run --only ir`` on the layout of signoff-final,
+with a scratch copy of the limits that leaves out the two macro powers of
+0.0 mW, which adds the same power. It took 28 minutes, mostly the workload
+on the final netlist::
+
+  drop/VDD: 0.79986 % (at most 3), 5.6 mV at clkbuf_6_3__f_clk (164.97, 130.95)
+  drop/VSS: 0.84243 % (at most 3), 5.9 mV at sdp_tap_2011126 (75.141, 127.98)
+  static, with ideal supplies: VDD over its 21 pin shapes on M9; VSS over its 22 pin shapes on M9
+
+The run also reported that nothing failed under the open item for ir, as
+expected with the scratch limits.
