@@ -41,7 +41,8 @@ signoff-early: placed
 
 # The whole sign-off on the routed layout, then the project's own checks of what it
 # does not measure: scan shift through every chain of the final netlist, the four-state
-# reset check, the SLVT share, and the bank latency.
+# reset check, the SLVT share, the bank latency, the pin orders and the hand-off views
+# with their model check.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
 SIGNOFF_RECORD ?=
 signoff: finish routed
@@ -51,6 +52,7 @@ signoff: finish routed
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
 	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
+	$(MAKE) --no-print-directory pin-order-check handoff || status=1; \
 	exit $$status
 
 # PIN ORDER

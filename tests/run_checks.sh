@@ -13,6 +13,7 @@ checks=(
   xcheck
   xcheck-bad
   bank-latency-bad
+  bench-figure-bad
   placed
   floorplan-check
   vt-check
