@@ -148,7 +148,7 @@ floorplan-check: $(PLACED_DEF)
 # report times the read path of every bank on the extracted wires at SS.
 ROUTED_DEF := $(FLOW_WORK)/routed.def
 
-.PHONY: routed routed-image bank-report
+.PHONY: routed routed-image bank-report group-report
 routed: $(ROUTED_DEF)
 
 $(ROUTED_DEF): $(RESULTS)/6_final.odb $(SDP_ROOT)/flow/routed_def.tcl
@@ -160,6 +160,13 @@ routed-image: $(ROUTED_DEF)
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_DEF) IMAGE=$(FLOW_WORK)/routed.png IMAGE_WIDTH=800 \
 	PLATFORM_DIR=$(ASAP7) $(OPENROAD) -no_splash -exit $(SDP_ROOT)/flow/image.tcl > $(FLOW_WORK)/routed_image.log 2>&1 \
 		|| (tail -20 $(FLOW_WORK)/routed_image.log; exit 1)
+
+group-report: $(RESULTS)/6_final.odb
+	cd $(FLOW_WORK) && ROUTED_ODB=$< REPORT=$(FLOW_WORK)/reports/group_setup_routed.txt \
+	PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" SDC=$(SDP_ROOT)/constraints/func.sdc \
+	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/group_report.tcl > $(FLOW_WORK)/group_report.log 2>&1 \
+		|| (tail -30 $(FLOW_WORK)/group_report.log; exit 1)
+	cat $(FLOW_WORK)/reports/group_setup_routed.txt
 
 bank-report: $(RESULTS)/6_final.odb
 	cd $(FLOW_WORK) && ROUTED_ODB=$< REPORT=$(FLOW_WORK)/reports/bank_latency_routed.txt \
