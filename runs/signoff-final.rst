@@ -85,3 +85,22 @@ on the final netlist::
 
 The run also reported that nothing failed under the open item for ir, as
 expected with the scratch limits.
+
+Setup by path group
+-------------------
+
+``make group-report`` times the routed layout of signoff-final at SS with
+its own extraction and prints the worst setup path of each group. Its
+figures lie within 0.5 ps of the sign-off's on the worst path::
+
+  west ports, in         76.7  s_axis_tvalid -> u_ingress.u_cg_skid.u_icg/ENA
+  west ports, out       178.7  u_linemgr.crd_lines[1]$_DFF_P_/QN -> crd_lines[1]
+  east ports, in          5.5  lane2_tready -> g_fb[2].u_fb.u_tx.skid_data[1]$_DFFE_PP_/D
+  east ports, out        62.5  g_fb[2].u_fb.u_tx.lane_tdata[14]$_DFFE_PP_/QN -> lane2_tdata[14]
+  bank registers        561.2  g_bank[5].u_bank.u_sram.g_256x64.u_macro/rd_out[49] -> g_bank[5].u_bank.rdata[49]$_DFF_P_/D
+  scheduler              33.1  u_sched.commit_fwd$_DFF_P_/QN -> u_sched.wr_data[50]$_DFF_P_/D
+
+The bank read hops, stage by stage, are in bank-report.rst (worst +180 ps,
+the crossbar select). The east inputs bind: ``laneN_tready`` has 311 ps
+inside the block and loads the enables of about 70 output and skid
+registers of its builder.
