@@ -73,14 +73,14 @@ Packets on the ingress stream
 A packet is a run of beats ending with ``s_axis_tlast``. The packet type and
 tag are read from ``s_axis_tuser`` of its first beat.
 
-========  ====  ==============================================================
-type      code  content
-========  ====  ==============================================================
-DATA      0     one frame payload of the tag, in byte order
-TAG_OPEN  1     one beat that opens a tag (fields below)
-CONFIG    2     one register write a beat (fields below)
-TAG_ABORT 3     one beat that ends a tag; its data is ignored
-========  ====  ==============================================================
+=========  ====  =============================================
+type       code  content
+=========  ====  =============================================
+DATA       0     one frame payload of the tag, in byte order
+TAG_OPEN   1     one beat that opens a tag (fields below)
+CONFIG     2     one register write a beat (fields below)
+TAG_ABORT  3     one beat that ends a tag; its data is ignored
+=========  ====  =============================================
 
 TAG_OPEN fields:
 

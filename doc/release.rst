@@ -23,7 +23,7 @@ outline). The project's own checks passed too: scan shift through all eight
 chains, the four-state check, the SLVT share and the bank latency bench.
 
 ================================  ================  =================
-figure                            run signoff-final limit
+figure                            signoff-final     limit
 ================================  ================  =================
 setup slack, SS, func             +6.0 ps           0 or more
 hold slack, FF, both modes        +6.7 ps           0 or more

@@ -27,13 +27,13 @@ was then limited to nets that hold only their buffer.
 integ3 (the same RTL, the final rule, six threads) passed slack and
 electrical, and the flow took 5 minutes.
 
-=====  ===========  ==========  ==========  ===========  =============  ========
-run    commit       setup (ps)  hold (ps)   electrical   GR overflow    DRC
-=====  ===========  ==========  ==========  ===========  =============  ========
-integ1 4dda2df      +37.4       +3.5        2 ports      14 edges       0
-integ2 4f89d34      +0.8        -50.1       pass         30 edges       0
-integ3 bb5a3a6      +6.0        +6.7        pass         26 edges       0
-=====  ===========  ==========  ==========  ===========  =============  ========
+======  ===========  ==========  ==========  ===========  =============  ========
+run     commit       setup (ps)  hold (ps)   electrical   GR overflow    DRC
+======  ===========  ==========  ==========  ===========  =============  ========
+integ1  4dda2df      +37.4       +3.5        2 ports      14 edges       0
+integ2  4f89d34      +0.8        -50.1       pass         30 edges       0
+integ3  bb5a3a6      +6.0        +6.7        pass         26 edges       0
+======  ===========  ==========  ==========  ===========  =============  ========
 
 Setup and hold are sign-off figures (setup at SS with 5% OCV and 27 ps,
 hold at FF with 8 ps, both modes). Overflow is counted against the global

@@ -12,15 +12,15 @@ Clock tree and hold
 The SRAM clock pins are taken off the clock before the tree and hung back on
 it afterwards. Where they are hung decided hold:
 
-======  ==========================================  ================  =============  ===============
+======  ==========================================  =================  =============  ===============
 run     macro clock pins                            hold ends failing  hold buffers   result
-======  ==========================================  ================  =============  ===============
+======  ==========================================  =================  =============  ===============
 A       on a leaf net                               18,257             21,146 (cap)   hold -70 ps
 B       wired straight to upper tree nets           12,312             21,208 (cap)   hold -200 ps
 C       tap buffer 40 ps ahead                      10,440             21,197 (cap)   stopped
 D       tap climbs until hold met, scan reordered   1,967              5,251          GDS, hold +5.4
 E       D and a buffer on every scan_out            1,963              5,255 + 2,203  GDS, hold +5.5
-======  ==========================================  ================  =============  ===============
+======  ==========================================  =================  =============  ===============
 
 In A the walk up the tree stopped below a clock gate, so the SRAMs sat on
 gated, late nets. In B the pin loads slowed whole subtrees. From C on, a
@@ -45,19 +45,19 @@ The run took 76 minutes (``build/signoff/sdp_full1``) and ended SIGNOFF
 FAIL: 23 checks passed, and mutants, crossings, routing, ir, goals and
 record failed.
 
-==========================  ==========================  =========
-figure                      value                       limit
-==========================  ==========================  =========
-setup slack, func SS        +42.6 ps                    0
-hold slack, FF (both modes) +1.6 ps                     0
-clock skew, port skew       50 ps, 27 ps                30 ps at ports
-clock slew (TT)             22.9 ps                     60 ps
-lines, branches covered     99.4%, 98.3%                90%
-mutants, all and control    23 of 30, 80%               85%, 70%
-power                       167 mW (144 mW macros)
-static IR drop              7.2% VDD, 7.1% VSS          3%
-DRC                         0 beyond the kit's stock    0
-==========================  ==========================  =========
+============================  ==========================  ==============
+figure                        value                       limit
+============================  ==========================  ==============
+setup slack, func SS          +42.6 ps                    0
+hold slack, FF (both modes)   +1.6 ps                     0
+clock skew, port skew         50 ps, 27 ps                30 ps at ports
+clock slew (TT)               22.9 ps                     60 ps
+lines, branches covered       99.4%, 98.3%                90%
+mutants, all and control      23 of 30, 80%               85%, 70%
+power                         167 mW (144 mW macros)
+static IR drop                7.2% VDD, 7.1% VSS          3%
+DRC                           0 beyond the kit's stock    0
+============================  ==========================  ==============
 
 - ir: the worst point is the context macro (50 mV); the frame buffers reach
   37 to 41 mV and the standard cells 23.5 mV. The supply enters on seven

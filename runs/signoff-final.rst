@@ -25,27 +25,28 @@ clocks, constrained, sdc and goals. The lock check had nothing to compare
 in a clone outside the project's folder, and the record check wrote
 ``runs/signoff.csv`` instead of comparing.
 
-==============================  ==================  ============================
-figure                          value               limit or target
-==============================  ==================  ============================
-setup slack, SS, func           +6.0 ps             0 or more (27 ps, 5% OCV)
-setup slack, SS, shift          +556 ps             0 or more
-hold slack, FF, both modes      +6.7 ps             0 or more (8 ps)
-port register skew              25.6 ps             30 ps
-clock insertion, SS mean        333 ps
-die                             231.93 um square,   53,600 to 53,800 um2
-                                53,792 um2
-placed cells                    104,020             100,000 synthesized at most
-synthesized cells               89,449
-registers                       27,346
-utilization, routed             56.2%
-wire length                     1.104 m
-router violations, DRC          0, 0 (94,554 stock
-                                markers of the kit)
-frame_cycles, ingress stalls    262, 0              262, 0
-lines and branches covered      99.3%, 98.0%        90%
-mutants caught, all and control 76.7%, 80.0%        85%, 70%
-==============================  ==================  ============================
+================================  ==================  ============================
+figure                            value               limit or target
+================================  ==================  ============================
+setup slack, SS, func             +6.0 ps             0 or more (27 ps, 5% OCV)
+setup slack, SS, shift            +556 ps             0 or more
+hold slack, FF, both modes        +6.7 ps             0 or more (8 ps)
+port register skew                25.6 ps             30 ps
+clock insertion, SS mean          333 ps
+die                               53,792 um2          53,600 to 53,800 um2
+placed cells                      104,020
+synthesized cells                 89,449              100,000 at most
+registers                         27,346
+utilization, routed               56.2%
+wire length                       1.104 m
+router violations, DRC            0, 0                0, 0
+frame_cycles, ingress stalls      262, 0              262, 0
+lines and branches covered        99.3%, 98.0%        90%
+mutants caught, all and control   76.7%, 80.0%        85%, 70%
+================================  ==================  ============================
+
+The die is 231.93 um square. DRC leaves only the kit's 94,554 stock
+markers.
 
 The project's checks after the command all passed: scan shift through the
 eight chains of the routed netlist (3,409 or 3,410 flops each, 27,275 in
