@@ -22,8 +22,9 @@ max = 53800
 # The macro power of the specification is 4 mW a bank, 3 mW a frame buffer and 2 mW for the context
 # macro. The sign-off adds these figures to each macro model's own power, which with its clock running
 # every cycle is at least 3.16 mW (1.345 pJ a clock edge at 1.125 GHz and 0.13 mW leakage). A bank
-# therefore takes 0.84 mW more, and the buffers and the context macro already exceed their figures.
-macro_mw = { fakeram_256x64 = 0.84, fakeram7_128x64 = 0.0, fakeregfile_64x64 = 0.0 }
+# therefore takes 0.84 mW more. The frame buffers and the context macro already exceed 3 and 2 mW with
+# their models' own power, so they take no entry (the sign-off accepts only entries above zero).
+macro_mw = { fakeram_256x64 = 0.84 }
 
 # CLOCK
 [[timing.clock]]
