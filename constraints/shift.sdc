@@ -52,8 +52,9 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # SOUTH EDGE: reset
-# rst_n is asynchronous at the pin, and in shift mode it passes the synchronizer into the reset tree,
-# so it has no clocked budget. The bound keeps its wire short, and hold means nothing for it.
+# rst_n is asynchronous at the pin and enters the two-flop synchronizer in shift mode as in func, so it
+# has no clocked budget. The chains load the reset tree in shift, and no path from rst_n skips the
+# synchronizer. The bound keeps its wire short, and hold means nothing for it.
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not checked on the asynchronous reset pin, for the reason above.
 set_false_path -hold -from [get_ports rst_n]
