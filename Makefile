@@ -43,11 +43,14 @@ signoff-early: placed
 # does not measure: scan shift through every chain of the final netlist, the four-state
 # reset check, the SLVT share, the bank latency, the pin orders and the hand-off views
 # with their model check.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, and SIGNOFF_RELEASE=1
+# applies the release bars, under which nothing may stay open.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 signoff: finish routed
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) \
+		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
