@@ -53,5 +53,8 @@ drop on VSS          0.84% (5.9 mV, at a tap cell)        3%
 
 The drop equals that of the stand-in run ir-final, which left the two zero
 entries out of a scratch copy of the limits and so counted the same power.
-The figures for the record were renewed from a second run of the same two
-checks with ``--record`` (run power-record).
+A second run of the same two checks with ``--record`` (run power-record,
+same layout and limits) read the same figures and added ``power_mw`` (103.008)
+to ``runs/signoff.csv``. The drop is not one of the recorded figures. Its
+pending rows were still in place in that run, so both checks again failed
+only on the items that ask for the rows to be removed.

@@ -9,6 +9,7 @@ sdp,exceptions,6
 sdp,hold_slack_ns,0.006653
 sdp,max_delays_ns,0.6
 sdp,period_ns,0.889
+sdp,power_mw,103.008
 sdp,setup_slack_ns,0.006034
 sdp,synth_cells,89449
 sdp,timed_endpoints,113858
