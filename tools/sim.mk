@@ -1,14 +1,25 @@
 SDP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VERILATOR ?= verilator
 POPPY ?= poppy
+PYTHON ?= python3
 SIM_WORK ?= $(SDP_ROOT)/build/tb
 
 SIM_RTL := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv %/sdp_top.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard $(SDP_ROOT)/models/*.v))
 BENCH_FILES := $(SDP_ROOT)/tb/sdp_ref_pkg.sv $(SDP_ROOT)/tb/sdp_tb.sv
-BENCH_TESTS := workload nak remote_close failover port_down port_abort reject config reuse reset backpressure chain_race
 PERIOD_NS := 0.889
-BENCH_SECONDS := 15
+
+# The runs are those of design.json's bench, which the sign-off reads. Each is
+# +test= with a comma-separated list of cases, given here without the +test=.
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json, sys; \
+	runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	assert all(r.startswith("+test=") and " " not in r for r in runs), runs; \
+	print(" ".join(r[6:] for r in runs))' $(SDP_ROOT)/design.json)
+comma := ,
+
+# the runs that hold any of the cases given
+runs_with = $(strip $(foreach run,$(BENCH_RUNS),$(if $(filter $(1),$(subst $(comma), ,$(run))),$(run))))
+FIGURE_RUN = $(firstword $(call runs_with,workload))
 
 # Warnings stop nothing, as in sign-off, and the build stays at four jobs.
 # The generated C++ is split so that those jobs share it; unsplit, it took
@@ -17,7 +28,7 @@ VERILATOR_FLAGS := --binary --timing -j 4 --output-split 20000 --output-split-cf
 	--timescale 1ns/1ps
 
 .PHONY: bench bench-build bench-directed bench-figure bench-figure-bad bank-latency bank-latency-bad xcheck xcheck-bad \
-	bank-sweep bank-sweep-directed bench-json
+	bank-sweep bank-sweep-directed
 
 # TESTBENCH
 $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
@@ -28,7 +39,8 @@ $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $
 
 bench-build: $(SIM_WORK)/bench/Vsdp_tb
 
-# Runs the tests given as the argument and fails if any of them fails.
+# Runs the runs given as the argument and fails if any of them fails. A failed
+# case ends its run, and its CASE line is printed.
 define run_bench
 	@cd $(SDP_ROOT) && fails=0; start=$$(date +%s.%N); \
 	for t in $(1); do \
@@ -36,8 +48,8 @@ define run_bench
 		$(SIM_WORK)/bench/Vsdp_tb +test=$$t +period_ns=$(PERIOD_NS) > $(SIM_WORK)/run_$$t.log 2>&1; \
 		t1=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $(SIM_WORK)/run_$$t.log | tail -1); \
-		printf '%-14s %6.2f s  %s\n' $$t $$(echo "$$t1 - $$t0" | bc) "$$last"; \
-		grep -h '^FIGURE' $(SIM_WORK)/run_$$t.log || true; \
+		printf '%-28s %6.2f s  %s\n' $$t $$(echo "$$t1 - $$t0" | bc) "$$last"; \
+		grep -h '^FIGURE\|^CASE .* FAIL' $(SIM_WORK)/run_$$t.log || true; \
 		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
 	done; \
 	printf 'all runs %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$fails; \
@@ -45,15 +57,13 @@ define run_bench
 endef
 
 bench: bench-build
-	$(call run_bench,$(BENCH_TESTS))
+	$(call run_bench,$(BENCH_RUNS))
 
 # DIRECTED RUNS
-# Sign-off runs these as a second bench of the same testbench, since the
-# first is at its limit of twelve runs.
-DIRECTED_TESTS := ring_stall drr rebind pair_cap export_back export_split ports starve abort_empty lane_blip
+# Every run but the workload's
 
 bench-directed: bench-build
-	$(call run_bench,$(DIRECTED_TESTS))
+	$(call run_bench,$(filter-out $(FIGURE_RUN),$(BENCH_RUNS)))
 
 # THROUGHPUT FIGURE
 # The workload's frame_cycles against the sign-off's limit. With one idle
@@ -66,7 +76,7 @@ $$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1)
 endef
 
 bench-figure: bench-build
-	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=workload +period_ns=$(PERIOD_NS) > $(SIM_WORK)/figure.log 2>&1; \
+	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +period_ns=$(PERIOD_NS) > $(SIM_WORK)/figure.log 2>&1; \
 	figure=$(call figure_of,$(SIM_WORK)/figure.log); limit=$(FIGURE_LIMIT); \
 	grep '^lane .* per 1,024-byte frame' $(SIM_WORK)/figure.log; \
 	if [ -z "$$limit" ]; then echo 'no frame_cycles limit in signoff/sdp.limits.toml'; exit 1; fi; \
@@ -76,7 +86,7 @@ bench-figure: bench-build
 	grep -v '^- ' $(SIM_WORK)/figure.log | tail -1 | grep -qx 'BENCH PASS'
 
 bench-figure-bad: bench-build
-	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=workload +idle_inject=1 +period_ns=$(PERIOD_NS) \
+	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +idle_inject=1 +period_ns=$(PERIOD_NS) \
 		> $(SIM_WORK)/figure_bad.log 2>&1; \
 	figure=$(call figure_of,$(SIM_WORK)/figure_bad.log); limit=$(FIGURE_LIMIT); \
 	grep 'tready held low\|^lane .* per 1,024-byte frame' $(SIM_WORK)/figure_bad.log; \
@@ -152,22 +162,14 @@ bank-sweep: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
 		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
 	done; [ $$fails -eq 0 ]
 
-# The directed runs that the bank count can affect
+# The runs of the directed cases that the bank count can affect
 SWEEP_DIRECTED := ports starve abort_empty lane_blip
 
 bank-sweep-directed: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
-	@cd $(SDP_ROOT) && fails=0; for banks in $(SWEEP_BANKS); do for t in $(SWEEP_DIRECTED); do \
+	@cd $(SDP_ROOT) && fails=0; for banks in $(SWEEP_BANKS); do for t in $(call runs_with,$(SWEEP_DIRECTED)); do \
 		$(SIM_WORK)/banks_$$banks/Vsdp_tb +test=$$t +num_banks=$$banks +period_ns=$(PERIOD_NS) \
 			> $(SIM_WORK)/banks_$$banks/$$t.log 2>&1; \
 		last=$$(grep -v '^- ' $(SIM_WORK)/banks_$$banks/$$t.log | tail -1); \
 		echo "NUM_BANKS $$banks $$t: $$last"; \
 		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
 	done; done; [ $$fails -eq 0 ]
-
-# BENCH ENTRY OF design.json
-bench-json:
-	@mkdir -p $(SIM_WORK)
-	@printf '{"top": "sdp_tb", "files": ["tb/sdp_ref_pkg.sv", "tb/sdp_tb.sv"], "inc": [], "data": [],\n' > $(SIM_WORK)/bench.json
-	@printf ' "timescale": "1ns/1ps", "seconds": $(BENCH_SECONDS),\n "plusargs": [%s]}\n' \
-		"$$(for t in $(BENCH_TESTS); do printf '"+test=%s", ' $$t; done | sed 's/, $$//')" >> $(SIM_WORK)/bench.json
-	@cat $(SIM_WORK)/bench.json
