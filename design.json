@@ -49,17 +49,17 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=nak",
-      "+test=remote_close",
-      "+test=failover",
-      "+test=port_down",
-      "+test=port_abort",
-      "+test=reject",
-      "+test=config",
-      "+test=reuse",
-      "+test=reset",
-      "+test=backpressure",
-      "+test=chain_race"
+      "+test=starve,queue_fill",
+      "+test=reject,ports",
+      "+test=reset,lane_blip",
+      "+test=export_back,ring_stall",
+      "+test=export_split,drr",
+      "+test=remote_close,chain_race",
+      "+test=backpressure,port_abort",
+      "+test=rebind,nak",
+      "+test=port_down,pair_cap",
+      "+test=reuse,abort_empty",
+      "+test=config,failover"
     ]
   },
   "spec": "doc/interface.rst",

@@ -237,9 +237,9 @@ each case; their results are in the README and in runs/.
      - A move that has started runs to its end whatever either lane does,
        and no move starts the other way until it ends (interface
        specification, Scheduling and connections).
-     - Lanes model; +test=export_split and +test=export_back in the extra
-       bench (export_split failed until the builder was changed to finish
-       every move)
+     - Lanes model; +test=export_split and +test=export_back
+       (export_split failed until the builder was changed to finish every
+       move)
    * - U1
      - Found in the RTL against the lane failure rule, and shown by the
        frame builder unit testbench: laneN_up low for a single cycle in

@@ -51,10 +51,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-flop synchronizer u_rst.u_rst_sync"
-
-# DIRECTED RUNS
-[[extra_bench]]
-top = "sdp_tb"
-files = ["tb/sdp_ref_pkg.sv", "tb/sdp_tb.sv"]
-plusargs = ["+test=ring_stall", "+test=drr", "+test=rebind", "+test=pair_cap", "+test=export_back", "+test=export_split",
-            "+test=ports", "+test=starve", "+test=abort_empty", "+test=lane_blip"]

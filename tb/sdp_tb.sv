@@ -6,7 +6,7 @@ module sdp_tb;
   // CLOCK
   real  period_ns = 0.889;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -14,11 +14,11 @@ module sdp_tb;
   end
 
   // DUT
-  logic [127:0]    s_tdata = '0;
-  logic [15:0]     s_tkeep = '0;
-  logic [7:0]      s_tuser = '0;
-  logic            s_tlast = 1'b0;
-  logic            s_tvalid = 1'b0;
+  logic [127:0]    s_tdata;
+  logic [15:0]     s_tkeep;
+  logic [7:0]      s_tuser;
+  logic            s_tlast;
+  logic            s_tvalid;
   wire             s_tready;
   wire             crd_valid;
   wire  [2:0]      crd_lines;
@@ -29,17 +29,17 @@ module sdp_tb;
   wire  [3:0][31:0] lane_tdata;
   wire  [3:0]      lane_tvalid;
   wire  [3:0]      lane_tlast;
-  logic [3:0]      lane_tready = '0;
-  logic [3:0]      lane_ack = '0;
-  logic [3:0]      lane_nak = '0;
-  logic [3:0]      lane_up = '0;
+  logic [3:0]      lane_tready;
+  logic [3:0]      lane_ack;
+  logic [3:0]      lane_nak;
+  logic [3:0]      lane_up;
   wire             lane_reset;
   wire  [3:0]      conn_open;
   wire  [3:0]      conn_close;
   wire  [3:0][2:0] conn_dest;
-  logic [3:0]      conn_opened = '0;
-  logic [3:0]      conn_rejected = '0;
-  logic [3:0]      conn_closed = '0;
+  logic [3:0]      conn_opened;
+  logic [3:0]      conn_rejected;
+  logic [3:0]      conn_closed;
   wire  [7:0]      scan_out;
 
   sdp_top dut (
@@ -116,14 +116,15 @@ module sdp_tb;
   );
 
   // RUN SETTINGS
-  string  test = "workload";
-  bit     trace = 0;
-  int     num_banks = 12;           // must match the default of sdp_top
-  int     max_cycles = 200000;
-  int     cycle = 0;
+  string  test;                     // case being run
+  bit     trace;
+  int     num_banks;                // must match the default of sdp_top
+  int     max_cycles;
+  int     cycle;
+  bit     timed_out;                // set by the watchdog
   sdp_ref model;
 
-  int unsigned random_state = 32'h1234_5678;
+  int unsigned random_state;
 
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
@@ -143,70 +144,70 @@ module sdp_tb;
   // BUFFER MANAGER STATE
   sdp_packet bm_queue[$];
   sdp_packet bm_packet;
-  bit        bm_busy = 0;               // bm_packet holds a packet being sent
+  bit        bm_busy;               // bm_packet holds a packet being sent
   sdp_packet reopen[64];            // TAG_OPEN to drive in the cycle after the tag's crd_tag_done
-  int        reopen_done_cycle[64] = '{default: 0};
-  int        bm_beat = 0;
-  int        bm_credits = 0;
-  bit        bm_started = 0;
-  int        bm_idle = 0;
-  int        bm_gap_percent = 0;
-  int        bm_data_sent = 0;
-  int        bm_packets_sent = 0;
-  int        glue_hits = 0;
-  int        glue_misses = 0;
-  int        reopen_hits = 0;
-  int        reopen_misses = 0;
-  int        ingress_stalls = 0;
-  int        crd_init_cycle = -1;
-  int        first_beat_cycle = -1;
+  int        reopen_done_cycle[64];
+  int        bm_beat;
+  int        bm_credits;
+  bit        bm_started;
+  int        bm_idle;
+  int        bm_gap_percent;
+  int        bm_data_sent;
+  int        bm_packets_sent;
+  int        glue_hits;
+  int        glue_misses;
+  int        reopen_hits;
+  int        reopen_misses;
+  int        ingress_stalls;
+  int        crd_init_cycle;
+  int        first_beat_cycle;
 
   // RESET STATE
-  int        reset_low = 0;
-  int        since_release = -1;
-  bit        crd_init_seen = 0;
-  bit        tready_due = 0;
-  bit        reset_armed = 0;
-  int        reset_hold = 0;
-  bit        reset_taken = 0;
-  int        resets = 0;
-  bit        reset_hit_partial_frame = 0;
-  bit        reset_hit_partial_packet = 0;
+  int        reset_low;
+  int        since_release;
+  bit        crd_init_seen;
+  bit        tready_due;
+  bit        reset_armed;
+  int        reset_hold;
+  bit        reset_taken;
+  int        resets;
+  bit        reset_hit_partial_frame;
+  bit        reset_hit_partial_packet;
 
   // LINK LAYER STATE
-  int        tready_percent[4] = '{default: 0};
-  int        ack_min[4] = '{default: 0};
-  int        ack_max[4] = '{default: 0};
-  int        nak_percent = 0;
-  bit        nak_armed[4] = '{default: 0};
-  int        last_due[4] = '{default: 0};
-  bit        link_up[4] = '{default: 0};
-  bit        test_down[4] = '{default: 0};
-  bit        follow_reset[4] = '{default: 0};
-  int        retrain[4] = '{default: 0};
-  int        retrain_left[4] = '{default: 0};
-  int        down_cycle[4] = '{default: 0};
-  bit        seen_low[4] = '{default: 0};
-  bit        usable[4] = '{default: 0};
-  bit [31:0] rx_buffer[4][0:299] = '{default: '{default: 0}};
-  int        rx_count[4] = '{default: 0};
-  int        rx_start[4] = '{default: 0};
-  int        rx_init[4] = '{default: 0};
-  bit        rx_lost[4] = '{default: 0};
-  bit        rx_reported[4] = '{default: 0};
-  bit        rx_too_long[4] = '{default: 0};
-  bit        presented[4] = '{default: 0};
-  int        rx_port[4] = '{default: 0};       // port of the lane when the frame's first dword was offered
-  bit        stalled[4] = '{default: 0};
-  bit [31:0] stalled_data[4] = '{default: 0};
-  bit        stalled_last[4] = '{default: 0};
-  int        frames_on_lane[4] = '{default: 0};
-  int        acks_sent[4] = '{default: 0};
-  int        naks_sent[4] = '{default: 0};
-  int        naks_with_four = 0;        // NAK of the oldest of four frames sent or being sent
-  int        stall_at[4] = '{default: -1};   // dword count of a frame at which tready falls
-  int        stall_length[4] = '{default: 0};
-  int        stall_left[4] = '{default: 0};
+  int        tready_percent[4];
+  int        ack_min[4];
+  int        ack_max[4];
+  int        nak_percent;
+  bit        nak_armed[4];
+  int        last_due[4];
+  bit        link_up[4];
+  bit        test_down[4];
+  bit        follow_reset[4];
+  int        retrain[4];
+  int        retrain_left[4];
+  int        down_cycle[4];
+  bit        seen_low[4];
+  bit        usable[4];
+  bit [31:0] rx_buffer[4][0:299];
+  int        rx_count[4];
+  int        rx_start[4];
+  int        rx_init[4];
+  bit        rx_lost[4];
+  bit        rx_reported[4];
+  bit        rx_too_long[4];
+  bit        presented[4];
+  int        rx_port[4];            // port of the lane when the frame's first dword was offered
+  bit        stalled[4];
+  bit [31:0] stalled_data[4];
+  bit        stalled_last[4];
+  int        frames_on_lane[4];
+  int        acks_sent[4];
+  int        naks_sent[4];
+  int        naks_with_four;        // NAK of the oldest of four frames sent or being sent
+  int        stall_at[4];           // dword count of a frame at which tready falls
+  int        stall_length[4];
+  int        stall_left[4];
 
   // PORT LAYER STATE
   localparam int C_IDLE    = 0;
@@ -214,47 +215,47 @@ module sdp_tb;
   localparam int C_OPEN    = 2;
   localparam int C_CLOSING = 3;
 
-  int        conn_state[4] = '{default: 0};
-  bit [1:0]  reach[8] = '{default: 0};         // ports through which each initiator is reached
-  int        wrong_port_opens = 0;
-  int        conn_init[4] = '{default: 0};
-  int        conn_answer_at[4] = '{default: 0};
-  bit        conn_reject_next[4] = '{default: 0};
-  int        conn_frames[4] = '{default: 0};
-  int        conn_bytes[4] = '{default: 0};
-  int        conn_opened_cycle[4] = '{default: 0};
-  int        conn_end_cycle[4] = '{default: 0};
-  bit        conn_end_remote[4] = '{default: 0};
-  int        last_reject_cycle[4] = '{default: 0};
-  int        last_reject_dest[4] = '{default: 0};
-  int        expect_dest[4] = '{default: 0};
-  bit        remote_close_req[4] = '{default: 0};
-  bit        remote_cut[4] = '{default: 0};  // dwords after a remote close, until tvalid falls
-  int        answer_delay_max = 0;
-  bit        hold_answers = 0;          // opens wait until the run sets conn_answer_at
-  int        reject_left[8] = '{default: 0};
-  int        opens = 0;
-  int        rejects = 0;
-  int        closes = 0;
-  int        remote_closes = 0;
-  int        remote_close_poisoned = 0;
-  int        empty_connections = 0;
-  int        down_opens = 0;
-  int        open_other_after_reject = 0;
-  int        open_same_after_reject = 0;
-  bit        reject_rule = 0;
-  bit        empty_rule = 0;
-  bit        failover_rule = 0;
-  int        burst_from = -1;
-  int        burst_until = -1;
-  int        burst_connections = 0;
-  int        moved_frames = 0;
-  int        parked_frames = 0;
-  int        opens_on_lane[4] = '{default: 0};
-  int        tag_pulses[64] = '{default: 0};       // credit pulses since the count was cleared
-  int        tag_pulse_lines[64] = '{default: 0};
-  int        tag_done_at[64] = '{default: -1};
-  int        ack_taken_at[4] = '{default: -1};     // edge at which the lane's last ACK is sampled
+  int        conn_state[4];
+  bit [1:0]  reach[8];              // ports through which each initiator is reached
+  int        wrong_port_opens;
+  int        conn_init[4];
+  int        conn_answer_at[4];
+  bit        conn_reject_next[4];
+  int        conn_frames[4];
+  int        conn_bytes[4];
+  int        conn_opened_cycle[4];
+  int        conn_end_cycle[4];
+  bit        conn_end_remote[4];
+  int        last_reject_cycle[4];
+  int        last_reject_dest[4];
+  int        expect_dest[4];
+  bit        remote_close_req[4];
+  bit        remote_cut[4];         // dwords after a remote close, until tvalid falls
+  int        answer_delay_max;
+  bit        hold_answers;          // opens wait until the run sets conn_answer_at
+  int        reject_left[8];
+  int        opens;
+  int        rejects;
+  int        closes;
+  int        remote_closes;
+  int        remote_close_poisoned;
+  int        empty_connections;
+  int        down_opens;
+  int        open_other_after_reject;
+  int        open_same_after_reject;
+  bit        reject_rule;
+  bit        empty_rule;
+  bit        failover_rule;
+  int        burst_from;
+  int        burst_until;
+  int        burst_connections;
+  int        moved_frames;
+  int        parked_frames;
+  int        opens_on_lane[4];
+  int        tag_pulses[64];        // credit pulses since the count was cleared
+  int        tag_pulse_lines[64];
+  int        tag_done_at[64];
+  int        ack_taken_at[4];       // edge at which the lane's last ACK is sampled
 
   // CLOSE CHECK
   // A lane that has sent and seen answered every frame of its connection,
@@ -264,62 +265,62 @@ module sdp_tb;
   // and a decision made from the block's own state, so a close later than
   // that means the lane keeps an idle connection.
   localparam int CLOSE_WAIT = 64;
-  int        close_wait[4] = '{default: 0};
-  int        close_wait_max = 0;
-  int        close_checks = 0;
+  int        close_wait[4];
+  int        close_wait_max;
+  int        close_checks;
 
   // OPENING ROTATION CHECK
-  int        starve_init = -1;
-  int        starve_from = 0;
-  bit        starve_open = 0;                      // counting the lanes' attempts
-  int        starve_attempts[4] = '{default: 0};
-  int        starve_tried[4] = '{default: -1};
-  int        starve_resends = 0;
+  int        starve_init;
+  int        starve_from;
+  bit        starve_open;           // counting the lanes' attempts
+  int        starve_attempts[4];
+  int        starve_tried[4];
+  int        starve_resends;
 
   // DEFICIT ROUND ROBIN CHECK
   // Every frame of the checked tags is staged before the lane comes up, so
   // the staged set is known at each dispatch and the lane sends in dispatch
   // order.
-  bit        drr_on = 0;
-  int        drr_quantum = 1024;
-  int        drr_left[64] = '{default: 0};     // full frames still to send
-  int        drr_deficit[64] = '{default: 0};
-  int        drr_earns = 0;
-  int        drr_last = -1;                    // tag of the connection's previous frame
+  bit        drr_on;
+  int        drr_quantum;
+  int        drr_left[64];          // full frames still to send
+  int        drr_deficit[64];
+  int        drr_earns;
+  int        drr_last;              // tag of the connection's previous frame
 
   // THROUGHPUT WINDOW
-  bit        window = 0;
-  int        window_from_packets = -1;
-  int        window_to_packets = -1;
-  int        window_cycles = 0;
-  longint    open_cycles[4] = '{default: 0};
-  longint    payload_dwords[4] = '{default: 0};
-  longint    ideal_cycles[4] = '{default: 0};
-  int        window_frames[4] = '{default: 0};
-  int        window_connections[4] = '{default: 0};
-  longint    head_cycles[4] = '{default: 0};        // connN_opened to the first dword
-  longint    gap_cycles[4] = '{default: 0};         // between frames of one connection
-  longint    tail_cycles[4] = '{default: 0};        // last dword to connN_close
-  int        last_dword_cycle[4] = '{default: 0};
+  bit        window;
+  int        window_from_packets;
+  int        window_to_packets;
+  int        window_cycles;
+  longint    open_cycles[4];
+  longint    payload_dwords[4];
+  longint    ideal_cycles[4];
+  int        window_frames[4];
+  int        window_connections[4];
+  longint    head_cycles[4];        // connN_opened to the first dword
+  longint    gap_cycles[4];         // between frames of one connection
+  longint    tail_cycles[4];        // last dword to connN_close
+  int        last_dword_cycle[4];
 
   // FRAME CYCLES FIGURE
   // Spans run from the first dword of a connection's first frame in the
   // window to the last dword of its last one.
-  longint    span_cycles[4] = '{default: 0};
-  longint    span_payload[4] = '{default: 0};
-  int        span_frames[4] = '{default: 0};
-  int        span_first[4] = '{default: -1};
-  int        span_last[4] = '{default: -1};
-  bit        rx_in_window[4] = '{default: 0};
+  longint    span_cycles[4];
+  longint    span_payload[4];
+  int        span_frames[4];
+  int        span_first[4];
+  int        span_last[4];
+  bit        rx_in_window[4];
   string     last_frame_text[4];
-  int        idle_from[4] = '{default: -1};        // first idle cycle after a frame inside a span
+  int        idle_from[4];          // first idle cycle after a frame inside a span
   string     idle_state[4];
-  int        idle_gaps[4] = '{default: 0};
-  longint    idle_between[4] = '{default: 0};
-  longint    idle_inside[4] = '{default: 0};
-  int        idle_prints = 0;
-  int        idle_inject = 0;                      // one tready low cycle mid-frame on each lane
-  int        idle_injected[4] = '{default: 0};
+  int        idle_gaps[4];
+  longint    idle_between[4];
+  longint    idle_inside[4];
+  int        idle_prints;
+  int        idle_inject;           // one tready low cycle mid-frame on each lane
+  int        idle_injected[4];
 
   // CREDIT RETURN MONITOR
   task automatic credit_tick();
@@ -1074,9 +1075,9 @@ module sdp_tb;
   always @(posedge clk) begin
     cycle++;
     model.cycle = cycle;
-    if (cycle > max_cycles) begin
+    if (cycle > max_cycles && !timed_out) begin
       model.fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
-      finish_run();
+      timed_out = 1;
     end
 
     // reset in mid-traffic, from the reset run
@@ -1123,7 +1124,7 @@ module sdp_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  int next_serial = 1;
+  int next_serial;
 
   typedef struct {
     int        serial;
@@ -1303,11 +1304,18 @@ module sdp_tb;
       $display("note: %0d connection requests on a lane that was down", down_opens);
     $display("run %s: %0d idle connections waited for connN_close, longest %0d cycles (limit %0d)", test,
              close_checks, close_wait_max, CLOSE_WAIT);
-    if (model.errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", model.errors);
+    if (model.errors == 0) begin
+      $display("CASE %s PASS", test);
+      return;
+    end
+    $display("CASE %s FAIL (%0d errors)", test, model.errors);
+    $display("BENCH FAIL");
     $finish;
+
+    // $finish takes effect at the end of the time step, and the case that
+    // called this must print nothing more.
+    forever
+      @(negedge clk);
   endtask
 
   // WORKLOAD
@@ -1983,61 +1991,86 @@ module sdp_tb;
   // answer places that dispatch against the last beat of the next packet.
   // The offsets are swept twice, the second time with the complement of
   // each tag, so every offset meets every tag bit both clear and set.
+  // The filler, a DATA packet of two lines for a tag that is not open, is
+  // dropped after the first frame. It moves the next packet two lines
+  // further on, while the chain's tail stays on the same line.
+  task automatic race_rep(int tag, int initiator, int offset, bit filler, output bit placed);
+    int lane = -1;
+    int start;
+    int now;
+    sdp_packet second;
+    while (!(bm_queue.size() == 0 && !bm_busy && lanes_quiet() && model.live_count() == 0 &&
+             conn_state[0] == C_IDLE && conn_state[1] == C_IDLE && conn_state[2] == C_IDLE &&
+             conn_state[3] == C_IDLE) && cycle < max_cycles)
+      @(negedge clk);
+    bm_queue.push_back(open_stream(tag, initiator, 1040));
+    bm_queue.push_back(next_data(tag));
+    if (filler)
+      bm_queue.push_back(make_data(tag ^ 32, 16'h7E7E, 0, 2 * LINE_BYTES));
+    second = next_data(tag);
+    start = cycle;
+    while (lane < 0 && cycle - start < 5000) begin
+      @(negedge clk);
+      for (int n = 0; n < 4; n++)
+        if (conn_state[n] == C_OPENING && conn_init[n] == initiator && bm_queue.size() == 0 && !bm_busy)
+          lane = n;
+    end
+    if (lane < 0) begin
+      model.fail($sformatf("case not reached: no open to initiator %0d with one frame staged", initiator));
+      show_state();
+      finish_run();
+    end
+
+    // the second packet's only beat is taken at now + 41, connN_opened is
+    // seen at now + 41 - offset
+    now = cycle;
+    second.start_at = now + 40;
+    bm_queue.push_back(second);
+    for (int n = 0; n < 4; n++)
+      if (conn_state[n] == C_OPENING)
+        conn_answer_at[n] = now + 40 - offset;
+    wait_cycles(50);
+    placed = second.sent_cycle == now + 41;
+    for (int n = 0; n < 4; n++)
+      if (conn_state[n] == C_OPENING && conn_answer_at[n] > cycle + 1000)
+        conn_answer_at[n] = cycle;
+  endtask
+
   task automatic run_chain_race();
     int offsets = 0;
+    int tail_tags[6] = '{21, 42, 45, 18, 60, 3};
+    bit placed;
     set_ack(20, 60);
     hold_answers = 1;
     bm_queue.push_back(address_config());
     for (int rep = 0; rep < 62; rep++) begin
-      int offset = rep % 31 - 6;
       int tag = rep < 31 ? rep % 31 : 63 - rep % 31;
-      int initiator = tag % 8;
-      int lane = -1;
-      int start;
-      int now;
-      sdp_packet second;
-      while (!(bm_queue.size() == 0 && !bm_busy && lanes_quiet() && model.live_count() == 0 &&
-               conn_state[0] == C_IDLE && conn_state[1] == C_IDLE && conn_state[2] == C_IDLE &&
-               conn_state[3] == C_IDLE) && cycle < max_cycles)
-        @(negedge clk);
-      bm_queue.push_back(open_stream(tag, initiator, 1040));
-      bm_queue.push_back(next_data(tag));
-      second = next_data(tag);
-      start = cycle;
-      while (lane < 0 && cycle - start < 5000) begin
-        @(negedge clk);
-        for (int n = 0; n < 4; n++)
-          if (conn_state[n] == C_OPENING && conn_init[n] == initiator && bm_queue.size() == 0 && !bm_busy)
-            lane = n;
-      end
-      if (lane < 0) begin
-        model.fail($sformatf("case not reached: no open to initiator %0d with one frame staged", initiator));
-        show_state();
-        finish_run();
+      race_rep(tag, tag % 8, rep % 31 - 6, 0, placed);
+      if (placed)
+        offsets++;
+    end
+
+    // pop of the tail against the append
+    // They meet at offset 9, or at 8 when the dispatch comes a cycle early,
+    // which depends on the lane and the cycle, so the sweep above hits the
+    // race on one lane only. A missed append also goes unseen while the
+    // tail's stale next pointer names the new line, as it does when the
+    // repetition before put the same packet on the same line. Complement
+    // pairs of tags run offsets 7 to 9, the filler on 7 and 9.
+    foreach (tail_tags[i])
+      for (int offset = 7; offset <= 9; offset++) begin
+        race_rep(tail_tags[i], tail_tags[i] % 8, offset, offset != 8, placed);
+        if (placed)
+          offsets++;
       end
 
-      // the second packet's only beat is taken at now + 41, connN_opened is
-      // seen at now + 41 - offset
-      now = cycle;
-      second.start_at = now + 40;
-      bm_queue.push_back(second);
-      for (int n = 0; n < 4; n++)
-        if (conn_state[n] == C_OPENING)
-          conn_answer_at[n] = now + 40 - offset;
-      wait_cycles(50);
-      if (second.sent_cycle == now + 41)
-        offsets++;
-      for (int n = 0; n < 4; n++)
-        if (conn_state[n] == C_OPENING && conn_answer_at[n] > cycle + 1000)
-          conn_answer_at[n] = cycle;
-    end
     hold_answers = 0;
     for (int n = 0; n < 4; n++)
       if (conn_state[n] == C_OPENING)
         conn_answer_at[n] = cycle;
     drain(20000);
-    $display("last beat of the next packet placed from 6 before to 24 after connN_opened: %0d of 62 placed", offsets);
-    if (offsets != 62)
+    $display("last beat of the next packet placed from 6 before to 24 after connN_opened: %0d of 80 placed", offsets);
+    if (offsets != 80)
       model.fail("case not reached: not every offset of the last beat against the dispatch was placed");
   endtask
 
@@ -2129,6 +2162,7 @@ module sdp_tb;
       test_down[n] = 1;
     set_ack(20, 60);
     bm_queue.push_back(address_config());
+    drr_round('{13, 49, 61}, 2, 1024);
     drr_round('{13, 21, 61, 30, 43, 5}, 4, 1024);
     drr_round('{21, 61, 13}, 8, 4096);
     drr_round('{61, 21, 40, 13}, 6, 2048);
@@ -2151,7 +2185,7 @@ module sdp_tb;
     for (int t = 0; t < 8; t++) begin
       tags.push_back(t);
       initiators.push_back(t % 2);
-      lengths.push_back(12288);
+      lengths.push_back(9216);
       limits.push_back(0);
     end
     queue_streams(tags, lengths, initiators, 8, limits);
@@ -2390,6 +2424,101 @@ module sdp_tb;
     drain(40000);
   endtask
 
+  // LANE QUEUE FILL
+  // Under LANE_MAP 0 every lane stalls in a first frame of 1,024 bytes,
+  // which keeps lead_ok high while short frames of its initiator are
+  // dispatched behind it, and the lanes in `fail` then fall, so their queues
+  // move to the partners in `keep`. Every tag is then aborted: the frames
+  // still staged are flushed, and a kept lane, being ok, sends all that its
+  // queue held. Those frames are counted against PORT_CAP: a lane and its
+  // partner hold at most 12 frames together, so a queue never fills more
+  // than 12 of its 16 entries.
+  localparam int PORT_CAP = 12;
+
+  task automatic fill_phase(int keep[2], int fail[2]);
+    int lane_init[4] = '{0, 1, 4, 5};
+    int tags[$];
+    int sent_before[4];
+    int start;
+    bit stalled_all;
+    for (int n = 0; n < 4; n++) begin
+      test_down[n] = 1;
+      hold_lane(n);
+    end
+    wait_cycles(100);
+
+    // a long first frame for each lane
+    for (int n = 0; n < 4; n++) begin
+      int tag = tags.size();
+      bm_queue.push_back(open_stream(tag, lane_init[n], FRAME_BYTES));
+      bm_queue.push_back(next_data(tag));
+      tags.push_back(tag);
+    end
+    wait_staged();
+    for (int n = 0; n < 4; n++)
+      test_down[n] = 0;
+    start = cycle;
+    stalled_all = 0;
+    while (!stalled_all && cycle - start < 5000) begin
+      @(negedge clk);
+      stalled_all = 1;
+      for (int n = 0; n < 4; n++)
+        if (rx_count[n] < HEADER_DWORDS + 4)
+          stalled_all = 0;
+    end
+    if (!stalled_all) begin
+      model.fail("case not reached: not every lane stalled in a first frame");
+      show_state();
+      finish_run();
+    end
+
+    // short frames, more than the caps let through
+    for (int k = 0; k < 9; k++)
+      for (int n = 0; n < 4; n++) begin
+        int tag = tags.size();
+        bm_queue.push_back(open_stream(tag, conn_init[n], 64));
+        bm_queue.push_back(next_data(tag));
+        tags.push_back(tag);
+      end
+    wait_staged();
+    wait_cycles(300);
+
+    // partners fall and their queues move
+    foreach (fail[i])
+      test_down[fail[i]] = 1;
+    wait_cycles(300);
+    foreach (fail[i])
+      release_lane(fail[i]);
+    foreach (tags[i])
+      bm_queue.push_back(make_abort(tags[i]));
+    wait_staged();
+    wait_cycles(300);
+
+    // the fallen lanes come back empty, which clears their cut frames at the link layers
+    for (int n = 0; n < 4; n++)
+      sent_before[n] = frames_on_lane[n];
+    foreach (fail[i])
+      test_down[fail[i]] = 0;
+    foreach (keep[i])
+      release_lane(keep[i]);
+    drain(20000);
+    foreach (keep[i]) begin
+      int held = frames_on_lane[keep[i]] - sent_before[keep[i]];
+      $display("lane %0d held %0d frames, its own and those of lane %0d", keep[i], held, fail[i]);
+      if (held < PORT_CAP)
+        model.fail($sformatf("case not reached: lane %0d held %0d frames, not the %0d that the caps allow",
+                             keep[i], held, PORT_CAP));
+    end
+  endtask
+
+  task automatic run_queue_fill();
+    failover_rule = 1;
+    set_ack(20, 60);
+    bm_queue.push_back(address_config());
+    fill_phase('{0, 2}, '{1, 3});
+    fill_phase('{1, 3}, '{0, 2});
+  endtask
+
   // PORT OF EACH TAG
   // Each port alone, then both under every lane map. The port layer
   // refuses an open to an initiator that the lane's port does not reach.
@@ -2402,7 +2531,7 @@ module sdp_tb;
     bm_queue.push_back(make_config(REG_LANE_MAP, lane_map));
     foreach (initiators[i]) begin
       tags.push_back(first_tag + i);
-      lengths.push_back(1024 * random_range(2, 6) + (i % 3 == 0 ? 16 * random_range(1, 60) : 0));
+      lengths.push_back(1024 * random_range(1, 3) + (i % 3 == 0 ? 16 * random_range(1, 60) : 0));
       limits.push_back(0);
     end
     for (int n = 0; n < 4; n++) begin
@@ -2523,7 +2652,7 @@ module sdp_tb;
     for (int t = 0; t < 5; t++) begin
       tags.push_back(t);
       initiators.push_back(t);
-      lengths.push_back(96 * FRAME_BYTES);
+      lengths.push_back(34 * FRAME_BYTES);
       limits.push_back(0);
     end
     queue_streams(tags, lengths, initiators, 5, limits);
@@ -2682,6 +2811,43 @@ module sdp_tb;
     drain(20000);
   endtask
 
+  // EVENTS HELD BEHIND A FLUSH
+  // A second TAG_ABORT waits in the scheduler while the first one's flush
+  // walks a chain of 32 lines, so the one-beat DATA packets behind it fill
+  // the ingress event queue to its last entry. s_axis_tready falls only once
+  // that queue is full. Every lane is down until the burst is in.
+  task automatic abort_backlog();
+    int burst[$];
+    int stalls;
+    for (int n = 0; n < 4; n++)
+      test_down[n] = 1;
+    wait_cycles(100);
+    bm_queue.push_back(open_stream(12, 0, 8 * FRAME_BYTES));
+    repeat (8)
+      bm_queue.push_back(next_data(12));
+    bm_queue.push_back(open_stream(13, 1, 16));
+    bm_queue.push_back(next_data(13));
+    for (int i = 0; i < 14; i++) begin
+      bm_queue.push_back(open_stream(40 + i, i % 8, 16));
+      burst.push_back(40 + i);
+    end
+    wait_staged();
+    wait_cycles(20);
+
+    stalls = ingress_stalls;
+    bm_queue.push_back(make_abort(12));
+    bm_queue.push_back(make_abort(13));
+    foreach (burst[i])
+      bm_queue.push_back(next_data(burst[i]));
+    wait_staged();
+    $display("%0d cycles of s_axis_tready low behind the flush of tag 12", ingress_stalls - stalls);
+    if (ingress_stalls == stalls)
+      model.fail("case not reached: the DATA packets behind a held TAG_ABORT never filled the ingress event queue");
+    for (int n = 0; n < 4; n++)
+      test_down[n] = 0;
+    drain(20000);
+  endtask
+
   task automatic run_abort_empty();
     int latency;
     int windows = 0;
@@ -2714,6 +2880,7 @@ module sdp_tb;
     $display("crd_tag_done %0d cycles after the last ACK; %0d aborts placed between them", latency, windows);
     if (windows < latency)
       model.fail("case not reached: not every cycle between the last ACK and crd_tag_done held a TAG_ABORT");
+    abort_backlog();
   endtask
 
   // BINDING OF A MOVED TAG
@@ -2765,7 +2932,7 @@ module sdp_tb;
       for (int i = 0; i < 16; i++) begin
         tags.push_back(next_tag);
         initiators.push_back(next_tag % 8);
-        lengths.push_back(5120 + (i % 4 == 1 ? 528 : 0));
+        lengths.push_back(2048 + (i % 4 == 1 ? 528 : 0));
         limits.push_back(0);
         next_tag = (next_tag + 1) % 64;
       end
@@ -2780,227 +2947,306 @@ module sdp_tb;
     blip_moved_binding();
   endtask
 
-  // RUNS
-  bit setup_done = 0;
+  // CASES
+  // Each case has its own process, which runs it when MAIN names it in
+  // case_now. A single process calling every case compiled to one C++
+  // function that took the compiler over twenty minutes.
+  string case_now;
+  bit    case_over;
+  string known_cases[$];
 
-  initial begin
-    wait (setup_done);
-    if (test == "workload") begin
-      run_workload();
-      finish_run();
+  `define BENCH_CASE(NAME, RUN) \
+    initial begin \
+      string name; \
+      name = `"NAME`"; \
+      known_cases.push_back(name); \
+      forever begin \
+        wait (case_now == name); \
+        RUN; \
+        case_now = ""; \
+        case_over = 1; \
+      end \
     end
+
+  `BENCH_CASE(workload, run_workload())
+  `BENCH_CASE(nak, run_nak())
+  `BENCH_CASE(remote_close, run_remote_close())
+  `BENCH_CASE(failover, run_failover())
+  `BENCH_CASE(port_down, run_port_down())
+  `BENCH_CASE(port_abort, run_port_abort())
+  `BENCH_CASE(reject, run_reject())
+  `BENCH_CASE(config, run_config())
+  `BENCH_CASE(reuse, run_reuse())
+  `BENCH_CASE(reset, run_reset())
+  `BENCH_CASE(backpressure, run_backpressure())
+  `BENCH_CASE(chain_race, run_chain_race())
+  `BENCH_CASE(ring_stall, run_ring_stall())
+  `BENCH_CASE(drr, run_drr())
+  `BENCH_CASE(rebind, run_rebind())
+  `BENCH_CASE(pair_cap, run_pair_cap())
+  `BENCH_CASE(export_back, run_export_back(0))
+  `BENCH_CASE(export_split, run_export_back(1))
+  `BENCH_CASE(ports, run_ports())
+  `BENCH_CASE(starve, run_starve())
+  `BENCH_CASE(abort_empty, run_abort_empty())
+  `BENCH_CASE(lane_blip, run_lane_blip())
+  `BENCH_CASE(queue_fill, run_queue_fill())
+  `undef BENCH_CASE
+
+  // WATCHDOG
+  // Stops the run from its own process, after the cycle loop has printed
+  // what it found at that edge.
+  initial begin
+    wait (timed_out);
+    finish_run();
   end
 
-  initial begin
-    wait (setup_done);
-    if (test == "nak") begin
-      run_nak();
-      finish_run();
-    end
-  end
+  // BENCH STATE
+  // Every variable of the bench takes its value at power-on, and the model
+  // is built again with the plusarg settings.
+  task automatic restore_bench(string name);
+    int seed = 1;
 
-  initial begin
-    wait (setup_done);
-    if (test == "remote_close") begin
-      run_remote_close();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "failover") begin
-      run_failover();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "port_down") begin
-      run_port_down();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "port_abort") begin
-      run_port_abort();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "reject") begin
-      run_reject();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "config") begin
-      run_config();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "reuse") begin
-      run_reuse();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "reset") begin
-      run_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "backpressure") begin
-      run_backpressure();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "chain_race") begin
-      run_chain_race();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "ring_stall") begin
-      run_ring_stall();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "drr") begin
-      run_drr();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "rebind") begin
-      run_rebind();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "pair_cap") begin
-      run_pair_cap();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "export_back") begin
-      run_export_back(0);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "export_split") begin
-      run_export_back(1);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "ports") begin
-      run_ports();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "starve") begin
-      run_starve();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "abort_empty") begin
-      run_abort_empty();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test == "lane_blip") begin
-      run_lane_blip();
-      finish_run();
-    end
-  end
-
-  // MAIN
-  initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test));
+    // run settings
+    test = name;
+    trace = $test$plusargs("trace");
+    num_banks = 12;
+    max_cycles = 200000;
+    cycle = 0;
+    timed_out = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("num_banks=%d", num_banks));
-    void'($value$plusargs("idle_inject=%d", idle_inject));
-    trace = $test$plusargs("trace");
     random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     model = new(num_banks);
     model.port_rule = $test$plusargs("port_rule");
-    for (int n = 0; n < 4; n++) begin
-      tready_percent[n] = 100;
-      ack_min[n] = 20;
-      ack_max[n] = 100;
-      follow_reset[n] = 1;
-      retrain[n] = 24 + 8 * n;
-      expect_dest[n] = -1;
-      last_reject_cycle[n] = -100000;
-      last_reject_dest[n] = -1;
-      conn_end_cycle[n] = -100;
-    end
-    foreach (reopen_done_cycle[t])
-      reopen_done_cycle[t] = -1;
-    for (int i = 0; i < 8; i++)
-      reach[i] = i < 4 ? 2'b01 : 2'b10;
-    $display("run %s: NUM_BANKS %0d, clock %0.3f ns", test, num_banks, period_ns);
 
-    // power-on reset
+    // block inputs
     rst_n = 1'b0;
-    repeat (10) @(negedge clk);
-    rst_n = 1'b1;
+    s_tdata = '0;
+    s_tkeep = '0;
+    s_tuser = '0;
+    s_tlast = 1'b0;
+    s_tvalid = 1'b0;
+    lane_tready = '0;
+    lane_ack = '0;
+    lane_nak = '0;
+    lane_up = '0;
+    conn_opened = '0;
+    conn_rejected = '0;
+    conn_closed = '0;
 
-    setup_done = 1;
-    if (!(test inside {"workload", "nak", "remote_close", "failover", "port_down", "port_abort", "reject",
-                       "config", "reuse", "reset", "backpressure", "chain_race", "ring_stall", "drr",
-                       "rebind", "pair_cap", "export_back", "export_split", "ports", "starve", "abort_empty",
-                       "lane_blip"})) begin
-      model.fail($sformatf("unknown test %s", test));
+    // buffer manager
+    bm_queue.delete();
+    bm_packet = null;
+    bm_busy = 0;
+    foreach (reopen[t])
+      reopen[t] = null;
+    reopen_done_cycle = '{default: -1};
+    bm_beat = 0;
+    bm_credits = 0;
+    bm_started = 0;
+    bm_idle = 0;
+    bm_gap_percent = 0;
+    bm_data_sent = 0;
+    bm_packets_sent = 0;
+    glue_hits = 0;
+    glue_misses = 0;
+    reopen_hits = 0;
+    reopen_misses = 0;
+    ingress_stalls = 0;
+    crd_init_cycle = -1;
+    first_beat_cycle = -1;
+    next_serial = 1;
+    foreach (streams[t])
+      streams[t] = '{default: 0};
+
+    // reset
+    reset_low = 0;
+    since_release = -1;
+    crd_init_seen = 0;
+    tready_due = 0;
+    reset_armed = 0;
+    reset_hold = 0;
+    reset_taken = 0;
+    resets = 0;
+    reset_hit_partial_frame = 0;
+    reset_hit_partial_packet = 0;
+
+    // link layers
+    tready_percent = '{default: 100};
+    ack_min = '{default: 20};
+    ack_max = '{default: 100};
+    nak_percent = 0;
+    nak_armed = '{default: 0};
+    last_due = '{default: 0};
+    link_up = '{default: 0};
+    test_down = '{default: 0};
+    follow_reset = '{default: 1};
+    retrain = '{24, 32, 40, 48};
+    retrain_left = '{default: 0};
+    down_cycle = '{default: 0};
+    seen_low = '{default: 0};
+    usable = '{default: 0};
+    rx_buffer = '{default: '{default: 0}};
+    rx_count = '{default: 0};
+    rx_start = '{default: 0};
+    rx_init = '{default: 0};
+    rx_lost = '{default: 0};
+    rx_reported = '{default: 0};
+    rx_too_long = '{default: 0};
+    presented = '{default: 0};
+    rx_port = '{default: 0};
+    stalled = '{default: 0};
+    stalled_data = '{default: 0};
+    stalled_last = '{default: 0};
+    frames_on_lane = '{default: 0};
+    acks_sent = '{default: 0};
+    naks_sent = '{default: 0};
+    naks_with_four = 0;
+    stall_at = '{default: -1};
+    stall_length = '{default: 0};
+    stall_left = '{default: 0};
+
+    // port layer
+    conn_state = '{default: C_IDLE};
+    foreach (reach[i])
+      reach[i] = i < 4 ? 2'b01 : 2'b10;
+    wrong_port_opens = 0;
+    conn_init = '{default: 0};
+    conn_answer_at = '{default: 0};
+    conn_reject_next = '{default: 0};
+    conn_frames = '{default: 0};
+    conn_bytes = '{default: 0};
+    conn_opened_cycle = '{default: 0};
+    conn_end_cycle = '{default: -100};
+    conn_end_remote = '{default: 0};
+    last_reject_cycle = '{default: -100000};
+    last_reject_dest = '{default: -1};
+    expect_dest = '{default: -1};
+    remote_close_req = '{default: 0};
+    remote_cut = '{default: 0};
+    answer_delay_max = 0;
+    hold_answers = 0;
+    reject_left = '{default: 0};
+    opens = 0;
+    rejects = 0;
+    closes = 0;
+    remote_closes = 0;
+    remote_close_poisoned = 0;
+    empty_connections = 0;
+    down_opens = 0;
+    open_other_after_reject = 0;
+    open_same_after_reject = 0;
+    reject_rule = 0;
+    empty_rule = 0;
+    failover_rule = 0;
+    burst_from = -1;
+    burst_until = -1;
+    burst_connections = 0;
+    moved_frames = 0;
+    parked_frames = 0;
+    opens_on_lane = '{default: 0};
+    tag_pulses = '{default: 0};
+    tag_pulse_lines = '{default: 0};
+    tag_done_at = '{default: -1};
+    ack_taken_at = '{default: -1};
+
+    // close check
+    close_wait = '{default: 0};
+    close_wait_max = 0;
+    close_checks = 0;
+
+    // opening rotation check
+    starve_init = -1;
+    starve_from = 0;
+    starve_open = 0;
+    starve_attempts = '{default: 0};
+    starve_tried = '{default: -1};
+    starve_resends = 0;
+
+    // deficit round robin check
+    drr_on = 0;
+    drr_quantum = 1024;
+    drr_left = '{default: 0};
+    drr_deficit = '{default: 0};
+    drr_earns = 0;
+    drr_last = -1;
+
+    // throughput window
+    window = 0;
+    window_from_packets = -1;
+    window_to_packets = -1;
+    window_cycles = 0;
+    open_cycles = '{default: 0};
+    payload_dwords = '{default: 0};
+    ideal_cycles = '{default: 0};
+    window_frames = '{default: 0};
+    window_connections = '{default: 0};
+    head_cycles = '{default: 0};
+    gap_cycles = '{default: 0};
+    tail_cycles = '{default: 0};
+    last_dword_cycle = '{default: 0};
+
+    // frame cycles figure
+    span_cycles = '{default: 0};
+    span_payload = '{default: 0};
+    span_frames = '{default: 0};
+    span_first = '{default: -1};
+    span_last = '{default: -1};
+    rx_in_window = '{default: 0};
+    foreach (last_frame_text[n]) begin
+      last_frame_text[n] = "";
+      idle_state[n] = "";
+    end
+    idle_from = '{default: -1};
+    idle_gaps = '{default: 0};
+    idle_between = '{default: 0};
+    idle_inside = '{default: 0};
+    idle_prints = 0;
+    idle_inject = 0;
+    void'($value$plusargs("idle_inject=%d", idle_inject));
+    idle_injected = '{default: 0};
+  endtask
+
+  // MAIN
+  // +test takes a list of cases separated by commas, run in that order.
+  initial begin
+    string list;
+    string cases[$];
+    int from;
+    bit known;
+    list = "workload";
+    from = 0;
+    void'($value$plusargs("test=%s", list));
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        cases.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    foreach (cases[c]) begin
+      restore_bench(cases[c]);
+      $display("run %s: NUM_BANKS %0d, clock %0.3f ns", test, num_banks, period_ns);
+
+      // power-on reset
+      repeat (10) @(negedge clk);
+      rst_n = 1'b1;
+
+      known = 0;
+      foreach (known_cases[k])
+        if (known_cases[k] == test)
+          known = 1;
+      if (!known) begin
+        model.fail($sformatf("unknown test '%s'", test));
+        finish_run();
+      end
+      case_over = 0;
+      case_now = test;
+      wait (case_over);
       finish_run();
     end
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

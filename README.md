@@ -80,7 +80,7 @@ bank   issue>in   in>SRAM  SRAM>out  out>xbar  xbar>sel    sel>fb  cycles     wo
 ```
 
 Closed: the RTL with the review cases S1 to S6 and U1, the top-level bench
-(12 runs) and the directed bench (10 runs), the unit, bank latency and
+(then 12 runs, with a directed bench of 10 more), the unit, bank latency and
 four-state benches, the protocol models, scan shift through all eight
 chains of the routed netlist, equivalence, the floorplan, power grid and
 clock tree, routing and its check, GDS, timing in both modes at every
@@ -91,13 +91,17 @@ full timing). `make signoff` now runs those two as well.
 
 Open: the power and IR checks (the locked macro power), a whole run with
 the latest testbench, and a release run, which cannot pass while power and
-IR are open. The release bar also counts the mutants caught by the
-top-level bench's own twelve runs alone, which catch 73.3%. The landing
-checks (`make test`) passed 14 of 14 in a fresh clone of commit b9a1daa in
-21 minutes. Noticed and left: four mutants still survive (a skid register's
-reset value, the append-and-pop race on tags with bit 2 set, the rotating
-pick in the whole run's draw, one lane queue entry's clock gate), and three
-scheduler registers carry a flag that only an assertion reads.
+IR are open. The release bar also counts the mutants caught by the runs of
+`design.json` alone. Those caught 73.3% while the directed cases ran as a
+second bench. With every case now in the twelve runs, they catch 26 of 30
+and 16 of 20 on the same draw. The twelve runs take about 48 s together on
+a quiet machine, over the 40 s that the sign-off aims at (starve alone
+takes 11 s). The landing checks (`make test`) passed 14 of 14 in a fresh
+clone of commit b9a1daa in 21 minutes. Noticed and left: four mutants still
+survive (a skid register's reset value, the append-and-pop race on tags
+with bit 2 set, the rotating pick in the whole run's draw, one lane queue
+entry's clock gate), and three scheduler registers carry a flag that only
+an assertion reads.
 
 ## Building and testing
 
@@ -112,11 +116,18 @@ runs each step.
 | `make test` | the checks of every landing (CI runs `.ci/run`, which calls it) |
 | `make synth`, `make place`, `make placed` | synthesis, floorplan and placement, placed views and reports |
 | `make finish routed` | the flow to GDS and the routed DEF |
-| `make units`, `make bench`, `make bench-directed`, `make bench-figure` | unit benches, the top-level bench, the directed runs, the throughput figure against its limit |
+| `make units`, `make bench`, `make bench-directed`, `make bench-figure` | unit benches, the top-level bench, its runs other than the workload's, the throughput figure against its limit |
 | `make bank-latency`, `make xcheck`, `make bank-report` | the bank latency bench, the four-state check, the per-bank routed report |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make handoff`, `make pin-order-check` | the views for the chip team from the routed layout, and the east and west pin orders against it |
+
+The top-level testbench takes its cases from `+test=`, a list separated by
+commas. The cases of a list run one after another in one simulation, each
+from a reset of the block and a fresh bench and model, and the run passes
+only if every case does. The bench entry of `design.json` groups the 23
+cases into the twelve runs that the sign-off allows, and `make bench` runs
+exactly those.
 
 Build results go to `build/`, which may be a link to a cache folder. The
 flow runs at six threads (`THREADS`), the count at which its results repeat.
