@@ -243,3 +243,43 @@ The workload at other bank counts is in bank-sweep.rst.
      - 
      - 
      - signoff-final.rst
+   * - power-final
+     - 8354237, layout of signoff-final, corrected limits
+     - sign-off power and ir only (both pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power-ir.rst
+   * - power-record
+     - 8354237, as power-final, with --record
+     - sign-off power and ir only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power-ir.rst
+   * - prerel
+     - 46e8ea9
+     - sign-off design, bench, coverage, mutants (pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-fold.rst
+   * - release-1
+     - 46e8ea9, project checkout, empty build folder, six threads
+     - GDS, whole sign-off under the release bars (PASS)
+     - +6.0 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 26 edges (adjusted capacity)
+     - 0
+     - 17,899
+     - release-1.rst
