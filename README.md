@@ -7,57 +7,48 @@ deficit round robin over the connections of two x2 wide ports, and sends SSP
 DATA frames with ACK/NAK replay and lane failover on four 32-bit lane ports.
 It is one flat ASAP7 block at 1.125 GHz with 21 SRAM macros.
 
-![routed layout, run signoff-final](doc/images/layout.png)
+![routed layout, runs signoff-final and release-1](doc/images/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
 `doc/design_review.rst`, the release note in `doc/release.rst` and the
 runs in `runs/`. The picture is the routed layout of run signoff-final
 (`make routed-image`, scaled to 560 pixels), with the supply straps hidden.
+Run release-1 produced the same routed DEF, byte for byte.
 
 ## Status
 
-**The block is not signed off.** The whole sign-off of commit 8354237, run by
-`make signoff` in a clean checkout (run signoff-final), passed 24 checks and
-ended in SIGNOFF FAIL on the mutation check, with power and IR drop open:
+**The block is signed off: release 1.0, commit 46e8ea9 (tag `v1.0`).**
+Run release-1, `make signoff SIGNOFF_RELEASE=1` in this checkout from an
+empty build folder, ended in SIGNOFF PASS under the release bars, with 29
+checks passed, five not applicable and nothing open, and every project
+check passed (run record Release run, in `runs/`). Later commits change the documents and
+run records only.
 
-- **Mutants:** 23 of 30 caught in the `all` draw (76.7%, limit 85%). The
-  testbench has since gained checks for the survivors, and the function
-  sign-off of commit b9a1daa catches 26 of 30 (86.7%). No whole run has
-  been made with that testbench; the RTL and layout are unchanged.
-- **Power and IR drop:** cannot run. The locked limits give two macros a
-  power of 0.0 mW, and the sign-off command refuses any macro power that is
-  not above zero. With those two entries left out of a scratch copy of the
-  limits, which adds the same power, the same layout reads the drop given in
-  the table.
-
-Figures below are from run signoff-final (commit 8354237) unless a row
-names another run.
+Figures below are from run release-1 (commit 46e8ea9).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps | 889 ps met | +6.0 ps func, +556 ps shift | signoff-final | met |
-| hold at FF, 8 ps | met | +6.7 ps, both modes | signoff-final | met |
-| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | signoff-final | met |
-| west ports | 400 ps in and out | within budget | signoff-final | met |
-| east ports | 578 ps in and out | within budget, port register skew 25.6 ps (bound 30) | signoff-final | met |
-| outline | square, 52% at the start, fixed at RTL freeze | 231.93 um die, 53,792 um2 (goal 53,600 to 53,800), 52.5% at the start, 56.2% routed | signoff-final | met |
-| layers | signals M1 to M7, M8/M9 power | signals M2 to M7, grid to M9 | signoff-final | met |
-| static IR drop | 3% per rail | 0.80% VDD, 0.84% VSS (with the locked limits the check cannot run) | ir-final, on the layout of signoff-final | met; sign-off open |
-| SLVT share | 25% of cells at most | 2.3% of routed cells | signoff-final | met |
-| bank read latency | 6 cycles, equal for all banks | 6 for all 12 banks (bench at 10, 12, 14 banks; routed report, worst hop +180 ps) | signoff-final | met |
-| ingress | one beat a cycle | 0 stalls | workload run, signoff-final | met |
-| lanes | 1,024-byte frame in 262 cycles | frame_cycles 262 (also at 10 and 14 banks) | workload run, signoff-final | met |
-| cells | about 50,000 | 89,449 synthesized, 104,020 placed | signoff-final | over the estimate |
-| DRC, LVS | clean | DRC 0 beyond the kit's stock markers; LVS passes (pins traced) | signoff-final | met |
-| router check | clean | 0 violations | signoff-final | met |
-| crossings | reset reaches only its synchroniser | pass | signoff-final | met |
-| coverage | 90% lines and branches | 99.3% and 98.0% | signoff-final | met |
-| mutants | 85% and 70% | 26 of 30 (86.7%) and 16 of 20 (80%); the whole run had 23 of 30 | function sign-off of commit b9a1daa (landing checks) | met |
-
-Open items are listed with their cause in `signoff/pending`. The setup
-margin is thin: the worst path runs from `lane2_tready` to the enables of
-its builder's output registers.
+| clock, setup at SS, 5% OCV, 27 ps | 889 ps met | +6.0 ps func, +556 ps shift | release-1 | met |
+| hold at FF, 8 ps | met | +6.7 ps, both modes | release-1 | met |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | release-1 | met |
+| west ports | 400 ps in and out | within budget | release-1 | met |
+| east ports | 578 ps in and out | within budget, port register skew 25.6 ps (plan 30, sign-off 44.5) | release-1 | met |
+| outline | square, 52% at the start, fixed at RTL freeze | 231.93 um die, 53,792 um2 (goal 53,600 to 53,800), 56.2% routed | release-1 | met |
+| layers | signals M1 to M7, M8/M9 power | signals M2 to M7, grid to M9 | release-1 | met |
+| macro power | 4 mW a bank, 3 a frame buffer, 2 the context macro | 4.00 to 4.06, 3.17 to 3.20, 6.19 mW; 103.0 mW in all at TT | release-1 | met |
+| static IR drop | 3% per rail | 0.80% VDD, 0.84% VSS | release-1 | met |
+| SLVT share | 25% of cells at most | 2.3% of routed cells | release-1 | met |
+| bank read latency | 6 cycles, equal for all banks | 6 for all 12 banks (bench at 10, 12, 14 banks; routed report, worst hop +180 ps) | release-1 | met |
+| ingress | one beat a cycle | 0 stalls | workload run, release-1 | met |
+| lanes | 1,024-byte frame in 262 cycles | frame_cycles 262 | workload run, release-1 | met |
+| cells | about 50,000 | 89,449 synthesized, 104,020 placed | release-1 | over the estimate (limit 100,000) |
+| DRC, LVS | clean | DRC 0 beyond the kit's stock markers; LVS passes (pins traced) | release-1 | met |
+| router check | clean | 0 violations | release-1 | met |
+| crossings | reset reaches only its synchroniser | pass | release-1 | met |
+| coverage | 90% lines and branches | 99.6% and 98.7% | release-1 | met |
+| mutants | 85% and 70%, design's bench alone | 28 of 30 (93.3%) and 17 of 20 (85%) | release-1 | met |
+| bench time | under 40 s for all runs | 41.7 s one after another on an idle machine; 66.7 s by the sign-off's count | make bench at 46e8ea9; release-1 | missed |
 
 Per-bank read path on the routed layout at SS (slack in ps, from `make
 bank-report`; the two SRAM columns rest on typical-only macro models and are
@@ -79,29 +70,32 @@ bank   issue>in   in>SRAM  SRAM>out  out>xbar  xbar>sel    sel>fb  cycles     wo
 11        626.4     540.4     571.0     697.5     274.0     545.8       6     274.0
 ```
 
-Closed: the RTL with the review cases S1 to S6 and U1, the top-level bench
-(then 12 runs, with a directed bench of 10 more), the unit, bank latency and
-four-state benches, the protocol models, scan shift through all eight
-chains of the routed netlist, equivalence, the floorplan, power grid and
-clock tree, routing and its check, GDS, timing in both modes at every
-corner, the throughput figure, the hand-off views and the pin orders
-(`make handoff` and `make pin-order-check` passed on the layout of
-signoff-final; every arc of the SS, TT and FF models lies within 0.43 ps of
-full timing). `make signoff` now runs those two as well.
+Closed: the RTL with the review cases S1 to S6 and U1; the top-level
+testbench, which carries all 23 cases in the twelve runs that the sign-off
+counts; the unit, bank latency and four-state benches; the protocol models;
+scan shift through all eight chains of the routed netlist; equivalence; the
+floorplan, power grid and clock tree; routing and its check; GDS; timing in
+both modes at every corner; power and IR drop with the corrected macro
+power; the throughput figure; the hand-off views and the pin orders (every
+arc of the SS, TT and FF models lies within 0.43 ps of full timing).
+`signoff/pending` is empty.
 
-Open: the power and IR checks (the locked macro power), a whole run with
-the latest testbench, and a release run, which cannot pass while power and
-IR are open. The release bar also counts the mutants caught by the runs of
-`design.json` alone. Those caught 73.3% while the directed cases ran as a
-second bench. With every case now in the twelve runs, they catch 26 of 30
-and 16 of 20 on the same draw. The twelve runs take about 48 s together on
-a quiet machine, over the 40 s that the sign-off aims at (starve alone
-takes 11 s). The landing checks (`make test`) passed 14 of 14 in a fresh
-clone of commit b9a1daa in 21 minutes. Noticed and left: four mutants still
-survive (a skid register's reset value, the append-and-pop race on tags
-with bit 2 set, the rotating pick in the whole run's draw, one lane queue
-entry's clock gate), and three scheduler registers carry a flag that only
-an assertion reads.
+Open: the twelve bench runs take 41.7 s together on an idle machine, over
+the 40 s aimed at; the cases add up to about 415 us of simulated time, and
+a further cut would shorten their sweeps (run record One testbench for
+every case).
+
+Noticed and left:
+
+- Two mutants in the `all` draw cannot show at any output: a skid
+  register's reset value, cleared in the first cycle after reset, and the
+  clock gate of lane queue entry 13, which is never loaded. Three control
+  mutants survive too (run record One testbench for every case).
+- The dispatch caps hold a lane pair to 12 frames, so entries 12 to 15 of
+  every 16-entry lane queue are never used.
+- Three scheduler registers carry a flag that only an assertion reads.
+- The setup margin is thin (+6.0 ps), from `lane2_tready` to the enables
+  of its builder's output registers.
 
 ## Building and testing
 
@@ -119,7 +113,7 @@ runs each step.
 | `make units`, `make bench`, `make bench-directed`, `make bench-figure` | unit benches, the top-level bench, its runs other than the workload's, the throughput figure against its limit |
 | `make bank-latency`, `make xcheck`, `make bank-report` | the bank latency bench, the four-state check, the per-bank routed report |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make handoff`, `make pin-order-check` | the views for the chip team from the routed layout, and the east and west pin orders against it |
 
 The top-level testbench takes its cases from `+test=`, a list separated by
