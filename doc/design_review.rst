@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan review worked concrete cases through the architecture and found
-R1 to R12 and N1. A second review found S1 to S6. Every fault below is
+R1 to R12 and N1. A second review found S1 to S6. For release 1.1 a review
+of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4. Every fault below is
 fixed in the plan or the RTL, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
@@ -257,3 +258,51 @@ each case; their results are in the README and in runs/.
        scheduler has committed to the lane and not yet handed over.
      - +test=lane_blip; lane blip cases, on each lane of a pair, in the
        frame builder unit testbench (both fail on the previous builder)
+   * - Q1
+     - The ring puts a 12:1 multiplexer on the head, send and fill reads.
+       In release 1.0 the head entry's payload length reached ``waiting``
+       with +76.5 ps at SS and the send position's reads reached the ring's
+       ``filled`` count with +48.9 ps, so the added levels could fail the
+       889 ps clock. The plan had named the abort step as the longest new
+       path.
+     - Medium
+     - The selects come straight from registered 4-bit pointers, with no
+       adder in front of the multiplexers, and the tail's append decode
+       works from the head and ``count`` registers. No registered head copy
+       or one-hot pointer was needed: at SS the worst queue endpoints keep
+       +56.3 ps (``waiting``), +65.5 ps (ring ``filled``), +71.6 ps
+       (``started``) and +97.8 ps (``count``).
+     - Sign-off timing of run layout-1 against run release-1 (run record
+       Release 1.1)
+   * - Q2
+     - A rewind marks CHANGING DATA POINTER by comparing the tags of head to
+       head + 3, through adders and three tag multiplexers, and the send
+       read took the mark of the same cycle, adding about 12 levels on the
+       way to the serializer's cdp register.
+     - Medium
+     - The serializer reads cdp from the registered flag alone, since no
+       frame starts in a rewind cycle (assertion ``!(start && rewind)`` in
+       the queue). The abort pass, which can write the head back in a
+       rewind cycle, still takes the mark with it.
+     - Case nak_wrap of the lane queue unit testbench: head at entry 10,
+       four sent frames of tags A, B, A, C in entries 10, 11, 0 and 1, marks
+       on 10, 11 and 1 only; lockstep with the release 1.0 queue
+   * - Q3
+     - The plan sent the pointers to "the new head if an ACK pops" at a
+       rewind. An ACK never meets a rewind, but an abort step does: the
+       pass goes on when the lane is ok again, and a second failure rewinds
+       while a step pops. Pointers left on the old head would start a stale
+       or dropped frame after reconnecting.
+     - High
+     - At a rewind both pointers go to the head after this cycle's pop,
+       whatever popped, and an assertion checks in every cycle that each
+       pointer equals the head plus its count.
+     - Case abort_rewind of the lane queue unit testbench
+   * - Q4
+     - In an abort pass over a full queue the tail and the head are the
+       same entry: the pop clears the entry's flags and the write-back sets
+       them. If the clear won, a frame marked by the rewind would be resent
+       without CHANGING DATA POINTER.
+     - High
+     - The written entry's flags win over the clear of the pop.
+     - Case full_rotate of the lane queue unit testbench

@@ -53,7 +53,7 @@ widths of the counters are plan estimates:
 ============================ ====================== ============
 array                        size                   flops
 ============================ ====================== ============
-lane queues                  4 x 16 x 113 bits      about 7,200
+lane queues                  4 x 12 x 113 bits      about 5,400
 SSP TAG and transfer tag     64 x 32                2,048
 deficit counters             64 x 18                1,152
 chain heads and tails        64 x 2 x 7             896
@@ -173,7 +173,7 @@ lines plus held lines equal 8N in every cycle.
 Frame builder
 -------------
 
-Each builder keeps a single lane queue of 16 entries (``LQ_DEPTH``) in send
+Each builder keeps a single lane queue of 12 entries (``LQ_DEPTH``) in send
 order. It holds the frames sent and not yet answered, the frame being sent,
 and the frames waiting to be sent. Three positions mark the oldest
 unanswered frame, the send position and the tail. The scheduler appends at
@@ -211,6 +211,103 @@ queue, oldest first, to the partner, and the tags bound to it follow. If
 both lanes of a port are down, the queues stay parked in order and move to
 the first lane of the port that comes up. TAG_ABORT drops a tag's frames
 only from a queue whose lane is not ok, and returns their lines.
+
+Lane queue
+~~~~~~~~~~
+
+Release 1.0 built the lane queue as a 16-entry shift register, with entry 0
+at the head and every pop moving every entry. Each of its bits then carried
+the select of shift, append and import, and entries 12 to 15 were never
+loaded. Release 1.1 keeps the queue's function at its ports and stores the
+entries in place.
+
+The depth follows from the caps. ``lq_count`` counts the queue and its
+dispatch register. The scheduler commits to a lane only while the lane's
+count with its committed frames is below ``LQ_CAP`` and the pair's is below
+``PORT_CAP``, and a failover moves frames between the two lanes of a pair in
+the same cycle, export on one side and import on the other. A lane therefore
+never holds more than ``PORT_CAP`` = 12 frames, and ``LQ_DEPTH`` is 12.
+``disp_ready`` and ``imp_ready`` both need ``lq_count`` below 12, so the
+storage is safe by construction. At 12 they fall, where the 16-entry queue
+still showed ready, but in those cycles the pair is full and neither
+``disp_valid`` nor the partner's ``exp_valid`` can be high, so nothing at the
+block's pins changes.
+
+The queue is a ring of 12 entries. Three pointers are 4-bit registers that
+count modulo 12, and the tail follows from the head and ``count``:
+
+============  ==================================================  ===================
+pointer       entry                                               moves
+============  ==================================================  ===================
+head          oldest frame, the next to be acknowledged,          +1 at each pop
+              exported or passed by the abort
+send          next frame to start, head + ``sent``                +1 at a start,
+                                                                  +1 at a pop other
+                                                                  than an ACK, to
+                                                                  head at a rewind
+fill          next frame to fill, head + ``fill_pos``             +1 at a fill take,
+                                                                  +1 at a pop other
+                                                                  than an ACK, to
+                                                                  head at a rewind
+tail          first free entry, head + ``count``                  not a register
+============  ==================================================  ===================
+
+The counts ``count``, ``sent`` and ``fill_pos`` stay as in release 1.0, and
+the scheduler and builder read only them. Reset clears the counts and puts
+every pointer on entry 0. The send and fill pointers are
+kept as registers beside the counts, so that the read selects come straight
+from flops and no adder stands in front of the 12:1 multiplexers. An
+assertion checks in every cycle that each pointer equals head plus its
+count, modulo 12.
+
+- **Append.** A dispatch, an import or the abort pass writes the tail entry,
+  whose clock gate opens only for that write. The data input of every entry
+  is the one append bus, so an entry bit needs no select of its own. The
+  cdp, drop and lead flags of the entry are set in the same cycle.
+- **Send.** The serializer reads the frame at the send pointer. A start moves
+  it by one. Up to four frames are sent and unanswered.
+- **Fill.** The fill engine reads the lines and length of the frame at the
+  fill pointer. A fill take moves it by one.
+- **Retire on ACK.** An ACK pops the head into the retire queue. Head moves,
+  ``sent`` and ``fill_pos`` fall by one, and the send and fill pointers stay
+  where they are, since they name the same frames.
+- **Rewind after a NAK.** ``sent`` and ``fill_pos`` return to 0 and both
+  pointers to the head after this cycle's pop, whatever popped. An abort
+  step can pop in the same cycle as a rewind, since the pass goes on when
+  the lane is ok again and the lane can fail once more. The first frame of
+  each tag among the ``sent`` frames from the head gets its cdp mark, found
+  by comparing the tags of head to head + 3. The serializer reads cdp from
+  the registered flag alone, because no frame starts in a rewind cycle. The
+  abort pass, which can write the head back in that cycle, takes the mark
+  with it.
+- **Abort pass.** With its lane not ok, the queue drops the frames of an
+  aborted tag. A tag match on a valid entry sets its drop flag. The pass
+  pops every entry once, in order from the head. A marked entry goes to the
+  retire queue, and any other is written back at the tail, so the queue
+  keeps its order. With 12 entries the tail and the head name the same entry
+  in that cycle. The write lands after the read, and the written entry's
+  flags win over the clear of the pop.
+- **Failover.** Exports pop from the head, oldest first, only when ``sent``
+  and ``fill_pos`` are 0 after the rewind, so the send and fill pointers
+  follow the head. The partner appends each frame at its own tail in the
+  same cycle.
+
+An entry is valid when its distance from the head, modulo 12, is below
+``count``, and a full queue makes every entry valid. Only valid entries can
+take a drop mark. The flags of an entry are cleared when it is popped, and
+an assertion checks that no invalid entry carries one. Outputs that a valid
+bit qualifies (``send_*`` with ``send_valid``, ``cand_*`` with
+``cand_valid``, ``exp_desc`` with ``exp_valid``) read whatever the entry
+holds when that bit is low, as in release 1.0, and no reader takes them
+then.
+
+Timing. The head, send and fill reads are 12:1 multiplexers from registered
+selects, about 150 to 200 ps at SS with the fanout of their selects. The
+paths that lose most against the shift queue are the head's payload length
+into ``waiting`` and the send position's reads into the ring's ``filled``
+count, which had 76 and 49 ps to spare in release 1.0. The cdp mark of a
+rewind cycle stays off the send read (see above), and the tail's append
+decode works from registers, which shortens the import into the partner.
 
 Reset
 -----

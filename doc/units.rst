@@ -96,7 +96,7 @@ Scheduler and frame builders (one set per lane)
 signal         dir   meaning
 =============  ====  ==============================================================
 lane_ok        fb    ``laneN_up`` registered, low after reset until it was seen low once, and low from a failure until the lane's move to the partner has ended (see below)
-lq_count       fb    frames in the lane queue, 0 to 16
+lq_count       fb    frames in the lane queue, 0 to 12
 lq_wait_valid  fb    the queue holds a frame not yet sent, at the send position
 lq_wait_init   fb    its initiator
 lq_done        fb    no frame is being sent or waits for a response, and no frame of ``conn_init`` waits to be sent
