@@ -65,6 +65,7 @@ module sdp_fb_queue
   logic [DESC_BITS-1:1] store [LQ_DEPTH];
   logic [5:0]           tag_of [LQ_DEPTH];
   frame_desc_t          entry [LQ_DEPTH];
+  logic [LQ_DEPTH-1:0]  valid;
   logic [LQ_DEPTH-1:0]  cdp_flag;
   logic [LQ_DEPTH-1:0]  drop_flag;
   logic [LQ_DEPTH-1:0]  cdp_mark;
@@ -73,9 +74,14 @@ module sdp_fb_queue
   logic [LQ_DEPTH-1:0]  drop_now;
   logic [LQ_DEPTH-1:0]  lead_flag;
 
-  logic [4:0]  count;
+  logic [3:0]  count;
   logic [2:0]  sent_q;
-  logic [4:0]  fill_pos;
+  logic [3:0]  fill_pos;
+  logic [3:0]  head_ptr;
+  logic [3:0]  send_ptr;
+  logic [3:0]  fill_ptr;
+  logic [3:0]  tail_count;       // count, or 0 when the queue is full
+  logic [LQ_DEPTH-1:0] at_tail;
 
   logic        disp_held;
   logic        disp_drop;
@@ -85,7 +91,7 @@ module sdp_fb_queue
 
   logic        abort_q;
   logic [5:0]  abort_tag_q;
-  logic [4:0]  abort_left;
+  logic [3:0]  abort_left;
   logic        abort_run;
   logic        abort_start;
   logic        abort_step;
@@ -94,37 +100,66 @@ module sdp_fb_queue
   logic        head_drop;
   logic        exp_fire;
   logic        pop;
+  logic        pop_other;
   logic        app_rotate;
   logic        app_import;
   logic        app_disp;
   logic        append;
   frame_desc_t app_desc;
   logic        app_drop;
-  logic [4:0]  app_pos;
 
   logic        retire_push;
   logic        retire_pop;
 
+  // RING ARITHMETIC
+  function automatic logic [3:0] ring_add(input logic [3:0] base, input logic [4:0] step);
+    logic [4:0] sum;
+    sum = 5'(base) + step;
+    return sum >= 5'(LQ_DEPTH) ? 4'(sum - 5'(LQ_DEPTH)) : sum[3:0];
+  endfunction
+
+  // An entry is valid when its distance from the head is below count, and
+  // the tail is the entry at that distance.
+  assign tail_count = count == 4'(LQ_DEPTH) ? 4'd0 : count;
+
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_view
+    logic [3:0] offset;
+
+    assign offset       = ring_add(4'(i), 5'(LQ_DEPTH) - 5'(head_ptr));
+    assign valid[i]     = offset < count;
+    assign at_tail[i]   = offset == tail_count;
     assign tag_of[i]    = store[i][DESC_BITS-1 -: 6];   // tag is the first member
     assign entry[i]     = frame_desc_t'({store[i], cdp_now[i]});
-    assign drop_mark[i] = abort_q && 5'(i) < count && tag_of[i] == abort_tag_q;
+    assign drop_mark[i] = abort_q && valid[i] && tag_of[i] == abort_tag_q;
   end
 
   assign cdp_now  = cdp_flag | cdp_mark;
   assign drop_now = drop_flag | drop_mark;
 
   // CHANGING DATA POINTER MARKS
-  // The frames sent and unanswered are entries 0 to sent-1; the first of
-  // each tag among them is marked.
+  // The frames sent and unanswered are the sent_q entries from the head; the
+  // first of each tag among them is marked.
+  logic [3:0][3:0] near_ptr;
+  logic [3:0][5:0] near_tag;
+  logic [3:0]      near_mark;
+
+  for (genvar k = 0; k < 4; k++) begin : g_near
+    assign near_ptr[k] = ring_add(head_ptr, 5'(k));
+    assign near_tag[k] = tag_of[near_ptr[k]];
+  end
+
+  assign near_mark[0] = sent_q > 3'd0;
+  assign near_mark[1] = sent_q > 3'd1 && near_tag[1] != near_tag[0];
+  assign near_mark[2] = sent_q > 3'd2 && near_tag[2] != near_tag[0] && near_tag[2] != near_tag[1];
+  assign near_mark[3] = sent_q > 3'd3 && near_tag[3] != near_tag[0] && near_tag[3] != near_tag[1]
+                        && near_tag[3] != near_tag[2];
+
   always_comb begin
     cdp_mark = '0;
     if (rewind) begin
-      cdp_mark[0] = sent_q > 3'd0;
-      cdp_mark[1] = sent_q > 3'd1 && tag_of[1] != tag_of[0];
-      cdp_mark[2] = sent_q > 3'd2 && tag_of[2] != tag_of[0] && tag_of[2] != tag_of[1];
-      cdp_mark[3] = sent_q > 3'd3 && tag_of[3] != tag_of[0] && tag_of[3] != tag_of[1]
-                    && tag_of[3] != tag_of[2];
+      for (int k = 0; k < 4; k++) begin
+        cdp_mark[near_ptr[k]] = near_mark[k];
+      end
     end
   end
 
@@ -145,8 +180,8 @@ module sdp_fb_queue
   // One pop at the head and one append at the tail a cycle. The abort pass
   // rotates the whole queue once, dropping marked entries, so while it runs
   // no other append may land between rotated entries.
-  assign head      = entry[0];
-  assign head_drop = drop_now[0];
+  assign head      = entry[head_ptr];
+  assign head_drop = drop_now[head_ptr];
 
   assign abort_run   = abort_left != 0;
   assign abort_busy  = abort_run || drop_flag != 0 || abort_q || disp_drop;
@@ -157,17 +192,19 @@ module sdp_fb_queue
   assign exp_fire  = exp_valid && exp_ready;
   assign exp_desc  = head;
 
-  assign lq_count   = count + 5'(disp_held);
-  assign imp_ready  = import_ok && !abort_busy && lq_count < 5'(LQ_DEPTH - 1);
+  // Both readies stop at the depth, which the dispatch caps never reach
+  // with a request pending (see the plan, Lane queue).
+  assign lq_count   = 5'(count) + 5'(disp_held);
+  assign imp_ready  = import_ok && !abort_busy && lq_count < 5'(LQ_DEPTH);
   assign disp_ready = !disp_held && !abort_busy && lq_count < 5'(LQ_DEPTH);
   assign disp_load  = disp_valid && disp_ready;
 
   assign pop        = ack_take || exp_fire || abort_step;
+  assign pop_other  = exp_fire || abort_step;
   assign app_rotate = abort_step && !head_drop;
   assign app_import = imp_valid && imp_ready;
   assign app_disp   = disp_held && !abort_run && !app_import;
   assign append     = app_rotate || app_import || app_disp;
-  assign app_pos    = count - 5'(pop);
 
   always_comb begin
     if (app_rotate) begin
@@ -183,41 +220,27 @@ module sdp_fb_queue
   assign app_drop      = app_disp && disp_drop_now;
 
   // ENTRIES
+  // Entries stay where they are written. A popped entry clears its flags,
+  // unless the abort pass writes it back in the same cycle.
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_entry
     logic                 from_app;
-    logic                 shift;
+    logic                 leave;
     logic                 entry_clk;
     logic [DESC_BITS-1:1] data;
-    logic [DESC_BITS-1:1] behind;
-    logic                 cdp_behind;
-    logic                 drop_behind;
-    logic                 lead_behind;
 
-    if (i < LQ_DEPTH - 1) begin : g_behind
-      assign behind      = store[i+1];
-      assign cdp_behind  = cdp_now[i+1];
-      assign drop_behind = drop_now[i+1];
-      assign lead_behind = lead_flag[i+1];
-    end else begin : g_last
-      assign behind      = store[i];
-      assign cdp_behind  = 1'b0;
-      assign drop_behind = 1'b0;
-      assign lead_behind = 1'b0;
-    end
-
-    assign from_app = append && app_pos == 5'(i);
-    assign shift    = pop && 5'(i + 1) < count;
+    assign from_app = append && at_tail[i];
+    assign leave    = pop && head_ptr == 4'(i);
 
     sdp_clock_gate u_cg_entry (
       .clk         (clk),
-      .enable      (from_app || shift),
+      .enable      (from_app),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    // guarded by count
+    // guarded by valid
     always_ff @(posedge entry_clk) begin
-      data <= from_app ? app_desc[DESC_BITS-1:1] : behind;
+      data <= app_desc[DESC_BITS-1:1];
     end
 
     assign store[i] = data;
@@ -229,9 +252,9 @@ module sdp_fb_queue
       end else if (from_app) begin
         cdp_flag[i]  <= app_desc.cdp;
         drop_flag[i] <= app_drop;
-      end else if (pop) begin
-        cdp_flag[i]  <= cdp_behind;
-        drop_flag[i] <= drop_behind;
+      end else if (leave) begin
+        cdp_flag[i]  <= 1'b0;
+        drop_flag[i] <= 1'b0;
       end else begin
         cdp_flag[i]  <= cdp_now[i];
         drop_flag[i] <= drop_now[i];
@@ -245,34 +268,48 @@ module sdp_fb_queue
         lead_flag[i] <= 1'b0;
       end else if (from_app) begin
         lead_flag[i] <= app_disp && disp_q.lead;
-      end else if (pop) begin
-        lead_flag[i] <= lead_behind;
+      end else if (leave) begin
+        lead_flag[i] <= 1'b0;
       end
     end
   end
 
   // POSITIONS
+  // The send and fill pointers stay at head plus sent_q and fill_pos. An ACK
+  // pops the head and lowers both counts, so it leaves them in place.
+  logic [3:0] head_next;
+
+  assign head_next = pop ? ring_add(head_ptr, 5'd1) : head_ptr;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count      <= '0;
       sent_q     <= '0;
       fill_pos   <= '0;
       abort_left <= '0;
+      head_ptr   <= '0;
+      send_ptr   <= '0;
+      fill_ptr   <= '0;
     end else begin
-      count <= count + 5'(append) - 5'(pop);
+      count    <= count + 4'(append) - 4'(pop);
+      head_ptr <= head_next;
 
       if (rewind) begin
         sent_q   <= '0;
         fill_pos <= '0;
+        send_ptr <= head_next;
+        fill_ptr <= head_next;
       end else begin
         sent_q   <= sent_q + 3'(start) - 3'(ack_take);
-        fill_pos <= fill_pos + 5'(fill_take) - 5'(ack_take);
+        fill_pos <= fill_pos + 4'(fill_take) - 4'(ack_take);
+        send_ptr <= ring_add(send_ptr, 5'(pop_other) + 5'(start));
+        fill_ptr <= ring_add(fill_ptr, 5'(pop_other) + 5'(fill_take));
       end
 
       if (abort_start) begin
         abort_left <= count;
       end else if (abort_step) begin
-        abort_left <= abort_left - 5'd1;
+        abort_left <= abort_left - 4'd1;
       end
     end
   end
@@ -280,20 +317,21 @@ module sdp_fb_queue
   assign sent = sent_q;
 
   // SEND AND FILL POSITIONS
-  assign send_valid     = count > 5'(sent_q);
-  assign send_init      = entry[4'(sent_q)].initiator;
-  assign send_cdp       = entry[4'(sent_q)].cdp;
-  assign send_ssp_tag   = entry[4'(sent_q)].ssp_tag;
-  assign send_tptt      = entry[4'(sent_q)].tptt;
-  assign send_offset    = entry[4'(sent_q)].offset;
-  assign send_dwords_m1 = entry[4'(sent_q)].dwords_m1;
-  assign send_lead      = lead_flag[4'(sent_q)];
+  assign send_valid     = count > 4'(sent_q);
+  assign send_init      = entry[send_ptr].initiator;
+  // A start never meets a rewind, so this cycle's cdp mark is left out.
+  assign send_cdp       = cdp_flag[send_ptr];
+  assign send_ssp_tag   = entry[send_ptr].ssp_tag;
+  assign send_tptt      = entry[send_ptr].tptt;
+  assign send_offset    = entry[send_ptr].offset;
+  assign send_dwords_m1 = entry[send_ptr].dwords_m1;
+  assign send_lead      = lead_flag[send_ptr];
   assign wait_valid     = send_valid || disp_held;
   assign wait_init      = send_valid ? send_init : disp_q.initiator;
 
   assign cand_valid     = count > fill_pos;
-  assign cand_lines     = entry[fill_pos[3:0]].lines;
-  assign cand_words_m1  = entry[fill_pos[3:0]].dwords_m1[7:1];
+  assign cand_lines     = entry[fill_ptr].lines;
+  assign cand_words_m1  = entry[fill_ptr].dwords_m1[7:1];
 
   // DISPATCH REGISTER
   logic disp_clk;
@@ -435,7 +473,7 @@ module sdp_fb_queue
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    count <= 5'(LQ_DEPTH) && fill_pos <= count && 5'(sent_q) <= fill_pos && sent_q <= 3'd4);
+    count <= 4'(LQ_DEPTH) && fill_pos <= count && 4'(sent_q) <= fill_pos && sent_q <= 3'd4);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (exp_fire || abort_step) |-> fill_pos == 0 && sent_q == 0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -443,7 +481,10 @@ module sdp_fb_queue
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     retire_push |-> retire_count != 3'd4 || retire_pop);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    ((drop_flag | cdp_flag | lead_flag) >> count) == 0);
+    ((drop_flag | cdp_flag | lead_flag) & ~valid) == 0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    send_ptr == ring_add(head_ptr, 5'(sent_q)) && fill_ptr == ring_add(head_ptr, 5'(fill_pos)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start && rewind));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (count == 0 && !disp_held) |-> waiting == 0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) sent_q == 0 |-> started == 0);
 

@@ -6,7 +6,7 @@ package sdp_pkg;
   localparam int NUM_INITS = 8;
   localparam int NUM_LANES = 4;
   localparam int LINE_BITS = 7;   // up to 8 x 14 lines
-  localparam int LQ_DEPTH  = 16;  // lane queue entries
+  localparam int LQ_DEPTH  = 12;  // lane queue entries, the most that LQ_CAP and PORT_CAP allow on a lane
   localparam int LQ_CAP    = 6;   // dispatch stops at this many entries on a lane
   localparam int PORT_CAP  = 12;  // and at this many on the lane and its partner together
   localparam int FILL_LEAD = 192; // dwords a lane must still have to send to take another frame

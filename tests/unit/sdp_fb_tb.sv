@@ -186,6 +186,72 @@ module sdp_fb_tb;
     );
   end
 
+  // RELEASE 1.0 LOCKSTEP
+  // Each lane's queue has a release 1.0 copy beside it on the same inputs.
+  bit lockstep_strict;
+
+  initial begin
+    lockstep_strict = $test$plusargs("lockstep_strict");
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_lock
+    int mismatches;
+
+    sdp_fb_queue_lockstep #(
+      .LANE (n)
+    ) u_lockstep (
+      .clk            (clk),
+      .rst            (g_dut[n].u_fb.u_queue.rst),
+      .scan_en        (g_dut[n].u_fb.u_queue.scan_en),
+      .disp_valid     (g_dut[n].u_fb.u_queue.disp_valid),
+      .disp_desc      (g_dut[n].u_fb.u_queue.disp_desc),
+      .imp_valid      (g_dut[n].u_fb.u_queue.imp_valid),
+      .imp_desc       (g_dut[n].u_fb.u_queue.imp_desc),
+      .exp_ready      (g_dut[n].u_fb.u_queue.exp_ready),
+      .abort_valid    (g_dut[n].u_fb.u_queue.abort_valid),
+      .abort_tag      (g_dut[n].u_fb.u_queue.abort_tag),
+      .ret_ready      (g_dut[n].u_fb.u_queue.ret_ready),
+      .lane_ok        (g_dut[n].u_fb.u_queue.lane_ok),
+      .import_ok      (g_dut[n].u_fb.u_queue.import_ok),
+      .settled        (g_dut[n].u_fb.u_queue.settled),
+      .rewind         (g_dut[n].u_fb.u_queue.rewind),
+      .start          (g_dut[n].u_fb.u_queue.start),
+      .ack_take       (g_dut[n].u_fb.u_queue.ack_take),
+      .fill_take      (g_dut[n].u_fb.u_queue.fill_take),
+      .disp_ready     (g_dut[n].u_fb.u_queue.disp_ready),
+      .imp_ready      (g_dut[n].u_fb.u_queue.imp_ready),
+      .exp_valid      (g_dut[n].u_fb.u_queue.exp_valid),
+      .exp_desc       (g_dut[n].u_fb.u_queue.exp_desc),
+      .xfer_valid     (g_dut[n].u_fb.u_queue.xfer_valid),
+      .xfer_tag       (g_dut[n].u_fb.u_queue.xfer_tag),
+      .ret_valid      (g_dut[n].u_fb.u_queue.ret_valid),
+      .ret_tag        (g_dut[n].u_fb.u_queue.ret_tag),
+      .ret_count      (g_dut[n].u_fb.u_queue.ret_count),
+      .ret_lines      (g_dut[n].u_fb.u_queue.ret_lines),
+      .lq_count       (g_dut[n].u_fb.u_queue.lq_count),
+      .waiting        (g_dut[n].u_fb.u_queue.waiting),
+      .sent           (g_dut[n].u_fb.u_queue.sent),
+      .retire_count   (g_dut[n].u_fb.u_queue.retire_count),
+      .abort_busy     (g_dut[n].u_fb.u_queue.abort_busy),
+      .wait_valid     (g_dut[n].u_fb.u_queue.wait_valid),
+      .wait_init      (g_dut[n].u_fb.u_queue.wait_init),
+      .send_valid     (g_dut[n].u_fb.u_queue.send_valid),
+      .send_init      (g_dut[n].u_fb.u_queue.send_init),
+      .send_cdp       (g_dut[n].u_fb.u_queue.send_cdp),
+      .send_ssp_tag   (g_dut[n].u_fb.u_queue.send_ssp_tag),
+      .send_tptt      (g_dut[n].u_fb.u_queue.send_tptt),
+      .send_offset    (g_dut[n].u_fb.u_queue.send_offset),
+      .send_dwords_m1 (g_dut[n].u_fb.u_queue.send_dwords_m1),
+      .send_lead      (g_dut[n].u_fb.u_queue.send_lead),
+      .cand_valid     (g_dut[n].u_fb.u_queue.cand_valid),
+      .cand_lines     (g_dut[n].u_fb.u_queue.cand_lines),
+      .cand_words_m1  (g_dut[n].u_fb.u_queue.cand_words_m1),
+      .cycle          (cycle),
+      .strict         (lockstep_strict),
+      .mismatches     (mismatches)
+    );
+  end
+
   // STAGING CONTENT
   function automatic logic [63:0] stage_word(input logic [LINE_BITS-1:0] line, input int word);
     logic [7:0] l;
@@ -1317,6 +1383,9 @@ module sdp_fb_tb;
     abort_pair_down();
     abort_import();
     backpressure();
+    g_lock[0].u_lockstep.report();
+    g_lock[1].u_lockstep.report();
+    errors += g_lock[0].mismatches + g_lock[1].mismatches;
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
