@@ -85,6 +85,7 @@ flow-inputs: $(SYNTH_NETLIST)
 	$(call restart_after,3_5_place_dp.odb,$(SDP_ROOT)/flow/pdn_check.tcl)
 	$(call restart_after,3_3_place_gp.odb,$(SDP_ROOT)/flow/scan_stitch.tcl)
 	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk))
+	$(call restart_after,5_4_eco.odb,$(addprefix $(SDP_ROOT)/flow/,eco.tcl final_rc.tcl))
 	$(call restart_after,6_1_fill.odb,$(SDP_ROOT)/flow/final_rc.tcl)
 
 floorplan: flow-inputs
@@ -94,8 +95,8 @@ place: flow-inputs
 	$(ORFS) place
 
 # CLOCK TREE, ROUTING AND GDS
-# finish runs fill, the final report and the GDS merge.
-.PHONY: cts grt route finish
+# finish runs the ECO stage, then fill, the final report and the GDS merge.
+.PHONY: cts grt route eco finish
 cts: flow-inputs
 	$(ORFS) cts
 
@@ -105,8 +106,47 @@ grt: flow-inputs
 route: flow-inputs
 	$(ORFS) route
 
-finish: flow-inputs
+# ECO
+# The stage reads 5_3_fillcell.odb, the router's last database, and leaves it as it is. Its own
+# database, 5_4_eco.odb, is copied to 5_route.odb, which the finish stage reads. Margins given on make's
+# command line (SDP_ECO_SETUP_MARGIN, SDP_ECO_HOLD_MARGIN) are a trial. The stage runs again whenever
+# they or the repair options differ from those of its last run, and so also on the way back from a trial.
+ECO_ODB := $(RESULTS)/5_4_eco.odb
+ECO_LOG := $(FLOW_WORK)/logs/asap7/sdp/base/5_4_eco.log
+ECO_SETTINGS := $(RESULTS)/5_4_eco.settings
+
+# laypnr's repair_timing pads hold ends that already meet the margin (a 10 ps trial on release 1 added
+# 1,939 buffers for 27 ends, and 28 with -hold_missed_only) and moves cells along late paths. The stage
+# passes these options of its own to repair_timing.
+ECO_REPAIR_ARGS := -hold_missed_only -skip_cell_moves
+
+eco: route
+	@echo "$(SDP_ECO_SETUP_MARGIN) $(SDP_ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS)" > $(ECO_SETTINGS).new
+	@cmp -s $(ECO_SETTINGS).new $(ECO_SETTINGS) || rm -f $(ECO_ODB)
+	@mv $(ECO_SETTINGS).new $(ECO_SETTINGS)
+	$(MAKE) --no-print-directory $(ECO_ODB)
+
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(SDP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SDP_ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" > /dev/null \
+		|| (tail -30 $(ECO_LOG); exit 1)
+	cp $@ $(RESULTS)/5_route.odb
+	@grep '^eco:' $(ECO_LOG)
+
+finish: eco
 	$(ORFS) finish
+
+# An ECO that changed nothing leaves a routed DEF equal to the router's, byte for byte.
+ECO_CHECK_DIR := $(FLOW_WORK)/eco_check
+
+.PHONY: eco-unchanged
+eco-unchanged:
+	mkdir -p $(ECO_CHECK_DIR)
+	for stage in 5_3_fillcell 5_4_eco; do \
+		cd $(FLOW_WORK) && ROUTED_ODB=$(RESULTS)/$$stage.odb ROUTED_DEF=$(ECO_CHECK_DIR)/$$stage.def \
+		$(LAYPNR) -threads $(THREADS) -no_splash -exit $(SDP_ROOT)/flow/routed_def.tcl > $(ECO_CHECK_DIR)/$$stage.log 2>&1 \
+			|| { tail -20 $(ECO_CHECK_DIR)/$$stage.log; exit 1; }; done
+	cmp $(ECO_CHECK_DIR)/5_3_fillcell.def $(ECO_CHECK_DIR)/5_4_eco.def
+	@echo "eco-unchanged: the routed DEFs of 5_3_fillcell.odb and 5_4_eco.odb are equal"
 
 # A stage's database that is missing is made by running the flow up to it; an existing one is
 # refreshed by 'make place' or 'make finish', which restart from the stage whose inputs changed.
