@@ -66,33 +66,44 @@ bench-directed: bench-build
 	$(call run_bench,$(filter-out $(FIGURE_RUN),$(BENCH_RUNS)))
 
 # THROUGHPUT FIGURE
-# The workload's frame_cycles against the sign-off's limit. With one idle
-# cycle forced inside a frame on each lane it must fail.
+# The workload's frame_cycles against the sign-off's limit.
 FIGURE_LIMIT = $(shell awk '/figure = "bench_frame_cycles"/ {found = 1} found && $$1 == "max" {print $$3; exit}' \
 	$(SDP_ROOT)/signoff/sdp.limits.toml)
 
-define figure_of
-$$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1)
+# Judges the workload log given. It exits 1 for a figure over the limit and 2
+# where the log or the limits give no figure, so the check below can tell them apart.
+define figure_check
+figure=$$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1); limit=$(FIGURE_LIMIT); \
+if [ -z "$$limit" ]; then echo 'no frame_cycles limit in signoff/sdp.limits.toml'; exit 2; fi; \
+if [ -z "$$figure" ]; then echo 'no frame_cycles figure in $(notdir $(1))'; exit 2; fi; \
+if [ $$figure -gt $$limit ]; then echo "frame_cycles $$figure, over the limit of $$limit"; exit 1; fi; \
+echo "frame_cycles $$figure, limit $$limit"
 endef
 
 bench-figure: bench-build
 	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +period_ns=$(PERIOD_NS) > $(SIM_WORK)/figure.log 2>&1; \
-	figure=$(call figure_of,$(SIM_WORK)/figure.log); limit=$(FIGURE_LIMIT); \
 	grep '^lane .* per 1,024-byte frame' $(SIM_WORK)/figure.log; \
-	if [ -z "$$limit" ]; then echo 'no frame_cycles limit in signoff/sdp.limits.toml'; exit 1; fi; \
-	if [ -z "$$figure" ]; then echo 'no frame_cycles figure in the workload log'; exit 1; fi; \
-	if [ $$figure -gt $$limit ]; then echo "frame_cycles $$figure, over the limit of $$limit"; exit 1; fi; \
-	echo "frame_cycles $$figure, limit $$limit"; \
+	($(call figure_check,$(SIM_WORK)/figure.log)) && \
 	grep -v '^- ' $(SIM_WORK)/figure.log | tail -1 | grep -qx 'BENCH PASS'
 
-bench-figure-bad: bench-build
-	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +idle_inject=1 +period_ns=$(PERIOD_NS) \
-		> $(SIM_WORK)/figure_bad.log 2>&1; \
-	figure=$(call figure_of,$(SIM_WORK)/figure_bad.log); limit=$(FIGURE_LIMIT); \
-	grep 'tready held low\|^lane .* per 1,024-byte frame' $(SIM_WORK)/figure_bad.log; \
-	if [ -n "$$limit" ] && [ -n "$$figure" ] && [ $$figure -gt $$limit ]; then \
-		echo "frame_cycles $$figure with forced idle cycles, over the limit of $$limit, as it must be"; \
-	else echo "frame_cycles '$$figure' with forced idle cycles is not over the limit '$$limit'"; exit 1; fi
+# With one idle cycle forced inside a frame on each lane the same check must
+# fail, and the workload without it must pass first. Both runs are in Poppy,
+# which compiles the bench in seconds where the Verilator build takes about nine
+# minutes. Its logs of both runs matched the Verilator ones line for line.
+FIGURE_BAD_WORK := $(SIM_WORK)/figure_bad
+FIGURE_POPPY = cd $(FIGURE_BAD_WORK) && $(POPPY) sim --timescale 1ns/1ps --top sdp_tb --seed 1 --threads 2 --build-threads 2 \
+	$(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) +test=$(FIGURE_RUN) +period_ns=$(PERIOD_NS)
+
+bench-figure-bad:
+	@mkdir -p $(FIGURE_BAD_WORK)
+	@$(FIGURE_POPPY) > $(FIGURE_BAD_WORK)/plain.log 2>&1; \
+	($(call figure_check,$(FIGURE_BAD_WORK)/plain.log)) && tail -1 $(FIGURE_BAD_WORK)/plain.log | grep -qx 'BENCH PASS' \
+		|| { tail -5 $(FIGURE_BAD_WORK)/plain.log; echo 'the workload without forced idle cycles did not pass'; exit 1; }
+	@$(FIGURE_POPPY) +idle_inject=1 > $(FIGURE_BAD_WORK)/idle.log 2>&1; \
+	grep 'tready held low\|^lane .* per 1,024-byte frame' $(FIGURE_BAD_WORK)/idle.log; \
+	($(call figure_check,$(FIGURE_BAD_WORK)/idle.log)); status=$$?; \
+	if [ $$status -eq 1 ]; then echo 'the figure check fails with forced idle cycles, as it must'; \
+	else echo "the figure check with forced idle cycles ended with status $$status, not 1"; exit 1; fi
 
 # BANK LATENCY
 # The planned bank count and both ends of the allowed range.
