@@ -49,13 +49,16 @@ queue-r10:
 	echo "queue-r10: $(QUEUE_R10) written from $(QUEUE_R10_COMMIT)"
 
 # SIGN-OFF
-# Each run of the sign-off command gets its own output folder, since a run empties it.
+# Each run of the sign-off command gets its own output folder, since a run empties it. The landing
+# checks run the function and early sign-offs side by side, each on SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 7
+
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: placed
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # The whole sign-off on the routed layout, then the project's own checks of what it
 # does not measure: scan shift through every chain of the final netlist, the four-state

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Runs the checks of every landing in order and prints one line per check.
-# A failing check whose name stands in signoff/pending (a key without a colon)
-# is a listed miss: it is printed as such and does not fail the run.
+# Runs the checks of every landing and prints one line per check, in a fixed order.
+# The simulation checks and the layout checks share no build folder, so the two
+# groups run side by side, each check of a group after the one before it.
+# A failing check whose name stands as a row in tb/pending (a key without a
+# colon) is a listed miss: it is printed as such and does not fail the run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
 
-checks=(
+simulation=(
   signoff-function
   units
   bank-latency
@@ -14,6 +16,8 @@ checks=(
   xcheck-bad
   bank-latency-bad
   bench-figure-bad
+)
+layout=(
   placed
   floorplan-check
   vt-check
@@ -23,21 +27,45 @@ checks=(
   scan-shift
   scan-shift-bad
 )
+checks=("${simulation[@]}" "${layout[@]}")
 if [ $# -gt 0 ]; then
   checks=("$@")
+  simulation=("$@")
+  layout=()
 fi
 
 listed() {
-  [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+  [ -f tb/pending ] && grep -Eq "^$1([[:space:]]|$)" tb/pending
 }
+
+# Each check leaves its status and time in build/checks/CHECK.result.
+run_group() {
+  local check start status
+  for check in "$@"; do
+    rm -f "build/checks/$check.result"
+    start=$(date +%s)
+    make --no-print-directory "$check" > "build/checks/$check.log" 2>&1
+    status=$?
+    echo "$status $(( $(date +%s) - start ))" > "build/checks/$check.result"
+  done
+}
+
+started=$(date +%s)
+run_group "${layout[@]}" &
+layout_pid=$!
+run_group "${simulation[@]}"
+wait "$layout_pid"
 
 passed=0
 failed=0
 misses=0
 for check in "${checks[@]}"; do
   log=build/checks/$check.log
-  start=$(date +%s)
-  if make --no-print-directory "$check" > "$log" 2>&1; then
+  if ! read -r status seconds < "build/checks/$check.result"; then
+    status=1
+    seconds=0
+  fi
+  if [ "$status" -eq 0 ]; then
     verdict=PASS
     passed=$((passed + 1))
   elif listed "$check"; then
@@ -47,13 +75,14 @@ for check in "${checks[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-18s %-20s %5ss\n' "$check" "$verdict" "$(( $(date +%s) - start ))"
+  printf '%-18s %-20s %5ss\n' "$check" "$verdict" "$seconds"
   if [ "$verdict" != PASS ]; then
     tail -15 "$log" | sed 's/^/    /'
   fi
   grep -h '^SIGNOFF ' "$log" | tail -1 | sed 's/^/    /'
 done
 
+echo "wall time $(( $(date +%s) - started ))s"
 echo "listed misses: $misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
