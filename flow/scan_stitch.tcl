@@ -1,8 +1,8 @@
 # SCAN STITCHING
 # Eight chains of equal length (within one flop), from scan_in[k] to scan_out[k] on the south edge.
 # The flops are split into eight strips by x. A chain climbs the west half of its strip and comes back
-# down the east half, so both of its ends lie near the south pins. No chain ends on a synchronizer
-# stage.
+# down the east half, so both of its ends lie near the south pins. No chain ends on a synchronizer's
+# first stage, whose output must reach nothing but the second stage.
 set block [ord::get_db_block]
 set chain_count 8
 
@@ -71,7 +71,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # SYNCHRONIZER STAGES
 # The first stage's output may reach nothing but the second stage, so the second stage follows it
-# in its chain, by a swap that keeps every chain's length.
+# in its chain, by a swap that keeps every chain's length, and the first stage never ends a chain.
 proc find_flop {chains pattern} {
     for {set k 0} {$k < [llength $chains]} {incr k} {
         set index [lsearch -glob [lmap inst [lindex $chains $k] { $inst getName }] $pattern]
@@ -89,14 +89,10 @@ proc swap_flops {chains a b} {
     return $chains
 }
 
-# Neither stage ends a chain, as after the reorder of the tree, so the first stage moves back until
-# the pair fits before the last flop. With 25,487 flops the first stage landed second from the end of
-# chain 3, and the second stage then ended it.
 lassign [find_flop $chains *u_rst_sync.meta*] k index
-set last [expr {[llength [lindex $chains $k]] - 1}]
-if {$index > $last - 2} {
-    set chains [swap_flops $chains [list $k $index] [list $k [expr {$last - 2}]]]
-    set index [expr {$last - 2}]
+if {$index == [llength [lindex $chains $k]] - 1} {
+    set chains [swap_flops $chains [list $k $index] [list $k [expr {$index - 1}]]]
+    incr index -1
 }
 set chains [swap_flops $chains [find_flop $chains *u_rst_sync.q*] [list $k [expr {$index + 1}]]]
 
