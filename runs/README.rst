@@ -283,3 +283,83 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 17,899
      - release-1.rst
+   * - synth-q12
+     - ebe766f
+     - synthesis, 77,004 cells, 25,487 registers
+     - -11 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - queue-ring.rst
+   * - layout-1
+     - ebe766f before the send read's cdp change
+     - GDS, sign-off slack and electrical (pass)
+     - +29.9 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 2 edges
+     - 0
+     - 
+     - queue-ring.rst
+   * - function-1
+     - ebe766f
+     - sign-off lock, design, bench, coverage, mutants (pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - queue-ring.rst
+   * - rtl-1
+     - ebe766f
+     - sign-off rtl (pass, 52 points on random cycles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - queue-ring.rst
+   * - record-ring
+     - cd49e0c, layout-2
+     - GDS, ECO stage (unchanged), whole sign-off with --record (PASS)
+     - +30.8 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 2 edges
+     - 0
+     - 16,271
+     - queue-ring.rst
+   * - layout-3
+     - b114ccd
+     - GDS, ECO stage (unchanged), sign-off size, placement, routing, slack, power
+     - +26.9 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 4 edges
+     - 0
+     - 16,492
+     - queue-ring.rst
+   * - record-1.1
+     - b114ccd, layout-3
+     - whole sign-off with --record (FAIL: port register skew 53.1 ps); withdrawn
+     - +26.9 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 4 edges
+     - 0
+     - 16,492
+     - queue-ring.rst
+   * - release-1.1
+     - 545a113, project checkout, empty build folder, six threads
+     - GDS, ECO stage (unchanged), whole sign-off under the release bars (PASS)
+     - +30.8 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 2 edges
+     - 0
+     - 16,271
+     - release-1.1.rst
