@@ -273,7 +273,7 @@ each case; their results are in the README and in runs/.
        +56.3 ps (``waiting``), +65.5 ps (ring ``filled``), +71.6 ps
        (``started``) and +97.8 ps (``count``).
      - Sign-off timing of run layout-1 against run release-1 (run record
-       Release 1.1)
+       Lane queue ring)
    * - Q2
      - A rewind marks CHANGING DATA POINTER by comparing the tags of head to
        head + 3, through adders and three tag multiplexers, and the send

@@ -8,8 +8,9 @@ south edge carries the clock, reset and scan. The ports and their behaviour
 are specified in the Odemira-SDP interface. These notes cover what the chip
 must do around the block.
 
-The layout figures below come from run signoff-final, the whole sign-off
-of commit 8354237 from a clean checkout, and its hand-off views.
+The layout figures below come from release 1.1, run release-1.1, and its
+hand-off views. Release 1.1 has release 1.0's outline, pins, abstract and
+constraints (release notes, Release 1.1).
 
 Clock
 -----
@@ -24,9 +25,9 @@ SRAMs hang on early taps of the tree and are left out):
 ======  ========  ========  ========
 corner  mean      earliest  latest
 ======  ========  ========  ========
-SS      305.5 ps  281.8 ps  333.1 ps
-TT      228.8 ps  212.0 ps  249.9 ps
-FF      184.9 ps  172.0 ps  202.8 ps
+SS      311.2 ps  297.6 ps  331.5 ps
+TT      232.2 ps  220.4 ps  246.8 ps
+FF      187.2 ps  175.6 ps  200.7 ps
 ======  ========  ========  ========
 
 In scan shift the clock runs at 100 MHz with ``scan_en`` high, and in
@@ -204,20 +205,20 @@ same database and SPEF, and fails beyond 5 ps, the hold margin that the flow
 leaves at the registers.
 
 Each output pin of a model carries the capacitance of its net inside the
-block (up to 5.3 fF, on ``conn2_dest[2]``), and the clock-to-output tables
+block (up to 5.3 fF, on ``conn2_dest[2]``, in release 1.0), and the clock-to-output tables
 are indexed by the total load including it. The chip's timer adds that
 capacitance to the load of the net, as it does for any cell, and the arcs
 then contain the wire from the output's driver to its pin. The check reads
-the tables in the same way. On the views of run signoff-final every arc
+the tables in the same way. On the views of run release-1.1 every arc
 agrees as follows:
 
 ======  ==========================  ==================
 corner  worst arc, model            arcs beyond 5 ps
         against full timing         (of 72)
 ======  ==========================  ==================
-SS      -0.33 ps                    0
-TT      +0.43 ps                    0
-FF      +0.36 ps                    0
+SS      -0.51 ps                    0
+TT      -0.38 ps                    0
+FF      -0.27 ps                    0
 ======  ==========================  ==================
 
 A timer reading the SS model under a small wrapper netlist gives the same
@@ -240,21 +241,19 @@ those pins comes on top and is the chip's own budget. The sign-off analyses
 the drop at TT (0.7 V) with each macro at its model's power plus 0.84 mW for
 each bank, which brings every macro to at least the specification's figure
 (4 mW a bank, 3 mW a frame buffer, 2 mW for the context macro). On the
-layout of run signoff-final this read 0.80% on VDD (5.6 mV, at a clock buffer
-near the centre) and 0.84% on VSS (5.9 mV, at a tap beside the context
-macro), from the same check with the two zero macro powers of the locked
-limits left out (run ir-final), since the command refuses them.
+layout of run release-1.1 this read 0.97% (6.8 mV, at a tap cell) on VDD and 0.70% (4.9 mV, at a clock buffer) on VSS.
 
 SLVT share
 ----------
 
-SLVT cells are 2.3% of the standard cells of run signoff-final (2,438 of
-104,020, taps, fillers and decaps excluded), against a limit of 25%.
+SLVT cells are 5.4% of the standard cells of run release-1.1 (4,763 of
+88,990, taps, fillers and decaps excluded), against a limit of 25%
+(release 1.0: 2.3%).
 
 What sign-off covered
 ---------------------
 
-The whole sign-off of run signoff-final covered:
+The whole sign-off of run release-1.1 covered:
 
 - setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
   parasitics delivered here, with port budgets and port register skew;
@@ -262,14 +261,12 @@ The whole sign-off of run signoff-final covered:
   router's own check, and LVS as far as the kit allows (pins traced);
 - the crossing search, equivalence of the routed netlist with the
   synthesized one and with the RTL, and simulation of the netlist;
+- power and static IR drop with the specification's macro power;
 - scan shift through all eight chains of the routed netlist, by the
   project's own check.
 
 It did not cover:
 
-- power and static IR drop, which the command could not run on the locked
-  macro power (two macros are given 0.0 mW, which it refuses); the figure
-  above comes from the same check with those two entries left out;
 - the SRAMs beyond their typical view, which sign-off derates by 10% at
   every corner;
 - a transistor-level LVS, since the kit has no LVS deck;

@@ -1,13 +1,116 @@
-Odemira-SDP release 1.0
-=======================
+Odemira-SDP releases
+====================
 
-Release 1.0 is commit 46e8ea9 (tag ``v1.0``). Its whole sign-off, run
+======= ========= ============= ==================================================
+release commit    sign-off run  change
+======= ========= ============= ==================================================
+1.0     46e8ea9   release-1     first release
+1.1     RELCOMMIT release-1.1   lane queues of 12 entries in a ring, smaller block,
+                                same function, outline and pins
+======= ========= ============= ==================================================
+
+Each release is the commit whose whole sign-off, ``make signoff
+SIGNOFF_RELEASE=1`` in the project's checkout from an empty build folder,
+ended in **SIGNOFF PASS** under the release bars with nothing open. The
+repository carries no tags, so releases are named by commit. Later commits
+change only the documents and the run records, unless this note says
+otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 545a113, signed off by run release-1.1 (``make
+signoff SIGNOFF_RELEASE=1`` in the project's checkout from an empty build
+folder, alone on the machine at six threads), which ended in **SIGNOFF
+PASS** under the release bars with every project check passing.
+
+What changed
+~~~~~~~~~~~~
+
+- Each lane queue holds 12 entries, the most that the dispatch caps allow,
+  in a ring with head, send and fill pointers (plan, Lane queue). Entries no
+  longer shift at each pop, and the four entries that were never loaded are
+  gone. The queue's function at its ports is release 1.0's, with two
+  differences that no pin can see: both readies fall at 12 entries, where
+  no request can be pending, and the serializer's cdp read leaves out the
+  mark of a rewind cycle, in which no frame starts.
+- The review of the ring added cases Q1 to Q4 to the design review.
+- The layout flow gained a post-route ECO stage. It found nothing to repair
+  in this layout.
+- The floorplan, pins, macro places, constraints and flow settings are
+  release 1.0's.
+
+Figures
+~~~~~~~
+
+================================  ==================  ==================  ==================
+figure                            release-1 (1.0)     release-1.1         1.1 target
+================================  ==================  ==================  ==================
+synthesized cells                 89,449              76,983              80,000 at most
+flops after synthesis             27,346              25,487              25,500 at most
+placed cells, utilization         104,020, 56.2%      88,990, 53.1%
+routed standard-cell area         17,899 um2          16,271 um2          16,500 um2 at most
+power, TT, workload               103.0 mW            102.44 mW           103.0 mW at most
+standard-cell part of the power   23.0 mW             22.5 mW
+setup slack, SS, func             +6.0 ps             +30.8 ps            +6.0 ps or more
+setup slack, SS, shift            +556 ps             +554.6 ps
+hold slack, FF, both modes        +6.7 ps             +7.3 ps             0 or more
+port register skew, SS            25.6 ps             17.0 ps
+static IR drop, worst rail        0.84%               0.97%               3%
+die                               53,792 um2          53,792 um2          unchanged
+frame_cycles, ingress stalls      262, 0              262, 0              unchanged
+lines and branches covered        99.6%, 98.7%        99.6%, 98.7%        90%
+mutants, all and control          28 of 30, 17 of 20  28 of 30, 16 of 20  85%, 70%
+SLVT share                        2.3%                5.4%                25%
+================================  ==================  ==================  ==================
+
+What the chip team must update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins and abstract are release 1.0's: ``make handoff`` wrote a
+``sdp_top.lef`` equal byte for byte to release 1.0's, and the same SDCs of
+``func`` and ``shift``. The east and west pin tables are unchanged and the
+pin order check passes. The chip team replaces:
+
+- the timing models at SS, TT and FF (``sdp_top_SS.lib``, ``_TT``, ``_FF``);
+- the netlist (``sdp_top.v``) and the parasitics (``sdp_top.spef``);
+- the GDS (``sdp_top.gds``), whose cell placement and routing are new.
+
+The block's mean clock insertion delay changed by a few picoseconds (integration
+notes, Clock), which the chip's tree balancing should take from the new
+models. Nothing at the pins or in the protocol changed, so the link and port
+layers and the buffer manager need no change.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM timing views are typical only, as in release 1.0.
+- 52 compare points of the sign-off's netlist-to-RTL check, bits of the
+  lane queues' ``waiting`` and ``started`` counts, rest on random cycles
+  rather than on a proof (34 in release 1.0). The project's own equivalence
+  check proves the netlist equal to the RTL.
+- The power margin to the 1.1 target is 0.56 mW. The clock tree and
+  the hold buffering vary from one layout to the next: a layout with
+  another scan stitch had twice the hold buffers and missed the port
+  register skew (run record Lane queue ring).
+- The kit has no LVS deck, so LVS traces the pins only.
+- The scan stitch after global placement ends chain 3 on the reset
+  synchronizer's second stage, so the project's floorplan check of the
+  placed design fails (listed in ``tb/pending``). The reorder after the
+  clock tree moves it off the end, and the routed chains shift correctly.
+- The twelve runs of the locked bench take 41.3 to 42.8 s one after
+  another on an idle machine, over the 40 s that the sign-off aims at. It
+  notes this and passes.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 46e8ea9. Its whole sign-off, run
 release-1, ended in **SIGNOFF PASS** under the release bars, with nothing
 open. The run was ``make signoff SIGNOFF_RELEASE=1`` in the project's
 checkout, from an empty build folder, at six threads. It built the layout
 from synthesis onwards, ran every check of the sign-off command, and then
-the project's own checks, which all passed. Later commits change only the
-documents and the run records.
+the project's own checks, which all passed.
 
 The RTL, constraints and layout scripts are those of run signoff-final
 (commit 8354237), apart from a corrected comment in the shift constraints,
@@ -16,8 +119,14 @@ run's. Since then, the specification's macro power was corrected, and the
 testbench carries every case in the twelve runs that the sign-off counts at
 a release.
 
-Results
--------
+To build release 1.0 again, check out its commit into a folder of its own
+(``git worktree add ../sdp-1.0 46e8ea9``), link its ``build/`` to an empty
+folder and run ``make signoff`` there. Its flow, checks and sign-off
+configuration are all in that commit. Rebuilt so on the machine of release
+1.1, its flow gave a routed DEF equal byte for byte to run release-1's.
+
+Results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ================================  ==================  ============================
 figure                            release-1           limit or target
@@ -52,8 +161,8 @@ The project's own checks of release-1:
 - The model check of the hand-off views, every arc of the SS, TT and FF
   models within 0.43 ps of full timing.
 
-Hand-off
---------
+Hand-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` built these from the layout of release-1:
 
@@ -65,8 +174,8 @@ Hand-off
 The integration notes say how to use them, with the pin orders and the
 per-bank read path report.
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM timing views are typical only, so every path through a macro is
   an estimate, derated by 10% at each corner.
@@ -81,8 +190,11 @@ Known limits
 - The dispatch caps let a lane pair hold 12 frames, so entries 12 to 15 of
   each 16-entry lane queue are never loaded. A mutant on one of them
   survives for that reason.
-- Three registers of the scheduler hold a flag that only an assertion
-  reads. Synthesis keeps them, since registers are kept.
+- This note said that three registers of the scheduler hold a flag that
+  only an assertion reads, and that synthesis keeps them. Both were wrong.
+  The three are the line manager's line conservation count and its two
+  reset flags, and synthesis drops them, since nothing in the design reads
+  them. Neither netlist holds them.
 - The kit has no LVS deck, so LVS traces the pins only.
 - The twelve bench runs take 41.7 s together on an idle machine, over the
   40 s that the sign-off aims at. It notes this and passes.

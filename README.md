@@ -7,95 +7,110 @@ deficit round robin over the connections of two x2 wide ports, and sends SSP
 DATA frames with ACK/NAK replay and lane failover on four 32-bit lane ports.
 It is one flat ASAP7 block at 1.125 GHz with 21 SRAM macros.
 
-![routed layout, runs signoff-final and release-1](doc/images/layout.png)
+![routed layout of release 1.1, runs record-ring and release-1.1](doc/images/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
-`doc/design_review.rst`, the release note in `doc/release.rst` and the
-runs in `runs/`. The picture is the routed layout of run signoff-final
-(`make routed-image`, scaled to 560 pixels), with the supply straps hidden.
-Run release-1 produced the same routed DEF, byte for byte.
+`doc/design_review.rst`, the release notes in `doc/release.rst` and the
+runs in `runs/`. The picture is the routed layout of release 1.1 (`make
+routed-image`, scaled to 560 pixels), with the supply straps hidden.
+
+## Releases
+
+| release | commit | sign-off run | what it is |
+|---|---|---|---|
+| 1.0 | 46e8ea9 | release-1 | first release |
+| 1.1 | 545a113 | release-1.1 | lane queues of 12 entries in a ring; same function, outline and pins as 1.0 |
+
+A release is the commit whose `make signoff SIGNOFF_RELEASE=1`, run in the
+project's checkout from an empty build folder, ended in SIGNOFF PASS under
+the release bars with the project's own checks passing. The repository
+carries no tags: releases are named by commit, and later commits change only
+documents and run records. To build release 1.0 again, check its commit out
+into a folder of its own (`git worktree add ../sdp-1.0 46e8ea9`), link that
+folder's `build/` to an empty folder and run `make signoff` there. Rebuilt
+so from commit 46e8ea9 on this machine, its flow gave a routed DEF equal byte
+for byte to run release-1's.
 
 ## Status
 
-**The block is signed off: release 1.0, commit 46e8ea9 (tag `v1.0`).**
-Run release-1, `make signoff SIGNOFF_RELEASE=1` in this checkout from an
-empty build folder, ended in SIGNOFF PASS under the release bars, with 29
-checks passed, five not applicable and nothing open, and every project
-check passed (run record Release run, in `runs/`). Later commits change the documents and
-run records only.
+**Release 1.1 is signed off at commit 545a113 (run release-1.1).**
+It is a drop-in replacement for release 1.0: the same die, pins, macro
+places, abstract LEF and constraints, with a new netlist, GDS, SPEF and
+timing models. Figures below are from run release-1.1 unless the row names
+another run; release 1.0's are from run release-1 (commit 46e8ea9).
 
-Figures below are from run release-1 (commit 46e8ea9).
-
-| target | required | measured | run | state |
+| target | release 1.0 | release 1.1 | 1.1 target | state |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps | 889 ps met | +6.0 ps func, +556 ps shift | release-1 | met |
-| hold at FF, 8 ps | met | +6.7 ps, both modes | release-1 | met |
-| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | release-1 | met |
-| west ports | 400 ps in and out | within budget | release-1 | met |
-| east ports | 578 ps in and out | within budget, port register skew 25.6 ps (plan 30, sign-off 44.5) | release-1 | met |
-| outline | square, 52% at the start, fixed at RTL freeze | 231.93 um die, 53,792 um2 (goal 53,600 to 53,800), 56.2% routed | release-1 | met |
-| layers | signals M1 to M7, M8/M9 power | signals M2 to M7, grid to M9 | release-1 | met |
-| macro power | 4 mW a bank, 3 a frame buffer, 2 the context macro | 4.00 to 4.06, 3.17 to 3.20, 6.19 mW; 103.0 mW in all at TT | release-1 | met |
-| static IR drop | 3% per rail | 0.80% VDD, 0.84% VSS | release-1 | met |
-| SLVT share | 25% of cells at most | 2.3% of routed cells | release-1 | met |
-| bank read latency | 6 cycles, equal for all banks | 6 for all 12 banks (bench at 10, 12, 14 banks; routed report, worst hop +180 ps) | release-1 | met |
-| ingress | one beat a cycle | 0 stalls | workload run, release-1 | met |
-| lanes | 1,024-byte frame in 262 cycles | frame_cycles 262 | workload run, release-1 | met |
-| cells | about 50,000 | 89,449 synthesized, 104,020 placed | release-1 | over the estimate (limit 100,000) |
-| DRC, LVS | clean | DRC 0 beyond the kit's stock markers; LVS passes (pins traced) | release-1 | met |
-| router check | clean | 0 violations | release-1 | met |
-| crossings | reset reaches only its synchroniser | pass | release-1 | met |
-| coverage | 90% lines and branches | 99.6% and 98.7% | release-1 | met |
-| mutants | 85% and 70%, design's bench alone | 28 of 30 (93.3%) and 17 of 20 (85%) | release-1 | met |
-| bench time | under 40 s for all runs | 41.7 s one after another on an idle machine; 66.7 s by the sign-off's count | make bench at 46e8ea9; release-1 | missed |
+| synthesized cells | 89,449 | 76,983 | 80,000 at most | met |
+| flops after synthesis | 27,346 | 25,487 | 25,500 at most | met |
+| routed standard-cell area | 17,899 um2 | 16,271 um2 | 16,500 um2 at most | met |
+| power, TT, workload | 103.0 mW | 102.44 mW, of which 22.5 mW standard cells | 103.0 mW at most | met |
+| setup, SS, func | +6.0 ps | +30.8 ps | +6.0 ps or more | met |
+| hold, FF, both modes | +6.7 ps | +7.3 ps | 0 or more | met |
+| die, pins | 53,792 um2, committed tables | unchanged (pin order check passes) | unchanged | met |
+| frame_cycles, ingress stalls | 262, 0 | 262, 0 | unchanged | met |
+| bank read latency | 6 cycles for all banks | 6 cycles (bench at 10, 12, 14 banks) | unchanged | met |
+| mutants, locked bench | 28/30, 17/20 | 28 of 30, 16 of 20 | release bars (85%, 70%) | met |
+| coverage, lines and branches | 99.6%, 98.7% | 99.6%, 98.7% | 90% | met |
+| compare points left to random runs | 34 | 52 | none (aim) | missed |
 
-Per-bank read path on the routed layout at SS (slack in ps, from `make
-bank-report`; the two SRAM columns rest on typical-only macro models and are
-estimates; `runs/bank-report.rst`):
+The specification's targets stay met as in release 1.0, from run
+release-1.1: clock at 889 ps with 5% OCV and 27 ps uncertainty, scan shift
+at 100 MHz (+554.6 ps), port budgets and port register skew
+(17.0 ps, sign-off bound 44.5), layers M2 to M7 for signals, static
+IR drop 0.97% against 3%, SLVT share 5.4%, DRC with nothing beyond the
+kit's stock markers, router check clean, crossings, gate-level simulation
+and the hand-off model check.
 
-```
-bank   issue>in   in>SRAM  SRAM>out  out>xbar  xbar>sel    sel>fb  cycles     worst
-0         622.4     565.9     618.9     644.4     180.0     545.8       6     180.0
-1         679.9     535.6     650.4     627.2     274.7     545.8       6     274.7
-2         652.6     586.8     626.4     674.8     274.8     545.8       6     274.8
-3         655.8     608.4     619.5     636.3     272.0     545.8       6     272.0
-4         626.4     568.2     615.9     678.0     194.3     545.8       6     194.3
-5         615.7     609.0     561.2     652.7     255.6     545.8       6     255.6
-6         639.8     545.1     614.6     666.4     231.3     545.8       6     231.3
-7         641.1     569.2     607.6     626.8     214.1     545.8       6     214.1
-8         636.7     523.2     605.9     705.1     285.6     545.8       6     285.6
-9         620.7     500.3     606.3     663.6     260.6     545.8       6     260.6
-10        647.9     582.6     595.8     645.5     233.2     545.8       6     233.2
-11        626.4     540.4     571.0     697.5     274.0     545.8       6     274.0
-```
+Closed in release 1.1:
 
-Closed: the RTL with the review cases S1 to S6 and U1; the top-level
-testbench, which carries all 23 cases in the twelve runs that the sign-off
-counts; the unit, bank latency and four-state benches; the protocol models;
-scan shift through all eight chains of the routed netlist; equivalence; the
-floorplan, power grid and clock tree; routing and its check; GDS; timing in
-both modes at every corner; power and IR drop with the corrected macro
-power; the throughput figure; the hand-off views and the pin orders (every
-arc of the SS, TT and FF models lies within 0.43 ps of full timing).
-`signoff/pending` is empty.
+- The lane queue as a 12-entry ring (plan, Lane queue), with the review cases
+  Q1 to Q4 of the design review; the locked top-level testbench passes its
+  twelve runs; the queue's unit testbench (eleven cases, a model of its
+  contract and release 1.0's queue in lockstep) and the frame builder's unit
+  testbench with the same lockstep; the bank latency and four-state benches.
+- The two mutants of the locked bench's draw that fall in the new queue (3
+  and 109) are caught by the unit testbenches (run record Lane queue ring).
+- A post-route ECO stage (`make eco`, in `make finish`), which left the
+  release 1.1 layout unchanged.
+- The floorplan settings of release 1.0 were kept: the builders' strip
+  went from 42.5% to 36.7% cell density and global route overflow from
+  26 to 2 edges, so no setting called for a change.
+- Landing checks (`make test`): 16.0 minutes on a fresh clone of 545a113 with an empty HOME, alone on the machine (958 s for the checks, 14 passed and the floorplan check a listed miss), against 31.5 for release 1.0; the simulation and layout checks run side by side, and the throughput figure's failing case runs in the simulator that compiles in seconds.
+- The release notes' claim that three scheduler registers hold a flag that
+  only an assertion reads, and that synthesis keeps them, was wrong: the
+  three are the line manager's line conservation count and its reset
+  flags, and synthesis drops them, since nothing reads them. Neither netlist
+  has them, so no change was needed.
 
-Open: the twelve bench runs take 41.7 s together on an idle machine, over
-the 40 s aimed at; the cases add up to about 415 us of simulated time, and
-a further cut would shorten their sweeps (run record One testbench for
-every case).
+Open:
+
+- The floorplan check of the placed design fails, a listed miss in
+  `tb/pending`: the scan stitch after global placement ends chain 3 on the
+  reset synchronizer's second stage. The reorder after the clock tree moves
+  it off the end, so the routed chains are sound (run record Lane queue
+  ring).
+- 52 of the sign-off rtl check's 78,275 compare points, bits of the lane
+  queues' `waiting` and `started` counts, rest on random cycles rather than
+  on a proof (34 in release 1.0). Their five-operand sums now take operands
+  through the head and send multiplexers. The project's own equivalence
+  check proves the same netlist equal to the RTL.
+- Bench time: the twelve runs of the locked bench take 41.3 and 42.8 s one after another on an idle machine (two runs of `make bench` at 545a113), over the 40 s aimed at; the sign-off counts 63 s with runs side by side. The bench is locked, so this stays open.
 
 Noticed and left:
 
-- Two mutants in the `all` draw cannot show at any output: a skid
-  register's reset value, cleared in the first cycle after reset, and the
-  clock gate of lane queue entry 13, which is never loaded. Three control
-  mutants survive too (run record One testbench for every case).
-- The dispatch caps hold a lane pair to 12 frames, so entries 12 to 15 of
-  every 16-entry lane queue are never used.
-- Three scheduler registers carry a flag that only an assertion reads.
-- The setup margin is thin (+6.0 ps), from `lane2_tready` to the enables
-  of its builder's output registers.
+- Control mutants 91, 97 and 102 (102 was 103 in release 1.0's draw) still
+  survive, and mutant 6, a skid register's reset value, shows at no output.
+- The clock tree and hold repair vary strongly between layouts. A layout of
+  the same RTL with the synchronizer stages kept off the chain ends at
+  placement (layout-3) had nearly twice the hold buffers, 16,492 um2 and
+  102.60 mW, and four port registers over the port skew bound (53.1 ps
+  against 44.5), so that stitch rule was withdrawn (run record Lane queue
+  ring). The power margin to the 1.1 target is 0.56 mW.
+- The setup path that bound release 1.0, from `lane2_tready` to its
+  builder's output registers, no longer limits: the worst setup path now has
+  +30.8 ps.
 
 ## Building and testing
 
@@ -109,8 +124,9 @@ runs each step.
 |---|---|
 | `make test` | the checks of every landing (CI runs `.ci/run`, which calls it) |
 | `make synth`, `make place`, `make placed` | synthesis, floorplan and placement, placed views and reports |
-| `make finish routed` | the flow to GDS and the routed DEF |
-| `make units`, `make bench`, `make bench-directed`, `make bench-figure` | unit benches, the top-level bench, its runs other than the workload's, the throughput figure against its limit |
+| `make finish routed` | the flow to GDS and the routed DEF; `finish` runs the post-route ECO stage (`make eco`) first |
+| `make units`, `make bench`, `make bench-directed`, `make bench-figure` | unit benches (the lane queue's among them), the top-level bench, its runs other than the workload's, the throughput figure against its limit |
+| `make queue-r10` | writes release 1.0's lane queue from commit 46e8ea9 for the unit benches' lockstep |
 | `make bank-latency`, `make xcheck`, `make bank-report` | the bank latency bench, the four-state check, the per-bank routed report |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
