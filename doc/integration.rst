@@ -81,8 +81,15 @@ Buffer manager
   section Scheduling and connections.
 - A tag may be opened again only after the credit pulse that carries its
   ``crd_tag_done``. A TAG_OPEN before that is dropped.
-- ``crd_drops`` counts dropped packets and wraps at 256. Firmware can sample
-  it to find packets that broke these rules.
+- LANE_MAP must be written while no tag is live. From release 1.2 a write
+  whose beat the block takes while a tag is live, or in the cycle of the last
+  live tag's ``crd_tag_done`` pulse, is refused and counted in ``crd_drops``,
+  even when it writes the value that LANE_MAP already holds. Firmware should
+  write LANE_MAP after the last tag's pulse and before the next TAG_OPEN.
+  Release 1.1 applies such a write.
+- ``crd_drops`` counts dropped packets and refused CONFIG beats, and wraps at
+  256. It can step by 2 in one cycle. Firmware can sample it to find packets
+  that broke these rules.
 
 Link and port layers
 --------------------

@@ -109,7 +109,12 @@ CONFIG beats carry the register address in ``tdata[7:0]`` and the value in
 Dropped packets
 ~~~~~~~~~~~~~~~
 
-A dropped packet changes no state but ``crd_drops``, which counts it once.
+A dropped packet changes no state but ``crd_drops``, which counts it once. A
+refused CONFIG beat counts once, so a CONFIG packet counts once for each
+beat that is refused. Drops of DATA, TAG_OPEN and TAG_ABORT packets count in
+the cycle after their last beat leaves decode, and refused CONFIG beats two
+cycles later, so ``crd_drops`` can step by 2 in one cycle and its steps need
+not follow the stream order. The count is exact once the stream is quiet.
 Lines that a dropped DATA packet had already taken are returned with a credit
 pulse for its tag, without ``crd_tag_done``.
 
@@ -121,8 +126,9 @@ pulse for its tag, without ``crd_tag_done``.
   not a multiple of 4, or of more than one beat.
 - TAG_ABORT for a tag that is not live or is already aborted, or of more than
   one beat.
-- A CONFIG beat with an unknown register address. Each such beat counts once,
-  and the other writes of the packet take effect.
+- A CONFIG beat with an unknown register address, or a LANE_MAP write that
+  is refused (value 3, or from release 1.2 a write while a tag is live). Each
+  such beat counts once, and the other writes of the packet take effect.
 
 Configuration registers
 -----------------------
@@ -142,8 +148,21 @@ address  register       bits     reset       meaning
 A write takes effect for decisions made after it. A write of MAX_BURST or
 CONNECT_LIMIT applies to the open connections at once: their counts are kept
 and compared with the new value. A write of LANE_MAP applies to the ports of
-the lanes and to lane failures after it. It must be made while no tag is live,
-since it moves lanes between ports; the block does not check this.
+the lanes and to lane failures after it. It moves lanes between ports, so it
+must be made while no tag is live.
+
+From release 1.2 the block refuses a LANE_MAP write whose beat is taken at
+the pins while a tag is live. The tags opened by the packets before it on
+the stream count, and a tag whose ``crd_tag_done`` pulse is on the pins in
+that same cycle is still live. The refused write changes no register and
+counts once in ``crd_drops``, also when its value is 3, and the other writes
+of the packet take effect. A LANE_MAP beat taken in the cycle after the last
+live tag's pulse is accepted. Release 1.1 and earlier do not check the rule
+and apply the write.
+
+The guard looks at tags, not at connections. A connection that is still
+open, or still being opened, after the last tag's pulse carries no frame,
+since no tag is left to dispatch, and the lanes are re-paired under it.
 
 Credits and tags
 ----------------
@@ -300,7 +319,10 @@ Reset
 reset from the fifth rising edge of ``clk`` after ``rst_n`` falls. While it is
 in reset, ``s_axis_tready``, ``crd_valid``, every ``laneN_tvalid``,
 ``connN_open`` and ``connN_close`` are low, ``lane_reset`` is high, and every
-input but ``clk``, ``rst_n`` and ``scan_en`` is ignored.
+input but ``clk``, ``rst_n`` and ``scan_en`` is ignored, and ``crd_drops`` and
+every configuration register hold their reset values. A packet whose beats
+are taken in the last cycles before the block enters reset may be partly
+applied before the reset clears it.
 ``crd_init`` pulses within 8 cycles after ``rst_n`` rises.
 
 The block resets as a whole, and the buffer manager, link layers and port
@@ -344,7 +366,12 @@ two lanes connected to one         allowed; a tag still uses one lane at a
 initiator                          time.
 one initiator reached through      allowed; its tags of each port are sent
 both ports                         only on the lanes of that port.
-CONFIG during traffic              takes effect for later decisions, as above.
+CONFIG during traffic              takes effect for later decisions, as above;
+                                   from release 1.2 a LANE_MAP write is refused
+                                   while a tag is live.
+LANE_MAP beat in the cycle of the  refused from release 1.2: the tag is live
+last live tag's ``crd_tag_done``   until its pulse. A beat in the cycle after
+pulse                              the pulse is accepted.
 =================================  ==========================================
 
 Throughput

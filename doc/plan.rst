@@ -723,3 +723,91 @@ short last frames included. It keeps every ``laneN_tready`` high, returns
 each ACK within two frame times, and runs long enough to reach steady state.
 We also run it at N = 10 and 14 to check that the throughput holds across the
 range.
+
+ECO 1: LANE_MAP guard
+---------------------
+
+Release 1.2 refuses a LANE_MAP write while a tag is live, since the write
+moves lanes between ports and would re-pair them under frames in flight. The
+refused write changes no register and counts once in ``crd_drops``, as the
+value 3 does. The other writes of the same CONFIG packet take effect. The
+change comes as an ECO on the routed layout of release 1.1, so its logic is
+kept small and next to the logic it reads.
+
+Rule. A tag is live from an accepted TAG_OPEN until the credit pulse that
+carries its ``crd_tag_done``, and the pulse's own cycle still counts, as it
+does for a TAG_OPEN of the same tag. A LANE_MAP beat is judged in the cycle
+in which it is taken at the pins, with the packets before it on the stream
+taken as decoded. The write is refused when, in that cycle, some tag opened
+by an earlier packet has not yet had its pulse, or has it in that cycle. A
+beat taken in the cycle after the last live tag's pulse is accepted. A
+TAG_ABORT does not end a tag, so a write after the abort of the only live tag
+is refused until that tag's pulse.
+
+Where the state is read. The ingress holds a live bit for every tag
+(``tag_live``), set by the TAG_OPEN's decode. It is cleared at the edge that
+puts the tag's pulse on the pins, so it already reads 0 in the pulse's own
+cycle, and the guard adds the pulse of the current cycle to it. The ingress
+also follows the pulses of each held beat's own tag from the cycle the beat
+was taken (``pin_at``, ``pin_late``). The guard adds the same record for a
+pulse of any tag:
+
+- ``pin_any_q`` and ``skid_any_q`` hold, for the beat in the pin register
+  and in the skid register, whether any pulse was on the pins from the cycle
+  the beat was taken to the cycle before.
+- ``beat_any`` takes the head beat's record at its lookup, on the decode
+  register's clock gate.
+- A CONFIG beat leaves decode in the cycle after its lookup, whatever else
+  is waiting, and an assertion checks it. In that cycle the write is live
+  when ``beat_any``, the pulse of this cycle or any ``tag_live`` bit is set.
+  A TAG_OPEN taken by the beat before is already in ``tag_live`` then.
+- A live LANE_MAP write is passed to the configuration registers as the
+  value 3, in the same ``cfg_wr_data`` register and cycle as before. The
+  registers refuse it and set ``wr_bad``, which adds one to ``crd_drops``
+  two cycles later. A live write of 3 is the same write, so it counts once.
+
+Netlist change. Only ``sdp_ingress`` changes, and ``sdp_cfg`` is untouched.
+Our estimate, from a synthesis of the changed RTL:
+
+================================  =====  ==========================================
+part                              cells  placed near
+================================  =====  ==========================================
+three scan flops, on a chain      3      pulse register and skid control, ingress
+OR of the 64 ``tag_live`` bits    about  the ``tag_live`` flops, ingress at the
+                                  22     west edge (x 30 to 48 um, y 56 to 71 um)
+address compare and two muxes     about  ``cfg_wr_data[1:0]`` (x 60 um, y 98 um)
+into ``cfg_wr_data[1:0]``         6
+pulse records                     about  pin and skid control (x 32 um, y 99 to
+                                  6      106 um)
+================================  =====  ==========================================
+
+About 37 cells are added and none of the old logic is removed, since the old
+data inputs of ``cfg_wr_data[1:0]`` still feed the other bits. The new
+registers are needed by the rule, not by timing: the record of pulses seen
+while a beat waits in the pin and skid registers is state that release 1.1
+keeps only for the beat's own tag. Each joins the clock leaf of the nearest
+flop of its own root (the decode register's gate for ``beat_any``, the free
+clock for the other two), so the clock tree gains three sinks and no
+buffer. The chains stay equal within one flop, so each new flop joins a
+chain that is shortest at its turn, ahead of that chain's nearest flop. The
+chains follow the placement, and before the ECO seven hold 3,186 flops and
+one 3,185, so one new flop joins that chain wherever it runs and its scan
+link may cross the block. Shift runs at 10 ns, so only the link's hold
+matters, and the post-route ECO stage repairs it. About 120 nets are rerouted: the
+35 new ones and the old nets that gain a load, of which 64 are the
+``tag_live`` outputs.
+
+Free sites. Standard cells fill about 50% of the rows in the ingress region
+(x 25 to 85 um, y 45 to 110 um), measured from the fill cells of release
+1.1's routed DEF, so each new cell finds a free site within a few microns of
+where the placer would put it. Fill and decap cells are taken out before
+the new cells are placed and put back after routing. No other cell moves.
+
+Timing at SS. The longest new path runs from a ``tag_live`` flop through
+the OR tree (three levels of 4 and 5 input gates and an OR) and the mux into
+``cfg_wr_data``, 40 to 70 um of wire and six gates, which we expect at 350
+to 450 ps with clock-to-output and setup, against 862 ps (the period less
+the uncertainty). Every ``tag_live`` output gains a load, and so do the
+paths from it into ``beat_live`` and the TAG_OPEN checks, which keep several
+hundred picoseconds. Release 1.1's worst paths, at the east ports, are not
+touched.

@@ -63,7 +63,10 @@ from the cycle after the pulse          dropped            accepted
 
 ``cfg_wr_*`` carries one CONFIG register write a beat. ``cfg_wr_bad`` is a
 pulse, one cycle after a write, when the address is unknown or the value is
-refused (LANE_MAP 3). The ingress counts it in ``crd_drops``.
+refused (LANE_MAP 3). The ingress counts it in ``crd_drops``. From release
+1.2 the ingress passes a LANE_MAP write that it takes while a tag is live as
+the value 3, so the registers refuse it and the count follows (the
+Odemira-SDP plan, section ECO 1: LANE_MAP guard).
 
 Ingress to read issue
 ---------------------
