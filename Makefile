@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/sdp.toml
 include $(SDP_ROOT)/tools/flow.mk
 include $(SDP_ROOT)/tools/handoff.mk
 include $(SDP_ROOT)/tools/sim.mk
+include $(SDP_ROOT)/tools/eco.mk
 include $(SDP_ROOT)/model/model.mk
 -include $(SDP_ROOT)/tests/scan/scan.mk
 -include $(SDP_ROOT)/tools/scan.mk
@@ -53,22 +54,51 @@ queue-r10:
 # checks run the function and early sign-offs side by side, each on SIGNOFF_JOBS cores.
 SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff signoff-eco1-bench
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# The whole sign-off on the routed layout, then the project's own checks of what it
-# does not measure: scan shift through every chain of the final netlist, the four-state
-# reset check, the SLVT share, the bank latency, the pin orders and the hand-off views
-# with their model check.
+# The patched bench of release 1.2 on the patched RTL, in the copy that eco1-source makes.
+signoff-eco1-bench: eco1-source
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1-bench
+
+# The whole sign-off of release 1.2: release 1.1 is rebuilt, ECO 1 is applied to its routed database,
+# and the ECO'd layout is signed off with its own configuration. The project's own checks then cover
+# what the sign-off does not measure, on the ECO'd layout and the patched RTL: scan shift through every
+# chain of the final netlist, the four-state reset check, the SLVT share, the bank latency and the
+# routed bank report, the pin orders, and the hand-off views with their model check, whose abstract LEF
+# must equal release 1.1's byte for byte.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, and SIGNOFF_RELEASE=1
 # applies the release bars, under which nothing may stay open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-signoff: finish routed
+SIGNOFF_ECO_CONFIG := signoff/sdp_eco1.toml
+signoff: finish routed eco1
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/eco1 $(if $(SIGNOFF_RECORD),--record) \
+		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+.PHONY: eco1-checks
+eco1-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) xcheck || status=1; \
+	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ECO_ROUTED_DEF) || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) bank-latency bank-report THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) pin-order-check handoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/sdp_top.lef || status=1; \
+	cmp $(HANDOFF_DIR)/sdp_top.lef $(ECO_ROOT)/build/handoff/sdp_top.lef \
+		&& echo "hand-off LEF of release 1.2 equals release 1.1's" || status=1; \
+	exit $$status
+
+# Release 1.1's own sign-off on its routed layout, with the same project checks.
+.PHONY: signoff-r11
+signoff-r11: finish routed
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
