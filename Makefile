@@ -96,6 +96,13 @@ eco1-checks:
 		&& echo "hand-off LEF of release 1.2 equals release 1.1's" || status=1; \
 	exit $$status
 
+# The ECO's region of the routed layout, with every cell that release 1.1's routed DEF lacks marked
+# (new logic red, new registers orange).
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON) $(SDP_ROOT)/flow/eco_picture.py $(ECO_ROUTED_DEF) --start $(ROUTED_DEF) --lef-dir $(ASAP7)/lef \
+		--out $(ECO_ROOT)/build/eco1_region.png --scale 14
+
 # Release 1.1's own sign-off on its routed layout, with the same project checks.
 .PHONY: signoff-r11
 signoff-r11: finish routed

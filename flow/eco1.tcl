@@ -155,25 +155,12 @@ foreach name $added {
     if {![[find_inst $name] isPlaced]} { error "eco1: $name has no placed neighbour" }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added [$inst getName]] >= 0} continue
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
-
 # CLOCK AND SCAN
-# A new register takes the clock leaf of the nearest flop of its own clock root, and that flop's scan
-# enable. It joins a chain just ahead of a scan flop, so that the eight chains stay equal within one
-# flop: each goes into a chain that is shortest at its turn, and of the orders in which the new
-# registers take their turns the one with the shortest scan links in all wins. The chains follow the
+# A new register joins a chain just ahead of a scan flop, so that the eight chains stay equal within
+# one flop: each goes into a chain that is shortest at its turn, and of the orders in which the new
+# registers take their turns the one with the shortest scan links in all wins. It takes the clock leaf
+# of that flop where both have the same clock root and stand within 20 um, else the leaf of the
+# nearest flop of its own root, and that flop's scan enable. The chains follow the
 # placement, so a link can cross the block; shift runs at 10 ns and the post-route ECO stage repairs
 # the link's hold. Synchronizer stages and their successors are left alone, so no chain gains or loses
 # an end on one. Only buffers stand in the clock tree, and buffers and inverters that repair added
@@ -235,19 +222,34 @@ foreach request $clock_requests {
 }
 if {[lsort $scan_requests] ne [lsort [dict keys $roots]]} { error "eco1: every new register needs a clock and a chain" }
 
-proc nearest {inst candidates} {
+# A flop of another clock root counts as this much further away, so that a link stays on one leaf
+# where a flop of the same root is near.
+set other_root_penalty [dbu 20.0]
+
+proc nearest {inst candidates {same {}} {penalty 0}} {
     lassign [$inst getLocation] x y
     set best ""
+    set best_cost 0
     set best_distance 0
     foreach other $candidates {
         lassign [$other getLocation] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set cost [expr {[dict exists $same [$other getName]] ? $distance : $distance + $penalty}]
+        if {$best eq "" || $cost < $best_cost} {
             set best $other
+            set best_cost $cost
             set best_distance $distance
         }
     }
-    return [list $best $best_distance]
+    return [list $best $best_distance $best_cost]
+}
+
+set same_root [dict create]
+foreach name $scan_requests {
+    lassign [dict get $roots $name] pin reference
+    set sinks [dict create]
+    foreach sink [leaf_sinks [resolve $reference]] { dict set sinks [[$sink getInst] getName] 1 }
+    dict set same_root $name $sinks
 }
 
 set chain_flops {}
@@ -281,17 +283,36 @@ foreach order [permutations $scan_requests] {
             lassign $entry flop k
             if {[lindex $lengths $k] == $shortest} { lappend candidates $flop }
         }
-        lassign [nearest [find_inst $name] $candidates] next distance
+        lassign [nearest [find_inst $name] $candidates [dict get $same_root $name] $other_root_penalty] next distance cost
         if {$next eq ""} { error "eco1: no scan flop on a shortest chain for $name" }
         set k [dict get $chain_of [$next getName]]
         lset lengths $k [expr {[lindex $lengths $k] + 1}]
         lappend plan [list $name $next $k $distance]
-        set total [expr {$total + $distance}]
+        set total [expr {$total + $cost}]
     }
     if {$best_plan eq "" || $total < $best_total} {
         set best_plan $plan
         set best_total $total
     }
+}
+
+# A link longer than this gets a buffer at each end, so that the long wire hangs on neither the
+# previous flop's output nor the new register's, which also drive logic. Without them a 174 um link
+# broke the 320 ps slew limit at SS on both nets.
+set scan_buffer_distance 30.0
+set scan_buffers 0
+proc scan_buffer {net location} {
+    global added scan_buffers
+    set name "eco1_scan_buffer$scan_buffers"
+    incr scan_buffers
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend added $name
+    set out [odb::dbNet_create [ord::get_db_block] "${name}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    return $out
 }
 
 set clock_joins {}
@@ -300,10 +321,14 @@ foreach step $best_plan {
     lassign $step name next k distance
     lassign [dict get $roots $name] pin reference
     set inst [find_inst $name]
-    set sinks {}
-    foreach sink [leaf_sinks [resolve $reference]] { lappend sinks [$sink getInst] }
-    lassign [nearest $inst $sinks] neighbour
-    if {$neighbour eq ""} { error "eco1: no clock sink under $reference for $name" }
+    if {[dict exists [dict get $same_root $name] [$next getName]] && $distance <= $other_root_penalty} {
+        set neighbour $next
+    } else {
+        set sinks {}
+        foreach sink [leaf_sinks [resolve $reference]] { lappend sinks [$sink getInst] }
+        lassign [nearest $inst $sinks] neighbour
+        if {$neighbour eq ""} { error "eco1: no clock sink under $reference for $name" }
+    }
     set clock [[$neighbour findITerm CLK] getNet]
     set se [[$neighbour findITerm SE] getNet]
     set si [[$next findITerm SI] getNet]
@@ -311,8 +336,16 @@ foreach step $best_plan {
     [$inst findITerm $pin] connect $clock
     [$inst findITerm SE] connect $se
     [$next findITerm SI] disconnect
-    [$inst findITerm SI] connect $si
-    [$next findITerm SI] connect $qn
+    if {[microns $distance] > $scan_buffer_distance} {
+        set in [scan_buffer $si [[[$si getFirstOutput] getInst] getLocation]]
+        [$inst findITerm SI] connect $in
+        set out [scan_buffer $qn [$inst getLocation]]
+        [$next findITerm SI] connect $out
+        foreach net [list $in $out] { dict set touched [$net getName] 1 }
+    } else {
+        [$inst findITerm SI] connect $si
+        [$next findITerm SI] connect $qn
+    }
     foreach net [list $clock $si $se $qn] { dict set touched [$net getName] 1 }
     lset chain_length $k [expr {[lindex $chain_length $k] + 1}]
     lappend clock_joins [format "%s %s on %s, the leaf of %s" $name $pin [$clock getName] [$neighbour getName]]
@@ -322,6 +355,22 @@ if {[tcl::mathfunc::max {*}$chain_length] - [tcl::mathfunc::min {*}$chain_length
     error "eco1: the chains end at lengths $chain_length, more than one flop apart"
 }
 lappend scan_joins "chain lengths $lengths_before -> $chain_length"
+
+# LEGALIZATION
+# Every start cell is locked while the placer moves the new cells into free sites.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added [$inst getName]] >= 0} continue
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 
 # NO START CELL MOVED
 set moved {}

@@ -18,6 +18,7 @@ simulation=(
   bench-figure-bad
 )
 layout=(
+  signoff-eco1-bench
   placed
   floorplan-check
   vt-check
