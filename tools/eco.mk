@@ -84,3 +84,16 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_4_eco.odb
 eco1: eco1-patch
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) routed THREADS=$(THREADS)
+
+# SLACK OF THE CHANGED ENDS
+# flow/eco1_paths.tcl on the final databases of release 1.1 and of the ECO, for the run record.
+.PHONY: eco1-paths
+eco1-paths:
+	$(ORFS) run RUN_SCRIPT=$(SDP_ROOT)/flow/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths \
+		ECO_PATHS_REPORT=$(FLOW_WORK)/reports/eco1_paths.txt > /dev/null \
+		|| (tail -20 $(FLOW_WORK)/logs/asap7/sdp/base/eco1_paths.log; exit 1)
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths \
+		ECO_PATHS_REPORT=$(ECO_FLOW)/reports/eco1_paths.txt > /dev/null \
+		|| (tail -20 $(ECO_LOGS)/eco1_paths.log; exit 1)
+	@echo "release 1.1"; cat $(FLOW_WORK)/reports/eco1_paths.txt
+	@echo "release 1.2"; cat $(ECO_FLOW)/reports/eco1_paths.txt
