@@ -65,6 +65,11 @@ signoff-early: placed
 signoff-eco1-bench: eco1-source
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1-bench
 
+# The ingress unit testbench of the copy, whose LANE_MAP guard cases the patches add.
+.PHONY: eco1-units
+eco1-units: eco1-source
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) unit-sdp_ingress
+
 # The whole sign-off of release 1.2: release 1.1 is rebuilt, ECO 1 is applied to its routed database,
 # and the ECO'd layout is signed off with its own configuration. The project's own checks then cover
 # what the sign-off does not measure, on the ECO'd layout and the patched RTL: scan shift through every

@@ -3,8 +3,9 @@ Design review
 
 The plan review worked concrete cases through the architecture and found
 R1 to R12 and N1. A second review found S1 to S6. For release 1.1 a review
-of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4. Every fault below is
-fixed in the plan or the RTL, and the interface specification carries the
+of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4, and for release 1.2 a
+review of the LANE_MAP guard (plan, ECO 1: LANE_MAP guard) found E1 to E6. Every fault below is
+fixed in the plan, the RTL or the ECO's scripts, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
 
@@ -306,3 +307,75 @@ each case; their results are in the README and in runs/.
      - High
      - The written entry's flags win over the clear of the pop.
      - Case full_rotate of the lane queue unit testbench
+   * - E1
+     - A CONFIG packet of two beats, QUANTUM taken in the cycle of the last
+       live tag's ``crd_tag_done`` pulse and LANE_MAP in the cycle after. The
+       RTL judges each beat and accepts the LANE_MAP write; a reference model
+       that judges the packet at its first beat refuses it, and the bench
+       would report a false failure or, the other way round, miss a real one.
+     - High
+     - The rule is stated per beat (interface, Configuration registers), and
+       the model judges each CONFIG beat in its own take cycle, with the
+       pulses of that cycle already applied. The model now also applies the
+       other writes of a CONFIG packet in their own cycles.
+     - Top-level cases map_live (a five-beat packet with two refused
+       LANE_MAP writes among three accepted ones) and map_edge (writes in the
+       pulse cycle and the cycle after); the ingress unit testbench's
+       straddling packets in both orders (``test_map_straddle``) and the
+       beats held in the skid and pin registers while the pulse comes
+       (``test_map_waiting``)
+   * - E2
+     - The new registers join the scan chain of their nearest flop. Two of
+       them sit side by side, so one chain would grow by two or three and
+       the chains would no longer be equal within one flop; and the nearest
+       flop may sit on another clock leaf, which puts a shift path across
+       two leaves.
+     - Medium
+     - Each new register takes the clock leaf of the nearest flop of its own
+       root, and joins a chain that is shortest at its turn, ahead of that
+       chain's nearest flop; of the orders of turns the one with the
+       shortest links wins, and the stage fails if the chains end more than
+       one flop apart. A first version that also took the clock from the
+       chosen chain flop put a register on a leaf 197 um away and cost 76 ps
+       of setup before repair, so clock and chain are chosen apart.
+     - ECO stage report (chain lengths before and after); scan shift
+       through the eight chains of the ECO'd netlist; hold at FF in shift
+       mode in the ECO's sign-off (run record ECO 1)
+   * - E3
+     - A refused write counts two cycles after a DATA drop would, so a bad
+       DATA packet right behind it is counted first, and the two can land on
+       one edge, stepping ``crd_drops`` by 2 (255 to 1).
+     - Low
+     - The interface states it (Dropped packets): the count is exact once
+       the stream is quiet, and its steps need not follow the stream order.
+       Unchanged from release 1.1 for the value 3.
+     - Interface text only
+   * - E4
+     - A reset in the cycles after a LANE_MAP beat: the write is lost,
+       applied and then cleared, or shows in ``crd_drops`` for one cycle,
+       depending on the cycle.
+     - Low
+     - The interface's Reset section states that ``crd_drops`` and the
+       registers hold their reset values in reset, and that a packet taken
+       just before may be partly applied first. The new pulse records of the
+       pin and skid registers are reset; the decode register's record is
+       loaded with the beat.
+     - Interface text; the four-state check on the patched RTL
+   * - E5
+     - After the last tag's pulse a lane can still wait for ``connN_closed``
+       or an answer to ``connN_open``; a LANE_MAP write in the next cycle is
+       accepted and re-pairs the lanes under that connection.
+     - Low
+     - No frame can be dispatched on such a connection, and two lanes
+       connected to one initiator are allowed. The interface says that the
+       guard looks at tags, not connections.
+     - Interface text only
+   * - E6
+     - The plan's first timing estimate for the new path (250 to 300 ps over
+       45 um) was low: the ``tag_live`` flops lie 40 to 70 um from
+       ``cfg_wr_data``, and 4 and 5 input gates are slow at SS.
+     - Low
+     - Estimate corrected to 350 to 450 ps against 862 ps; every ``tag_live``
+       output gains a load, so the paths from it are reported before and
+       after the ECO.
+     - ECO stage timing and the ECO's sign-off at SS (run record ECO 1)

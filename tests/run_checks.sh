@@ -11,6 +11,7 @@ mkdir -p build/checks
 simulation=(
   signoff-function
   units
+  eco1-units
   bank-latency
   xcheck
   xcheck-bad
