@@ -5,7 +5,7 @@ Odemira-SDP releases
 release commit    sign-off run  change
 ======= ========= ============= ==================================================
 1.0     46e8ea9   release-1     first release
-1.1     RELCOMMIT release-1.1   lane queues of 12 entries in a ring, smaller block,
+1.1     545a113   release-1.1   lane queues of 12 entries in a ring, smaller block,
                                 same function, outline and pins
 ======= ========= ============= ==================================================
 

@@ -74,6 +74,7 @@ def main():
     parser.add_argument('--start', required=True, help='DEF of the layout before the ECO')
     parser.add_argument('--out', required=True)
     parser.add_argument('--margin', type=float, default=6.0)
+    parser.add_argument('--frame', type=float, default=80.0, help='microns from the new cells\' median')
     parser.add_argument('--scale', type=float, default=12.0, help='pixels per micron')
     args = parser.parse_args()
 
@@ -84,6 +85,13 @@ def main():
     marked = [c for c in placed if c[0] in new]
     if not marked:
         raise SystemExit('eco picture: the layout holds no cell that its start lacks')
+    # The picture frames the new cells around their median; any far from it is named instead.
+    middle_x = sorted(c[2] for c in marked)[len(marked) // 2]
+    middle_y = sorted(c[3] for c in marked)[len(marked) // 2]
+    far = [c for c in marked if abs(c[2] - middle_x) + abs(c[3] - middle_y) > args.frame]
+    marked = [c for c in marked if c not in far]
+    for cell in far:
+        print(f'eco picture: {cell[0]} ({cell[1]}) at x {cell[2]:.1f}, y {cell[3]:.1f} um lies outside the frame')
     x0 = min(c[2] for c in marked) - args.margin
     y0 = min(c[3] for c in marked) - args.margin
     x1 = max(c[2] + sizes[c[1]][0] for c in marked) + args.margin
@@ -136,7 +144,7 @@ def main():
             image[top:bottom, right - t] = colour
         paint(cell, colour, True)
     write_png(args.out, image)
-    print(f'eco picture: {len(marked)} new cells in x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um')
+    print(f'eco picture: {len(marked)} of {len(marked) + len(far)} new cells in x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um')
 
 
 if __name__ == '__main__':
