@@ -70,6 +70,11 @@ signoff-eco1-bench: eco1-source
 eco1-units: eco1-source
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) unit-sdp_ingress
 
+# Ten changes planted one at a time in the guard logic; the patched unit testbench must fail on each.
+.PHONY: eco1-guard-mutants
+eco1-guard-mutants: eco1-source
+	VERILATOR=$(VERILATOR) bash $(SDP_ROOT)/eco/guard_mutants.sh $(ECO_ROOT) $(ECO_ROOT)/build/guard_mutants
+
 # The whole sign-off of release 1.2: release 1.1 is rebuilt, ECO 1 is applied to its routed database,
 # and the ECO'd layout is signed off with its own configuration. The project's own checks then cover
 # what the sign-off does not measure, on the ECO'd layout and the patched RTL: scan shift through every

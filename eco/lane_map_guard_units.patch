@@ -1,5 +1,5 @@
 diff --git a/tests/unit/sdp_ingress_tb.sv b/tests/unit/sdp_ingress_tb.sv
-index 056e067..2450980 100644
+index 056e067..badce10 100644
 --- a/tests/unit/sdp_ingress_tb.sv
 +++ b/tests/unit/sdp_ingress_tb.sv
 @@ -66,6 +66,8 @@ module sdp_ingress_tb;
@@ -31,7 +31,7 @@ index 056e067..2450980 100644
      .free_line     (free_line),
      .alloc         (alloc),
      .app_valid     (app_valid),
-@@ -1106,6 +1112,226 @@ module sdp_ingress_tb;
+@@ -1106,6 +1112,306 @@ module sdp_ingress_tb;
      check_conservation("after reset in traffic");
    endtask
  
@@ -240,6 +240,82 @@ index 056e067..2450980 100644
 +    expect_drops(drops_before, 1, where);
 +  endtask
 +
++  // A one-beat LANE_MAP packet taken lead cycles before the pulse of a tag
++  // ended by the release of its final frame, with nothing stalled. A first
++  // release of the same tag measures the delay from the release to the pulse.
++  task automatic test_map_before_pulse(input int lead);
++    string where;
++    int    drops_before;
++    int    release_cycle;
++    int    pulse_cycle;
++    int    delay;
++    int    take;
++    where = $sformatf("LANE_MAP taken %0d cycles before the pulse", lead);
++    set_config_idle(0, 4096, where);
++    open_held(24);
++    release_cycle = cycle;
++    release_until_done(24, pulse_cycle);
++    delay = pulse_cycle - release_cycle;
++    drain();
++    if (delay <= lead) begin
++      fail($sformatf("%s: the pulse comes %0d cycles after the release, case not reached", where, delay));
++    end
++
++    drops_before = int'(crd_drops);
++    open_held(24);
++    release_cycle = cycle;
++    release_hold = 0;
++    wait_cycles(delay - lead);
++    send_config(8'h03, 1, 1);
++    take = cycle - 1;
++    idle();
++    release_until_done(24, pulse_cycle);
++    if ((take != pulse_cycle - lead) || (pulse_cycle - release_cycle != delay)) begin
++      fail($sformatf("%s: taken in cycle %0d, pulse in %0d, case not reached", where, take, pulse_cycle));
++    end
++    drain();
++
++    check_config(0, 4096, where);
++    expect_drops(drops_before, 1, where);
++  endtask
++
++  // A LANE_MAP beat waits in the pin register behind a DATA beat held at
++  // decode while the tag's pulse comes, and moves to the skid register when a
++  // later beat is taken. Its record of the pulse must move with it.
++  task automatic test_map_moved_to_skid();
++    string where;
++    int    drops_before;
++    int    pulse_cycle;
++    where = "LANE_MAP moved from the pin to the skid register after the pulse";
++    set_config_idle(0, 4096, where);
++    drops_before = int'(crd_drops);
++    open_held(25);
++
++    lines_withheld = 1'b1;
++    send_data(63, 16, 0);
++    send_config(8'h03, 1, 1);
++    idle();
++    wait_cycles(2);
++    release_until_done(25, pulse_cycle);
++    if (!(u_ingress.pin_valid && !u_ingress.skid_valid && (u_ingress.pin_beat.user[7:6] == PKT_CONFIG)
++          && (u_ingress.pin_beat.data[7:0] == 8'h03) && u_ingress.beat_valid)) begin
++      fail($sformatf("%s: beat not alone in the pin register at the pulse, case not reached", where));
++    end
++    wait_cycles(2);
++    send_config(8'h00, 8192, 1);
++    idle();
++    wait_cycles(2);
++    if (!(u_ingress.skid_valid && (u_ingress.skid_beat.user[7:6] == PKT_CONFIG)
++          && (u_ingress.skid_beat.data[7:0] == 8'h03))) begin
++      fail($sformatf("%s: beat not moved to the skid register, case not reached", where));
++    end
++    lines_withheld = 1'b0;
++    drain();
++
++    check_config(0, 8192, where);
++    expect_drops(drops_before, 2, where);
++  endtask
++
 +  task automatic test_map_guard();
 +    test_map_waiting(1, 0);
 +    test_map_waiting(1, 3);
@@ -251,6 +327,10 @@ index 056e067..2450980 100644
 +    test_map_at_pulse(1, 1);
 +    test_map_at_pulse(0, 3);
 +    test_map_after_open();
++    test_map_before_pulse(1);
++    test_map_before_pulse(2);
++    test_map_before_pulse(3);
++    test_map_moved_to_skid();
 +    check_done_pending();
 +    check_conservation("LANE_MAP guard");
 +  endtask
@@ -258,7 +338,7 @@ index 056e067..2450980 100644
    initial begin
      test_reset_start();
      test_config();
-@@ -1123,6 +1349,7 @@ module sdp_ingress_tb;
+@@ -1123,6 +1429,7 @@ module sdp_ingress_tb;
      test_same_cycle(0);
      if (same_cycle_hits == 0) fail("no pop met an append on a longer chain");
      test_mid_reset();
