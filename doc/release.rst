@@ -7,6 +7,8 @@ release commit    sign-off run  change
 1.0     46e8ea9   release-1     first release
 1.1     545a113   release-1.1   lane queues of 12 entries in a ring, smaller block,
                                 same function, outline and pins
+1.2     ae75409   release-1.2   ECO 1 on release 1.1's layout: LANE_MAP writes
+                                refused while a tag is live
 ======= ========= ============= ==================================================
 
 Each release is the commit whose whole sign-off, ``make signoff
@@ -15,6 +17,70 @@ ended in **SIGNOFF PASS** under the release bars with nothing open. The
 repository carries no tags, so releases are named by commit. Later commits
 change only the documents and the run records, unless this note says
 otherwise.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1 applied to its routed layout. It is
+commit ae75409, signed off by run release-1.2 (``make signoff
+SIGNOFF_RELEASE=1`` in the project's checkout from an empty build folder,
+alone on the machine at six threads), which rebuilt release 1.1, applied the
+ECO and ended in **SIGNOFF PASS** for ``signoff/sdp_eco1.toml`` under the
+release bars, with the ``frozen`` check and every project check passing.
+
+What changed
+~~~~~~~~~~~~
+
+- A LANE_MAP write whose beat is taken at the pins while a tag is live, or
+  in the cycle of the last live tag's ``crd_tag_done`` pulse, is refused
+  and counted once in ``crd_drops`` (interface, Configuration registers).
+  Release 1.1 applies such a write. Nothing else at the pins changes.
+- The netlist gains 37 cells in the ingress region: three scan flops, 32
+  gates and two scan link buffers. No cell of release 1.1 was moved,
+  resized or removed, 136 nets were routed again, and die, pins, macro
+  places, the abstract LEF and the SDCs are release 1.1's.
+- The ECO is a script on release 1.1's database (``make eco1``), with the
+  RTL and test changes as patches in ``eco/``. The committed RTL, testbench
+  and flow still rebuild release 1.1 (``make signoff-r11`` signs it off).
+- The review of the change added E1 to E6 to the design review.
+
+Figures
+~~~~~~~
+
+==================================  ==================  ==================  ==================
+figure                              release-1.1         release-1.2         1.2 target
+==================================  ==================  ==================  ==================
+cells added, removed, moved         \-                  37, 0, 0            200 at most; 0 moved
+nets rerouted                       \-                  136                 1,000 at most
+routed standard-cell area           16,271 um2          16,276 um2
+power, TT, workload                 102.44 mW           102.45 mW           103.0 mW at most
+setup slack, SS, func               +30.8 ps            +31.1 ps            +6.0 ps or more
+hold slack, FF, both modes          +7.3 ps             +7.3 ps             0 or more
+die, pins, LEF                      53,792 um2          unchanged           unchanged
+frame_cycles, ingress stalls        262, 0              262, 0              unchanged
+bank latency                        6 cycles            6 cycles            unchanged
+mutants, all and control            28 of 30, 16 of 20  28 of 30, 16 of 20  85%, 70%
+lines and branches covered          99.6%, 98.7%        99.6%, 98.7%        90%
+==================================  ==================  ==================  ==================
+
+What the chip team replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist, GDS, SPEF and timing models (SS, TT, FF) are new. The abstract
+LEF is byte for byte release 1.1's, and so are the SDCs of both modes, so
+the floorplan and the constraints at the top stay as they are. The pin
+tables match the layout unchanged. Firmware that writes LANE_MAP only while
+no tag is live sees no difference.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.1's open items stand: the floorplan check of the placed design
+(a listed miss), the compare points that the sign-off's rtl check leaves to
+random cycles (54, against 52), and the bench time (the twelve runs of the
+patched bench take about 38 to 42 s one after another, over the 40 s aimed
+at). One new scan link runs 193 um across the block, buffered at both ends,
+because the one chain with room for a flop runs there.
 
 Release 1.1
 -----------

@@ -363,3 +363,63 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 16,271
      - release-1.1.rst
+   * - r11
+     - 4586a34, rebuild of release 1.1 from a clean build folder
+     - GDS, sign-off with signoff/sdp.toml (28 passed; lock failed before the ECO's limits were copied in)
+     - +30.8 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 2 edges
+     - 0
+     - 16,271
+     - eco1.rst
+   * - eco1-a
+     - 4f59d0b with a first layout script, not committed
+     - ECO 1 applied, post-route ECO stage
+     - +29.3 (stage)
+     - 0
+     - +9.7 (FF, stage), -1.98 before repair
+     - 
+     - 0
+     - 
+     - eco1.rst
+   * - eco1-b
+     - 4f59d0b with a second layout script, not committed
+     - ECO 1 applied, post-route ECO stage; withdrawn
+     - +6.2 (stage), -76 before repair
+     - 
+     - +9.7 (FF, stage)
+     - 
+     - 0
+     - 
+     - eco1.rst
+   * - eco1-c
+     - 5a1bced
+     - ECO 1, sign-off groups logic, timing, layout: slew limit failed on six pins
+     - +29.3 (stage)
+     - 0
+     - +9.7 (FF, stage)
+     - 
+     - 0
+     - 
+     - eco1.rst
+   * - record-eco1
+     - 83a497c
+     - ECO 1 on release 1.1, whole sign-off of sdp_eco1 with --record (PASS)
+     - +31.1 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 
+     - 0
+     - 16,276
+     - eco1.rst
+   * - release-1.2
+     - ae75409, project checkout, empty build folder, six threads
+     - release 1.1 rebuilt, ECO 1 applied, whole sign-off of sdp_eco1 under the release bars (PASS)
+     - +31.1 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 
+     - 0
+     - 16,276
+     - eco1.rst
