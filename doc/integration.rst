@@ -10,7 +10,12 @@ must do around the block.
 
 The layout figures below come from release 1.1, run release-1.1, and its
 hand-off views. Release 1.1 has release 1.0's outline, pins, abstract and
-constraints (release notes, Release 1.1).
+constraints (release notes, Release 1.1). Release 1.2, run release-1.2, is
+release 1.1 with ECO 1 on its layout and keeps the same outline, pins,
+abstract LEF (byte for byte) and constraints. Its static drop (0.97%), SLVT
+share (5.4%, 4,764 of 89,027 cells), port register skew (17.0 ps) and
+model check (within 0.52 ps) read as release 1.1's; its netlist, GDS, SPEF
+and timing models replace release 1.1's (release notes, Release 1.2).
 
 Clock
 -----
