@@ -266,7 +266,8 @@ machine: 16 checks passed and the floorplan check is the listed miss, in
 ``signoff-eco1-bench`` (the patches applied, then ``signoff run
 signoff/sdp_eco1.toml --only lock,design,bench``, 119 s) and
 ``eco1-units`` (21 s). The unit cases for the planted changes came after
-that run and add about 4 s to ``eco1-units``.
+that run; a second run on a fresh clone of f7ede53 took 13.0 minutes
+(778 s for the checks, ``eco1-units`` 20 s), with the same verdicts.
 
 Not checked
 -----------

@@ -98,8 +98,8 @@ Closed in release 1.2:
   on the ECO'd layout; `make signoff-r11` signs off release 1.1.
 - The landing checks apply the patches and run the patched bench with the
   ECO's configuration (`lock`, `design`, `bench`) and the patched unit
-  bench: 12.8 minutes on a fresh clone of 48a95a7 with an empty HOME, 16
-  passed and the floorplan check a listed miss.
+  bench: 13.0 minutes on a fresh clone of f7ede53 with an empty HOME (12.8
+  at 48a95a7), 16 passed and the floorplan check a listed miss.
 
 Open:
 
