@@ -2,7 +2,9 @@ SDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SDP_TOP := sdp_top
 THREADS ?= 6
 RTL_FILES := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
-FLOW_WORK := $(SDP_ROOT)/build/flow
+# SDP_SPARES=0 lays the block out without its spare cells, in a build folder of its own.
+SDP_SPARES ?= 1
+FLOW_WORK := $(SDP_ROOT)/build/flow$(if $(filter 0,$(SDP_SPARES)),-nospares)
 SIGNOFF_CONFIG := signoff/sdp.toml
 
 .DEFAULT_GOAL := placed
@@ -10,7 +12,6 @@ SIGNOFF_CONFIG := signoff/sdp.toml
 include $(SDP_ROOT)/tools/flow.mk
 include $(SDP_ROOT)/tools/handoff.mk
 include $(SDP_ROOT)/tools/sim.mk
-include $(SDP_ROOT)/tools/eco.mk
 include $(SDP_ROOT)/model/model.mk
 -include $(SDP_ROOT)/tests/scan/scan.mk
 -include $(SDP_ROOT)/tools/scan.mk
@@ -54,77 +55,98 @@ queue-r10:
 # checks run the function and early sign-offs side by side, each on SIGNOFF_JOBS cores.
 SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff-function signoff-early signoff signoff-eco1-bench
+.PHONY: signoff-function signoff-early signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# The patched bench of release 1.2 on the patched RTL, in the copy that eco1-source makes.
-signoff-eco1-bench: eco1-source
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1-bench
+# Planted changes in the LANE_MAP guard of the ingress, one at a time; the ingress unit testbench must fail on each.
+.PHONY: guard-mutants
+guard-mutants:
+	VERILATOR=$(VERILATOR) bash $(SDP_ROOT)/tests/unit/guard_mutants.sh $(SDP_ROOT) $(SDP_ROOT)/build/guard_mutants
 
-# The ingress unit testbench of the copy, whose LANE_MAP guard cases the patches add.
-.PHONY: eco1-units
-eco1-units: eco1-source
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) unit-sdp_ingress
-
-# Ten changes planted one at a time in the guard logic; the patched unit testbench must fail on each.
-.PHONY: eco1-guard-mutants
-eco1-guard-mutants: eco1-source
-	VERILATOR=$(VERILATOR) bash $(SDP_ROOT)/eco/guard_mutants.sh $(ECO_ROOT) $(ECO_ROOT)/build/guard_mutants
-
-# The whole sign-off of release 1.2: release 1.1 is rebuilt, ECO 1 is applied to its routed database,
-# and the ECO'd layout is signed off with its own configuration. The project's own checks then cover
-# what the sign-off does not measure, on the ECO'd layout and the patched RTL: scan shift through every
-# chain of the final netlist, the four-state reset check, the SLVT share, the bank latency and the
-# routed bank report, the pin orders, and the hand-off views with their model check, whose abstract LEF
-# must equal release 1.1's byte for byte.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, and SIGNOFF_RELEASE=1
-# applies the release bars, under which nothing may stay open.
+# The whole sign-off of the routed layout, then the project's own checks of what the sign-off does not
+# measure: scan shift through every chain of the final netlist, the four-state reset check, the SLVT
+# share, the spare cells' spread and share, the bank latency and the routed bank report, the pin orders,
+# and the hand-off views with their model check, whose abstract LEF must equal release 1.2's byte for
+# byte. SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, and SIGNOFF_RELEASE=1 applies
+# the release bars, under which nothing may stay open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_ECO_CONFIG := signoff/sdp_eco1.toml
-signoff: finish routed eco1
-	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/eco1 $(if $(SIGNOFF_RECORD),--record) \
-		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	exit $$status
-
-.PHONY: eco1-checks
-eco1-checks:
-	status=0; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) xcheck || status=1; \
-	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ECO_ROUTED_DEF) || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) bank-latency bank-report THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) pin-order-check handoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory $(HANDOFF_DIR)/sdp_top.lef || status=1; \
-	cmp $(HANDOFF_DIR)/sdp_top.lef $(ECO_ROOT)/build/handoff/sdp_top.lef \
-		&& echo "hand-off LEF of release 1.2 equals release 1.1's" || status=1; \
-	exit $$status
-
-# The ECO's region of the routed layout, with every cell that release 1.1's routed DEF lacks marked
-# (new logic red, new registers orange).
-.PHONY: eco1-picture
-eco1-picture:
-	$(PYTHON) $(SDP_ROOT)/flow/eco_picture.py $(ECO_ROUTED_DEF) --start $(ROUTED_DEF) --lef-dir $(ASAP7)/lef \
-		--out $(ECO_ROOT)/build/eco1_region.png --scale 14
-
-# Release 1.1's own sign-off on its routed layout, with the same project checks.
-.PHONY: signoff-r11
-signoff-r11: finish routed
+signoff: finish routed
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-checks
+signoff-checks:
+	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
-	$(MAKE) --no-print-directory pin-order-check handoff || status=1; \
+	$(MAKE) --no-print-directory pin-order-check handoff lef-check || status=1; \
 	exit $$status
+
+# The abstract LEF of release 1.2, by its SHA-256 in floorplan/handoff_lef.sha256: the chip team keeps
+# the block's outline, pins and blockages, so the hand-off LEF must stay equal to it byte for byte.
+.PHONY: lef-check
+lef-check: $(HANDOFF_DIR)/sdp_top.lef
+	cd $(HANDOFF_DIR) && sha256sum --check $(SDP_ROOT)/floorplan/handoff_lef.sha256
+
+# SPARE CELLS
+# The spares' share of the standard-cell area and their reach over it, from the routed DEF, or the
+# placed one in the landing checks. The bad check renames three grid rows of clusters in a copy of the
+# placed DEF, so that the check must fail on both counts. The
+# inventory is generated from the routed DEF and committed; spare-find names the nearest free spares of
+# a kind to a point (make spare-find KIND=nand2 AT="60 98" COUNT=3).
+SPARES := $(PYTHON) $(SDP_ROOT)/flow/spares.py
+SPARE_INVENTORY := $(SDP_ROOT)/floorplan/spares.csv
+KIND ?= flop
+AT ?= 115 115
+COUNT ?= 3
+
+.PHONY: spare-check spare-check-placed spare-check-bad spare-inventory spare-find
+spare-check:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	$(SPARES) check $(ROUTED_DEF) --lef-dir $(ASAP7)/lef
+
+spare-check-placed: $(PLACED_DEF)
+	$(SPARES) check $(PLACED_DEF) --lef-dir $(ASAP7)/lef
+
+spare-check-bad: $(PLACED_DEF)
+	@copy=$$(mktemp -d); trap 'rm -rf $$copy' EXIT; \
+	sed -E 's/^( *- )spare_([0-9]+)_([345])_/\1moved_\2_\3_/' $(PLACED_DEF) > $$copy/placed.def; \
+	$(SPARES) check $$copy/placed.def --lef-dir $(ASAP7)/lef; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "spare-check-bad: expected status 1, got $$status"; exit 1; fi; \
+	echo "spare-check-bad: the missing clusters were found"
+
+# A copy of the placed netlist in which a spare flop's output also drives a register's D pin: the
+# strip before the placed proof must refuse it.
+.PHONY: strip-spares-bad
+strip-spares-bad: $(PLACED_DEF)
+	@copy=$$(mktemp -d); trap 'rm -rf $$copy' EXIT; \
+	$(PYTHON) -c 'import re, sys; t = open(sys.argv[1]).read(); \
+		net = re.search(r"spare_4_4_flop_0 \(.*?\.QN\((\S+?)\)", t, re.S).group(1); \
+		t, n = re.subn(r"(_DFF_P_\s+\(.*?\.D\()[^()]*(\))", lambda m: m.group(1) + net + m.group(2), t, count=1, flags=re.S); \
+		assert n == 1; open(sys.argv[2], "w").write(t)' $(FLOW_WORK)/placed.v $$copy/placed.v || exit 1; \
+	$(PYTHON) $(SDP_ROOT)/flow/strip_spares.py $$copy/placed.v $$copy/stripped.v --expect all; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "strip-spares-bad: expected status 1, got $$status"; exit 1; fi; \
+	echo "strip-spares-bad: the spare that drives logic was found"
+
+spare-inventory:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	$(SPARES) inventory $(ROUTED_DEF) --lef-dir $(ASAP7)/lef --out $(SPARE_INVENTORY) \
+		--source "the routed DEF of make routed at commit $$(git -C $(SDP_ROOT) rev-parse --short HEAD)"
+
+spare-find:
+	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
+	$(SPARES) find $(ROUTED_DEF) --lef-dir $(ASAP7)/lef --kind $(KIND) --at $(AT) --count $(COUNT)
 
 # PIN ORDER
 # The east and west pin tables for the neighbouring units are generated from the routed DEF and committed.

@@ -58,8 +58,8 @@
       "+test=backpressure,port_abort",
       "+test=rebind,nak",
       "+test=port_down,pair_cap",
-      "+test=reuse,abort_empty",
-      "+test=config,failover"
+      "+test=reuse,abort_empty,map_edge",
+      "+test=config,failover,map_live"
     ]
   },
   "spec": "doc/interface.rst",

@@ -811,3 +811,150 @@ the uncertainty). Every ``tag_live`` output gains a load, and so do the
 paths from it into ``beat_live`` and the TAG_OPEN checks, which keep several
 hundred picoseconds. Release 1.1's worst paths, at the east ports, are not
 touched.
+
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a later logic fix
+can be made in the metal layers alone, with every base layer of the
+released layout kept. Release 1.3 is release 1.2's function, laid out again
+on the same floorplan with the spares, and with the two faults of the base
+layout fixed at their cause (below). Die, pins, pin order, macro places, the
+hand-off abstract and the constraints stay as they are.
+
+Cluster. A cluster holds 21 cells, all LVT (the flops' and tie cells'
+flavour), of the kinds that synthesis gives the block's control logic. In
+release 1.2's netlist the most used logic cells are ``INVx1`` (13,437),
+``AO32x1`` (6,977), ``OA332x1`` (5,850), ``AND2x2`` (3,814), ``AND4x1``
+(2,065), ``OR2x2`` (1,694), ``AO21x1`` (1,141), ``NOR2x1`` (909),
+``NAND2x1`` (731), ``OA21x2`` (507) and ``XOR2x2`` (412), besides the
+registers.
+
+====================  =====  =================================================
+cell                  count  serves
+====================  =====  =================================================
+``SDFHx1``            3      a new state bit, a pipeline stage or a record;
+                             ECO 1 needed three registers in one place
+``INVx1``             3      polarity, and Q from a scan flop's QN
+``NAND2x1``           2      small decodes and enables
+``NOR2x1``            2
+``AND2x2``            1      qualifiers
+``OR2x2``             1
+``AO21x1``            1      set and hold terms
+``OA21x2``            1
+``AO22x1``            2      2:1 muxes (with an inverter), and the enable of a
+                             register on a gated clock (a feedback mux)
+``AO32x1``            1      the block's most used mux term
+``AND4x1``            1      wider decodes
+``XOR2x2``            1      compares and count bits
+``BUFx4``             1      a long link, or a few ps of hold delay
+``TIELOx1``           1      the cluster's tie
+====================  =====  =================================================
+
+The cluster takes 2.73 um2 (the cells' LEF areas: flops 1.09, gates 1.59,
+tie 0.04).
+
+Count and pitch. Clusters stand on a square grid of 26 um pitch, centred on
+the core (9 x 9 points). A point that falls on a macro or its halo, or on a
+row too short to hold a cluster, moves to the nearest row site with 4 um of
+row on both sides; a moved point within half a pitch (13 um) of a cluster
+already placed is dropped. On the release 1.2 netlist's placement this gave
+79 clusters, 215 um2 of spare cells (about 1.3% of the standard-cell area),
+and every standard cell within 26.2 um (Manhattan) of a cluster point, which
+leaves 3.8 um of the 30 um bound for legalization and repair. A pitch of 28
+um left the farthest cell at 29.6 um, 27 um at 29.1 um, and a staggered grid
+at 24 to 30 um left cells over 30 um beside the macros.
+
+Flow stage. The clusters are put in after the first global placement, at
+their grid points, ahead of the scan stitch, so that their flops join the
+chains. Detailed placement legalizes them next to their points. The tree
+builder and the repairs that follow see them as ordinary cells.
+
+Ties and outputs. Every input of a spare gate, and the D pin of every spare
+flop, is held low by the cluster's tie cell. Outputs of spare gates are left
+open. Gates and tie cells, and their tie net, are ``dont_touch`` from the
+start, so no repair removes, sizes or buffers them. The spare flops are left
+free for the tree builder, which refuses ``dont_touch`` sinks, and are made
+``dont_touch`` once the tree is built.
+
+Clock. The spare flops' CLK pins join the free clock net ``clk`` before the
+tree is built, so the tree builder hangs them on ungated leaves with the
+registers near them. A metal-only change then uses them with no clock
+change. A fix that needs a register on a gated clock uses a spare flop with
+a feedback mux (an ``AO22x1`` and an ``INVx1`` of the same cluster) as its
+enable. A fix that needs a new port register may move the spare flop's CLK
+pin to the port register leaf nearby (below), which is a metal change too.
+
+Scan. The spare flops sit on the scan chains like every other flop: SE on
+``scan_en``, SI and QN in a chain. The chains then test them, so a spare
+that a later fix takes is known to shift and capture, and taking it changes
+only its D pin and adds loads to its QN: its SI, SE and chain links stay, so
+the fix needs no restitch and the chains keep their lengths. Spare flops
+capture 0 in a capture cycle, which the chains observe. With 237 spare
+flops the chains hold 25,727 flops, seven of 3,216 and one of 3,215.
+
+Names. A cluster is named by its grid column C and row R (0 to 8, from the
+south-west). Its cells are ``spare_C_R_KIND_N``, with KIND one of flop, inv,
+nand2, nor2, and2, or2, ao21, oa21, ao22, ao32, and4, xor2 and buf, and N
+the cell's count in the cluster from 0. The tie cell is ``spare_C_R_tie``
+and its net ``spare_C_R_low``. A fix that takes a spare keeps its name.
+
+How checks see them.
+
+- Sign-off: a spare gate has a constant output that drives nothing, and a
+  spare flop's QN reaches only the next flop's SI. The sign-off's structure
+  check takes spares without an entry, and its equiv and rtl checks compare
+  in functional mode (``scan_en`` held at 0), where no spare output reaches
+  a compared point. The spares count in the standard-cell area, power and
+  the cell counts of the routed netlist, not in the synthesized netlist.
+- The project's scan shift check traces every chain of the final netlist
+  and counts the spare flops with the rest. The four-state check sees the
+  spare flops start at X and load 0 at the first clock; their X reaches only
+  SI pins, which ``scan_en`` at 0 does not select, and the tie cells drive 0
+  from the start.
+- The SLVT share counts the spares (all LVT) in its total. The floorplan
+  check counts the spare flops among the scan flops of its chain rule, and
+  the spares in its utilization.
+- The project's spare check measures, from the routed DEF, the spares' share
+  of the standard-cell area (1 to 2%) and the distance from every standard
+  cell to its nearest cluster (30 um at most). A generated inventory lists
+  every spare's name, kind and place, and a finder names the nearest free
+  spare of a kind to a given point.
+
+Power. The spare gates' inputs are constant, so they only leak: 1,343 LVT
+gates at about 1 nW each at TT (release 1.2's mean for its LVT logic cells
+in run release-1.2), under 0.002 mW. The spare flops are clocked:
+237 flops at 0.38 uW each (release 1.2's mean for a flop at the workload)
+and the leaf buffers that they add, about 0.15 mW in all. Release 1.2 used
+102.45 mW of the 103.0 mW target.
+
+Scan stitch at placement. The stitch after global placement keeps the
+reset synchronizer's second stage right after its first, and kept the first
+off a chain's end, but not the second: where the first stage fell second
+from the end, the second stage ended the chain, which the floorplan check of
+the placed design fails (release 1.1). The reorder after the tree already
+moved it off the end, so the routed chains were sound. The stitch now takes
+both stages out and puts the pair back at the first stage's place, or just
+before the chain's last flop where that place lies in the last two, and the
+chain's lengths stay as they were. Neither stage can end a chain at any
+stage of the flow.
+
+Port register step. Every register on a port path must sit within 30 ps of
+the mean clock arrival at each corner, and the clock tree hook holds them
+within 10 ps (the step's window). The step used to move a register that lay
+outside the window to an existing ungated leaf within 40 um whose arrival
+lay within 6 ps of the mean, four registers to a leaf at most. The lane and
+connection registers at the east edge sit at the far end of the tree, where
+no leaf in reach is that early, so the step left them where they were (95 in
+release 1.1's layout, 153 after a small change of the placed netlist gave
+another tree, run record Lane queue ring). Which leaves qualify changes with
+every change of the placed netlist, and the spares are such a change. The
+step now builds the leaf it needs: the registers of one leaf net that lie
+outside the window get a new leaf buffer (``sdp_port_clk_N``) at their
+centre. Its input is one of the nets of the registers' own branch, from
+their old leaf up to the root or their clock gate (four at most), and its
+drive one of ``BUFx4``, ``BUFx8`` and ``BUFx12``: of these twelve pairs, the
+one whose worst register lies nearest the mean at both corners, with the
+sinks' slew at 60 ps or less at SS. Every group tries its next pair in the
+same round, and the timer updates once a round. A register that no pair
+brings inside the window stops the flow, so a layout with one never goes on.

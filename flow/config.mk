@@ -39,6 +39,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare cells go in after global placement, ahead of the scan stitch that joins their flops to the
+# chains (plan, Spare cells). SDP_SPARES=0 on make's command line lays the block out without them, in a
+# build folder of its own.
+export SDP_SPARES ?= 1
+export SDP_SPARE_PITCH = 26
 export POST_GLOBAL_PLACE_TCL = $(SDP_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 # Supplies are checked once every cell stands in a row; tie cells sit off the rows until placement.

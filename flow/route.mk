@@ -11,7 +11,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # hook repairs with a hold margin of its own. Both stages aim for 5 ps. Detailed routing and extraction
 # took up to 3.4 ps of hold from ends that global route had left at 5 ps (run route-e). A margin under
 # 0 at global route saved more than half of its hold buffers but left ends at -0.4 ps (run route-phys2).
+# Both repairs take the router's options in SDP_REPAIR_ARGS (tools), which keep hold buffers to the ends
+# that miss the margin: without them the repair after global route padded 172 such ends with 2,394
+# buffers in the first layout with spares (run spares-1).
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_GLOBAL_ROUTE_TCL = $(SDP_ROOT)/flow/grt_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export SDP_CTS_HOLD_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5

@@ -1,8 +1,11 @@
 # SCAN STITCHING
+# The spare cells are put in first (flow/spares.tcl), so that their flops join the chains.
 # Eight chains of equal length (within one flop), from scan_in[k] to scan_out[k] on the south edge.
 # The flops are split into eight strips by x. A chain climbs the west half of its strip and comes back
 # down the east half, so both of its ends lie near the south pins. No chain ends on a synchronizer's
 # first stage, whose output must reach nothing but the second stage.
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set chain_count 8
 
@@ -70,8 +73,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 # SYNCHRONIZER STAGES
-# The first stage's output may reach nothing but the second stage, so the second stage follows it
-# in its chain, by a swap that keeps every chain's length, and the first stage never ends a chain.
+# The first stage's output may reach nothing but the second stage, so the second stage follows it in
+# its chain, and neither stage ends a chain: the pair takes the places of two other flops of the chain,
+# at the first stage's place or, where that lies in the last two, just before the last flop. Every chain
+# keeps its length.
 proc find_flop {chains pattern} {
     for {set k 0} {$k < [llength $chains]} {incr k} {
         set index [lsearch -glob [lmap inst [lindex $chains $k] { $inst getName }] $pattern]
@@ -80,21 +85,25 @@ proc find_flop {chains pattern} {
     error "scan stitch: no flop matches $pattern"
 }
 
-proc swap_flops {chains a b} {
-    lassign $a ka ia
-    lassign $b kb ib
-    set first [lindex $chains $ka $ia]
-    lset chains $ka $ia [lindex $chains $kb $ib]
-    lset chains $kb $ib $first
-    return $chains
+lassign [find_flop $chains *u_rst_sync.meta*] k_meta i_meta
+lassign [find_flop $chains *u_rst_sync.q*] k_q i_q
+set meta [lindex $chains $k_meta $i_meta]
+set second [lindex $chains $k_q $i_q]
+# Take the second stage out, fill its place from the first stage's chain, then put the pair back.
+set chain [lindex $chains $k_meta]
+set chain [lreplace $chain $i_meta $i_meta]
+if {$k_q == $k_meta} {
+    set chain [lreplace $chain [lsearch -exact $chain $second] [lsearch -exact $chain $second]]
+} else {
+    set other [lindex $chains $k_q]
+    lset other $i_q [lindex $chain end]
+    lset chains $k_q $other
+    set chain [lrange $chain 0 end-1]
 }
-
-lassign [find_flop $chains *u_rst_sync.meta*] k index
-if {$index == [llength [lindex $chains $k]] - 1} {
-    set chains [swap_flops $chains [list $k $index] [list $k [expr {$index - 1}]]]
-    incr index -1
-}
-set chains [swap_flops $chains [find_flop $chains *u_rst_sync.q*] [list $k [expr {$index + 1}]]]
+set at [expr {min($i_meta, [llength $chain] - 1)}]
+set chain [linsert $chain $at $meta $second]
+if {[string match *u_rst_sync* [[lindex $chain end] getName]]} { error "scan stitch: a chain ends on the synchronizer" }
+lset chains $k_meta $chain
 
 # STITCHING
 for {set k 0} {$k < $chain_count} {incr k} {

@@ -52,28 +52,38 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-flop synchronizer u_rst.u_rst_sync"
 
-# RELEASE 1.1 TARGETS
-# Release 1.1 recovers the unused lane queue entries as a drop-in replacement for release 1.0: smaller
-# figures than release 1.0's run release-1, with its timing margin, outline and throughput kept.
+# FRAME
+# Release 1.3 is laid out again on release 1.2's frame: the die and core, the pin shapes and their
+# order, and the macro places. The start is a DEF of that frame alone (floorplan/release-1.2-frame.def,
+# generated from release 1.2's routed DEF), whose only cells are the 21 macros, so the placement entry
+# holds the macros and every standard cell counts as added.
+[frozen]
+start = "floorplan/release-1.2-frame.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.3 replaces the netlist, GDS, SPEF and timing models of release 1.2 and keeps its frame, abstract and constraints"
+
+# RELEASE 1.3 TARGETS
+# Release 1.2's function with spare cells, on release 1.2's frame, with its timing margin, power and
+# throughput kept (plan, Spare cells). Release 1.1's size targets still stand.
 [[goal]]
 figure = "synth_cells"         # 89,449 in release 1.0
 max = 80000
 
 [[goal]]
-figure = "registers"           # 27,346 in release 1.0
+figure = "registers"           # 27,346 in release 1.0; the spare flops are not in the synthesized netlist
 max = 25500
 
 [[goal]]
-figure = "cell_area_um2"       # routed standard cells; 17,899 in release 1.0
-max = 16500
+figure = "cell_area_um2"       # routed standard cells, spares included; 16,276 in release 1.2
+max = 16700
 
 [[goal]]
-figure = "power_mw"            # TT, workload; 103.0 in release 1.0
+figure = "power_mw"            # TT, workload; 102.45 in release 1.2
 max = 103.0
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0060
+figure = "setup_slack_func_SS_ns"   # +0.0311 in release 1.2
+min = 0.0100
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -84,6 +94,14 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.0
 
 [[goal]]
+figure = "port_skew_ns"        # the sign-off's bound, 5% of the period; 0.0170 in release 1.2
+max = 0.0444
+
+[[goal]]
+figure = "ir_drop_pct"         # 0.97 in release 1.2
+max = 3.0
+
+[[goal]]
 figure = "die_width_um"        # the release 1.0 outline, to the 5 nm grid
 min = 231.925
 max = 231.935
@@ -92,6 +110,15 @@ max = 231.935
 figure = "core_width_um"
 min = 229.765
 max = 229.775
+
+[[goal]]
+figure = "bench_frame_cycles"  # 262 in release 1.2, the locked limit's bound
+min = 262
+max = 262
+
+[[goal]]
+figure = "bench_ingress_stalls"
+max = 0
 
 [[goal]]
 figure = "lines_percent"

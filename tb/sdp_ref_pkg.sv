@@ -77,6 +77,7 @@ package sdp_ref_pkg;
     int         start_at = -1;  // earliest cycle of its first beat
     int         sent_cycle = -1;
     int         end_cycle = -1;
+    int         beat_cycles[$];   // cycle each beat was taken at the pins
     string      note;
 
     function int payload_bytes();
@@ -245,6 +246,7 @@ package sdp_ref_pkg;
     ref_transfer by_ssp[int];
     ref_transfer transfers[$];
     int          drops = 0;
+    int          map_refused = 0;     // LANE_MAP writes refused while a tag was live
     int          data_packets = 0;
     int          frames_checked = 0;
     int          tag_done_pulses = 0;
@@ -302,14 +304,23 @@ package sdp_ref_pkg;
     endfunction
 
     // INGRESS
-    // Called when the first beat of a packet is taken. The bench builds every
-    // beat beforehand, so the whole packet is judged here in stream order.
+    // Called for every beat taken at the pins. The bench builds every beat
+    // beforehand, so a packet is judged whole at its first beat, in stream
+    // order. A CONFIG packet is judged beat by beat instead, because the
+    // LANE_MAP guard looks at the tags live in the cycle of each beat.
+    function void beat_taken(sdp_packet p, int beat);
+      p.beat_cycles.push_back(cycle);
+      if (p.kind == TYPE_CONFIG)
+        config_write(p.beats[beat]);
+      else if (beat == 0)
+        packet_taken(p);
+    endfunction
+
     function void packet_taken(sdp_packet p);
       case (p.kind)
-        TYPE_DATA:   data_taken(p);
-        TYPE_OPEN:   open_taken(p);
-        TYPE_CONFIG: config_taken(p);
-        default:     abort_taken(p);
+        TYPE_DATA: data_taken(p);
+        TYPE_OPEN: open_taken(p);
+        default:   abort_taken(p);
       endcase
     endfunction
 
@@ -401,29 +412,39 @@ package sdp_ref_pkg;
         t.no_more_frames = 1;
     endfunction
 
-    function void config_taken(sdp_packet p);
-      foreach (p.beats[b]) begin
-        int address = int'(p.beats[b][7:0]);
-        bit [31:0] value = p.beats[b][63:32];
-        if (address == REG_QUANTUM)
-          quantum = int'(value[16:0]);
-        else if (address == REG_MAX_BURST)
-          max_burst = int'(value[23:0]);
-        else if (address == REG_CONNECT_LIMIT)
-          connect_limit = int'(value[23:0]);
-        else if (address == REG_LANE_MAP && value[1:0] != 2'd3)
-          lane_map = int'(value[1:0]);
-        else if (address == REG_LANE_MAP)
-          drops++;
-        else if (address == REG_PORT0_ADDR)
-          port_addr[0] = value[23:0];
-        else if (address == REG_PORT1_ADDR)
-          port_addr[1] = value[23:0];
-        else if (address >= REG_INIT_ADDR && address < REG_INIT_ADDR + 8)
-          init_addr[address - REG_INIT_ADDR] = value[23:0];
-        else
-          drops++;
-      end
+    // A tag is live up to and including the cycle of its crd_tag_done, and
+    // credit() has already seen this cycle's pulse when a beat is judged.
+    function bit any_tag_live();
+      foreach (live[t])
+        if (live[t] != null || done_cycle[t] == cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    function void config_write(bit [127:0] beat);
+      int address = int'(beat[7:0]);
+      bit [31:0] value = beat[63:32];
+      if (address == REG_QUANTUM)
+        quantum = int'(value[16:0]);
+      else if (address == REG_MAX_BURST)
+        max_burst = int'(value[23:0]);
+      else if (address == REG_CONNECT_LIMIT)
+        connect_limit = int'(value[23:0]);
+      else if (address == REG_LANE_MAP && any_tag_live()) begin
+        map_refused++;
+        drops++;
+      end else if (address == REG_LANE_MAP && value[1:0] != 2'd3)
+        lane_map = int'(value[1:0]);
+      else if (address == REG_LANE_MAP)
+        drops++;
+      else if (address == REG_PORT0_ADDR)
+        port_addr[0] = value[23:0];
+      else if (address == REG_PORT1_ADDR)
+        port_addr[1] = value[23:0];
+      else if (address >= REG_INIT_ADDR && address < REG_INIT_ADDR + 8)
+        init_addr[address - REG_INIT_ADDR] = value[23:0];
+      else
+        drops++;
     endfunction
 
     // CREDIT RETURN

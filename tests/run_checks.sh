@@ -11,7 +11,7 @@ mkdir -p build/checks
 simulation=(
   signoff-function
   units
-  eco1-units
+  guard-mutants
   bank-latency
   xcheck
   xcheck-bad
@@ -19,13 +19,15 @@ simulation=(
   bench-figure-bad
 )
 layout=(
-  signoff-eco1-bench
   placed
   floorplan-check
   vt-check
   signoff-early
   equiv-synth
   equiv-placed
+  strip-spares-bad
+  spare-check-placed
+  spare-check-bad
   scan-shift
   scan-shift-bad
 )

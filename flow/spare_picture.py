@@ -71,43 +71,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_path')
     parser.add_argument('--lef-dir', required=True)
-    parser.add_argument('--start', required=True, help='DEF of the layout before the ECO')
     parser.add_argument('--out', required=True)
-    parser.add_argument('--margin', type=float, default=6.0)
-    parser.add_argument('--frame', type=float, default=80.0, help='microns from the new cells\' median')
-    parser.add_argument('--scale', type=float, default=12.0, help='pixels per micron')
+    parser.add_argument('--scale', type=float, default=3.0, help='pixels per micron')
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef_dir)
     placed = components(args.def_path)
-    before = {c[0] for c in components(args.start)}
-    new = {c[0] for c in placed if c[0] not in before and not re.match(r'(FILLER|DECAP)', c[1])}
-    marked = [c for c in placed if c[0] in new]
-    if not marked:
-        raise SystemExit('eco picture: the layout holds no cell that its start lacks')
-    # The picture frames the new cells around their median; any far from it is named instead.
-    middle_x = sorted(c[2] for c in marked)[len(marked) // 2]
-    middle_y = sorted(c[3] for c in marked)[len(marked) // 2]
-    far = [c for c in marked if abs(c[2] - middle_x) + abs(c[3] - middle_y) > args.frame]
-    marked = [c for c in marked if c not in far]
-    for cell in far:
-        print(f'eco picture: {cell[0]} ({cell[1]}) at x {cell[2]:.1f}, y {cell[3]:.1f} um lies outside the frame')
-    x0 = min(c[2] for c in marked) - args.margin
-    y0 = min(c[3] for c in marked) - args.margin
-    x1 = max(c[2] + sizes[c[1]][0] for c in marked) + args.margin
-    y1 = max(c[3] + sizes[c[1]][1] for c in marked) + args.margin
+    spares = [c for c in placed if c[0].startswith('spare_')]
+    if not spares:
+        raise SystemExit('spare picture: the layout holds no spare cell')
+    x0 = min(c[2] for c in placed)
+    y0 = min(c[3] for c in placed)
+    x1 = max(c[2] + sizes.get(c[1], (0, 0))[0] for c in placed)
+    y1 = max(c[3] + sizes.get(c[1], (0, 0))[1] for c in placed)
     width = int((x1 - x0) * args.scale) + 1
     height = int((y1 - y0) * args.scale) + 1
     image = np.full((height, width, 3), 255, dtype=np.uint8)
 
+    def box(left_um, bottom_um, right_um, top_um):
+        left = max(int((left_um - x0) * args.scale), 0)
+        right = min(int((right_um - x0) * args.scale), width - 1)
+        top = max(int((y1 - top_um) * args.scale), 0)
+        bottom = min(int((y1 - bottom_um) * args.scale), height - 1)
+        return left, right, top, bottom
+
     def paint(cell, colour, outline):
         w, h = sizes.get(cell[1], (0, 0))
-        left = int((cell[2] - x0) * args.scale)
-        right = int((cell[2] + w - x0) * args.scale)
-        top = int((y1 - cell[3] - h) * args.scale)
-        bottom = int((y1 - cell[3]) * args.scale)
-        left, right = max(left, 0), min(right, width - 1)
-        top, bottom = max(top, 0), min(bottom, height - 1)
+        left, right, top, bottom = box(cell[2], cell[3], cell[2] + w, cell[3] + h)
         if left >= right or top >= bottom:
             return
         image[top:bottom, left:right] = colour
@@ -118,33 +108,33 @@ def main():
             image[top:bottom, right - 1] = COLOURS['edge']
 
     for cell in placed:
-        if cell[0] in new:
+        if cell[1] not in sizes or cell[0].startswith('spare_'):
             continue
-        if cell[1] not in sizes:
-            continue
-        if re.match(r'(FILLER|DECAP)', cell[1]):
+        if re.match(r'(FILLER|DECAP|TAPCELL)', cell[1]):
             paint(cell, COLOURS['fill'], False)
         elif cell[1].startswith('fake'):
             paint(cell, COLOURS['macro'], True)
         else:
             paint(cell, COLOURS['cell'], False)
 
-    # Each new cell is drawn in full and ringed 1 um out, since most are a few sites wide.
-    for cell in marked:
-        colour = COLOURS['register'] if cell[1].startswith('SDF') else COLOURS['new']
-        w, h = sizes[cell[1]]
-        left = max(int((cell[2] - 1.0 - x0) * args.scale), 0)
-        right = min(int((cell[2] + w + 1.0 - x0) * args.scale), width - 1)
-        top = max(int((y1 - cell[3] - h - 1.0) * args.scale), 0)
-        bottom = min(int((y1 - cell[3] + 1.0) * args.scale), height - 1)
-        for t in range(3):
-            image[top + t, left:right] = colour
-            image[bottom - t, left:right] = colour
-            image[top:bottom, left + t] = colour
-            image[top:bottom, right - t] = colour
-        paint(cell, colour, True)
+    # Each cluster is ringed 2 um outside the box of its cells, red, with its flops orange.
+    clusters = {}
+    for cell in spares:
+        key = '_'.join(cell[0].split('_')[1:3])
+        clusters.setdefault(key, []).append(cell)
+    for cells in clusters.values():
+        left, right, top, bottom = box(min(c[2] for c in cells) - 2.0, min(c[3] for c in cells) - 2.0,
+                                       max(c[2] + sizes[c[1]][0] for c in cells) + 2.0,
+                                       max(c[3] + sizes[c[1]][1] for c in cells) + 2.0)
+        for t in range(2):
+            image[top + t, left:right] = COLOURS['new']
+            image[bottom - t, left:right] = COLOURS['new']
+            image[top:bottom, left + t] = COLOURS['new']
+            image[top:bottom, right - t] = COLOURS['new']
+        for cell in cells:
+            paint(cell, COLOURS['register'] if cell[1].startswith('SDF') else COLOURS['new'], False)
     write_png(args.out, image)
-    print(f'eco picture: {len(marked)} of {len(marked) + len(far)} new cells in x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um')
+    print(f'spare picture: {len(spares)} spare cells in {len(clusters)} clusters, {width} x {height} pixels')
 
 
 if __name__ == '__main__':

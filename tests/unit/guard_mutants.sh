@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Plants one change at a time in the guard logic of the patched ingress and
-# runs the patched ingress unit testbench on it. Every change must make the
-# bench fail; a change that survives, or one that does not apply, fails the run.
+# Plants one change at a time in the LANE_MAP guard logic of the ingress and
+# runs the ingress unit testbench on it. Every change must make the bench
+# fail; a change that survives, or one that does not apply, fails the run.
 set -u
-eco_root=${1:?usage: guard_mutants.sh ECO_ROOT WORK}
-work=${2:?usage: guard_mutants.sh ECO_ROOT WORK}
+root=${1:?usage: guard_mutants.sh ROOT WORK}
+work=${2:?usage: guard_mutants.sh ROOT WORK}
 verilator=${VERILATOR:-verilator}
-cd "$eco_root"
+cd "$root"
 mkdir -p "$work"
 survivors=0
 index=0
