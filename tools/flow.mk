@@ -63,11 +63,13 @@ synth-units: $(SYNTH_NETLIST)
 # to rebuild them. A changed netlist or SDC clears the first stage, and a changed hook the stage that
 # sources it, so the flow restarts there from the saved databases.
 RESULTS := $(FLOW_WORK)/results/asap7/sdp/base
+# The repairs after the tree and after global route keep hold buffers to the ends that miss the margin.
+FLOW_REPAIR_ARGS := -hold_missed_only
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SDP_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDP_ROOT=$(SDP_ROOT) SDP_NETLIST=$(SYNTH_NETLIST) \
-	DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+	DONT_USE_CELLS="$(DONT_USE)" SDP_REPAIR_ARGS="$(FLOW_REPAIR_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 define restart_after
 	@for script in $(2); do \
@@ -83,8 +85,12 @@ flow-inputs: $(SYNTH_NETLIST)
 		rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; echo "new netlist or SDC: the flow restarts at 1_synth"; fi
 	$(call restart_after,2_1_floorplan.odb,$(addprefix $(SDP_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl config.mk) $(wildcard $(SDP_ROOT)/floorplan/pins_*.txt))
 	$(call restart_after,3_5_place_dp.odb,$(SDP_ROOT)/flow/pdn_check.tcl)
-	$(call restart_after,3_3_place_gp.odb,$(SDP_ROOT)/flow/scan_stitch.tcl)
-	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk))
+	$(call restart_after,3_3_place_gp.odb,$(addprefix $(SDP_ROOT)/flow/,scan_stitch.tcl spares.tcl))
+	@echo "$(FLOW_REPAIR_ARGS)" > $(RESULTS)/repair.settings.new; \
+	if [ -f $(RESULTS)/4_1_cts.odb ] && ! cmp -s $(RESULTS)/repair.settings.new $(RESULTS)/repair.settings; then \
+		echo "new repair options: the flow restarts at 4_1_cts.odb"; rm -f $(RESULTS)/4_1_cts.odb; fi; \
+	mv $(RESULTS)/repair.settings.new $(RESULTS)/repair.settings
+	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk grt_repair.tcl))
 	$(call restart_after,5_4_eco.odb,$(addprefix $(SDP_ROOT)/flow/,eco.tcl final_rc.tcl))
 	$(call restart_after,6_1_fill.odb,$(SDP_ROOT)/flow/final_rc.tcl)
 
@@ -119,6 +125,7 @@ ECO_SETTINGS := $(RESULTS)/5_4_eco.settings
 # 1,939 buffers for 27 ends, and 28 with -hold_missed_only) and moves cells along late paths. The stage
 # passes these options of its own to repair_timing.
 ECO_REPAIR_ARGS := -hold_missed_only -skip_cell_moves
+
 
 eco: route
 	@echo "$(SDP_ECO_SETUP_MARGIN) $(SDP_ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS)" > $(ECO_SETTINGS).new
@@ -222,7 +229,11 @@ bank-report: $(RESULTS)/6_final.odb
 # (an index past the end of an array, say), the netlist may take any value there. The placed netlist is
 # then proved against the synthesized one, register by register, with scan_en held at 0 and scan_out
 # taken off both sides, since the RTL ties it low and the chains drive it. The scan path adds a reader
-# to every flop, which the control rule would refuse, so that rule is off for this second proof.
+# to every flop, which the control rule would refuse, so that rule is off for this second proof. The
+# spare cells have no partner in the synthesized netlist, and a free spare's output reaches at most a
+# scan input, which scan_en at 0 does not select: the proof takes the free spares out of the placed
+# netlist first (flow/strip_spares.py, which fails on a spare that drives anything else), so that the
+# registers stay paired one to one. The checker's own allowance for unread registers refused this job.
 EQUIV_DIR := $(realpath $(dir $(FLOW_WORK)))/$(notdir $(FLOW_WORK))/equiv
 EQUIV_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 comma := ,
@@ -260,7 +271,8 @@ equiv-placed: $(PLACED_DEF)
 	$(GATESYN) ref --top $(SDP_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/placed/in/ref.v \
 		$(RTL_FILES) > $(EQUIV_DIR)/placed/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/placed/ref.log; exit 1)
 	$(without_scan_out) $(SYNTH_NETLIST) > $(EQUIV_DIR)/placed/in/synth.v
-	$(without_scan_out) $(FLOW_WORK)/placed.v > $(EQUIV_DIR)/placed/in/net.v
+	$(PYTHON) $(SDP_ROOT)/flow/strip_spares.py $(FLOW_WORK)/placed.v $(EQUIV_DIR)/placed/stripped.v --expect all
+	$(without_scan_out) $(EQUIV_DIR)/placed/stripped.v > $(EQUIV_DIR)/placed/in/net.v
 	$(call equiv_job,$(EQUIV_DIR)/placed,synth.v,"registers: paired" "golden_x: free" \
 		"constants: {scan_en: 0}" "control_rule: off")
 
