@@ -4,8 +4,9 @@ Design review
 The plan review worked concrete cases through the architecture and found
 R1 to R12 and N1. A second review found S1 to S6. For release 1.1 a review
 of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4, and for release 1.2 a
-review of the LANE_MAP guard (plan, ECO 1: LANE_MAP guard) found E1 to E6. Every fault below is
-fixed in the plan, the RTL or the ECO's scripts, and the interface specification carries the
+review of the LANE_MAP guard (plan, ECO 1: LANE_MAP guard) found E1 to E6. For release 1.3 a
+review of the spare cells, the placement stitch and the port register step (plan, Spare cells) found
+P1 to P11. Every fault below is fixed in the plan, the RTL or the layout scripts, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
 
@@ -379,3 +380,95 @@ each case; their results are in the README and in runs/.
        output gains a load, so the paths from it are reported before and
        after the ECO.
      - ECO stage timing and the ECO's sign-off at SS (run record ECO 1)
+   * - P1
+     - The spares take 215 um2, and release 1.1's cell area goal of
+       16,500 um2 left 224 um2 above release 1.2. The first layout with
+       spares came to 16,739 um2, with 394 um2 of hold buffers where
+       release 1.2 had 228.
+     - High
+     - Release 1.3's goal is 16,700 um2 with the spares, as its targets
+       state. The repairs after the tree and after global route no longer
+       pad hold ends that meet their margin (the repair after global route
+       had put 2,394 buffers on 172 ends).
+     - Sign-off goal ``cell_area_um2``; the spare check's share
+   * - P2
+     - The project's proof of the placed netlist pairs registers one to
+       one and refuses the 237 spare flops, which have no partner in the
+       synthesized netlist. The checker's allowance for unread registers
+       refused the job.
+     - High
+     - The proof takes the free spares out of the placed netlist first and
+       holds low the scan inputs that they drove. The script fails on a
+       free spare whose output reaches logic.
+     - ``make equiv-placed``; ``make strip-spares-bad`` (a spare flop's
+       output planted on a register's D pin)
+   * - P3
+     - A fix that needs a new east port register takes a spare flop 11 um
+       from the pins. Its clock is on whatever leaf the tree gave it, up to
+       20 ps from the mean, and the step's window is 10 ps. No port leaf
+       may be near, and one that is may sit under a clock gate.
+     - High
+     - The port register step counts the spare flops among the port
+       registers, so every spare flop ends within the window on an ungated
+       leaf. A fix that moves a spare's clock takes an ungated leaf.
+     - The tree hook's log (870 registers within 10 ps, spares
+       included); sign-off ``clocks``
+   * - P4
+     - The plan said the four-state check sees the spare flops start at X,
+       but that check runs on the RTL, where the spares do not exist.
+     - Medium
+     - Plan text corrected. The sign-off's gate-level simulation runs the
+       final netlist, spares included, from random starts and all ones.
+     - Sign-off ``gatesim``
+   * - P5
+     - The plan's claims that the sign-off's structure, equiv and rtl
+       checks take the spares without entries rested on no run; every spare
+       has a constant output.
+     - Medium
+     - A trial sign-off of the first layout with spares.
+     - Run trial-spares4: ``structure``, ``equiv`` and ``rtl`` pass with no
+       entry for the spares
+   * - P6
+     - The plan estimated the spare flops' power from release 1.2's mean
+       flop, which sits mostly behind clock gates. Spare flops are clocked
+       every cycle: about 1 uW each from the kit's Liberty, 0.25 mW for all.
+     - Medium
+     - Estimate corrected to 0.3 to 0.5 mW, against 0.55 mW of headroom,
+       and measured on the trial layout.
+     - Sign-off ``power`` and goal ``power_mw``
+   * - P7
+     - The plan described the new port register step as new leaf buffers
+       only, all groups in one round; the script works group by group and
+       also tries existing leaves of the branch.
+     - Low
+     - Plan text rewritten from the script.
+     - Plan text only
+   * - P8
+     - The plan did not say what a metal-only change may touch, how its
+       sign-off keeps the base layers, or that fill cannot be removed.
+     - Low
+     - The plan names the layers, the ``[frozen]`` entries and the clock
+       tree exception for a moved spare clock.
+     - Plan text only
+   * - P9
+     - A fix that moves a spare's clock puts both of its chain links across
+       leaves, and a metal-only fix can repair hold only with spare cells.
+     - Low
+     - The plan requires shift hold to be timed again after such a move and
+       names the cells that serve as hold delay.
+     - Plan text only
+   * - P10
+     - ECO 1's 64-input OR alone would need about eight clusters, more than
+       the ingress region holds, and the clusters carry no tie-high.
+     - Low
+     - The plan states the size of fix that the spares carry and that
+       larger fixes stay placement changes; a constant 1 takes an inverter.
+     - Plan text only
+   * - P11
+     - Four clusters stand in the soft-blocked channels between the north
+       and south bank pairs.
+     - Low
+     - Kept there for fixes beside the banks; the plan forbids adding a
+       register stage to the bank read pipeline. The layout routed clean
+       with them.
+     - Router check of the layout with spares

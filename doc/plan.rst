@@ -882,8 +882,12 @@ tree is built, so the tree builder hangs them on ungated leaves with the
 registers near them. A metal-only change then uses them with no clock
 change. A fix that needs a register on a gated clock uses a spare flop with
 a feedback mux (an ``AO22x1`` and an ``INVx1`` of the same cluster) as its
-enable. A fix that needs a new port register may move the spare flop's CLK
-pin to the port register leaf nearby (below), which is a metal change too.
+enable. The port register step (below) counts the spare flops among the port
+registers, so every spare flop's clock lies within the step's 10 ps of the
+mean arrival at both corners, and a spare flop can take a port path with no
+clock change. A fix that moves a spare's CLK pin to another leaf must take an
+ungated one, and then shift hold on both of the flop's chain links must be
+timed again.
 
 Scan. The spare flops sit on the scan chains like every other flop: SE on
 ``scan_en``, SI and QN in a chain. The chains then test them, so a spare
@@ -902,31 +906,55 @@ and its net ``spare_C_R_low``. A fix that takes a spare keeps its name.
 How checks see them.
 
 - Sign-off: a spare gate has a constant output that drives nothing, and a
-  spare flop's QN reaches only the next flop's SI. The sign-off's structure
-  check takes spares without an entry, and its equiv and rtl checks compare
-  in functional mode (``scan_en`` held at 0), where no spare output reaches
-  a compared point. The spares count in the standard-cell area, power and
-  the cell counts of the routed netlist, not in the synthesized netlist.
+  spare flop's QN reaches only the next flop's SI. The sign-off's equiv and
+  rtl checks compare in functional mode (``scan_en`` held at 0), where no
+  spare output reaches a compared point. The spares count in the
+  standard-cell area, power and the cell counts of the routed netlist, not in
+  the synthesized netlist, so ``registers`` and ``synth_cells`` do not change.
+- The project's proof of the placed netlist pairs registers one to one, and
+  the spare flops have no partner in the synthesized netlist. The proof
+  therefore takes the free spares out of the placed netlist first, and holds
+  low the scan inputs that spare flops drove. The script that does it fails
+  on a free spare whose output reaches anything but a scan input or a scan
+  output, so no logic is hidden from the proof.
 - The project's scan shift check traces every chain of the final netlist
-  and counts the spare flops with the rest. The four-state check sees the
-  spare flops start at X and load 0 at the first clock; their X reaches only
-  SI pins, which ``scan_en`` at 0 does not select, and the tie cells drive 0
-  from the start.
+  and counts the spare flops with the rest.
+- The four-state check runs on the RTL, where the spares do not exist. The
+  sign-off's gate-level simulation runs the final netlist, spares included,
+  from a random start.
 - The SLVT share counts the spares (all LVT) in its total. The floorplan
   check counts the spare flops among the scan flops of its chain rule, and
   the spares in its utilization.
 - The project's spare check measures, from the routed DEF, the spares' share
-  of the standard-cell area (1 to 2%) and the distance from every standard
-  cell to its nearest cluster (30 um at most). A generated inventory lists
-  every spare's name, kind and place, and a finder names the nearest free
-  spare of a kind to a given point.
+  of the standard-cell area (1 to 2%), the distance from every standard cell
+  to its nearest cluster (30 um at most), and that every spare is still the
+  cell of its kind. A generated inventory lists every spare's name, kind and
+  place, and a finder names the nearest free spares of a kind to a given
+  point.
 
 Power. The spare gates' inputs are constant, so they only leak: 1,343 LVT
 gates at about 1 nW each at TT (release 1.2's mean for its LVT logic cells
-in run release-1.2), under 0.002 mW. The spare flops are clocked:
-237 flops at 0.38 uW each (release 1.2's mean for a flop at the workload)
-and the leaf buffers that they add, about 0.15 mW in all. Release 1.2 used
-102.45 mW of the 103.0 mW target.
+in run release-1.2), under 0.002 mW. The spare flops are clocked every
+cycle, unlike most of the block's flops, which sit behind clock gates. The
+kit's TT Liberty gives ``SDFHx1`` 0.25 to 0.6 fJ a clock edge and 0.49 fF on
+its clock pin, about 1 uW a flop at 1.125 GHz, so 0.25 mW for the 237 spare
+flops, with the leaf buffers they add on top. We expect 0.3 to 0.5 mW in
+all, against the 0.55 mW that release 1.2 left under the 103.0 mW target.
+
+Metal-only changes. A later fix keeps every cell in its place, fill cells
+included, and changes only wires and vias on M1 to M7. Its sign-off then
+keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline`` in its
+``[frozen]`` table, and ``clock_tree`` with the spare flops excepted if a fix
+moves a spare's clock. Such a fix can repair hold only with spare cells (a
+``BUFx4``, or an ``AND2x2`` or ``OR2x2`` with an input tied). The clusters
+carry no tie-high: a constant 1 takes an inverter of the cluster on its tie
+net. One cluster offers 17 gates and 3 flops, and a point of the core has up
+to four clusters within reach, so a fix of a few dozen gates fits. ECO 1's
+64-input OR alone would have needed about eight clusters, and a fix of that
+size stays a placement change. Four clusters stand in the channels between
+the north and south bank pairs, where placement is soft-blocked, and serve
+fixes beside the banks. No fix may add a register stage to the bank read
+pipeline, whose six cycles are set by its register count.
 
 Scan stitch at placement. The stitch after global placement keeps the
 reset synchronizer's second stage right after its first, and kept the first
@@ -945,16 +973,18 @@ within 10 ps (the step's window). The step used to move a register that lay
 outside the window to an existing ungated leaf within 40 um whose arrival
 lay within 6 ps of the mean, four registers to a leaf at most. The lane and
 connection registers at the east edge sit at the far end of the tree, where
-no leaf in reach is that early, so the step left them where they were (95 in
-release 1.1's layout, 153 after a small change of the placed netlist gave
-another tree, run record Lane queue ring). Which leaves qualify changes with
-every change of the placed netlist, and the spares are such a change. The
-step now builds the leaf it needs: the registers of one leaf net that lie
-outside the window get a new leaf buffer (``sdp_port_clk_N``) at their
-centre. Its input is one of the nets of the registers' own branch, from
-their old leaf up to the root or their clock gate (four at most), and its
-drive one of ``BUFx4``, ``BUFx8`` and ``BUFx12``: of these twelve pairs, the
-one whose worst register lies nearest the mean at both corners, with the
-sinks' slew at 60 ps or less at SS. Every group tries its next pair in the
-same round, and the timer updates once a round. A register that no pair
-brings inside the window stops the flow, so a layout with one never goes on.
+no leaf in reach may be that early, and then the step left them where they
+were: 95 in release 1.1's layout, 153 after a small change of the placed
+netlist gave another tree (run record Lane queue ring), and 5 on release
+1.2's netlist laid out again with the old step. Which leaves qualify changes
+with every change of the placed netlist, and the spares are such a change.
+The step now works one group at a time, a group being the registers of one
+leaf net that lie outside the window. Each group tries every other leaf of
+its own branch top (the root, or its clock gate) within 40 um, and a new
+leaf buffer (``sdp_port_clk_N``) at its centre, fed from each of the first
+four nets of its branch (its old leaf and up) with a ``BUFx4``, ``BUFx8`` or
+``BUFx12``. It keeps the place that leaves its worst register nearest the
+mean at both corners with the sinks' slew at 60 ps or less at SS, or stays
+where it was if none is better. The spare flops count as port registers. A
+register still outside the window stops the flow, so a layout with one never
+goes on.

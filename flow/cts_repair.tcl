@@ -54,13 +54,19 @@ set mean [dict create]
 foreach scene {slow fast} {
     set sum 0.0
     set count 0
+    set low ""
+    set high ""
     for {set i 0} {$i < [llength $registers]} {incr i 7} {
         set at [mid_arrival [get_pins "[[lindex $registers $i] getName]/CLK"] $scene]
         if {$at eq ""} continue
         set sum [expr {$sum + $at}]
         incr count
+        if {$low eq "" || $at < $low} { set low $at }
+        if {$high eq "" || $at > $high} { set high $at }
     }
     dict set mean $scene [expr {$sum / $count}]
+    puts [format "Clock arrival at the registers, %s: mean %.1f ps, %.1f to %.1f ps over every seventh register" \
+        $scene [dict get $mean $scene] $low $high]
 }
 
 proc worst_offset {insts} {

@@ -1,10 +1,14 @@
 include = "signoff/sdp.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D flow=build/flow-nospares signs off the layout without spare cells.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/sdp_top.v"
-def = "build/flow/routed.def"
-gds = "build/flow/results/asap7/sdp/base/6_final.gds"
+synth = "$flow/synth/sdp_top.v"
+def = "$flow/routed.def"
+gds = "$flow/results/asap7/sdp/base/6_final.gds"
 
 # MODES
 [[mode]]
