@@ -262,6 +262,46 @@ SLVT cells are 5.4% of the standard cells of run release-1.1 (4,763 of
 88,990, taps, fillers and decaps excluded), against a limit of 25%
 (release 1.0: 2.3%).
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 79 clusters of spare cells on a 26 um
+grid, so that a later logic fix can be made in the metal layers alone and
+the base layers of the released GDS stay (plan, Spare cells). Each cluster
+holds three scan flops, 17 gates (inverters, NAND2, NOR2, AND2, OR2, AO21,
+OA21, AO22, AO32, AND4, XOR2 and a BUFx4) and a tie-low cell, 1,659 cells
+and 215 um2 in all. Every standard cell lies within 30 um of a cluster.
+
+``floorplan/spares.csv`` lists every spare with its cluster, kind, cell,
+place and whether it is still free, generated from the routed DEF by ``make
+spare-inventory``. ``make spare-find KIND=nand2 AT="60 98" COUNT=3`` names
+the nearest free spares of a kind to a point, read from the routed DEF, so it
+skips spares that a fix has already taken.
+
+A metal-only change uses them as follows.
+
+- Take spares near the logic to change, with ``make spare-find``, and keep
+  their names.
+- Disconnect the inputs to use from the cluster's tie net
+  (``spare_C_R_low``) and connect them, and the output, to the logic. A
+  spare flop keeps its clock, scan enable and chain links: only its D pin
+  and the loads of its QN change. Its QN is the inverse of the stored bit;
+  an inverter of the cluster gives Q.
+- A register on a gated clock takes a spare flop with a feedback mux (an
+  AO22 and an inverter) as its enable. A spare flop's clock is within 10 ps
+  of the mean arrival, so it may also serve a port path.
+- Route only the changed nets, keep every cell and the fill in place, and
+  sign off with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` in
+  the ``[frozen]`` table. A fix that moves a spare's clock pin to another
+  ungated leaf lists the spare under the ``clock_tree`` exception and has
+  shift hold timed again.
+- Hold can be mended only with spare cells, such as the cluster's BUFx4 or
+  an AND2 with an input tied high through an inverter.
+
+A cluster offers 17 gates and 3 flops, and every point of the core has up
+to four clusters within reach, so a fix of a few dozen gates fits. A larger
+fix, such as ECO 1's 64-input OR, stays a placement change.
+
 What sign-off covered
 ---------------------
 

@@ -983,7 +983,10 @@ leaf net that lie outside the window. Each group tries every other leaf of
 its own branch top (the root, or its clock gate) within 40 um, and a new
 leaf buffer (``sdp_port_clk_N``) at its centre, fed from each of the first
 four nets of its branch (its old leaf and up) with a ``BUFx4``, ``BUFx8`` or
-``BUFx12``. It keeps the place that leaves its worst register nearest the
+``BUFx12``, directly or behind a delay stage (a ``BUFx2`` or ``BUFx4``),
+since one level of the branch can move a group by more than the window
+(lane 3's data registers went from +13.8 ps to -13.3 ps in a trial without
+spares). It keeps the place that leaves its worst register nearest the
 mean at both corners with the sinks' slew at 60 ps or less at SS, or stays
 where it was if none is better. The spare flops count as port registers. A
 register still outside the window stops the flow, so a layout with one never

@@ -16,11 +16,12 @@ set dbu [$block getDefUnits]
 # registers of one leaf net that lie further out move together, to the place that leaves their worst
 # register nearest the mean with the sinks' slew under port_slew: another leaf of their branch within
 # port_reach, or a new leaf buffer at their centre, hung from a net of their own branch (their old leaf
-# up to the root or their clock gate) with a drive from port_cells. A register left outside the window
-# stops the flow.
+# up to the root or their clock gate) with a drive from port_cells, directly or behind a delay stage
+# from port_stage_cells. A register left outside the window stops the flow.
 set port_window 10.0
 set port_levels 4                         ;# nets of the branch that a new leaf may hang from
 set port_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_stage_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set db [ord::get_db]
 set port_slew 60.0                        ;# ps at the slow corner
 
@@ -187,30 +188,61 @@ dict for {leaf insts} $groups {
     set buffer [$block findInst [get_full_name $buffer]]
     set buffer_net [[$buffer findITerm Y] getNet]
     set input [$buffer findITerm A]
+    # A delay stage ahead of the new leaf, for groups that one branch level moves too far.
+    set stage [insert_buffer -buffer_cell [lindex $port_stage_cells 0] -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sdp_port_stage_$index -net_name sdp_port_stage_$index]
+    set stage [$block findInst [get_full_name $stage]]
+    set stage_net [[$stage findITerm Y] getNet]
+    set stage_input [$stage findITerm A]
+
+    proc hang {level cell stage_cell} {
+        upvar nets nets buffer buffer input input stage stage stage_input stage_input stage_net stage_net db db
+        $input disconnect
+        $stage_input disconnect
+        if {$stage_cell eq ""} {
+            $input connect [lindex $nets $level]
+        } else {
+            $stage_input connect [lindex $nets $level]
+            $stage swapMaster [$db findMaster $stage_cell]
+            $input connect $stage_net
+        }
+        $buffer swapMaster [$db findMaster $cell]
+    }
+
     for {set level 0} {$level < min($port_levels, [llength $nets])} {incr level} {
         foreach cell $port_cells {
-            $input disconnect
-            $input connect [lindex $nets $level]
-            $buffer swapMaster [$db findMaster $cell]
-            lassign [group_state $insts] worst slew
-            if {$slew <= $port_slew && abs($worst) < abs([lindex $best 0])} { set best [list $worst buffer $level $cell] }
+            foreach stage_cell [concat {{}} $port_stage_cells] {
+                hang $level $cell $stage_cell
+                lassign [group_state $insts] worst slew
+                if {$slew <= $port_slew && abs($worst) < abs([lindex $best 0])} {
+                    set best [list $worst buffer $level $cell $stage_cell]
+                }
+            }
         }
     }
 
     lassign $best worst kind
     if {$kind eq "buffer"} {
-        lassign $best worst kind level cell
-        $input disconnect
-        $input connect [lindex $nets $level]
-        $buffer swapMaster [$db findMaster $cell]
+        lassign $best worst kind level cell stage_cell
+        hang $level $cell $stage_cell
         set_dont_touch [get_cells [$buffer getName]]
         set where "a new leaf [$buffer getName] ($cell) on the branch net $level above their leaf"
+        if {$stage_cell eq ""} {
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $stage_net
+        } else {
+            set_dont_touch [get_cells [$stage getName]]
+            append where ", behind a $stage_cell"
+        }
         incr built
         incr index
     } else {
         move_clock_pins $insts [expr {$kind eq "leaf" ? [lindex $best 2] : $home}]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_net
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
         set where [expr {$kind eq "leaf" ? "the leaf [[lindex $best 2] getName]" : "their own leaf"}]
     }
     lassign [group_state $insts] worst slew

@@ -4,7 +4,11 @@
 # flow's, which CTS_ARGS replaces.
 export PRE_CTS_TCL = $(SDP_ROOT)/flow/cts_macros_off.tcl
 export POST_CTS_TCL = $(SDP_ROOT)/flow/cts_repair.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 25 -max_sink_slew 80
+# The leaves aim at 45 ps of slew at the registers at SS, where the libraries would give 32.6 ps: with
+# the spare flops as sinks, that took the tree from 2,706 to 1,866 buffers and its cells' power from
+# 7.7 to 6.1 mW at the workload (runs trial-spares4 and trial-x1). The sign-off bounds the clock slew
+# at 60 ps at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 25 -max_sink_slew 80 -max_slew 45
 
 # TIMING REPAIR
 # The SDC is sourced again after the tree, so the flow's own repair at this stage is skipped, and the
