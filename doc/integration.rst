@@ -8,14 +8,13 @@ south edge carries the clock, reset and scan. The ports and their behaviour
 are specified in the Odemira-SDP interface. These notes cover what the chip
 must do around the block.
 
-The layout figures below come from release 1.1, run release-1.1, and its
-hand-off views. Release 1.1 has release 1.0's outline, pins, abstract and
-constraints (release notes, Release 1.1). Release 1.2, run release-1.2, is
-release 1.1 with ECO 1 on its layout and keeps the same outline, pins,
-abstract LEF (byte for byte) and constraints. Its static drop (0.97%), SLVT
-share (5.4%, 4,764 of 89,027 cells), port register skew (17.0 ps) and
-model check (within 0.52 ps) read as release 1.1's; its netlist, GDS, SPEF
-and timing models replace release 1.1's (release notes, Release 1.2).
+The layout figures below come from release 1.3, run release-1.3, and its
+hand-off views. Release 1.3 keeps release 1.2's outline, pins, abstract LEF
+(byte for byte) and constraints, and so release 1.0's (release notes).
+Its netlist, GDS, SPEF and timing models replace release 1.2's. Its mean
+clock insertion delay lies within 5 ps of release 1.1's at each corner (SS
+311.2, TT 232.2, FF 187.2 ps), and the spread about it is wider (the table
+below, from run release-1.3's hand-off views).
 
 Clock
 -----
@@ -30,9 +29,9 @@ SRAMs hang on early taps of the tree and are left out):
 ======  ========  ========  ========
 corner  mean      earliest  latest
 ======  ========  ========  ========
-SS      311.2 ps  297.6 ps  331.5 ps
-TT      232.2 ps  220.4 ps  246.8 ps
-FF      187.2 ps  175.6 ps  200.7 ps
+SS      307.1 ps  273.3 ps  352.6 ps
+TT      231.3 ps  201.9 ps  265.0 ps
+FF      188.6 ps  162.5 ps  215.7 ps
 ======  ========  ========  ========
 
 In scan shift the clock runs at 100 MHz with ``scan_en`` high, and in
@@ -221,16 +220,16 @@ block (up to 5.3 fF, on ``conn2_dest[2]``, in release 1.0), and the clock-to-out
 are indexed by the total load including it. The chip's timer adds that
 capacitance to the load of the net, as it does for any cell, and the arcs
 then contain the wire from the output's driver to its pin. The check reads
-the tables in the same way. On the views of run release-1.1 every arc
-agrees as follows:
+the tables in the same way. On the views of run record-1.3 every arc
+agrees as follows (release 1.1 read -0.51, -0.38 and -0.27 ps):
 
 ======  ==========================  ==================
 corner  worst arc, model            arcs beyond 5 ps
         against full timing         (of 72)
 ======  ==========================  ==================
-SS      -0.51 ps                    0
-TT      -0.38 ps                    0
-FF      -0.27 ps                    0
+SS      +0.75 ps                    0
+TT      +0.67 ps                    0
+FF      +0.51 ps                    0
 ======  ==========================  ==================
 
 A timer reading the SS model under a small wrapper netlist gives the same
@@ -253,14 +252,15 @@ those pins comes on top and is the chip's own budget. The sign-off analyses
 the drop at TT (0.7 V) with each macro at its model's power plus 0.84 mW for
 each bank, which brings every macro to at least the specification's figure
 (4 mW a bank, 3 mW a frame buffer, 2 mW for the context macro). On the
-layout of run release-1.1 this read 0.97% (6.8 mV, at a tap cell) on VDD and 0.70% (4.9 mV, at a clock buffer) on VSS.
+layout of run release-1.3 this read 0.87% (6.1 mV, at a macro clock tap) on VDD and 1.14% (8.0 mV, at a clock buffer) on VSS
+(release 1.1: 0.97% and 0.70%).
 
 SLVT share
 ----------
 
-SLVT cells are 5.4% of the standard cells of run release-1.1 (4,763 of
-88,990, taps, fillers and decaps excluded), against a limit of 25%
-(release 1.0: 2.3%).
+SLVT cells are 9.0% of the standard cells of run release-1.3 (8,166 of
+90,374, taps, fillers and decaps excluded), against a limit of 25%
+(release 1.1: 5.4%, release 1.0: 2.3%).
 
 Spare cells
 -----------
@@ -288,8 +288,10 @@ A metal-only change uses them as follows.
   and the loads of its QN change. Its QN is the inverse of the stored bit;
   an inverter of the cluster gives Q.
 - A register on a gated clock takes a spare flop with a feedback mux (an
-  AO22 and an inverter) as its enable. A spare flop's clock is within 10 ps
-  of the mean arrival, so it may also serve a port path.
+  AO22 and an inverter) as its enable. The spare flops count as port
+  registers in the layout's port register step, so one may also serve a
+  port path; the sign-off holds every port register within 44.45 ps of the
+  mean arrival.
 - Route only the changed nets, keep every cell and the fill in place, and
   sign off with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` in
   the ``[frozen]`` table. A fix that moves a spare's clock pin to another
@@ -305,7 +307,7 @@ fix, such as ECO 1's 64-input OR, stays a placement change.
 What sign-off covered
 ---------------------
 
-The whole sign-off of run release-1.1 covered:
+The whole sign-off of run release-1.3 covered:
 
 - setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
   parasitics delivered here, with port budgets and port register skew;
@@ -314,8 +316,9 @@ The whole sign-off of run release-1.1 covered:
 - the crossing search, equivalence of the routed netlist with the
   synthesized one and with the RTL, and simulation of the netlist;
 - power and static IR drop with the specification's macro power;
-- scan shift through all eight chains of the routed netlist, by the
-  project's own check.
+- scan shift through all eight chains of the routed netlist, the spares'
+  share and reach, and the hand-off model check, by the project's own
+  checks.
 
 It did not cover:
 

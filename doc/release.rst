@@ -9,6 +9,8 @@ release commit    sign-off run  change
                                 same function, outline and pins
 1.2     ae75409   release-1.2   ECO 1 on release 1.1's layout: LANE_MAP writes
                                 refused while a tag is live
+1.3     4c445ab   release-1.3   release 1.2's function laid out again with spare
+                                cells, for metal-only changes
 ======= ========= ============= ==================================================
 
 Each release is the commit whose whole sign-off, ``make signoff
@@ -17,6 +19,77 @@ ended in **SIGNOFF PASS** under the release bars with nothing open. The
 repository carries no tags, so releases are named by commit. Later commits
 change only the documents and the run records, unless this note says
 otherwise.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function laid out again on release 1.2's
+frame, with spare cells spread over the standard-cell area, so that the
+next fix can be made in the metal layers alone. It is commit 4c445ab, signed
+off by run release-1.3 (``make signoff SIGNOFF_RELEASE=1`` in the project's
+checkout from an empty build folder, alone on the machine at six threads),
+which ended in **SIGNOFF PASS** under the release bars with every project
+check passing, the floorplan check of the placed design among them.
+
+What changed
+~~~~~~~~~~~~
+
+- Nothing at the pins. The RTL and testbench are release 1.2's, now in the
+  tree rather than as patches.
+- 79 clusters of 21 spare cells (three scan flops, 17 gates, a tie-low)
+  stand on a 26 um grid: 1,659 cells, 215 um2, 1.3% of the standard-cell
+  area, and every standard cell within 26 um of a cluster. The spare flops
+  sit on the scan chains and on ungated clock leaves within 10 ps of the
+  mean clock arrival. ``floorplan/spares.csv`` lists them, and the
+  integration notes say how a metal-only change uses them.
+- The block was placed and routed again. The scan stitch at placement keeps
+  both reset synchronizer stages off every chain end, the port register
+  step builds the clock leaves its registers need, the clock tree's leaves
+  aim at 45 ps of slew, and hold repair adds buffers only where an end
+  misses its margin.
+- The review of the change added P1 to P11 to the design review.
+
+Figures
+~~~~~~~
+
+==================================  ==================  ==================  ==================
+figure                              release-1.2         release-1.3         1.3 target
+==================================  ==================  ==================  ==================
+setup slack, SS, func               +31.1 ps            +30.5 ps            +10 ps or more
+hold slack, FF, both modes          +7.3 ps             +5.5 ps             0 or more
+power, TT, workload                 102.45 mW           102.14 mW           103.0 mW at most
+routed standard-cell area           16,276 um2          16,337 um2          16,700 um2 at most
+spare cells, share and reach        none                1.32%, 26.0 um      1 to 2%, 30 um
+port register skew, SS              17.0 ps             30.7 ps             44.45 ps (bound)
+die, pins, macro places, LEF        53,792 um2          unchanged           unchanged
+frame_cycles, ingress stalls        262, 0              262, 0              unchanged
+bank latency                        6 cycles            6 cycles            unchanged
+SLVT share, static IR drop          5.4%, 0.97%         9.0%, 1.14%         25%, 3% at most
+mutants, all and control            28 of 30, 16 of 20  28 of 30, 16 of 20  85%, 70%
+lines and branches covered          99.6%, 98.7%        99.6%, 98.7%        90%
+==================================  ==================  ==================  ==================
+
+What the chip team replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist, GDS, SPEF and timing models (SS, TT, FF) are new. The abstract
+LEF is byte for byte release 1.2's, and so are the SDCs of both modes, so
+the floorplan and the constraints at the top stay as they are. The pin
+tables match the layout unchanged. The block's mean clock insertion delay
+changed (integration notes, Clock), which the chip's clock tree must follow.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.2's open items stand: the compare points that the sign-off's rtl
+check leaves to random cycles (55, against 54) and the bench time, not
+measured again. The floorplan check of the placed design, a listed miss
+since release 1.1, now passes. No metal-only change has yet been made on the
+spares. The port register skew at sign-off rose from 17.0 to 30.7 ps, within
+the bound of 44.45 ps: the port register step holds its 10 ps window on
+placement parasitics, and the repairs and routing after it moved some
+registers further. The worst stage of the bank read path, routed at SS, is
+231.8 ps (188.5 ps in release 1.2), within the cycle.
 
 Release 1.2
 -----------

@@ -423,3 +423,63 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 16,276
      - eco1.rst
+   * - spares-1
+     - 83f580a
+     - GDS with spare cells, old port step; hold repair padded met ends
+     - +17.4 (stage)
+     - 
+     - +7.1 (FF, stage)
+     - 
+     - 0
+     - 16,739
+     - release-1.3.rst
+   * - spares-4, trial-spares4
+     - dc317ef
+     - GDS with spares, hold repair at missed ends only; ``--only`` sign-off: power 103.57 mW
+     - +23.3 (sign-off)
+     - 0
+     - +4.6 (FF, sign-off)
+     - 
+     - 0
+     - 16,519
+     - release-1.3.rst
+   * - x1, trial-x1
+     - b181837 with ``-max_slew 45`` on make's command line
+     - GDS with spares, leaves at 45 ps of slew; ``--only power,clocks,slack``: about 102.1 mW
+     - +17.7 (stage)
+     - 
+     - +6.1 (FF, stage)
+     - 
+     - 0
+     - 16,330
+     - release-1.3.rst
+   * - layout-nospares, trial-nospares7
+     - abd35ce, ``SDP_SPARES=0``
+     - GDS without spares; ``--only power,clocks,slack``
+     - +18.3 (sign-off)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 
+     - 0
+     - 16,209
+     - release-1.3.rst
+   * - record-1.3
+     - abd35ce
+     - GDS with spares (layout-spares), whole sign-off with --record
+     - +30.5 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 
+     - 0
+     - 16,337
+     - release-1.3.rst
+   * - release-1.3
+     - 4c445ab, project checkout, empty build folder, six threads
+     - GDS with spares, whole sign-off under the release bars (PASS); routed DEF equal to record-1.3's
+     - +30.5 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 
+     - 0
+     - 16,337
+     - release-1.3.rst
