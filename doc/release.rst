@@ -81,9 +81,10 @@ changed (integration notes, Clock), which the chip's clock tree must follow.
 Known limits
 ~~~~~~~~~~~~
 
-Release 1.2's open items stand: the compare points that the sign-off's rtl
-check leaves to random cycles (55, against 54) and the bench time, not
-measured again. The floorplan check of the placed design, a listed miss
+Release 1.2's open items stand but one: the compare points that the
+sign-off's rtl check leaves to random cycles (55, against 54). The bench
+time is under the 40 s aimed at: 39.9 s by the sign-off in run release-1.3
+and 26.3 s one after another on an idle machine. The floorplan check of the placed design, a listed miss
 since release 1.1, now passes. No metal-only change has yet been made on the
 spares. The port register skew at sign-off rose from 17.0 to 30.7 ps, within
 the bound of 44.45 ps: the port register step holds its 10 ps window on

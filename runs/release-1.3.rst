@@ -200,6 +200,15 @@ leaves at 45 ps of slew saves 0.85 mW of clock power against release 1.2's,
 so the block draws less than before.
 
 
+Bench time
+----------
+
+The sign-off counted 39.9 s for the twelve runs of the bench in run
+release-1.3 and 53.2 s in record-1.3, which ran beside another sign-off.
+``make bench`` on the idle machine after the release run took 26.26 s for
+the twelve runs one after another, the workload's 2.07 s among them, all
+passing with ``frame_cycles`` 262 and no ingress stall. The aim is 40 s.
+
 What was not run
 ----------------
 
