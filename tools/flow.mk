@@ -91,7 +91,7 @@ flow-inputs: $(SYNTH_NETLIST)
 		echo "new repair options: the flow restarts at 4_1_cts.odb"; rm -f $(RESULTS)/4_1_cts.odb; fi; \
 	mv $(RESULTS)/repair.settings.new $(RESULTS)/repair.settings
 	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk grt_repair.tcl))
-	$(call restart_after,5_4_eco.odb,$(addprefix $(SDP_ROOT)/flow/,eco.tcl final_rc.tcl))
+	$(call restart_after,5_4_eco.odb,$(addprefix $(SDP_ROOT)/flow/,eco.tcl eco_route.tcl final_rc.tcl))
 	$(call restart_after,6_1_fill.odb,$(SDP_ROOT)/flow/final_rc.tcl)
 
 floorplan: flow-inputs
