@@ -127,8 +127,10 @@ pulse for its tag, without ``crd_tag_done``.
 - TAG_ABORT for a tag that is not live or is already aborted, or of more than
   one beat.
 - A CONFIG beat with an unknown register address, or a LANE_MAP write that
-  is refused (value 3, or from release 1.2 a write while a tag is live). Each
-  such beat counts once, and the other writes of the packet take effect.
+  is refused (value 3, from release 1.2 a write while a tag is live, and from
+  release 1.4 a write while a connection is being opened, open or being
+  closed). Each such beat counts once, and the other writes of the packet
+  take effect.
 
 Configuration registers
 -----------------------
@@ -160,9 +162,27 @@ of the packet take effect. A LANE_MAP beat taken in the cycle after the last
 live tag's pulse is accepted. Release 1.1 and earlier do not check the rule
 and apply the write.
 
-The guard looks at tags, not at connections. A connection that is still
-open, or still being opened, after the last tag's pulse carries no frame,
-since no tag is left to dispatch, and the lanes are re-paired under it.
+From release 1.4 the block also refuses a LANE_MAP write whose beat is
+taken at the pins while a lane's connection is being opened, open or being
+closed. In pin cycles, a lane's connection counts
+
+- from the cycle before its ``connN_open`` pulse,
+- through the cycle after the ``connN_rejected`` pulse that answers it, or
+  through the cycle after the ``connN_closed`` pulse that ends it once
+  ``connN_opened`` has answered,
+- and at most through the cycle after the first cycle in which ``laneN_up``
+  is low, since a lane that goes down drops its connection.
+
+A connection is only opened for frames of a live tag, so the beat taken in
+the cycle before ``connN_open`` is already refused for its tag. A lane in
+its back-off after a rejection has no connection. The refused write counts
+once in ``crd_drops``, also when its value is 3 or a tag is live as well,
+and the other writes of the packet take effect. The block judges the write
+on every cycle from the beat's take to the write itself, but with no tag
+live no lane can start to open in those cycles, so the rule at the take
+decides. Release 1.3 and earlier look at tags only: a connection that is
+still being opened, open or being closed after the last tag's pulse is left
+in place while the lanes are re-paired under it.
 
 Credits and tags
 ----------------
@@ -368,7 +388,9 @@ one initiator reached through      allowed; its tags of each port are sent
 both ports                         only on the lanes of that port.
 CONFIG during traffic              takes effect for later decisions, as above;
                                    from release 1.2 a LANE_MAP write is refused
-                                   while a tag is live.
+                                   while a tag is live, and from release 1.4
+                                   while a connection is being opened, open or
+                                   being closed.
 LANE_MAP beat in the cycle of the  refused from release 1.2: the tag is live
 last live tag's ``crd_tag_done``   until its pulse. A beat in the cycle after
 pulse                              the pulse is accepted.

@@ -991,3 +991,116 @@ mean at both corners with the sinks' slew at 60 ps or less at SS, or stays
 where it was if none is better. The spare flops count as port registers. A
 register still outside the window stops the flow, so a layout with one never
 goes on.
+
+ECO 2: LANE_MAP guard on connections
+------------------------------------
+
+Release 1.4 also refuses a LANE_MAP write while a lane's connection is being
+opened, open or being closed, since re-pairing the lanes under a connection
+hands the lane to the other port while the connection was opened for the
+first (Odemira-SDP interface, Configuration registers). The refused write
+changes no register and counts once in ``crd_drops``, as in ECO 1. The change
+is made on release 1.3's routed layout in the metal layers alone: the logic
+is built from free spare cells, and every cell of release 1.3, fill
+included, keeps its place and master.
+
+Rule and cycles. The write is judged at the cycle in which its beat is taken
+at the pins. A lane's connection counts from the cycle before its
+``connN_open`` pulse to the cycle after the ``connN_rejected`` or
+``connN_closed`` pulse that ends it, or to the cycle after ``laneN_up``
+first reads low. These are the cycles in which the lane's state register
+holds OPENING, ACTIVE or CLOSING:
+
+- the lane enters OPENING at the edge that sets ``open_req``, and the pin
+  register puts ``connN_open`` out one cycle later;
+- ``connN_opened``, ``connN_rejected`` and ``connN_closed`` pass a pin
+  register before the state register takes them, so the state leaves
+  OPENING or CLOSING two cycles after the pulse;
+- ``laneN_up`` passes ``up_q``, and ``lane_ok`` falls with it, so the state
+  is IDLE two cycles after the first low cycle.
+
+Where the state is read. OPENING, ACTIVE and CLOSING are the only codes of
+``lane_state_t`` with bit 1 or 2 set, so the guard reads the ``state[1]`` and
+``state[2]`` flops of each lane's ``sdp_sched_lane`` (lanes 0 and 1 at x 165
+to 175 um, y 133 to 152 um; lanes 2 and 3 at x 134 to 139 um, y 110 to 118
+um). The OR of the eight bits and the pulse of the current cycle
+(``any_now``) replaces the pulse in ECO 1's three records, ``pin_any_q``,
+``skid_any_q`` and ``beat_any``, and the OR of the eight bits joins the
+LANE_MAP test into ``cfg_wr_data[1:0]`` (x 36 to 54 um, y 70 to 89 um, at
+the ingress). A busy connection from the take to the write is then refused,
+wherever the beat waits. With no tag live no lane can start to open in
+those cycles, since a lane opens only for frames of a live tag, so this
+equals the rule at the take.
+
+No register. The records of ECO 1 already follow the beat through the pin,
+skid and decode registers, and they carry the connections as they carry the
+pulses. No spare flop is taken, so the clock tree and the scan chains stay
+as they are.
+
+RTL. ``sdp_sched_lane`` gets an output ``conn_busy`` (``state[1] ||
+state[2]``), ``sdp_sched`` and ``sdp_top`` carry the OR of the four lanes to
+``sdp_ingress``, and the ingress uses it as above. Two nets carry a keep
+attribute: ``any_now``, and ``map_low``, the value that release 1.3 writes
+into ``cfg_wr_data[1:0]``. Synthesis then builds the logic around them as
+before, and the changed logic stays small.
+
+The stage (make eco2). An equivalence run of release 1.3's synthesis
+against the changed RTL's, registers paired by name, lists the compare
+points that differ; an undecided point stops the stage. The netlist patch
+copies the new logic of those ends from the new synthesis down to nets that
+the routed netlist already has, matched by value and, for nets of 16 leaves
+or fewer, by truth table. Logic that reads the lane state is built again
+from the state flops rather than from old gates, since those gates lie on
+the lanes' own paths, which keep 41 to 71 ps of setup slack at SS. Synthesis
+then maps the patch onto the cluster kinds alone, with 250 ps asked from its
+inputs to its outputs. Each gate gets a point, the mean of the cells on its
+nets with a tight input (under 100 ps of slack) counted four times, and the
+nearest free spare of its kind. A new net longer than 60 um gets a spare
+buffer in its middle, and an old net whose cells all lie more than 40 um
+from a new load reaches it through a spare buffer beside its nearest cell.
+The taken spares leave their tie nets, the changed nets lose their wires,
+and the router rebuilds them within the open global route, with fill in
+place.
+
+Estimate, from the first run of the stage on release 1.3's database:
+
+============================  =====  =============================================
+part                          cells  spares (cluster column_row)
+============================  =====  =============================================
+busy terms of the lanes       2      ``and4`` in 6_5 (lanes 0 and 1) and 5_4
+                                     (lanes 2 and 3), beside the state flops
+busy of the four lanes and    3      ``and2`` in 3_4, ``and2`` in 2_4 (with the
+``any_now``                          pulse), ``inv`` in 2_3
+records of ECO 1              6      ``nand2``, ``and2``, ``inv`` and ``ao32`` in
+                                     1_3, ``and2`` in 2_3, ``ao32`` in 1_4
+LANE_MAP value                4      the address compare's two ``and4`` and the
+                                     two bits' ``ao32`` in 0_2 and 1_2
+buffers                       6      ``buf`` in 5_5 and 2_3 on the long busy
+                                     nets; in 1_3, 1_2, 0_4 and 0_5 on old nets
+                                     whose cells lie far from their new loads
+============================  =====  =============================================
+
+That is 21 spares (15 gates, 6 buffers) of the 1,659, about 62 nets
+rerouted (the 21 new ones, the tie nets of seven clusters and the old nets
+that gain a load), all on M2 to M7 and their vias. No cluster gives more
+than four of the change's cells.
+
+Route. The busy terms leave the lanes at x 142 and 171 um and join at x 93
+um, y 117 um, then run west to the ingress at x 27 to 66 um, about 110 um in
+all, through the central region north of the banks. Each long net has a
+``BUFx4`` in its middle.
+
+Timing. The new paths start at a lane's state flop (arrival about 395 ps at
+SS) and end at the ingress records, whose clock arrives about 80 ps earlier,
+through about eight gates and 150 um of wire. We expect 500 to 650 ps of
+the 676 ps that the period, the uncertainty and that skew leave, so the
+paths were bound with the tight-input rule and the 250 ps bound above. The
+lanes' own paths gain only the state flops' new loads. Hold is not at
+risk: the shortest new path has four gates and over 50 um of wire, and the
+records' old paths only gain a gate.
+
+If the change does not fit. The binding stops when a kind runs out within
+reach, and the stage stops when a margin is missed, since it may add no
+cell. The next steps are a mapping with other kinds or a bound that lets
+the mapper share more, then spares further away behind buffers; a change
+that needs new cells is a base-layer change and not this release.

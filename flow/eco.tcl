@@ -14,6 +14,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] final_rc.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set block [ord::get_db_block]
 set input $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -69,6 +70,13 @@ proc layout_state {block} {
 }
 
 set repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin}]
+# A metal-only change may repair with spare cells alone, which this stage does not take.
+if {$repair && [info exists ::env(SDP_ECO_SPARES_ONLY)] && $::env(SDP_ECO_SPARES_ONLY) eq "1"} {
+    report_checks -path_delay max -corner slow -format end -group_path_count 10 > $::env(REPORTS_DIR)/5_4_eco_timing.rpt
+    report_checks -path_delay min -corner fast -format end -group_path_count 10 >> $::env(REPORTS_DIR)/5_4_eco_timing.rpt
+    error [format "eco: %d setup and %d hold ends miss their margins (setup %.2f ps at SS, hold %.2f ps at FF) on a metal-only change, see 5_4_eco_timing.rpt" \
+        $setup_ends $hold_ends $setup_before $hold_before]
+}
 if {$repair} {
     # REPAIR
     # Pin swaps, gate copies and buffer removal would rewire cells that the repair does not add or size,
@@ -149,45 +157,7 @@ if {![dict size $touched]} {
             $setup_before $hold_before]
     }
 } else {
-    # INCREMENTAL ROUTE
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
-    }
-    global_route -end_incremental
-
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1]
-    foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
-        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-        append_env_var route_args $variable $option 1
-    }
-    detailed_route {*}$route_args
-    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-
-    # ROUTER CHECK
-    # The whole layout is checked, fillers included. Any line in the report fails the stage, so a
-    # violation of a kind that the count below does not know still stops it.
-    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    drt::check_drc -output_file $drc_report
-    set channel [open $drc_report]
-    set drc_text [read $channel]
-    close $channel
-    set violations [regexp -all -line {^violation type:} $drc_text]
-    if {$violations || [string trim $drc_text] ne ""} {
-        write_db $failed
-        error "eco: the router reports $violations violations after the ECO, see $drc_report and [file tail $failed]"
-    }
-    if {![design_is_routed]} {
-        write_db $failed
-        error "eco: nets are left unrouted after the ECO, see [file tail $failed]"
-    }
+    lassign [eco_route $touched 5_4_eco $failed 1] rerouted violations antennas
 
     set timing_after [extracted_timing $::env(RESULTS_DIR)/5_4_eco.spef $setup_margin $hold_margin]
     write_db $output

@@ -17,6 +17,9 @@ simulation=(
   xcheck-bad
   bank-latency-bad
   bench-figure-bad
+  signoff-eco2-bench
+  eco2-units
+  eco2-guard-mutants
 )
 layout=(
   placed
