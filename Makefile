@@ -123,6 +123,12 @@ eco2-records: eco2-layers
 	$(SPARES) inventory $(ECO_ROUTED_DEF) --lef-dir $(ASAP7)/lef --out $(SPARE_INVENTORY) \
 		--binding $(ECO_BINDING) --source "the routed DEF of make eco2 at commit $$(git -C $(SDP_ROOT) rev-parse --short HEAD)"
 
+# The ECO's region of the routed layout: taken spares ringed, new nets' wires red, rerouted old nets blue.
+.PHONY: eco2-picture
+eco2-picture: eco2-layers
+	$(PYTHON) $(SDP_ROOT)/flow/eco2_picture.py $(ECO_ROUTED_DEF) --lef-dir $(ASAP7)/lef --layers $(SDP_ROOT)/runs/eco2_layers.txt \
+		--binding $(ECO_BINDING) --out $(SDP_ROOT)/doc/images/eco2_region.png
+
 # Release 1.3's own sign-off on its routed layout, with the same project checks.
 .PHONY: signoff-r13
 signoff-r13: finish routed

@@ -6,7 +6,8 @@ R1 to R12 and N1. A second review found S1 to S6. For release 1.1 a review
 of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4, and for release 1.2 a
 review of the LANE_MAP guard (plan, ECO 1: LANE_MAP guard) found E1 to E6. For release 1.3 a
 review of the spare cells, the placement stitch and the port register step (plan, Spare cells) found
-P1 to P11. Every fault below is fixed in the plan, the RTL or the layout scripts, and the interface specification carries the
+P1 to P11, and for release 1.4 a review of the connection guard (plan, ECO 2: LANE_MAP guard on
+connections) found C1 to C6. Every fault below is fixed in the plan, the RTL or the layout scripts, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
 
@@ -472,3 +473,68 @@ each case; their results are in the README and in runs/.
        register stage to the bank read pipeline. The layout routed clean
        with them.
      - Router check of the layout with spares
+   * - C1
+     - The specification still said that a LANE_MAP beat in the cycle after
+       the last live tag's pulse is accepted. The last connection usually
+       closes some cycles later, so from release 1.4 that write is refused,
+       and a buffer manager that follows the release 1.2 text loses it
+       without seeing why.
+     - High
+     - The interface limits the old sentence to releases 1.2 and 1.3, adds
+       the connections to the rule of when LANE_MAP may be written, and
+       says how the buffer manager learns the outcome (``crd_drops`` on a
+       quiet stream).
+     - Bench case for a write after the last pulse while a lane is still
+       closing (ECO 2 run record)
+   * - C2
+     - The change loads the lanes' ``state[1]`` and ``state[2]`` flops,
+       whose own paths keep 41 to 71 ps of setup at SS. On the first binding
+       lane 3's paths lost up to 48 ps and failed; the binding that reads
+       only bits 1 and 2 and puts each reading gate beside its flop still
+       costs them up to 26 ps (worst block setup 27.9 to 23.6 ps on the
+       router's extraction). The plan's estimate of the new paths (500 to
+       650 ps) was above the measured 420 to 440 ps.
+     - Medium
+     - The binding counts an input with under 100 ps of slack four times
+       when it places a gate. The stage writes the slack of every pin that
+       the patch reads, and of the changed ends, before and after
+       (``make eco2-paths``), and the plan's figures are the measured ones.
+     - ``make eco2-paths`` and the sign-off's setup check at SS
+   * - C3
+     - The first binding tapped the ``s_axis_tready`` port net behind its
+       output buffer, so internal logic hung on the port's load.
+     - Low
+     - The binding climbs from a buffered reference to the net that logic
+       drives and takes a port's net only where nothing else carries the
+       value.
+     - Binding record (floorplan/eco2_binding.csv) and the sign-off's port
+       timing
+   * - C4
+     - A ``connN_open`` can reach the pins up to two cycles after
+       ``laneN_up`` first reads low (the lane chose before ``up_q`` fell).
+       The port layer rule excused only requests made before the fall. This
+       is release 1.3 behaviour, not ECO 2's.
+     - Low
+     - The interface says such a request is not answered. The LANE_MAP
+       rule is unaffected: the connection counts only in the cycle before
+       that pulse.
+     - Interface text only
+   * - C5
+     - A ``connN_closed`` in the cycle of ``connN_opened`` is ignored by
+       the lane, which then closes itself and waits for a ``connN_closed``
+       that the port layer never sends, so from release 1.4 every LANE_MAP
+       write is refused until reset.
+     - Low
+     - The interface asks the port layer for ``connN_closed`` no earlier
+       than the cycle after ``connN_opened``, as the bench's port model
+       already does.
+     - Interface text only
+   * - C6
+     - The specification described the block judging the write on every
+       cycle from the take to the write, which the pins do not show, and
+       the equality with the rule at the take rested on reasoning alone.
+     - Low
+     - The interface keeps the pin rule only, the plan keeps the argument,
+       and an RTL assertion in ``sdp_ingress`` checks that no connection
+       starts while no tag is live or pulsing.
+     - Every run of the patched bench (the assertion)

@@ -151,16 +151,17 @@ A write takes effect for decisions made after it. A write of MAX_BURST or
 CONNECT_LIMIT applies to the open connections at once: their counts are kept
 and compared with the new value. A write of LANE_MAP applies to the ports of
 the lanes and to lane failures after it. It moves lanes between ports, so it
-must be made while no tag is live.
+must be made while no tag is live and, from release 1.4, while no lane's
+connection is being opened, open or being closed.
 
 From release 1.2 the block refuses a LANE_MAP write whose beat is taken at
 the pins while a tag is live. The tags opened by the packets before it on
 the stream count, and a tag whose ``crd_tag_done`` pulse is on the pins in
 that same cycle is still live. The refused write changes no register and
 counts once in ``crd_drops``, also when its value is 3, and the other writes
-of the packet take effect. A LANE_MAP beat taken in the cycle after the last
-live tag's pulse is accepted. Release 1.1 and earlier do not check the rule
-and apply the write.
+of the packet take effect. In releases 1.2 and 1.3 a LANE_MAP beat taken in
+the cycle after the last live tag's pulse is accepted. Release 1.1 and
+earlier do not check the rule and apply the write.
 
 From release 1.4 the block also refuses a LANE_MAP write whose beat is
 taken at the pins while a lane's connection is being opened, open or being
@@ -177,12 +178,18 @@ A connection is only opened for frames of a live tag, so the beat taken in
 the cycle before ``connN_open`` is already refused for its tag. A lane in
 its back-off after a rejection has no connection. The refused write counts
 once in ``crd_drops``, also when its value is 3 or a tag is live as well,
-and the other writes of the packet take effect. The block judges the write
-on every cycle from the beat's take to the write itself, but with no tag
-live no lane can start to open in those cycles, so the rule at the take
-decides. Release 1.3 and earlier look at tags only: a connection that is
-still being opened, open or being closed after the last tag's pulse is left
-in place while the lanes are re-paired under it.
+and the other writes of the packet take effect. Release 1.3 and earlier look
+at tags only: a connection that is still being opened, open or being closed
+after the last tag's pulse is left in place while the lanes are re-paired
+under it.
+
+The last connection usually closes some cycles after the last tag's pulse,
+once ``connN_closed`` comes back, so a LANE_MAP write sent right after that
+pulse is refused from release 1.4. The buffer manager does not see the
+connection pins. It learns the outcome from ``crd_drops``, which is exact
+once the stream is quiet: a write sent alone in its packet took effect if
+``crd_drops`` has not moved once the stream is quiet again, and must be sent
+again otherwise.
 
 Credits and tags
 ----------------
@@ -329,8 +336,12 @@ Port layer. The port layer answers each ``connN_open`` once, with
 ``connN_opened`` or ``connN_rejected``, and sends exactly one
 ``connN_closed`` for each connection, whether the block or the far end closes
 it. After a remote close it ignores a ``connN_close`` that crossed it. It
-sends no response of a connection after the next ``connN_opened``, and no
-answer to a request made before ``laneN_up`` fell.
+sends ``connN_closed`` no earlier than the cycle after ``connN_opened``,
+since the block takes a close in the cycle of the answer for none. It sends
+no response of a connection after the next ``connN_opened``, and no answer
+to a request made before ``laneN_up`` fell. A ``connN_open`` may reach the
+pins up to two cycles after the first cycle in which ``laneN_up`` is low,
+and such a request is not answered either.
 
 Reset
 -----
@@ -393,7 +404,9 @@ CONFIG during traffic              takes effect for later decisions, as above;
                                    being closed.
 LANE_MAP beat in the cycle of the  refused from release 1.2: the tag is live
 last live tag's ``crd_tag_done``   until its pulse. A beat in the cycle after
-pulse                              the pulse is accepted.
+pulse                              the pulse is accepted in releases 1.2 and
+                                   1.3, and from release 1.4 only if no lane's
+                                   connection counts in that cycle.
 =================================  ==========================================
 
 Throughput

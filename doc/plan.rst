@@ -1030,7 +1030,8 @@ LANE_MAP test into ``cfg_wr_data[1:0]`` (x 36 to 54 um, y 70 to 89 um, at
 the ingress). A busy connection from the take to the write is then refused,
 wherever the beat waits. With no tag live no lane can start to open in
 those cycles, since a lane opens only for frames of a live tag, so this
-equals the rule at the take.
+equals the rule at the take. An assertion in ``sdp_ingress`` checks in
+every bench run that no connection starts while no tag is live or pulsing.
 
 No register. The records of ECO 1 already follow the beat through the pin,
 skid and decode registers, and they carry the connections as they carry the
@@ -1044,7 +1045,7 @@ attribute: ``any_now``, and ``map_low``, the value that release 1.3 writes
 into ``cfg_wr_data[1:0]``. Synthesis then builds the logic around them as
 before, and the changed logic stays small.
 
-The stage (make eco2). An equivalence run of release 1.3's synthesis
+Stage (make eco2). An equivalence run of release 1.3's synthesis
 against the changed RTL's, registers paired by name, lists the compare
 points that differ; an undecided point stops the stage. The netlist patch
 copies the new logic of those ends from the new synthesis down to nets that
@@ -1092,12 +1093,15 @@ all, through the central region north of the banks. Each long net has a
 
 Timing. The new paths start at a lane's state flop (arrival about 395 ps at
 SS) and end at the ingress records, whose clock arrives about 80 ps earlier,
-through about eight gates and 150 um of wire. We expect 500 to 650 ps of
-the 676 ps that the period, the uncertainty and that skew leave, so the
-paths were bound with the tight-input rule and the 250 ps bound above. The
-lanes' own paths gain only the state flops' new loads. Hold is not at
-risk: the shortest new path has four gates and over 50 um of wire, and the
-records' old paths only gain a gate.
+through about eight gates and 150 um of wire, and the period, the
+uncertainty and that skew leave them about 676 ps. A first binding that
+read the lanes' old decode gates and bound by the mean point alone took 720
+ps and failed by 45 ps. The one above takes 420 to 440 ps, with over 300 ps
+of slack. The cost falls on the lanes' own paths, which gain the state
+flops' new loads: up to 26 ps on lane 3's (the block's worst setup on the
+router's extraction goes from 27.9 to 23.6 ps, design review C2). Hold is
+not at risk: the shortest new path has four gates and over 50 um of wire,
+and the records' old paths only gain a gate.
 
 If the change does not fit. The binding stops when a kind runs out within
 reach, and the stage stops when a margin is missed, since it may add no

@@ -1,5 +1,5 @@
 diff --git a/rtl/sdp_ingress.sv b/rtl/sdp_ingress.sv
-index 3b1a8bc..db6ed6b 100644
+index 3b1a8bc..f07a6b7 100644
 --- a/rtl/sdp_ingress.sv
 +++ b/rtl/sdp_ingress.sv
 @@ -33,6 +33,7 @@ module sdp_ingress
@@ -80,6 +80,19 @@ index 3b1a8bc..db6ed6b 100644
    end
  
    always_ff @(posedge clk) begin
+@@ -785,6 +796,12 @@ module sdp_ingress
+     beat_valid && is_config |-> beat_take)
+     else $error("CONFIG beat held in decode");
+ 
++  // A lane opens only for frames of a live tag, so with no tag live no
++  // connection starts between a LANE_MAP beat's take and its write.
++  assert property (@(posedge clk) disable iff (rst)
++    conn_busy && !$past(conn_busy) |-> $past((|tag_live) || pulse_now))
++    else $error("a connection starts with no tag live");
++
+   for (genvar i = 1; i < EVQ_DEPTH; i++) begin : g_entry_check
+     assert property (@(posedge clk) disable iff (rst)
+       entry_valid[i] |-> entry_valid[i-1])
 diff --git a/rtl/sdp_sched.sv b/rtl/sdp_sched.sv
 index 90a6237..c9d8027 100644
 --- a/rtl/sdp_sched.sv

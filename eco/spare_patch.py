@@ -191,17 +191,25 @@ def read_nets(def_path):
 
 
 PASS = re.compile(r'^(BUF|HB)')
+OUTPUT_PINS = ('Y', 'QN', 'Q', 'CON', 'SN')
 
 
 def copies(reference, nets, net_of, components):
     """An old net and every net that buffers repeat it on, each as the pin that drives it."""
+    # Up through the buffers that drive it, to the net that logic drives.
+    while reference[0] == 'pin' and reference[1] in components and PASS.match(components[reference[1]][0]):
+        source = net_of.get((reference[1], 'A'))
+        drivers = [(i, p) for i, p in nets.get(source, []) if (i != 'PIN' and p in OUTPUT_PINS)]
+        if len(drivers) != 1:
+            break
+        reference = ('pin',) + drivers[0]
     found, queue = [], [reference]
     while queue:
         driver = queue.pop()
         net = net_of.get(('PIN', driver[1]) if driver[0] == 'port' else (driver[1], driver[2]))
         if net is None:
             raise PatchError(f'{driver[1]}/{driver[2]} is on no net of the DEF')
-        found.append((driver, [i for i, _ in nets[net] if i != 'PIN']))
+        found.append((driver, [i for i, _ in nets[net] if i != 'PIN'], any(i == 'PIN' for i, _ in nets[net])))
         for instance, pin in nets[net]:
             if instance in components and PASS.match(components[instance][0]) and pin == 'A':
                 queue.append(('pin', instance, 'Y'))
@@ -291,7 +299,7 @@ def main():
     slack = {}
     if args.slack:
         for line in open(args.slack):
-            instance, pin, value = line.split()
+            instance, pin, value = line.split()[:3]
             slack[('pin', instance, pin)] = float(value)
         missing = [r for r in reference_of.values() if r[0] == 'pin' and r not in slack]
         if missing:
@@ -360,7 +368,8 @@ def main():
             continue
         sinks = [point_of[g] for g, _ in loads[net]]
         found = copies(reference, def_nets, net_of, components)
-        best = min(found, key=lambda c: (c[0][0] == 'port' and len(found) > 1,
+        # A port's net keeps its load for the port's own timing, so it is taken only if nothing else is.
+        best = min(found, key=lambda c: (c[2],
                                          sum(min((distance(centre[i], q) for i in c[1] if i in centre),
                                                  default=1e9) for q in sinks)))
         reference_of[net] = best[0]
@@ -370,8 +379,7 @@ def main():
             points = [ports[reference[1]]] + [centre[i] for i in copies(reference, def_nets, net_of, components)[0][1]
                                               if i in centre]
         else:
-            points = [centre[i] for _, pin_cells in [copies(reference, def_nets, net_of, components)[0]]
-                      for i in pin_cells if i in centre]
+            points = [centre[i] for i in copies(reference, def_nets, net_of, components)[0][1] if i in centre]
         far = [(g, p) for g, p in loads.get(net, [])
                if min(distance(point_of[g], q) for q in points) > OLD_REACH_UM]
         if far:

@@ -76,21 +76,21 @@ def shapes(entry):
             elif token == 'MASK':
                 position += 2
             else:
-                items[(via_layer(token, layer), f'via {token} {last}')] += 1
+                # A via draws on its cut layer and on both metal layers that it joins.
+                for drawn in via_layers(token, layer):
+                    items[(drawn, f'via {token} {last}')] += 1
                 position += 1
         for first, second in zip(points, points[1:]):
             items[(layer, f'wire {first} {second}')] += 1
     return items
 
 
-def via_layer(name, layer):
-    match = re.match(r'^VIA(\d)\d', name, re.I)
-    if match:
-        return f'V{match.group(1)}'
-    match = re.match(r'^M(\d)$', layer)
-    if match:
-        return f'V{match.group(1)}'
-    raise ValueError(f'via {name} on {layer} has no known cut layer')
+def via_layers(name, layer):
+    match = re.match(r'^VIA(\d)(\d)', name, re.I) or re.match(r'^M(\d)$', layer)
+    if not match:
+        raise ValueError(f'via {name} on {layer} has no known cut layer')
+    bottom = int(match.group(1))
+    return [f'M{bottom}', f'V{bottom}', f'M{bottom + 1}']
 
 
 def main():

@@ -17,7 +17,7 @@ gds = "build/eco2/build/flow/results/asap7/sdp/base/6_final.gds"
 [frozen]
 start = "build/flow/routed.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]   # left untouched by the change (make eco2-layers)
+layers = ["M8", "M9", "V7", "V8"]   # left untouched by the change (make eco2-layers)
 reason = "release 1.4 is a metal-only ECO on release 1.3: the chip team keeps its base layers"
 
 # MODES
