@@ -86,9 +86,15 @@ signoff: finish routed eco2
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
+# Release 1.3's routed DEF as make rebuilds it, by the SHA-256 of run release-1.3's, since ECO 2 starts from it.
+.PHONY: r13-def-check
+r13-def-check:
+	cd $(FLOW_WORK) && sha256sum --check $(SDP_ROOT)/floorplan/release-1.3_routed_def.sha256
+
 .PHONY: eco2-checks
 eco2-checks:
 	status=0; \
+	$(MAKE) --no-print-directory r13-def-check || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) xcheck || status=1; \
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ECO_ROUTED_DEF) || status=1; \

@@ -1,8 +1,18 @@
 diff --git a/rtl/sdp_ingress.sv b/rtl/sdp_ingress.sv
-index 3b1a8bc..f07a6b7 100644
+index 3b1a8bc..ee428f5 100644
 --- a/rtl/sdp_ingress.sv
 +++ b/rtl/sdp_ingress.sv
-@@ -33,6 +33,7 @@ module sdp_ingress
+@@ -2,7 +2,8 @@
+ module sdp_ingress
+   import sdp_pkg::*;
+ #(
+-  parameter int NUM_BANKS = 12
++  parameter int NUM_BANKS = 12,
++  parameter bit CONN_START_CHECK = 1'b1   // off where a bench drives conn_busy freely
+ ) (
+   input  logic                      clk,
+   input  logic                      rst,
+@@ -33,6 +34,7 @@ module sdp_ingress
    input  logic [5:0]                tag_end_tag,
    input  logic                      done_valid,   // crd_tag_done of done_tag is on the pins in the next cycle
    input  logic [5:0]                done_tag,
@@ -10,7 +20,7 @@ index 3b1a8bc..f07a6b7 100644
    output logic                      cfg_wr_valid,
    output logic [7:0]                cfg_wr_addr,
    output logic [31:0]               cfg_wr_data,
-@@ -169,17 +170,20 @@ module sdp_ingress
+@@ -169,17 +171,20 @@ module sdp_ingress
      skid_at <= pin_at;
    end
  
@@ -35,7 +45,7 @@ index 3b1a8bc..f07a6b7 100644
    assign head_any = skid_valid ? skid_any : pin_any;
  
    always_ff @(posedge clk) begin
-@@ -187,7 +191,7 @@ module sdp_ingress
+@@ -187,7 +192,7 @@ module sdp_ingress
        pin_any_q  <= 1'b0;
        skid_any_q <= 1'b0;
      end else begin
@@ -44,7 +54,7 @@ index 3b1a8bc..f07a6b7 100644
        skid_any_q <= skid_valid ? skid_any : pin_any;
      end
    end
-@@ -579,8 +583,9 @@ module sdp_ingress
+@@ -579,8 +584,9 @@ module sdp_ingress
    // CONFIGURATION WRITES
    // A LANE_MAP write is refused while a tag is live in the cycle its beat was
    // taken: one opened by an earlier packet, with its crd_tag_done pulse in that
@@ -56,7 +66,7 @@ index 3b1a8bc..f07a6b7 100644
    // so beat_any and the pulse of this cycle cover every pulse since the take.
    logic config_clk;
    logic map_write;
-@@ -596,12 +601,18 @@ module sdp_ingress
+@@ -596,12 +602,18 @@ module sdp_ingress
      .gated_clk   (config_clk)
    );
  
@@ -80,15 +90,17 @@ index 3b1a8bc..f07a6b7 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -785,6 +796,12 @@ module sdp_ingress
+@@ -785,6 +797,14 @@ module sdp_ingress
      beat_valid && is_config |-> beat_take)
      else $error("CONFIG beat held in decode");
  
 +  // A lane opens only for frames of a live tag, so with no tag live no
 +  // connection starts between a LANE_MAP beat's take and its write.
-+  assert property (@(posedge clk) disable iff (rst)
-+    conn_busy && !$past(conn_busy) |-> $past((|tag_live) || pulse_now))
-+    else $error("a connection starts with no tag live");
++  if (CONN_START_CHECK) begin : g_conn_start
++    assert property (@(posedge clk) disable iff (rst)
++      conn_busy && !$past(conn_busy) |-> $past((|tag_live) || pulse_now))
++      else $error("a connection starts with no tag live");
++  end
 +
    for (genvar i = 1; i < EVQ_DEPTH; i++) begin : g_entry_check
      assert property (@(posedge clk) disable iff (rst)
