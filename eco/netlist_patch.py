@@ -270,6 +270,40 @@ def probabilities():
     return np.array([levels[i % len(levels)] for i in range(WORDS)])
 
 
+def walk(netlist, bit, memo, constant, port, leaf, gate):
+    """Value of a net from its cone, each net once: constant(net), port(net), leaf(instance, pin) and
+    gate(instance, pin, {input pin: value}) give the values, memo keeps them."""
+    stack = [netlist.source(bit)]
+    while stack:
+        net = stack[-1]
+        if net in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(net)
+        if net.startswith("1'b"):
+            memo[net] = constant(net)
+        elif driver is None:
+            raise ValueError(f'net {net} has no driver')
+        elif driver[0] == 'PI':
+            memo[net] = port(net)
+        elif netlist.is_leaf(*driver):
+            memo[net] = leaf(*driver)
+        else:
+            instance = driver[0]
+            cell = netlist.library[netlist.cells[instance]]
+            inputs = {p: netlist.source(netlist.pins[instance][p][0]) for p in cell.inputs
+                      if p in netlist.pins[instance]}
+            missing = [n for n in inputs.values() if n not in memo]
+            if missing:
+                stack.extend(missing)
+                if len(stack) > 10 ** 6:
+                    raise ValueError('combinational loop near ' + net)
+                continue
+            memo[net] = gate(instance, driver[1], {p: memo[n] for p, n in inputs.items()})
+        stack.pop()
+    return memo[netlist.source(bit)]
+
+
 class Simulation:
     def __init__(self, netlist, constants):
         self.netlist = netlist
@@ -289,45 +323,20 @@ class Simulation:
 
     def value(self, bit):
         netlist = self.netlist
-        stack = [netlist.source(bit)]
-        while stack:
-            net = stack[-1]
-            if net in self.values:
-                stack.pop()
-                continue
-            if net.startswith("1'b"):
-                self.values[net] = np.full(WORDS, -int(net[-1]), dtype=np.int64).view(np.uint64)
-                stack.pop()
-                continue
-            driver = netlist.driver.get(net)
-            if driver is None:
-                raise ValueError(f'net {net} has no driver')
-            if driver[0] == 'PI':
-                if net in self.constants:
-                    self.values[net] = np.full(WORDS, -self.constants[net], dtype=np.int64).view(np.uint64)
-                else:
-                    self.values[net] = self.leaf('port ' + net)
-                stack.pop()
-                continue
-            instance, pin = driver
-            if netlist.is_leaf(instance, pin):
-                self.values[net] = self.leaf(f'{instance}/{pin}')
-                stack.pop()
-                continue
-            cell = netlist.library[netlist.cells[instance]]
-            missing = [netlist.source(netlist.pins[instance][p][0]) for p in cell.inputs
-                       if p in netlist.pins[instance]
-                       and netlist.source(netlist.pins[instance][p][0]) not in self.values]
-            if missing:
-                stack.extend(missing)
-                if len(stack) > 10 ** 6:
-                    raise ValueError('combinational loop near ' + net)
-                continue
-            inputs = {p: self.values[netlist.source(netlist.pins[instance][p][0])]
-                      for p in cell.inputs if p in netlist.pins[instance]}
-            self.values[net] = self.function(cell, pin)(inputs)
-            stack.pop()
-        return self.values[netlist.source(bit)]
+
+        def constant(net):
+            return np.full(WORDS, -int(net[-1]), dtype=np.int64).view(np.uint64)
+
+        def port(net):
+            if net in self.constants:
+                return np.full(WORDS, -self.constants[net], dtype=np.int64).view(np.uint64)
+            return self.leaf('port ' + net)
+
+        def gate(instance, pin, inputs):
+            return self.function(netlist.library[netlist.cells[instance]], pin)(inputs)
+
+        return walk(netlist, bit, self.values, constant, port,
+                    lambda instance, pin: self.leaf(f'{instance}/{pin}'), gate)
 
 
 def ends(netlist):
@@ -354,6 +363,21 @@ SMALL_SUPPORT = 16
 INFORMATIVE = 64
 
 
+def leaves_of(netlist, bit, memo, constants, limit=None):
+    """The leaves of a net's cone, or None where they exceed the limit."""
+    def port(net):
+        return frozenset() if net in constants else frozenset(['port ' + net])
+
+    def gate(instance, pin, inputs):
+        if any(value is None for value in inputs.values()):
+            return None
+        union = frozenset().union(*inputs.values())
+        return union if limit is None or len(union) <= limit else None
+
+    return walk(netlist, bit, memo, lambda net: frozenset(), port,
+                lambda instance, pin: frozenset([f'{instance}/{pin}']), gate)
+
+
 class Support:
     def __init__(self, netlist, constants):
         self.netlist = netlist
@@ -361,69 +385,12 @@ class Support:
         self.memo = {}
 
     def leaves(self, bit):
-        netlist = self.netlist
-        stack = [netlist.source(bit)]
-        while stack:
-            net = stack[-1]
-            if net in self.memo:
-                stack.pop()
-                continue
-            driver = netlist.driver.get(net)
-            if net.startswith("1'b") or (driver and driver[0] == 'PI' and net in self.constants):
-                self.memo[net] = frozenset()
-            elif driver is None:
-                raise ValueError(f'net {net} has no driver')
-            elif driver[0] == 'PI':
-                self.memo[net] = frozenset(['port ' + net])
-            elif netlist.is_leaf(*driver):
-                self.memo[net] = frozenset([f'{driver[0]}/{driver[1]}'])
-            else:
-                instance = driver[0]
-                cell = netlist.library[netlist.cells[instance]]
-                inputs = [netlist.source(netlist.pins[instance][p][0]) for p in cell.inputs
-                          if p in netlist.pins[instance]]
-                missing = [n for n in inputs if n not in self.memo]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                if any(self.memo[n] is None for n in inputs):
-                    self.memo[net] = None
-                else:
-                    union = frozenset().union(*(self.memo[n] for n in inputs))
-                    self.memo[net] = union if len(union) <= SMALL_SUPPORT else None
-            stack.pop()
-        return self.memo[netlist.source(bit)]
+        return leaves_of(self.netlist, bit, self.memo, self.constants, SMALL_SUPPORT)
 
 
 def full_support(netlist, bit, memo, constants):
     """Every leaf of a net's cone, however many."""
-    stack = [netlist.source(bit)]
-    while stack:
-        net = stack[-1]
-        if net in memo:
-            stack.pop()
-            continue
-        driver = netlist.driver.get(net)
-        if net.startswith("1'b") or (driver and driver[0] == 'PI' and net in constants):
-            memo[net] = frozenset()
-        elif driver is None:
-            raise ValueError(f'net {net} has no driver')
-        elif driver[0] == 'PI':
-            memo[net] = frozenset(['port ' + net])
-        elif netlist.is_leaf(*driver):
-            memo[net] = frozenset([f'{driver[0]}/{driver[1]}'])
-        else:
-            instance = driver[0]
-            cell = netlist.library[netlist.cells[instance]]
-            inputs = [netlist.source(netlist.pins[instance][p][0]) for p in cell.inputs
-                      if p in netlist.pins[instance]]
-            missing = [n for n in inputs if n not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            memo[net] = frozenset().union(*(memo[n] for n in inputs))
-        stack.pop()
-    return memo[netlist.source(bit)]
+    return leaves_of(netlist, bit, memo, constants)
 
 
 class Exhaustive(object):
