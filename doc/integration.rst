@@ -304,6 +304,17 @@ A cluster offers 17 gates and 3 flops, and every point of the core has up
 to four clusters within reach, so a fix of a few dozen gates fits. A larger
 fix, such as ECO 1's 64-input OR, stays a placement change.
 
+Release 1.4 (ECO 2) took 21 spares, all gates and buffers, in 12 clusters
+(column_row): 12 at the ingress in 0_2, 0_4, 1_2, 1_3 and 1_4, six between
+the ingress and the lanes in 2_2, 2_3, 2_4 and 3_4, and three at the lanes
+in 5_4, 5_5 and 6_5. ``floorplan/spares.csv`` now
+names each taken spare by what it reads and feeds, and
+``floorplan/eco2_binding.csv`` gives each one's planned point. 1,559 spares
+stay free, no spare flop among the taken ones, so all 237 spare flops and
+every cluster outside those twelve are whole; the spare check of the ECO'd
+layout still finds every standard cell within 26.0 um of a cluster with free
+spares, and the free spares at 1.31% of the standard-cell area.
+
 What sign-off covered
 ---------------------
 
