@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Runs the checks of every landing and prints one line per check, in a fixed order.
 # The simulation checks and the layout checks share no build folder, so the two
-# groups run side by side, each check of a group after the one before it.
+# groups run side by side, each check of a group after the one before it. The
+# checks of release 1.4's patched copy (build/eco2) run after the layout
+# checks, which leave the most time.
 # A failing check whose name stands as a row in tb/pending (a key without a
 # colon) is a listed miss: it is printed as such and does not fail the run.
 set -u
@@ -17,9 +19,6 @@ simulation=(
   xcheck-bad
   bank-latency-bad
   bench-figure-bad
-  signoff-eco2-bench
-  eco2-units
-  eco2-guard-mutants
 )
 layout=(
   placed
@@ -33,6 +32,9 @@ layout=(
   spare-check-bad
   scan-shift
   scan-shift-bad
+  signoff-eco2-bench
+  eco2-units
+  eco2-guard-mutants
 )
 checks=("${simulation[@]}" "${layout[@]}")
 if [ $# -gt 0 ]; then
