@@ -1083,7 +1083,7 @@ buffers                       6      ``buf`` in 5_5 and 2_3 on the long busy
 
 That is 21 spares (15 gates, 6 buffers) of the 1,659, about 62 nets
 rerouted (the 21 new ones, the tie nets of seven clusters and the old nets
-that gain a load), all on M2 to M7 and their vias. No cluster gives more
+that gain a load), on M1 to M7 and V1 to V6. No cluster gives more
 than four of the change's cells.
 
 Route. The busy terms leave the lanes at x 142 and 171 um and join at x 93

@@ -11,6 +11,8 @@ release commit    sign-off run  change
                                 refused while a tag is live
 1.3     4c445ab   release-1.3   release 1.2's function laid out again with spare
                                 cells, for metal-only changes
+1.4     54419d0   release-1.4   ECO 2, metal-only on release 1.3: LANE_MAP writes
+                                also refused while a connection counts
 ======= ========= ============= ==================================================
 
 Each release is the commit whose whole sign-off, ``make signoff
@@ -19,6 +21,82 @@ ended in **SIGNOFF PASS** under the release bars with nothing open. The
 repository carries no tags, so releases are named by commit. Later commits
 change only the documents and the run records, unless this note says
 otherwise.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with ECO 2, a metal-only change
+made of spare cells: the block also refuses a LANE_MAP write while a lane's
+connection is being opened, open or being closed. It is commit 54419d0,
+signed off by run release-1.4 (``make signoff SIGNOFF_RELEASE=1`` in the
+project's checkout from an empty build folder, alone on the machine at six
+threads), which rebuilt release 1.3, applied ECO 2 and ended in **SIGNOFF
+PASS** for ``sdp_eco2`` under the release bars, with ``frozen`` holding the
+base layers and every project check passing.
+
+What changed
+~~~~~~~~~~~~
+
+- At the pins: a LANE_MAP beat taken from the cycle before a lane's
+  ``connN_open`` through the cycle after the ``connN_rejected`` or
+  ``connN_closed`` that ends its connection (or the cycle after
+  ``laneN_up`` first reads low) is refused and counted once in
+  ``crd_drops``; the other writes of its packet take effect (interface,
+  Configuration registers). A write right after the last tag's pulse is
+  therefore refused while the last connection still closes. The
+  interface also states two port-layer rules that release 1.3 already
+  relied on (``connN_closed`` after ``connN_opened``, and no answer to an
+  open that reaches the pins just after ``laneN_up`` fell).
+- In the layout: 21 spare cells (15 gates, 6 buffers) in 12 clusters
+  took the change, and 67 nets were routed again. No cell was added,
+  removed, resized or moved, fill included; no flop, clock or scan chain
+  changed. M1 to M7 and V1 to V6 changed; M8, M9, V7 and V8 did not.
+- The review of the change added C1 to C6 to the design review.
+
+Figures
+~~~~~~~
+
+==================================  ==================  ==================  ==================
+figure                              release-1.3         release-1.4         1.4 target
+==================================  ==================  ==================  ==================
+cells added, removed, resized,      -                   0                   0 (base layers
+moved                                                                       kept)
+nets rerouted, spares taken         -                   67, 21              1,000 at most;
+                                                                            the plan's 62, 21
+setup slack, SS, func               +30.5 ps            +31.4 ps           +10 ps or more
+hold slack, FF, both modes          +5.5 ps             +5.5 ps            0 or more
+power, TT, workload                 102.14 mW           102.15 mW           103.0 mW at most
+port register skew, SS              30.7 ps             30.7 ps            44.45 ps (bound)
+die, pins, pin order, LEF, SDCs     53,792 um2          unchanged           unchanged
+frame_cycles, ingress stalls        262, 0              262, 0              unchanged
+bank latency                        6 cycles            6 cycles            unchanged
+SLVT share, static IR drop          9.0%, 1.14%         9.0%, 1.14%         25%, 3% at most
+mutants, all and control            28 of 30, 16 of 20  28 of 30, 16 of 20         85%, 70%
+lines and branches covered          99.6%, 98.7%        99.7%, 98.9%        90%
+==================================  ==================  ==================  ==================
+
+What the chip team replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The masks of M1 to M7 and of the vias V1 to V6, the netlist, the SPEF and
+the timing models (SS, TT, FF). The base layers, M8, M9, V7 and V8, the
+abstract LEF (byte for byte release 1.3's) and the SDCs of both modes stay.
+The clock tree is unchanged, so the block's clock insertion delay is
+release 1.3's.
+
+Known limits
+~~~~~~~~~~~~
+
+A buffer manager that writes LANE_MAP right after the last tag's pulse, as
+releases 1.2 and 1.3 allowed, now sees the write refused while the last
+connection closes, and learns it from ``crd_drops`` on a quiet stream
+(design review C1). The lanes' state flops lost up to 26 ps of setup to the
+change's loads (lane 3's ``state[2]``, on the router's extraction), and
+their paths are now the block's worst at the router's count. The bench time
+is over the 40 s aimed at again: 54.1 s by the sign-off in run
+release-1.4 (39.9 s in release-1.3, 73 s in a release 1.3 run on another
+machine). The compare points that the rtl check leaves to random cycles
+fell from 55 to 48, not to none. The port register skew stays at 30.7 ps.
 
 Release 1.3
 -----------

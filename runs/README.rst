@@ -483,3 +483,53 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 16,337
      - release-1.3.rst
+   * - eco2-binding-1
+     - 9360caa's stage, first binding (old decode gates tapped)
+     - ECO 2 routed, stage timing only
+     - -44.6 (stage)
+     - 
+     - +6.1 (FF, stage)
+     - 
+     - 0
+     - 16,337
+     - eco2.rst
+   * - eco2-binding-2
+     - state rebuilt from three flops, 250 ps asked of the mapping
+     - ECO 2 routed, stage timing only
+     - -6.8 (stage)
+     - 
+     - +6.1 (FF, stage)
+     - 
+     - 0
+     - 16,337
+     - eco2.rst
+   * - eco2-trial
+     - 4191522's binding before the port-net fix; whole sign-off with the locked bench
+     - ECO 2 routed; FAIL on ``frozen`` (M1 listed as untouched) and ``record`` (no row yet)
+     - +31.4 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 
+     - 0
+     - 16,337
+     - eco2.rst
+   * - record-1.4
+     - 59ac451
+     - release 1.3 rebuilt, ECO 2, whole sign-off with --record (PASS)
+     - +31.4 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 
+     - 0
+     - 16,337
+     - eco2.rst
+   * - release-1.4
+     - 54419d0, project checkout, empty build folder, six threads
+     - release 1.3 rebuilt, ECO 2, whole sign-off under the release bars (PASS); ECO'd routed DEF equal to record-1.4's
+     - +31.4 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 
+     - 0
+     - 16,337
+     - eco2.rst

@@ -15,7 +15,34 @@ among them, ``record`` not applicable since it wrote the 15 figures of
 ``runs/signoff.csv``'s ``sdp_eco2`` rows. Every project check passed,
 the rebuilt release 1.3 routed DEF by its SHA-256 among them.
 
-RELEASE_PLACEHOLDER
+Release 1.4 is commit 54419d0, signed off by run release-1.4: ``make
+signoff SIGNOFF_RELEASE=1`` in the project's checkout with ``build/`` linked
+to a new empty folder, alone on the machine at six threads. It synthesized
+and laid out release 1.3 again, whose routed DEF equals run release-1.3's
+(SHA-256 05dde1de79d1177a...5fdc8a), made ECO 2 on it and signed the result
+off under the release bars: **SIGNOFF PASS sdp_eco2**, 30 passed, ``record``
+holding 17 of 17 against record-1.4, every project check passing, status
+0 after 36.9 minutes. Its ECO'd routed DEF equals record-1.4's byte for byte
+(SHA-256 550a4a9e71f1b834...7f03eade). The landing checks took 15.1 minutes
+on a fresh clone of 54419d0 with an empty HOME: 22 passed, none failed and
+none listed.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed
+            note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+    PASS  frozen       9 of 9 items passed, 453 s
+    PASS  rtl          7 of 7 items passed, 1283 s
+            note: not a full proof: 48 of 78384 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        24 of 24 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=16337 power_mw=102.15 setup_slack_ns=0.031429 hold_slack_ns=0.005452 ...
+    SIGNOFF PASS sdp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures below are record-1.4's, and release-1.4 gave the same ones,
+the bench time aside (54.1 s).
 
 ==================================  ==================  ==================  ==================
 figure                              release-1.3         record-1.4          1.4 target
@@ -90,6 +117,12 @@ records and in the LANE_MAP test. ``make eco2`` then:
 
 Three bindings
 --------------
+
+The first two are runs eco2-binding-1 and eco2-binding-2 of the run table;
+the third is the one released. A whole sign-off of an earlier state of the
+third (run eco2-trial, with the locked bench, before the binding kept port
+nets unloaded) failed only ``frozen``, which listed M1 as untouched while
+every V1 via draws on it, and ``record``, which had no row yet.
 
 ====================================  =======  ========  ==================  ===================
 binding                               spares   nets      worst setup, SS     cause
