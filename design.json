@@ -51,14 +51,14 @@
       "+test=workload",
       "+test=starve,queue_fill",
       "+test=reject,ports",
-      "+test=reset,lane_blip",
+      "+test=reset,lane_blip,map_reset",
       "+test=export_back,ring_stall",
       "+test=export_split,drr",
       "+test=remote_close,chain_race",
       "+test=backpressure,port_abort",
-      "+test=rebind,nak",
-      "+test=port_down,pair_cap",
-      "+test=reuse,abort_empty,map_edge",
+      "+test=rebind,nak,map_close",
+      "+test=port_down,pair_cap,map_open",
+      "+test=reuse,abort_empty,map_edge,map_gap",
       "+test=config,failover,map_live"
     ]
   },

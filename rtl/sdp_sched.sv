@@ -53,6 +53,7 @@ module sdp_sched
   output logic [3:0][2:0]                conn_dest,
   output logic [3:0]                     conn_active,
   output logic [3:0][2:0]                conn_init,
+  output logic [3:0]                     conn_busy,     // opening, open or closing
   input  logic [3:0]                     ret_valid,
   output logic [3:0]                     ret_ready,
   input  logic [3:0][5:0]                ret_tag,
@@ -498,6 +499,7 @@ module sdp_sched
       .close_req         (conn_close_req[k]),
       .dest              (conn_dest[k]),
       .conn_active       (conn_active[k]),
+      .conn_busy         (conn_busy[k]),
       .conn_init         (conn_init[k])
     );
 

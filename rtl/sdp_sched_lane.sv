@@ -41,7 +41,8 @@ module sdp_sched_lane (
   output logic        close_req,
   output logic [2:0]  dest,
   output logic        conn_active,
-  output logic [2:0]  conn_init
+  output logic [2:0]  conn_init,
+  output logic        conn_busy      // opening, open or closing
 );
 
   typedef enum logic [2:0] {
@@ -72,6 +73,9 @@ module sdp_sched_lane (
   assign choose_req  = (state == CHOOSE);
   assign claim       = (state == OPENING) || (state == ACTIVE);
   assign conn_active = (state == ACTIVE) || (state == CLOSING);
+  // OPENING, ACTIVE and CLOSING are the only codes with bit 1 or 2 set, so the
+  // guard reads two of the state flops.
+  assign conn_busy   = state[1] || state[2];
   assign sum_sent    = {1'b0, bytes_sent} + 25'(commit_bytes);
 
   // CONNECTION STATE

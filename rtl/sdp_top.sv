@@ -1,8 +1,14 @@
 // Read data pacer: staging buffer, tag scheduler and four frame builders.
+
+// Staging banks of the product: 12 for Odemira-SDP, 14 for Odemira-SDP-14
+`ifndef SDP_NUM_BANKS
+`define SDP_NUM_BANKS 12
+`endif
+
 module sdp_top
   import sdp_pkg::*;
 #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = `SDP_NUM_BANKS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -191,6 +197,7 @@ module sdp_top
   logic [3:0]                    conn_close_req;
   logic [3:0][2:0]               conn_dest;
   logic [3:0]                    conn_active;
+  logic [3:0]                    conn_busy;
   logic [3:0][2:0]               conn_init;
   logic [3:0]                    ret_valid;
   logic [3:0]                    ret_ready;
@@ -266,6 +273,7 @@ module sdp_top
     .tag_end_valid (tag_end_valid),
     .tag_end_tag   (tag_end_tag),
     .done_valid    (done_valid),
+    .conn_busy     (|conn_busy),
     .done_tag      (done_tag),
     .cfg_wr_valid  (cfg_wr_valid),
     .cfg_wr_addr   (cfg_wr_addr),
@@ -375,6 +383,7 @@ module sdp_top
     .conn_close_req    (conn_close_req),
     .conn_dest         (conn_dest),
     .conn_active       (conn_active),
+    .conn_busy         (conn_busy),
     .conn_init         (conn_init),
     .ret_valid         (ret_valid),
     .ret_ready         (ret_ready),

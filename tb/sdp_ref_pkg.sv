@@ -225,6 +225,17 @@ package sdp_ref_pkg;
     endfunction
   endclass
 
+  // one LANE_MAP beat, judged once the pins of the next cycle are seen
+  class ref_map_write;
+    int cycle = 0;
+    int value = 0;
+    bit tag_live = 0;
+  endclass
+
+  localparam int CONN_NONE    = 0;
+  localparam int CONN_OPENING = 1;
+  localparam int CONN_OPEN    = 2;
+
   // MODEL
   class sdp_ref;
     int num_banks = 0;
@@ -247,6 +258,8 @@ package sdp_ref_pkg;
     ref_transfer transfers[$];
     int          drops = 0;
     int          map_refused = 0;     // LANE_MAP writes refused while a tag was live
+    int          map_refused_conn = 0;  // refused for a connection alone, no tag live
+    int          map_during_conn = 0;   // LANE_MAP writes taken while a connection counted
     int          data_packets = 0;
     int          frames_checked = 0;
     int          tag_done_pulses = 0;
@@ -259,6 +272,12 @@ package sdp_ref_pkg;
     int done_cycle[64];
 
     ref_lane lanes[4];
+
+    // connections as the pins show them
+    int           conn_phase[4];
+    int           conn_tail[4];       // last cycle of the lane's last connection that ended
+    bit           up_then[4];         // laneN_up as last seen
+    ref_map_write map_waiting[$];
 
     function new(int banks);
       num_banks = banks;
@@ -300,14 +319,19 @@ package sdp_ref_pkg;
       for (int n = 0; n < 4; n++) begin
         lanes[n].unanswered.delete();
         lanes[n].after_nak = 0;
+        conn_phase[n] = CONN_NONE;
+        conn_tail[n] = -100;
+        up_then[n] = 0;
       end
+      map_waiting.delete();
+      drops = 0;
     endfunction
 
     // INGRESS
     // Called for every beat taken at the pins. The bench builds every beat
     // beforehand, so a packet is judged whole at its first beat, in stream
     // order. A CONFIG packet is judged beat by beat instead, because the
-    // LANE_MAP guard looks at the tags live in the cycle of each beat.
+    // LANE_MAP guard looks at the tags and connections of each beat's cycle.
     function void beat_taken(sdp_packet p, int beat);
       p.beat_cycles.push_back(cycle);
       if (p.kind == TYPE_CONFIG)
@@ -430,14 +454,13 @@ package sdp_ref_pkg;
         max_burst = int'(value[23:0]);
       else if (address == REG_CONNECT_LIMIT)
         connect_limit = int'(value[23:0]);
-      else if (address == REG_LANE_MAP && any_tag_live()) begin
-        map_refused++;
-        drops++;
-      end else if (address == REG_LANE_MAP && value[1:0] != 2'd3)
-        lane_map = int'(value[1:0]);
-      else if (address == REG_LANE_MAP)
-        drops++;
-      else if (address == REG_PORT0_ADDR)
+      else if (address == REG_LANE_MAP) begin
+        ref_map_write w = new();
+        w.cycle = cycle;
+        w.value = int'(value[1:0]);
+        w.tag_live = any_tag_live();
+        map_waiting.push_back(w);
+      end else if (address == REG_PORT0_ADDR)
         port_addr[0] = value[23:0];
       else if (address == REG_PORT1_ADDR)
         port_addr[1] = value[23:0];
@@ -445,6 +468,63 @@ package sdp_ref_pkg;
         init_addr[address - REG_INIT_ADDR] = value[23:0];
       else
         drops++;
+    endfunction
+
+    // CONNECTIONS
+    // A lane's connection counts from the cycle before connN_open through the
+    // cycle after the rejection, or after connN_closed once it was opened,
+    // and at most through the cycle after the first cycle with laneN_up low.
+    // Called ahead of the cycle's beats for a lane whose connN_ pins pulse or
+    // whose laneN_up changed, which the bench also tracks. An open on a lane
+    // that was already low ends at once.
+    function void connection_pins(int lane, bit open, bit opened, bit rejected, bit closed, bit up);
+      if (open) begin
+        conn_phase[lane] = CONN_OPENING;
+        if (!up_then[lane])
+          connection_ends(lane, cycle);
+        else if (!up)
+          connection_ends(lane, cycle + 1);
+      end else if (conn_phase[lane] != CONN_NONE) begin
+        if (!up)
+          connection_ends(lane, cycle + 1);
+        else if (conn_phase[lane] == CONN_OPENING && rejected)
+          connection_ends(lane, cycle + 1);
+        else if (conn_phase[lane] == CONN_OPENING && opened)
+          conn_phase[lane] = CONN_OPEN;
+        else if (conn_phase[lane] == CONN_OPEN && closed)
+          connection_ends(lane, cycle + 1);
+      end
+      up_then[lane] = up;
+    endfunction
+
+    function void connection_ends(int lane, int last);
+      conn_phase[lane] = CONN_NONE;
+      conn_tail[lane] = last;
+    endfunction
+
+    // Judges the LANE_MAP beats of the previous cycle, once connection_pins()
+    // has seen this one, with this cycle's connN_open pulses. A refused write
+    // counts once, whatever refused it.
+    function void settle_map_writes(bit [3:0] opens);
+      bit busy = 0;
+      for (int n = 0; n < 4; n++)
+        busy |= opens[n] || conn_phase[n] != CONN_NONE || cycle - 1 <= conn_tail[n];
+      while (map_waiting.size() > 0 && map_waiting[0].cycle < cycle) begin
+        ref_map_write w = map_waiting.pop_front();
+        if (w.cycle != cycle - 1)
+          fail($sformatf("bench: LANE_MAP beat of cycle %0d judged in cycle %0d", w.cycle, cycle));
+        if (busy)
+          map_during_conn++;
+        if (w.tag_live || busy || w.value == 3) begin
+          drops++;
+          if (w.tag_live)
+            map_refused++;
+          else if (busy)
+            map_refused_conn++;
+        end else begin
+          lane_map = w.value;
+        end
+      end
     endfunction
 
     // CREDIT RETURN
@@ -748,6 +828,8 @@ package sdp_ref_pkg;
       for (int n = 0; n < 4; n++)
         if (lanes[n].unanswered.size() != 0)
           fail($sformatf("lane %0d: %0d frames unanswered at drain", n, lanes[n].unanswered.size()));
+      if (map_waiting.size() != 0)
+        fail($sformatf("bench: %0d LANE_MAP beats never judged", map_waiting.size()));
       if (crd_drops != (drops % 256))
         fail($sformatf("crd_drops is %0d, expected %0d", crd_drops, drops % 256));
     endfunction

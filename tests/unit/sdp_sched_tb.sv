@@ -54,6 +54,7 @@ module sdp_sched_tb;
   logic [3:0][2:0]                conn_dest;
   logic [3:0]                     conn_active;
   logic [3:0][2:0]                conn_init;
+  logic [3:0]                     conn_busy;
   logic [3:0]                     ret_valid = '0;
   logic [3:0]                     ret_ready;
   logic [3:0][5:0]                ret_tag = '0;
@@ -108,6 +109,7 @@ module sdp_sched_tb;
     .conn_dest         (conn_dest),
     .conn_active       (conn_active),
     .conn_init         (conn_init),
+    .conn_busy         (conn_busy),
     .ret_valid         (ret_valid),
     .ret_ready         (ret_ready),
     .ret_tag           (ret_tag),
@@ -161,6 +163,8 @@ module sdp_sched_tb;
   int            close_timer [4];
   int            reject_budget [4];
   logic [3:0]    remote_close = '0;
+  logic [3:0]    answer_by_hand = '0;  // the stimulus drives conn_opened and conn_rejected
+  int            close_count [4];
   int            open_log_dest [$];
   int            open_log_lane [$];
   longint        open_log_cycle [$];
@@ -301,12 +305,14 @@ module sdp_sched_tb;
       end
 
       // port layer
-      conn_opened[k]   <= 1'b0;
-      conn_rejected[k] <= 1'b0;
-      conn_closed[k]   <= 1'b0;
+      if (!answer_by_hand[k]) begin
+        conn_opened[k]   <= 1'b0;
+        conn_rejected[k] <= 1'b0;
+      end
+      conn_closed[k] <= 1'b0;
       if (!rst) begin
         if (conn_open_req[k]) begin
-          open_timer[k] = REPLY_TIME;
+          open_timer[k] = answer_by_hand[k] ? 0 : REPLY_TIME;
           frames_in_conn[k] = 0;
           open_log_dest.push_back(int'(conn_dest[k]));
           open_log_lane.push_back(k);
@@ -325,6 +331,7 @@ module sdp_sched_tb;
         end
         if (conn_close_req[k]) begin
           close_timer[k] = REPLY_TIME;
+          close_count[k]++;
         end else if (close_timer[k] > 0) begin
           close_timer[k]--;
           if (close_timer[k] == 0) begin
@@ -336,6 +343,60 @@ module sdp_sched_tb;
           conn_closed[k] <= 1'b1;
         end
       end
+    end
+  end
+
+  // CONNECTION MODEL
+  // Each lane's connection as the pins show it, against conn_busy and
+  // conn_active. A lane that is down ends its connection at once, and an
+  // answer counts only while the lane waits for it.
+  typedef enum {LINK_IDLE, LINK_OPENING, LINK_OPEN, LINK_CLOSING} link_t;
+
+  link_t      link [4];
+  logic [3:0] lane_ok_d = '0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      link_t now;
+      now = link[k];
+      if (rst) begin
+        now = LINK_IDLE;
+      end else begin
+        if (conn_open_req[k]) begin
+          if (now != LINK_IDLE || !lane_ok_d[k]) begin
+            fail($sformatf("lane %0d opens with its connection %s, lane_ok %0b a cycle before", k, now.name(),
+                           lane_ok_d[k]));
+          end
+          now = LINK_OPENING;
+        end
+        if (conn_close_req[k]) begin
+          if (now != LINK_OPEN) begin
+            fail($sformatf("lane %0d closes with its connection %s", k, now.name()));
+          end
+          now = LINK_CLOSING;
+        end
+        if (conn_busy[k] != (now != LINK_IDLE) || conn_active[k] != (now == LINK_OPEN || now == LINK_CLOSING)) begin
+          fail($sformatf("lane %0d: conn_busy %0b, conn_active %0b with its connection %s", k, conn_busy[k],
+                         conn_active[k], now.name()));
+        end
+        case (now)
+          LINK_OPENING: begin
+            if (!lane_ok[k] || (!conn_opened[k] && conn_rejected[k])) begin
+              now = LINK_IDLE;
+            end else if (conn_opened[k]) begin
+              now = LINK_OPEN;
+            end
+          end
+          LINK_OPEN, LINK_CLOSING: begin
+            if (!lane_ok[k] || conn_closed[k]) begin
+              now = LINK_IDLE;
+            end
+          end
+          default: ;
+        endcase
+      end
+      link[k]      = now;
+      lane_ok_d[k] = lane_ok[k] && !rst;
     end
   end
 
@@ -499,6 +560,91 @@ module sdp_sched_tb;
     end
   endtask
 
+  // OPEN OUT WHEN THE LANE FALLS
+  // Lane 0 opens for a tag of two frames, and lane_ok falls before any answer.
+  // An answer then comes `delay` cycles after lane_ok falls, or none. The
+  // lane must drop the request without a close, take no answer, send
+  // nothing while down, and open anew as soon as it returns, with no
+  // back-off, then send the tag in the new connection.
+  localparam int ANSWER_NONE     = 0;
+  localparam int ANSWER_OPENED   = 1;
+  localparam int ANSWER_REJECTED = 2;
+
+  task automatic test_open_at_drop(input int answer, input int delay, input int tag, input int initiator);
+    string  what;
+    int     opens;
+    int     base;
+    int     closes;
+    int     waited;
+    longint back_at;
+    what = $sformatf("lane 0 down with its open out, %0s", answer == ANSWER_NONE ? "no answer"
+                     : $sformatf("conn_%0s %0d cycles after lane_ok fell", answer == ANSWER_OPENED ? "opened" : "rejected",
+                                 delay));
+    $display("test open at drop: %s", what);
+    lane_ok <= 4'b0000;
+    repeat (4) @(posedge clk);
+    answer_by_hand[0] = 1'b1;
+    opens  = open_log_dest.size();
+    base   = dispatch_log_tag.size();
+    closes = close_count[0];
+    open_tag(tag, initiator, 2048, 32'h0, {16'h0028, 16'(tag)});
+    stage_frame(tag, 1024, 1'b0);
+    stage_frame(tag, 1024, 1'b1);
+    repeat (20) @(posedge clk);
+    lane_ok[0] <= 1'b1;
+    waited = 0;
+    while (open_log_dest.size() == opens && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (3) @(posedge clk);
+    if (open_log_dest.size() != opens + 1 || open_log_dest[opens] != initiator || !conn_busy[0] || conn_active[0]) begin
+      fail($sformatf("%s: no open to initiator %0d waiting for its answer, case not reached", what, initiator));
+    end
+
+    // lane_ok falls, and the answer comes
+    lane_ok[0] <= 1'b0;
+    repeat (delay) @(posedge clk);
+    if (answer == ANSWER_OPENED) begin
+      conn_opened[0] <= 1'b1;
+    end else if (answer == ANSWER_REJECTED) begin
+      conn_rejected[0] <= 1'b1;
+    end
+    @(posedge clk);
+    conn_opened[0]   <= 1'b0;
+    conn_rejected[0] <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (conn_busy[0] || conn_active[0] || open_log_dest.size() != opens + 1 || close_count[0] != closes
+        || dispatch_log_tag.size() != base) begin
+      fail($sformatf("%s: busy %0b, active %0b, %0d opens, %0d closes and %0d frames while down", what, conn_busy[0],
+                     conn_active[0], open_log_dest.size() - opens, close_count[0] - closes,
+                     dispatch_log_tag.size() - base));
+    end
+
+    // back up, answered as usual
+    answer_by_hand[0] = 1'b0;
+    lane_ok[0] <= 1'b1;
+    back_at = cycle;
+    settle(tag, 3000);
+    if (open_log_dest.size() < opens + 2 || open_log_lane[opens + 1] != 0 || open_log_dest[opens + 1] != initiator) begin
+      fail($sformatf("%s: no new open to initiator %0d after the lane returned", what, initiator));
+    end else begin
+      $display("%s: open again %0d cycles after lane_ok rose", what, open_log_cycle[opens + 1] - back_at);
+      if (open_log_cycle[opens + 1] - back_at >= 64) begin
+        fail($sformatf("%s: open again only %0d cycles after lane_ok rose", what, open_log_cycle[opens + 1] - back_at));
+      end
+    end
+    for (int i = base; i < dispatch_log_tag.size(); i++) begin
+      if (dispatch_log_tag[i] != tag || dispatch_log_lane[i] != 0) begin
+        fail($sformatf("%s: tag %0d sent on lane %0d", what, dispatch_log_tag[i], dispatch_log_lane[i]));
+      end
+    end
+    if (dispatch_log_tag.size() != base + 2) begin
+      fail($sformatf("%s: %0d frames sent, expected 2", what, dispatch_log_tag.size() - base));
+    end
+    wait_closed(0, 500);
+  endtask
+
   initial begin
     int base;
     int opens;
@@ -517,6 +663,7 @@ module sdp_sched_tb;
       open_timer[k]         = 0;
       close_timer[k]        = 0;
       reject_budget[k]      = 0;
+      close_count[k]        = 0;
       frames_in_conn[k]     = 0;
       max_frames_in_conn[k] = 0;
     end
@@ -858,6 +1005,12 @@ module sdp_sched_tb;
     end
     cfg_max_burst <= 24'd0;
     wait_closed(0, 500);
+
+    test_open_at_drop(ANSWER_OPENED, 0, 40, 2);
+    test_open_at_drop(ANSWER_OPENED, 3, 41, 3);
+    test_open_at_drop(ANSWER_REJECTED, 0, 42, 4);
+    test_open_at_drop(ANSWER_REJECTED, 3, 43, 5);
+    test_open_at_drop(ANSWER_NONE, 0, 44, 6);
 
     // END CHECKS
     repeat (20) @(posedge clk);

@@ -1,8 +1,10 @@
-# Odemira-SDP, flat ASAP7 block: limits from the specification, for ECO 2 (metal-only change on release 1.3)
+# Odemira-SDP-14, the fourteen-bank derivative of Odemira-SDP, flat ASAP7 block: limits from the
+# specification at NUM_BANKS = 14 (28 KB of staging, 23 SRAM macros)
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # planned size: about 50,000 estimated, 87,863 synthesized at 12 banks
+cells = 104000                 # planned size: about 52,000 estimated at 14 banks (50,000 at 12, plus two
+                               # banks' wrappers and their share of crossbar, read issue and line manager)
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
@@ -11,12 +13,16 @@ ir_drop_pct = 3.0              # static drop on each rail
 top_layer = "M7"               # signals M1 to M7
 top_supply_layer = "M9"        # M8 and M9 for power
 
-# RTL FREEZE: OUTLINE
-# Square die of about 231.8 um, from 52% starting utilization of the frozen netlist and the 21 macros.
+# OUTLINE
+# Square, from 52% starting utilization of the first scan netlist at 14 banks and the 23 macros
+# (14 x 702.24 + 8 x 361.15 + 234.08 = 12,955 um2). About 15,140 um2 of cells (scan flops counted;
+# 14,764 um2 at 12 banks, plus about 375 um2 for two banks) give a core side of 861 rows, 232.47 um,
+# and a die of 234.63 um square, about 55,050 um2. The band holds the rule's result for 14,860 to
+# 15,660 um2 of cells; the netlist at the derivative's RTL freeze fixes the side within it.
 [[goal]]
 figure = "die_area_um2"
-min = 53600
-max = 53800
+min = 54500
+max = 56100
 
 [power]
 # The macro power of the specification is 4 mW a bank, 3 mW a frame buffer and 2 mW for the context
