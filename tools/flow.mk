@@ -28,6 +28,7 @@ SYNTH_CELL_LIBS := $(foreach vt,LVT SLVT,\
 	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 SYNTH_MACRO_LIBS := $(foreach macro,$(SDP_MACROS),$(ASAP7_LIBS)/$(macro).lib)
+SYNTH_DEFINES := $(if $(NUM_BANKS),SDP_NUM_BANKS=$(NUM_BANKS))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -36,7 +37,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDP_ROOT)/constraints/flow.sdc $(SDP_ROOT)/tool
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=$(SDP_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
-	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	SYNTH_NETLIST=$@.tmp SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SDP_ROOT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
@@ -51,7 +52,7 @@ SYNTH_UNITS_DIR := $(FLOW_WORK)/synth_units
 synth-units: $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_UNITS_DIR)
 	SYNTH_TOP=$(SDP_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
-	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_SDC=$(SDP_ROOT)/constraints/flow.sdc SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	SYNTH_NETLIST=$(SYNTH_UNITS_DIR)/$(SDP_TOP).v SYNTH_THREADS=$(THREADS) SYNTH_KEEP_HIERARCHY=1 \
 	SYNTH_UNITS_REPORT=$(SYNTH_UNITS_DIR)/cell_usage.txt \
 	$(GATESYN) $(SDP_ROOT)/tools/synth.tcl > $(SYNTH_UNITS_DIR)/synth.log 2>&1 \
@@ -84,13 +85,13 @@ flow-inputs: $(SYNTH_NETLIST)
 		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; cp $(SDP_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc; \
 		rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; echo "new netlist or SDC: the flow restarts at 1_synth"; fi
 	$(call restart_after,2_1_floorplan.odb,$(addprefix $(SDP_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl config.mk) $(wildcard $(SDP_ROOT)/floorplan/pins_*.txt))
-	$(call restart_after,3_5_place_dp.odb,$(SDP_ROOT)/flow/pdn_check.tcl)
+	$(call restart_after,3_5_place_dp.odb,$(addprefix $(SDP_ROOT)/flow/,place_end.tcl pdn_check.tcl))
 	$(call restart_after,3_3_place_gp.odb,$(addprefix $(SDP_ROOT)/flow/,scan_stitch.tcl spares.tcl))
 	@echo "$(FLOW_REPAIR_ARGS)" > $(RESULTS)/repair.settings.new; \
 	if [ -f $(RESULTS)/4_1_cts.odb ] && ! cmp -s $(RESULTS)/repair.settings.new $(RESULTS)/repair.settings; then \
 		echo "new repair options: the flow restarts at 4_1_cts.odb"; rm -f $(RESULTS)/4_1_cts.odb; fi; \
 	mv $(RESULTS)/repair.settings.new $(RESULTS)/repair.settings
-	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl scan_reorder.tcl route.mk grt_repair.tcl))
+	$(call restart_after,4_1_cts.odb,$(addprefix $(SDP_ROOT)/flow/,cts_macros_off.tcl cts_repair.tcl port_clocks.tcl scan_reorder.tcl route.mk grt_repair.tcl))
 	$(call restart_after,5_4_eco.odb,$(addprefix $(SDP_ROOT)/flow/,eco.tcl eco_route.tcl final_rc.tcl))
 	$(call restart_after,6_1_fill.odb,$(SDP_ROOT)/flow/final_rc.tcl)
 
@@ -253,11 +254,15 @@ define equiv_job
 	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 $(1)/eqcheck.log; exit $$status
 endef
 
+# EQUIV_NETLIST names another netlist of the flow for the second proof, such as the final one.
+EQUIV_NETLIST ?= $(FLOW_WORK)/placed.v
+EQUIV_STAGE ?= placed
+
 .PHONY: equiv-synth equiv-placed
 equiv-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
-	$(GATESYN) ref --top $(SDP_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/synth/in/ref.v \
+	$(GATESYN) ref --top $(SDP_TOP) $(addprefix -D ,$(SYNTH_DEFINES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/synth/in/ref.v \
 		--findings $(EQUIV_DIR)/synth/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/synth/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/synth/ref.log; exit 1)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/net.v
@@ -266,14 +271,14 @@ equiv-synth: $(SYNTH_NETLIST)
 		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/synth/in/findings.txt && echo dont_care || echo free)")
 
 equiv-placed: $(PLACED_DEF)
-	rm -rf $(EQUIV_DIR)/placed
-	mkdir -p $(EQUIV_DIR)/placed/in
-	$(GATESYN) ref --top $(SDP_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/placed/in/ref.v \
-		$(RTL_FILES) > $(EQUIV_DIR)/placed/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/placed/ref.log; exit 1)
-	$(without_scan_out) $(SYNTH_NETLIST) > $(EQUIV_DIR)/placed/in/synth.v
-	$(PYTHON) $(SDP_ROOT)/flow/strip_spares.py $(FLOW_WORK)/placed.v $(EQUIV_DIR)/placed/stripped.v --expect all
-	$(without_scan_out) $(EQUIV_DIR)/placed/stripped.v > $(EQUIV_DIR)/placed/in/net.v
-	$(call equiv_job,$(EQUIV_DIR)/placed,synth.v,"registers: paired" "golden_x: free" \
+	rm -rf $(EQUIV_DIR)/$(EQUIV_STAGE)
+	mkdir -p $(EQUIV_DIR)/$(EQUIV_STAGE)/in
+	$(GATESYN) ref --top $(SDP_TOP) $(addprefix -D ,$(SYNTH_DEFINES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/$(EQUIV_STAGE)/in/ref.v \
+		$(RTL_FILES) > $(EQUIV_DIR)/$(EQUIV_STAGE)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(EQUIV_STAGE)/ref.log; exit 1)
+	$(without_scan_out) $(SYNTH_NETLIST) > $(EQUIV_DIR)/$(EQUIV_STAGE)/in/synth.v
+	$(PYTHON) $(SDP_ROOT)/flow/strip_spares.py $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_STAGE)/stripped.v --expect all
+	$(without_scan_out) $(EQUIV_DIR)/$(EQUIV_STAGE)/stripped.v > $(EQUIV_DIR)/$(EQUIV_STAGE)/in/net.v
+	$(call equiv_job,$(EQUIV_DIR)/$(EQUIV_STAGE),synth.v,"registers: paired" "golden_x: free" \
 		"constants: {scan_en: 0}" "control_rule: off")
 
 # Fails when a tool that the flow and the benches name is not installed.

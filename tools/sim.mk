@@ -2,19 +2,64 @@ SDP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VERILATOR ?= verilator
 POPPY ?= poppy
 PYTHON ?= python3
-SIM_WORK ?= $(SDP_ROOT)/build/tb
+
+# PRODUCT
+# The top Makefile chooses the product. Each product builds in a folder of its
+# own, since the bank count is compiled into every simulation of the top.
+$(foreach var,PRODUCT NUM_BANKS DESIGN_JSON SIGNOFF_CONFIG,$(if $($(var)),,$(error sim.mk needs $(var) from the top Makefile)))
+SIM_WORK ?= $(SDP_ROOT)/build/tb$(PRODUCT_SUFFIX)
+VERILATOR_DEFINES := +define+SDP_NUM_BANKS=$(NUM_BANKS)
+POPPY_DEFINES := -DSDP_NUM_BANKS=$(NUM_BANKS)
+LIMITS_FILE := $(SDP_ROOT)/$(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 SIM_RTL := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv %/sdp_top.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard $(SDP_ROOT)/models/*.v))
-BENCH_FILES := $(SDP_ROOT)/tb/sdp_ref_pkg.sv $(SDP_ROOT)/tb/sdp_tb.sv
+# The bench with its bank count check, bound into the top
+BENCH_FILES := $(SDP_ROOT)/tb/sdp_ref_pkg.sv $(SDP_ROOT)/tb/sdp_tb.sv $(SDP_ROOT)/tests/bench_banks.sv
 PERIOD_NS := 0.889
 
-# The runs are those of design.json's bench, which the sign-off reads. Each is
-# +test= with a comma-separated list of cases, given here without the +test=.
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json, sys; \
-	runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-	assert all(r.startswith("+test=") and " " not in r for r in runs), runs; \
-	print(" ".join(r[6:] for r in runs))' $(SDP_ROOT)/design.json)
+# BENCH RUNS
+# The runs are those of the product's design file, which the sign-off reads.
+# Each is +test= with a comma-separated list of cases and, where the file gives
+# it, +num_banks= of the product. BENCH_RUNS holds the case lists alone, and
+# the targets add +num_banks=$(NUM_BANKS) themselves. Anything else in the
+# runs or the defines stops every target that reads them. Without the define
+# the top and the bench both default to 12 banks.
+define BENCH_RUNS_SCRIPT
+import json, re, sys
+path, banks = sys.argv[1], int(sys.argv[2])
+
+def fail(message):
+    sys.exit(f"{path}: {message}")
+
+design = json.load(open(path))
+bench = design["bench"]
+wanted = f"SDP_NUM_BANKS={banks}"
+for key, given in (("defines", design.get("defines")), ("bench defines", bench.get("defines"))):
+    if given not in ([wanted], None, []) or (banks != 12 and given != [wanted]):
+        fail(f"{key} {given}, expected [{wanted!r}]")
+
+runs = bench.get("plusargs")
+if not isinstance(runs, list) or not runs:
+    fail("no bench runs")
+pattern = re.compile(r"[+]test=([a-z0-9_]+(?:,[a-z0-9_]+)*)(?: [+]num_banks=([0-9]+))?")
+lists = []
+for run in runs:
+    match = pattern.fullmatch(run) if isinstance(run, str) else None
+    if match is None:
+        fail(f"unexpected bench run {run!r}")
+    if int(match.group(2) or 12) != banks:
+        fail(f"bench run {run!r} is not for {banks} banks")
+    lists.append(match.group(1))
+cases = ",".join(lists).split(",")
+if len(cases) != len(set(cases)):
+    fail("a case stands in two runs")
+print(" ".join(lists))
+endef
+
+BENCH_RUNS_READ := $(shell $(PYTHON) -c '$(BENCH_RUNS_SCRIPT)' $(DESIGN_JSON) $(NUM_BANKS))
+BENCH_RUNS_STATUS := $(.SHELLSTATUS)
+BENCH_RUNS = $(if $(filter 0,$(BENCH_RUNS_STATUS)),$(BENCH_RUNS_READ),$(error the bench runs of $(DESIGN_JSON) could not be read))
 comma := ,
 
 # the runs that hold any of the cases given
@@ -28,12 +73,12 @@ VERILATOR_FLAGS := --binary --timing -j 4 --output-split 20000 --output-split-cf
 	--timescale 1ns/1ps
 
 .PHONY: bench bench-build bench-directed bench-figure bench-figure-bad bank-latency bank-latency-bad xcheck xcheck-bad \
-	bank-sweep bank-sweep-directed
+	bank-sweep bank-sweep-directed bench-banks-bad
 
 # TESTBENCH
 $(SIM_WORK)/bench/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
 	@mkdir -p $(SIM_WORK)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sdp_tb -Mdir $(SIM_WORK)/bench -o Vsdp_tb \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(VERILATOR_DEFINES) --top-module sdp_tb -Mdir $(SIM_WORK)/bench -o Vsdp_tb \
 		$(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) > $(SIM_WORK)/bench.build.log 2>&1 \
 		|| (tail -30 $(SIM_WORK)/bench.build.log; exit 1)
 
@@ -45,7 +90,7 @@ define run_bench
 	@cd $(SDP_ROOT) && fails=0; start=$$(date +%s.%N); \
 	for t in $(1); do \
 		t0=$$(date +%s.%N); \
-		$(SIM_WORK)/bench/Vsdp_tb +test=$$t +period_ns=$(PERIOD_NS) > $(SIM_WORK)/run_$$t.log 2>&1; \
+		$(SIM_WORK)/bench/Vsdp_tb +test=$$t +num_banks=$(NUM_BANKS) +period_ns=$(PERIOD_NS) > $(SIM_WORK)/run_$$t.log 2>&1; \
 		t1=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $(SIM_WORK)/run_$$t.log | tail -1); \
 		printf '%-28s %6.2f s  %s\n' $$t $$(echo "$$t1 - $$t0" | bc) "$$last"; \
@@ -59,6 +104,21 @@ endef
 bench: bench-build
 	$(call run_bench,$(BENCH_RUNS))
 
+# BANK COUNT MISMATCH
+# The product's bench told the other count must stop before its first cycle.
+# It runs in Poppy, so it needs no Verilator build of the bench.
+BANKS_BAD := $(if $(filter 12,$(NUM_BANKS)),14,12)
+
+bench-banks-bad:
+	@mkdir -p $(SIM_WORK)/banks_bad
+	@cd $(SIM_WORK)/banks_bad && $(POPPY) sim --timescale 1ns/1ps --top sdp_tb --seed 1 --threads 2 --build-threads 2 \
+		$(POPPY_DEFINES) $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) \
+		+test=$(firstword $(BENCH_RUNS)) +num_banks=$(BANKS_BAD) +period_ns=$(PERIOD_NS) > run.log 2>&1; status=$$?; \
+	grep -v '^- ' run.log | tail -n 3; \
+	if [ $$status -ne 0 ] && grep -q 'told +num_banks=$(BANKS_BAD), the top has $(NUM_BANKS) banks' run.log; then \
+		echo 'the bench told $(BANKS_BAD) banks fails on the $(NUM_BANKS)-bank top, as it must'; \
+	else echo "the bench told $(BANKS_BAD) banks ended with status $$status on the $(NUM_BANKS)-bank top"; exit 1; fi
+
 # DIRECTED RUNS
 # Every run but the workload's
 
@@ -68,20 +128,21 @@ bench-directed: bench-build
 # THROUGHPUT FIGURE
 # The workload's frame_cycles against the sign-off's limit.
 FIGURE_LIMIT = $(shell awk '/figure = "bench_frame_cycles"/ {found = 1} found && $$1 == "max" {print $$3; exit}' \
-	$(SDP_ROOT)/signoff/sdp.limits.toml)
+	$(LIMITS_FILE))
 
 # Judges the workload log given. It exits 1 for a figure over the limit and 2
 # where the log or the limits give no figure, so the check below can tell them apart.
 define figure_check
 figure=$$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1); limit=$(FIGURE_LIMIT); \
-if [ -z "$$limit" ]; then echo 'no frame_cycles limit in signoff/sdp.limits.toml'; exit 2; fi; \
+if [ -z "$$limit" ]; then echo 'no frame_cycles limit in $(notdir $(LIMITS_FILE))'; exit 2; fi; \
 if [ -z "$$figure" ]; then echo 'no frame_cycles figure in $(notdir $(1))'; exit 2; fi; \
 if [ $$figure -gt $$limit ]; then echo "frame_cycles $$figure, over the limit of $$limit"; exit 1; fi; \
 echo "frame_cycles $$figure, limit $$limit"
 endef
 
 bench-figure: bench-build
-	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +period_ns=$(PERIOD_NS) > $(SIM_WORK)/figure.log 2>&1; \
+	@cd $(SDP_ROOT) && $(SIM_WORK)/bench/Vsdp_tb +test=$(FIGURE_RUN) +num_banks=$(NUM_BANKS) +period_ns=$(PERIOD_NS) \
+		> $(SIM_WORK)/figure.log 2>&1; \
 	grep '^lane .* per 1,024-byte frame' $(SIM_WORK)/figure.log; \
 	($(call figure_check,$(SIM_WORK)/figure.log)) && \
 	grep -v '^- ' $(SIM_WORK)/figure.log | tail -1 | grep -qx 'BENCH PASS'
@@ -92,7 +153,8 @@ bench-figure: bench-build
 # minutes. Its logs of both runs matched the Verilator ones line for line.
 FIGURE_BAD_WORK := $(SIM_WORK)/figure_bad
 FIGURE_POPPY = cd $(FIGURE_BAD_WORK) && $(POPPY) sim --timescale 1ns/1ps --top sdp_tb --seed 1 --threads 2 --build-threads 2 \
-	$(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) +test=$(FIGURE_RUN) +period_ns=$(PERIOD_NS)
+	$(POPPY_DEFINES) $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) \
+	+test=$(FIGURE_RUN) +num_banks=$(NUM_BANKS) +period_ns=$(PERIOD_NS)
 
 bench-figure-bad:
 	@mkdir -p $(FIGURE_BAD_WORK)
@@ -106,7 +168,9 @@ bench-figure-bad:
 	else echo "the figure check with forced idle cycles ended with status $$status, not 1"; exit 1; fi
 
 # BANK LATENCY
-# The planned bank count and both ends of the allowed range.
+# Twelve banks and both ends of the allowed range. The bench takes the count
+# as its own parameter, so the product does not change it. At each count every
+# bank must return its reads in one and the same number of cycles, at most six.
 LATENCY_BANKS := 12 10 14
 
 $(SIM_WORK)/latency_%/Vbank_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SDP_ROOT)/tests/bank_latency_tb.sv
@@ -115,11 +179,19 @@ $(SIM_WORK)/latency_%/Vbank_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SDP_ROOT)/tes
 		-o Vbank_latency_tb $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/tests/bank_latency_tb.sv \
 		> $(SIM_WORK)/latency_$*.build.log 2>&1 || (tail -30 $(SIM_WORK)/latency_$*.build.log; exit 1)
 
+# The bench's table holds a row per bank: bank, reads, fewest and most cycles.
+LATENCY_TABLE = awk -v banks=$$banks '$$1 == rows && NF == 4 && rows < banks { \
+		if ($$2 == 0 || $$3 != $$4 || (rows > 0 && $$3 != cycles)) bad = 1; cycles = $$3; rows++ } \
+	END { if (rows != banks || bad || cycles > 6) exit 1; \
+		print "NUM_BANKS " banks ": all " banks " banks return in " cycles " cycles" }'
+
 bank-latency: $(foreach banks,$(LATENCY_BANKS),$(SIM_WORK)/latency_$(banks)/Vbank_latency_tb)
 	@fails=0; for banks in $(LATENCY_BANKS); do \
-		$(SIM_WORK)/latency_$$banks/Vbank_latency_tb > $(SIM_WORK)/bank_latency_$$banks.log 2>&1; \
-		grep -v '^- ' $(SIM_WORK)/bank_latency_$$banks.log; \
-		grep -v '^- ' $(SIM_WORK)/bank_latency_$$banks.log | tail -1 | grep -qx 'BENCH PASS' || fails=$$((fails + 1)); \
+		log=$(SIM_WORK)/bank_latency_$$banks.log; \
+		$(SIM_WORK)/latency_$$banks/Vbank_latency_tb > $$log 2>&1; \
+		grep -v '^- ' $$log; \
+		$(LATENCY_TABLE) $$log || { echo "NUM_BANKS $$banks: no common latency of six cycles or less"; fails=$$((fails + 1)); }; \
+		grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' || fails=$$((fails + 1)); \
 	done; [ $$fails -eq 0 ]
 
 # The same reads held to five cycles must fail.
@@ -131,37 +203,32 @@ bank-latency-bad: $(SIM_WORK)/latency_12/Vbank_latency_tb
 
 # FOUR-STATE CHECK
 XCHECK_FILES := $(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SDP_ROOT)/tests/xcheck_tb.sv
+XCHECK_POPPY := --threads 2 --build-threads 2 $(POPPY_DEFINES)
 
 xcheck:
 	@mkdir -p $(SIM_WORK)/xcheck
-	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 \
+	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 $(XCHECK_POPPY) \
 		$(XCHECK_FILES) > xcheck.log 2>&1; status=$$?; tail -3 xcheck.log; \
 		[ $$status -eq 0 ] && tail -1 xcheck.log | grep -qx 'BENCH PASS'
 
 # The same check with reset never applied must fail.
 xcheck-bad:
 	@mkdir -p $(SIM_WORK)/xcheck
-	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 +no_reset \
+	cd $(SIM_WORK)/xcheck && $(POPPY) sim --timescale 1ns/1ps --top xcheck_tb --seed 1 $(XCHECK_POPPY) +no_reset \
 		$(XCHECK_FILES) > xcheck_bad.log 2>&1; status=$$?; tail -3 xcheck_bad.log; \
 		if [ $$status -ne 0 ] || tail -1 xcheck_bad.log | grep -q 'BENCH FAIL'; then \
 			echo 'xcheck without reset fails, as it must'; \
 		else echo 'xcheck without reset passed'; exit 1; fi
 
 # OTHER BANK COUNTS
-# The bench may not override parameters, so each count gets a copy of the
-# top with another default.
-SWEEP_BANKS := 10 14
+# The product's bench at the other counts of the allowed range, each compiled
+# with its own define.
+SWEEP_BANKS := $(filter-out $(NUM_BANKS),10 12 14)
 
-.SECONDARY: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/sdp_top.sv)
-
-$(SIM_WORK)/banks_%/sdp_top.sv: $(SDP_ROOT)/rtl/sdp_top.sv
+$(SIM_WORK)/banks_%/Vsdp_tb: $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(SIM_MODELS) $(BENCH_FILES)
 	@mkdir -p $(dir $@)
-	sed 's/parameter int NUM_BANKS = [0-9]*/parameter int NUM_BANKS = $*/' $< > $@
-	@grep -q 'parameter int NUM_BANKS = $*' $@
-
-$(SIM_WORK)/banks_%/Vsdp_tb: $(SIM_WORK)/banks_%/sdp_top.sv $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sdp_tb -Mdir $(SIM_WORK)/banks_$*/obj -o ../Vsdp_tb \
-		$(SIM_MODELS) $(SIM_RTL) $< $(BENCH_FILES) > $(SIM_WORK)/banks_$*/build.log 2>&1 \
+	$(VERILATOR) $(VERILATOR_FLAGS) +define+SDP_NUM_BANKS=$* --top-module sdp_tb -Mdir $(SIM_WORK)/banks_$*/obj -o ../Vsdp_tb \
+		$(SIM_MODELS) $(SIM_RTL) $(SDP_ROOT)/rtl/sdp_top.sv $(BENCH_FILES) > $(SIM_WORK)/banks_$*/build.log 2>&1 \
 		|| (tail -30 $(SIM_WORK)/banks_$*/build.log; exit 1)
 
 bank-sweep: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/Vsdp_tb)
@@ -184,3 +251,14 @@ bank-sweep-directed: $(foreach banks,$(SWEEP_BANKS),$(SIM_WORK)/banks_$(banks)/V
 		echo "NUM_BANKS $$banks $$t: $$last"; \
 		[ "$$last" = "BENCH PASS" ] || fails=$$((fails + 1)); \
 	done; done; [ $$fails -eq 0 ]
+
+# PLANTED CHANGES IN THE GUARD
+# guard-mutants runs every bench in Poppy, which compiles and runs a unit bench
+# or the bench's LANE_MAP cases in about a second. Verilator builds of the unit
+# bench copies took about 14 minutes on four threads.
+MAP_CASES := map_open map_close map_reset map_gap
+
+guard-mutants: export SDP_UNIT_SIMULATE = $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 --top
+guard-mutants: export SDP_TOP_SIMULATE = $(POPPY) sim --timescale 1ns/1ps --top sdp_tb --seed 1 --threads 1 --build-threads 1 \
+	$(POPPY_DEFINES) $(SIM_MODELS) $(SIM_RTL) $(BENCH_FILES) +num_banks=$(NUM_BANKS) +period_ns=$(PERIOD_NS)
+guard-mutants: export SDP_MAP_RUNS = $(call runs_with,$(MAP_CASES))

@@ -21,7 +21,11 @@ set_dont_use {
 }
 
 # DESIGN
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_RTL)
 
 # Registers stay one for one with the RTL, in the RTL's polarity, so that equivalence and sign-off's
 # register matching hold. Instantiated clock gates are kept as written.
