@@ -2,10 +2,33 @@ SDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SDP_TOP := sdp_top
 THREADS ?= 6
 RTL_FILES := $(SDP_ROOT)/rtl/sdp_pkg.sv $(filter-out %/sdp_pkg.sv,$(sort $(wildcard $(SDP_ROOT)/rtl/*.sv)))
+
+# PRODUCT
+# Odemira-SDP-14 (sdp14, fourteen banks) is the default. PRODUCT=sdp builds the twelve-bank block in
+# build folders of its own. The bank count reaches the RTL as the define SDP_NUM_BANKS, and the core
+# side is each product's frozen outline.
+PRODUCT ?= sdp14
+ifeq ($(PRODUCT),sdp14)
+NUM_BANKS := 14
+PRODUCT_SUFFIX := 14
+export SDP_CORE_SIDE := 232.74
+else ifeq ($(PRODUCT),sdp)
+NUM_BANKS := 12
+PRODUCT_SUFFIX :=
+export SDP_CORE_SIDE := 229.77
+else
+$(error PRODUCT is sdp14 or sdp, not $(PRODUCT))
+endif
+export SDP_NUM_BANKS := $(NUM_BANKS)
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+DESIGN_JSON := $(SDP_ROOT)/design$(PRODUCT_SUFFIX).json
+# generated pin tables and spare inventory of the product's routed layout
+PRODUCT_FLOORPLAN := $(SDP_ROOT)/floorplan$(if $(PRODUCT_SUFFIX),/sdp$(PRODUCT_SUFFIX))
+HANDOFF_DIR := $(SDP_ROOT)/build/handoff$(PRODUCT_SUFFIX)
+
 # SDP_SPARES=0 lays the block out without its spare cells, in a build folder of its own.
 SDP_SPARES ?= 1
-FLOW_WORK := $(SDP_ROOT)/build/flow$(if $(filter 0,$(SDP_SPARES)),-nospares)
-SIGNOFF_CONFIG := signoff/sdp.toml
+FLOW_WORK := $(SDP_ROOT)/build/flow$(PRODUCT_SUFFIX)$(if $(filter 0,$(SDP_SPARES)),-nospares)
 
 .DEFAULT_GOAL := placed
 
@@ -15,7 +38,6 @@ include $(SDP_ROOT)/tools/sim.mk
 include $(SDP_ROOT)/model/model.mk
 -include $(SDP_ROOT)/tests/scan/scan.mk
 -include $(SDP_ROOT)/tools/scan.mk
-include $(SDP_ROOT)/tools/eco2.mk
 
 # UNIT TESTBENCHES
 UNIT_BENCHES := sdp_datapath sdp_ingress sdp_sched sdp_fb sdp_fb_queue
@@ -63,86 +85,32 @@ signoff-function:
 signoff-early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Planted changes in the LANE_MAP guard of the ingress, one at a time; the ingress unit testbench must fail on each.
+# Planted changes in the LANE_MAP guard, one at a time: in the ingress, in each lane's busy flag and in the
+# top's OR of the flags. The ingress and scheduler unit testbenches and the bench's LANE_MAP cases must fail.
 .PHONY: guard-mutants
 guard-mutants:
-	VERILATOR=$(VERILATOR) bash $(SDP_ROOT)/tests/unit/guard_mutants.sh $(SDP_ROOT) $(SDP_ROOT)/build/guard_mutants
+	bash $(SDP_ROOT)/tests/unit/guard_mutants.sh $(SDP_ROOT) $(UNIT_WORK)/guard_mutants
 
-# The whole sign-off of release 1.4: release 1.3 is rebuilt, ECO 2 is applied to its routed database,
-# and the ECO'd layout is signed off with its own configuration. The project's own checks then cover what
-# the sign-off does not measure, on the ECO'd layout and the patched RTL: scan shift through every chain
-# of the final netlist, the four-state reset check, the SLVT share, the spare cells' spread and share,
-# the bank latency and the routed bank report, the pin orders, and the hand-off views with their model
-# check, whose abstract LEF must equal release 1.3's byte for byte. SIGNOFF_RECORD=1 renews
+# The whole sign-off of the product: the flow from synthesis to GDS, the sign-off command, and the
+# project's own checks of what it does not measure: scan shift through every chain of the final
+# netlist, the four-state reset check, the SLVT share, the spare cells' spread and share, the bank
+# latency and the routed bank report, the pin orders, and the hand-off views with their model check.
+# For the twelve-bank block the abstract LEF must also equal release 1.2's. SIGNOFF_RECORD=1 renews
 # runs/signoff.csv from this run's figures, and SIGNOFF_RELEASE=1 applies the release bars, under which
 # nothing may stay open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_ECO_CONFIG := signoff/sdp_eco2.toml
-signoff: finish routed eco2
+signoff: finish routed
 	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/eco2 $(if $(SIGNOFF_RECORD),--record) \
-		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
-	exit $$status
-
-# Release 1.3's routed DEF as make rebuilds it, by the SHA-256 of run release-1.3's, since ECO 2 starts from it.
-.PHONY: r13-def-check
-r13-def-check:
-	cd $(FLOW_WORK) && sha256sum --check $(SDP_ROOT)/floorplan/release-1.3_routed_def.sha256
-
-.PHONY: eco2-checks
-eco2-checks:
-	status=0; \
-	$(MAKE) --no-print-directory r13-def-check || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) xcheck || status=1; \
-	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ECO_ROUTED_DEF) || status=1; \
-	$(SPARES) check $(ECO_ROUTED_DEF) --lef-dir $(ASAP7)/lef || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) bank-latency bank-report THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) pin-order-check handoff lef-check THREADS=$(THREADS) || status=1; \
-	exit $$status
-
-# The patched bench on the patched RTL, in the copy that eco2-source makes.
-.PHONY: signoff-eco2-bench eco2-units eco2-guard-mutants
-signoff-eco2-bench: eco2-source
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco2-bench
-
-# The ingress unit testbench of the copy, whose guard cases the patches extend.
-eco2-units: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) unit-sdp_ingress
-
-# Changes planted one at a time in the guard logic of the patched RTL; its unit testbench must fail on each.
-eco2-guard-mutants: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) guard-mutants
-
-# ECO 2's generated records: the layers whose shapes the change touched, from the two routed DEFs
-# (runs/eco2_layers.txt); the binding of the patch to spares (floorplan/eco2_binding.csv); and the spare
-# inventory of the ECO'd layout, each taken spare named by what it serves (floorplan/spares.csv).
-.PHONY: eco2-layers eco2-records
-eco2-layers:
-	$(PYTHON) $(SDP_ROOT)/flow/def_layers.py $(ROUTED_DEF) $(ECO_ROUTED_DEF) --out $(SDP_ROOT)/runs/eco2_layers.txt
-
-eco2-records: eco2-layers
-	{ echo "# Generated by make eco2-records (eco/spare_patch.py) at commit $$(git -C $(SDP_ROOT) rev-parse --short HEAD)."; \
-		grep -v '^#' $(ECO_BINDING); } > $(SDP_ROOT)/floorplan/eco2_binding.csv
-	$(SPARES) inventory $(ECO_ROUTED_DEF) --lef-dir $(ASAP7)/lef --out $(SPARE_INVENTORY) \
-		--binding $(ECO_BINDING) --source "the routed DEF of make eco2 at commit $$(git -C $(SDP_ROOT) rev-parse --short HEAD)"
-
-# The ECO's region of the routed layout: taken spares ringed, new nets' wires red, rerouted old nets blue.
-.PHONY: eco2-picture
-eco2-picture: eco2-layers
-	$(PYTHON) $(SDP_ROOT)/flow/eco2_picture.py $(ECO_ROUTED_DEF) --lef-dir $(ASAP7)/lef --layers $(SDP_ROOT)/runs/eco2_layers.txt \
-		--binding $(ECO_BINDING) --out $(SDP_ROOT)/doc/images/eco2_region.png
-
-# Release 1.3's own sign-off on its routed layout, with the same project checks.
-.PHONY: signoff-r13
-signoff-r13: finish routed
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(if $(SIGNOFF_RECORD),--record) \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full$(PRODUCT_SUFFIX) $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+# Lock, design and bench of the twelve-bank configuration, on the same RTL.
+.PHONY: signoff-bench12
+signoff-bench12:
+	signoff run signoff/sdp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench12
 
 .PHONY: signoff-checks
 signoff-checks:
@@ -152,7 +120,7 @@ signoff-checks:
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
-	$(MAKE) --no-print-directory pin-order-check handoff lef-check || status=1; \
+	$(MAKE) --no-print-directory pin-order-check handoff $(if $(filter sdp,$(PRODUCT)),lef-check) || status=1; \
 	exit $$status
 
 # The abstract LEF of release 1.2, by its SHA-256 in floorplan/handoff_lef.sha256: the chip team keeps
@@ -168,7 +136,7 @@ lef-check: $(HANDOFF_DIR)/sdp_top.lef
 # inventory is generated from the routed DEF and committed; spare-find names the nearest free spares of
 # a kind to a point (make spare-find KIND=nand2 AT="60 98" COUNT=3).
 SPARES := $(PYTHON) $(SDP_ROOT)/flow/spares.py
-SPARE_INVENTORY := $(SDP_ROOT)/floorplan/spares.csv
+SPARE_INVENTORY := $(PRODUCT_FLOORPLAN)/spares.csv
 KIND ?= flop
 AT ?= 115 115
 COUNT ?= 3
@@ -218,16 +186,17 @@ PIN_ORDER := $(PYTHON) $(SDP_ROOT)/floorplan/pin_order.py
 .PHONY: pin-order pin-order-check pin-order-check-bad
 pin-order:
 	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
-	$(PIN_ORDER) $(ROUTED_DEF) --out $(SDP_ROOT)/floorplan
+	mkdir -p $(PRODUCT_FLOORPLAN)
+	$(PIN_ORDER) $(ROUTED_DEF) --out $(PRODUCT_FLOORPLAN)
 
 pin-order-check:
 	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
-	$(PIN_ORDER) $(ROUTED_DEF) --check $(SDP_ROOT)/floorplan
+	$(PIN_ORDER) $(ROUTED_DEF) --check $(PRODUCT_FLOORPLAN)
 
 pin-order-check-bad:
 	test -f $(ROUTED_DEF) || $(MAKE) --no-print-directory routed
 	@copy=$$(mktemp -d); trap 'rm -rf $$copy' EXIT; \
-	cp $(SDP_ROOT)/floorplan/pin_order_east.csv $(SDP_ROOT)/floorplan/pin_order_west.csv $$copy; \
+	cp $(PRODUCT_FLOORPLAN)/pin_order_east.csv $(PRODUCT_FLOORPLAN)/pin_order_west.csv $$copy; \
 	sed -i '3s/,[0-9.]*,\([^,]*\)$$/,0.000,\1/' $$copy/pin_order_east.csv; \
 	$(PIN_ORDER) $(ROUTED_DEF) --check $$copy; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "pin-order-check-bad: expected status 1, got $$status"; exit 1; fi; \

@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# BANKS BY QUERY
+source [file join [file dirname [info script]] banks.tcl]
+set bank_count [dict size [bank_macros [ord::get_db_block] "bank report"]]
+
 # READ PIPELINE
 # Register groups by stage. A read takes one cycle a hop, from the issue register (edge 0) to the
 # builder input register (edge 6). The sideband (enable, valid, destination) is timed with the data.
@@ -32,7 +36,7 @@ set builder_in [registers {g_fb*.u_fb.u_ring.in_data* g_fb*.u_fb.u_ring.in_valid
 set builder_hop [worst $crossbar_out $builder_in]
 
 set rows {}
-for {set bank 0} {$bank < 12} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
     set b "\\\[$bank\\\]"
     set issue [registers [list u_rdissue.bk_en$b* u_rdissue.g_issue$b.issue_addr* u_rdissue.g_issue$b.issue_dest*]]
     set bank_in [registers [list g_bank$b.u_bank.sram_en* g_bank$b.u_bank.sram_addr* g_bank$b.u_bank.sram_dest*]]
@@ -51,19 +55,23 @@ for {set bank 0} {$bank < 12} {incr bank} {
 }
 
 # TABLE
+file mkdir [file dirname $::env(REPORT)]
 set stream [open $::env(REPORT) w]
-puts $stream "Read path slack at SS (ps), routed and extracted, one clock of 889 ps a hop"
+puts $stream "Read path slack at SS (ps) of $bank_count banks, routed and extracted, one clock of 889 ps a hop"
 puts $stream ""
 set heading [format "%-5s %9s %9s %9s %9s %9s %9s %7s %9s" bank "issue>in" "in>SRAM" "SRAM>out" "out>xbar" "xbar>sel" "sel>fb" cycles worst]
 puts $stream $heading
 puts $stream [string repeat - [string length $heading]]
-set overall ""
+set stages {issue>in in>SRAM SRAM>out out>xbar xbar>sel sel>fb}
+set stage_worst [lrepeat 6 ""]
+set stage_bank [lrepeat 6 ""]
 foreach row $rows {
     lassign $row bank hops
     set cycles 0
     set least ""
     set cells {}
-    foreach slack $hops {
+    for {set stage 0} {$stage < 6} {incr stage} {
+        set slack [lindex $hops $stage]
         if {$slack eq ""} {
             lappend cells "-"
             continue
@@ -71,10 +79,28 @@ foreach row $rows {
         incr cycles
         lappend cells [format %.1f $slack]
         if {$least eq "" || $slack < $least} { set least $slack }
+        if {[lindex $stage_worst $stage] eq "" || $slack < [lindex $stage_worst $stage]} {
+            lset stage_worst $stage $slack
+            lset stage_bank $stage $bank
+        }
     }
-    if {$overall eq "" || $least < $overall} { set overall $least }
+    if {$least eq ""} { error "bank report: no read path of bank $bank found" }
     puts $stream [format "%-5d %9s %9s %9s %9s %9s %9s %7d %9.1f" $bank {*}$cells $cycles $least]
 }
+
+# WORST STAGE
+# The builder hop is one path group for every bank, so no bank is named for it.
+lset stage_bank 5 all
+puts $stream [string repeat - [string length $heading]]
+puts $stream [format "%-5s %9s %9s %9s %9s %9s %9s" worst {*}[lmap slack $stage_worst { expr {$slack eq "" ? "-" : [format %.1f $slack]} }]]
+puts $stream [format "%-5s %9s %9s %9s %9s %9s %9s" "bank" {*}[lmap bank $stage_bank { expr {$bank eq "" ? "-" : $bank} }]]
 puts $stream ""
-puts $stream [format "Worst stage of any bank: %.1f ps" $overall]
+set worst_stage 0
+for {set stage 1} {$stage < 6} {incr stage} {
+    set slack [lindex $stage_worst $stage]
+    if {$slack ne "" && ([lindex $stage_worst $worst_stage] eq "" || $slack < [lindex $stage_worst $worst_stage])} { set worst_stage $stage }
+}
+set bank [lindex $stage_bank $worst_stage]
+puts $stream [format "Worst stage of any bank: %.1f ps, %s, set by %s" [lindex $stage_worst $worst_stage] \
+    [lindex $stages $worst_stage] [expr {$bank eq "all" ? "every bank alike" : "bank $bank"}]]
 close $stream

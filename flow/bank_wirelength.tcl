@@ -7,6 +7,10 @@ read_db $::env(PLACE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# BANKS BY QUERY
+source [file join [file dirname [info script]] banks.tcl]
+set bank_count [dict size [bank_macros $block "bank wirelength"]]
+
 # HALF-PERIMETER LENGTH
 # Scan inputs are left out of every net's box, because the chains are stitched by position after global
 # placement and their links would otherwise hide in the functional nets. The chains are summed apart.
@@ -100,7 +104,7 @@ foreach inst [$block getInsts] {
 # SUMS
 set total [dict create signal 0 clock 0 scan_en 0 chains 0 rdissue 0 xbar 0]
 set per_bank [dict create]
-for {set bank 0} {$bank < 12} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
     dict set per_bank $bank read 0
     dict set per_bank $bank input 0
 }
@@ -162,6 +166,8 @@ foreach inst [$block getInsts] {
         incr pins
     }
     dict set per_bank $bank distance [expr {(abs($pin_x / $pins - $xbar_x) + abs($pin_y / $pins - $xbar_y)) / $dbu}]
+    lassign [$inst getLocation] x y
+    dict set per_bank $bank place [format "%.2f %.2f %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
 }
 
 # TIMING
@@ -169,6 +175,7 @@ read_sdc $::env(PLACE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+file mkdir [file dirname $::env(REPORT)]
 set stream [open $::env(REPORT) w]
 proc um {length} { format %.0f [expr {double($length) / $::dbu}] }
 puts $stream [format "%-34s %10s" "nets" "HPWL (um)"]
@@ -176,16 +183,23 @@ foreach {kind label} {signal "signal, without scan inputs" clock "clock" scan_en
         rdissue "signal, touching read issue" xbar "signal, touching crossbar"} {
     puts $stream [format "%-34s %10s" $label [um [dict get $total $kind]]]
 }
-puts $stream [format "%-34s %10s" "bank read hops" [um $bank_read]]
-puts $stream [format "%-34s %10s" "bank input hops" [um $bank_input]]
+puts $stream [format "%-34s %10s" "bank read hops, $bank_count banks" [um $bank_read]]
+puts $stream [format "%-34s %10s" "bank input hops, $bank_count banks" [um $bank_input]]
 puts $stream ""
 puts $stream [format "crossbar centre (um)  %.1f %.1f" [expr {$xbar_x / $dbu}] [expr {$xbar_y / $dbu}]]
-puts $stream [format "%-6s %14s %12s %12s %10s" bank "distance (um)" "read (um)" "input (um)" "read nets"]
-for {set bank 0} {$bank < 12} {incr bank} {
+puts $stream [format "%-6s %14s %12s %12s %10s   %s" bank "distance (um)" "read (um)" "input (um)" "read nets" "origin (um), orientation"]
+for {set bank 0} {$bank < $bank_count} {incr bank} {
     set count [llength [lsearch -all [dict values $read_nets] $bank]]
-    puts $stream [format "%-6d %14.1f %12s %12s %10d" $bank [dict get $per_bank $bank distance] [um [dict get $per_bank $bank read]] [um [dict get $per_bank $bank input]] $count]
+    puts $stream [format "%-6d %14.1f %12s %12s %10d   %s" $bank [dict get $per_bank $bank distance] [um [dict get $per_bank $bank read]] \
+        [um [dict get $per_bank $bank input]] $count [dict get $per_bank $bank place]]
 }
 puts $stream ""
 puts $stream [format "setup WNS (ps)  %.1f" [sta::worst_slack -max]]
 puts $stream [format "setup TNS (ps)  %.1f" [sta::total_negative_slack -max]]
+
+# Before the scan_en tree is built, its single driver to every SE pin (the spare flops' too) sets the worst
+# slack at global placement. With scan_en held at 0, as in the func mode, the functional paths show.
+set_case_analysis 0 [get_ports scan_en]
+puts $stream [format "setup WNS, scan_en at 0 (ps)  %.1f" [sta::worst_slack -max]]
+puts $stream [format "setup TNS, scan_en at 0 (ps)  %.1f" [sta::total_negative_slack -max]]
 close $stream

@@ -5,6 +5,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
+
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
@@ -51,7 +52,25 @@ judge "utilization" [expr {$utilization >= 50 && $utilization <= 60}] \
     [format "%.1f%% of the core with macros, taps and repair buffers (52%% at the start)" $utilization]
 
 # MACROS
-set expected {fakeram_256x64 12 fakeram7_128x64 8 fakeregfile_64x64 1}
+# The banks are counted by query, and the count must be that of the product when make gives it.
+set bank_insts {}
+set unnamed {}
+foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "fakeram_256x64"} continue
+    if {[regexp {^g_bank\\?\[(\d+)\\?\]\.} [$macro getName] -> index] && ![dict exists $bank_insts $index]} {
+        dict set bank_insts $index $macro
+    } else {
+        lappend unnamed [$macro getName]
+    }
+}
+set bank_count [dict size $bank_insts]
+set numbered [expr {$bank_count && [lindex [lsort -integer [dict keys $bank_insts]] end] == $bank_count - 1 && ![llength $unnamed]}]
+set wanted [expr {[info exists ::env(SDP_NUM_BANKS)] ? $::env(SDP_NUM_BANKS) : $bank_count}]
+set detail [expr {$numbered ? "$bank_count banks, g_bank 0 to [expr {$bank_count - 1}]" : "$bank_count banks, g_bank [lsort -integer [dict keys $bank_insts]]"}]
+if {[llength $unnamed]} { append detail ", without an index of their own: $unnamed" }
+append detail [expr {[info exists ::env(SDP_NUM_BANKS)] ? ", SDP_NUM_BANKS $wanted" : ", SDP_NUM_BANKS not set"}]
+judge "bank count" [expr {$numbered && $bank_count == $wanted}] $detail
+set expected [list fakeram_256x64 $wanted fakeram7_128x64 8 fakeregfile_64x64 1]
 set found {}
 foreach macro $macros { dict incr found [[$macro getMaster] getName] }
 judge "macro count" [expr {[lsort -stride 2 $found] eq [lsort -stride 2 $expected]}] $found
@@ -84,6 +103,90 @@ foreach macro $macros {
     }
 }
 judge "macros legal" [expr {![llength $illegal]}] [expr {[llength $illegal] ? [lrange $illegal 0 4] : "inside the die, fixed, on the grid, no overlap"}]
+
+# BANK RING
+# Banks 0-3 form the west column, flush with the core edge with pins east, and the four banks after the
+# north row the east column, 19 um west of the frame buffers with pins west. Both run north to south, level
+# with each other and centred. The rest form a north and a south row of two or three banks each, flush with
+# the core edge and numbered west to east: a pair whose pins face across a channel of 18.5 to 24 um, and a
+# third back to back with the pair's east bank. Each row keeps a 14 um row of cells from either column.
+# The tolerance covers the 48 nm grid that macro placement snaps the banks' y to.
+set tolerance [expr {round(0.05 * $dbu)}]
+set halo_pair [expr {round(4.0 * $dbu)}]
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]]
+set row_top [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]
+set row_banks [expr {($bank_count - 8) / 2}]
+proc bank {index} {
+    set box [[dict get $::bank_insts $index] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[dict get $::bank_insts $index] getOrient]
+}
+proc off {value target} {
+    upvar #0 tolerance tolerance
+    expr {abs($value - $target) > $tolerance}
+}
+
+if {$bank_count % 2 || $row_banks ni {2 3} || !$numbered} {
+    judge "bank ring" 0 "no ring for $bank_count banks"
+} else {
+    set first_east [expr {4 + $row_banks}]
+    set first_south [expr {8 + $row_banks}]
+    set buffer_left [tcl::mathfunc::min {*}[lmap macro $macros {
+        expr {[[$macro getMaster] getName] eq "fakeram7_128x64" ? [[$macro getBBox] xMin] : [$die xMax]}
+    }]]
+
+    set faults {}
+    for {set row 0} {$row < 4} {incr row} {
+        lassign [bank $row] x1 y1 x2 y2 orientation
+        if {$orientation ne "MY"} { lappend faults "bank $row $orientation" }
+        if {[off $x1 $core_lx]} { lappend faults "bank $row at x [um $x1]" }
+        if {$row && [off [expr {$y2 + $halo_pair}] $above]} { lappend faults "bank $row [um [expr {$above - $y2}]] um below bank [expr {$row - 1}]" }
+        set above $y1
+    }
+    set top [lindex [bank 0] 3]
+    if {[off [expr {($top + $above) / 2}] [expr {($row_bottom + $row_top) / 2}]]} { lappend faults "column from [um $above] to [um $top] um, not centred" }
+    judge "west column" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [join $faults ", "] : "banks 0-3 north to south at x [um $core_lx], MY, from [um $top] to [um $above] um"}]
+
+    set faults {}
+    set east_last [expr {$first_east + 3}]
+    for {set row 0} {$row < 4} {incr row} {
+        set index [expr {$first_east + $row}]
+        lassign [bank $index] x1 y1 x2 y2 orientation
+        if {$orientation ne "R0"} { lappend faults "bank $index $orientation" }
+        if {[off [expr {$x2 + round(19.0 * $dbu)}] $buffer_left]} { lappend faults "bank $index [um [expr {$buffer_left - $x2}]] um from the frame buffers" }
+        if {[off $y1 [lindex [bank $row] 1]]} { lappend faults "bank $index at y [um $y1], bank $row at [um [lindex [bank $row] 1]]" }
+    }
+    judge "east column" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [join $faults ", "] : "banks $first_east-$east_last north to south, R0, level with the west column, 19 um from the frame buffers"}]
+
+    set west_edge [lindex [bank 0] 2]
+    set east_edge [lindex [bank $first_east] 0]
+    set orientations [lrange {MY R0 MY} 0 [expr {$row_banks - 1}]]
+    foreach {side first} [list north 4 south $first_south] {
+        set faults {}
+        set last [expr {$first + $row_banks - 1}]
+        for {set index $first} {$index <= $last} {incr index} {
+            set place [expr {$index - $first}]
+            lassign [bank $index] x1 y1 x2 y2 orientation
+            if {$orientation ne [lindex $orientations $place]} { lappend faults "bank $index $orientation" }
+            if {$side eq "north" && [off $y2 $row_top]} { lappend faults "bank $index top at [um $y2]" }
+            if {$side eq "south" && [off $y1 $row_bottom]} { lappend faults "bank $index bottom at [um $y1]" }
+            if {$side eq "south" && [off $x1 [lindex [bank [expr {4 + $place}]] 0]]} { lappend faults "bank $index at x [um $x1], not under bank [expr {4 + $place}]" }
+            set gap [expr {$place ? $x1 - $west : $x1 - $west_edge}]
+            switch $place {
+                0 { set ok [expr {$gap >= round(18.0 * $dbu) - $tolerance}] }
+                1 { set ok [expr {$gap >= round(18.5 * $dbu) - $tolerance && $gap <= round(24.0 * $dbu) + $tolerance}] }
+                2 { set ok [expr {![off $gap $halo_pair]}] }
+            }
+            if {!$ok} { lappend faults "bank $index [um $gap] um east of its west neighbour" }
+            set west $x2
+        }
+        if {$east_edge - $west < round(18.0 * $dbu) - $tolerance} { lappend faults "bank $last [um [expr {$east_edge - $west}]] um from the east column" }
+        judge "$side row" [expr {![llength $faults]}] \
+            [expr {[llength $faults] ? [join $faults ", "] : "banks $first-$last west to east, [join $orientations {, }], flush with the $side edge"}]
+    }
+}
 
 # KEEP-OUTS
 # No cell other than a tap or endcap within 2 um of a macro, no row within 2 um of one, no row under 14 um.

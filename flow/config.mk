@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export SDP_START_UTILIZATION = 0.52
-export SDP_CORE_SIDE ?= 229.77
+# The product's frozen core side, SDP_CORE_SIDE, comes from the Makefile.
 export PRE_FLOORPLAN_TCL = $(SDP_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(SDP_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SDP_ROOT)/flow/scan_swap.tcl
@@ -47,7 +47,7 @@ export SDP_SPARE_PITCH = 26
 export POST_GLOBAL_PLACE_TCL = $(SDP_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 # Supplies are checked once every cell stands in a row; tie cells sit off the rows until placement.
-export POST_DETAIL_PLACE_TCL = $(SDP_ROOT)/flow/pdn_check.tcl
+export POST_DETAIL_PLACE_TCL = $(SDP_ROOT)/flow/place_end.tcl
 
 # CLOCK TREE, ROUTING AND FINISH
 include $(SDP_ROOT)/flow/route.mk

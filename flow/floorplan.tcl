@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
     }
 }
 set bank_count [dict size $banks]
-if {$bank_count != 12 || [dict size $buffers] != 4 || $context eq ""} {
-    error "floorplan: expected 12 banks, 4 frame buffer pairs and one context macro, found $bank_count, [dict size $buffers], [llength $context]"
+set expected_banks $::env(SDP_NUM_BANKS)
+if {$bank_count != $expected_banks || [dict size $buffers] != 4 || $context eq ""} {
+    error "floorplan: expected $expected_banks banks, 4 frame buffer pairs and one context macro, found $bank_count, [dict size $buffers], [llength $context]"
 }
 
 # SIZES
@@ -62,27 +63,48 @@ set centre_left [expr {$west_bank_x + $bank_width}]
 set centre_right $east_bank_x
 set centre_x [expr {($centre_left + $centre_right) / 2}]
 
-# The north and south pairs face each other across a channel of at least 18 um. It is widened as far as the
-# rows beside the pair stay 14 um wide, since narrower rows get no tap and are cut.
-set pair_channel [expr {$centre_right - $centre_left - 2 * $bank_width - 2 * (2 * $halo + $min_row + 0.3)}]
-set pair_channel [expr {max(18.5, min(24.0, $pair_channel))}]
-
 # STAGING BANKS
-# Banks 0-3 form the west column (north to south, pins east), 4-5 the north pair, 6-9 the east column
-# (north to south, pins west) and 10-11 the south pair. MY faces a bank's pins east.
+# Banks 0-3 form the west column (north to south, pins east) and the next four after the north row the
+# east column (north to south, pins west). The rest stand in a north and a south row, two or three banks
+# each, numbered west to east, north row first. MY faces a bank's pins east.
+set row_banks [expr {($bank_count - 8) / 2}]
+set first_east [expr {4 + $row_banks}]
+set first_south [expr {8 + $row_banks}]
 set column_height [expr {4 * $bank_height + 3 * 2 * $halo}]
 set column_top [expr {($core_ly + $core_uy + $column_height) / 2}]
 for {set row 0} {$row < 4} {incr row} {
     set y [expr {$column_top - ($row + 1) * $bank_height - $row * 2 * $halo}]
     place_macro -macro_name [dict get $banks $row] -location [list $west_bank_x $y] -orientation MY
-    place_macro -macro_name [dict get $banks [expr {6 + $row}]] -location [list $east_bank_x $y] -orientation R0
+    place_macro -macro_name [dict get $banks [expr {$first_east + $row}]] -location [list $east_bank_x $y] -orientation R0
 }
-set pair_left [expr {$centre_x - $pair_channel / 2 - $bank_width}]
-set pair_right [expr {$centre_x + $pair_channel / 2}]
-place_macro -macro_name [dict get $banks 4] -location [list $pair_left [expr {$core_uy - $bank_height}]] -orientation MY
-place_macro -macro_name [dict get $banks 5] -location [list $pair_right [expr {$core_uy - $bank_height}]] -orientation R0
-place_macro -macro_name [dict get $banks 10] -location [list $pair_left $core_ly] -orientation MY
-place_macro -macro_name [dict get $banks 11] -location [list $pair_right $core_ly] -orientation R0
+
+# In each row a pair faces each other across a channel of at least 18 um, which is widened as far as the
+# rows beside the row stay 14 um wide, since narrower rows get no tap and are cut. Two banks are centred.
+# A third stands back to back with the pair's east bank, its pins east to the crossbar, and the three
+# keep a 14 um row from the west column so that the corridor east of them is as wide as it can be.
+set side_gap [expr {2 * $halo + $min_row + 0.3}]
+set row_width [expr {$row_banks * $bank_width + ($row_banks - 2) * 2 * $halo}]
+set pair_channel [expr {$centre_right - $centre_left - $row_width - 2 * $side_gap}]
+set pair_channel [expr {max(18.5, min(24.0, $pair_channel))}]
+switch $row_banks {
+    2 {
+        set pair_left [expr {$centre_x - $pair_channel / 2 - $bank_width}]
+        set row_places [list [list $pair_left MY] [list [expr {$centre_x + $pair_channel / 2}] R0]]
+    }
+    3 {
+        set pair_left [expr {$centre_left + $side_gap}]
+        set pair_right [expr {$pair_left + $bank_width + $pair_channel}]
+        set row_places [list [list $pair_left MY] [list $pair_right R0] \
+            [list [expr {$pair_right + $bank_width + 2 * $halo}] MY]]
+    }
+    default { error "floorplan: no ring for $bank_count banks" }
+}
+set pair_right [lindex $row_places 1 0]
+for {set index 0} {$index < $row_banks} {incr index} {
+    lassign [lindex $row_places $index] x orientation
+    place_macro -macro_name [dict get $banks [expr {4 + $index}]] -location [list $x [expr {$core_uy - $bank_height}]] -orientation $orientation
+    place_macro -macro_name [dict get $banks [expr {$first_south + $index}]] -location [list $x $core_ly] -orientation $orientation
+}
 
 # FRAME BUFFERS
 # Builder k owns the k-th quarter of the east edge, north first. Its buffer 0 faces west towards the
@@ -104,6 +126,29 @@ foreach y [list [expr {$core_uy - $bank_height}] $core_ly] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round(($pair_left + $bank_width) * $dbu)}] [expr {round($y * $dbu)}] \
         [expr {round($pair_right * $dbu)}] [expr {round(($y + $bank_height) * $dbu)}]]
+    $blockage setSoft
+}
+
+# PIN EDGES
+# The gcells beside a macro's pin edge lose tracks to its M4 pins, and run route14-a overflowed there at
+# global route (22 tracks, at the pin edges of the context macro, two east banks and a frame buffer). A
+# strip beyond the halo along each pin edge takes cells at half density. R0 puts the pins west. The
+# strips are soft, since the row end caps beside each macro lie under them, and they serve global
+# placement only: the DEF cannot hold a blockage that is soft and partial, so they go at the end of placement.
+set pin_strip 3.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set x2 [expr {[$box xMin] - round($halo * $dbu)}]
+        set x1 [expr {max([$core xMin], $x2 - round($pin_strip * $dbu))}]
+    } else {
+        set x1 [expr {[$box xMax] + round($halo * $dbu)}]
+        set x2 [expr {min([$core xMax], $x1 + round($pin_strip * $dbu))}]
+    }
+    if {$x2 <= $x1} continue
+    set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+    $blockage setMaxDensity 50
     $blockage setSoft
 }
 

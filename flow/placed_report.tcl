@@ -9,6 +9,10 @@ read_sdc $::env(PLACED_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# BANKS BY QUERY
+source [file join [file dirname [info script]] banks.tcl]
+set bank_count [dict size [bank_macros [ord::get_db_block] "placed report"]]
+
 file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)
 
@@ -25,22 +29,27 @@ foreach {name text} [list setup_endpoints.txt $paths setup_paths.txt $worst hold
 # BANK READ PIPELINE
 # Worst setup slack of each bank's stages, found from its macro's pins: into the input registers, from them
 # into the SRAM, from the SRAM to the output registers, and from the output registers to the crossbar.
+# The first stage starts in the read issue unit and the last ends in the crossbar. The flow SDC leaves
+# scan_en free, so the input registers' SE pins and a chain that ends at scan_out would otherwise set them.
 proc worst {args} {
     set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
     if {![llength $paths]} { return "-" }
     format %.1f [get_property [lindex $paths 0] slack]
 }
 
+set read_issue [get_cells u_rdissue.*]
+set crossbar [get_cells u_xbar.*]
 set stream [open $report/bank_read_path.txt w]
 puts $stream [format "%-6s %12s %12s %12s %12s" bank "to input" "into SRAM" "SRAM out" "to crossbar"]
-for {set bank 0} {$bank < 12} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
     set macro [get_cells "g_bank\\\[$bank\\\].u_bank.u_sram.*u_macro"]
     set inputs [get_pins -of_objects $macro -filter "direction == input"]
     set outputs [get_pins -of_objects $macro -filter "direction == output"]
     set input_registers [get_fanin -to $inputs -startpoints_only -only_cells]
     set output_registers [get_fanout -from $outputs -endpoints_only -only_cells]
     puts $stream [format "%-6d %12s %12s %12s %12s" $bank \
-        [worst -to $input_registers] [worst -to $inputs] [worst -through $outputs] [worst -from $output_registers]]
+        [worst -from $read_issue -to $input_registers] [worst -to $inputs] [worst -through $outputs] \
+        [worst -from $output_registers -to $crossbar]]
 }
 close $stream
 

@@ -81,7 +81,7 @@ for {set k 0} {$k < 8} {incr k} {
         if {[llength $next] != 1} { error "scan order: chain $k breaks after [llength $flops] flops" }
         lassign [lindex $next 0] kind entry term
         if {$kind eq "bterm"} {
-            set tail_entry $entry
+            set tail_entry $term
             break
         }
         if {$head eq ""} { set head [$term getNet] }
@@ -154,6 +154,9 @@ for {set k 0} {$k < 8} {incr k} {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
+    # The port moves, never a buffer in front of it: repair may have buffered the old last flop's
+    # output for its logic loads too, and moving that buffer would take them along.
+    lappend orphans [$tail_entry getNet]
     $tail_entry disconnect
     $tail_entry connect $net
     set orphans [lsort -unique $orphans]

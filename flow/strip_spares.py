@@ -6,7 +6,8 @@
 A spare (spare_C_R_*) is free while its inputs are held by its cluster's tie net,
 the clock, scan enable and scan input of a spare flop aside. A free spare's output
 may reach nothing but scan inputs, which scan_en at 0 does not select, and the
-scan outputs; any other
+scan outputs, directly or through buffers that repair put on its scan link, which
+go with it; any other
 load stops the script, since it would hide logic from the proof, and the scan
 inputs that it drove are held low. A tie cell goes
 with its spares once nothing else reads its net. Spares that a fix has taken stay.
@@ -71,12 +72,23 @@ def main():
         if held:
             free.add(name)
 
+    # Repair may buffer a long scan link from a spare flop. Such a buffer goes with the spare when its
+    # own output, too, reaches scan inputs alone.
+    links = set()
     for name in sorted(free):
-        for pin, net in instances[name][2].items():
-            if pin not in OUTPUTS or not net:
-                continue
-            wrong = [f"{load}/{load_pin}" for load, load_pin in loads.get(net, [])
-                     if load_pin != "SI" and not (load_pin == "assign" and load.startswith("scan_out"))]
+        nets = [net for pin, net in instances[name][2].items() if pin in OUTPUTS and net]
+        while nets:
+            net = nets.pop()
+            wrong = []
+            for load, load_pin in loads.get(net, []):
+                if load_pin == "SI" or (load_pin == "assign" and load.startswith("scan_out")):
+                    continue
+                if load_pin == "A" and load in instances and instances[load][1].startswith("BUFx") \
+                        and not SPARE.match(load):
+                    links.add(load)
+                    nets += [out for pin, out in instances[load][2].items() if pin in OUTPUTS and out]
+                    continue
+                wrong.append(f"{load}/{load_pin}")
             if wrong:
                 sys.exit(f"strip_spares: the free spare {name} drives {wrong[:3]} through {net}")
     for name, tie_net in ties.items():
@@ -89,26 +101,27 @@ def main():
         sys.exit(f"strip_spares: {len(free)} free spare cells of {spares}, expected {expect}")
     # The scan inputs that a free spare flop drove are held low, since the checker refuses an undriven net.
     held = {}
-    for name in free:
+    for name in free | links:
         for pin, net in instances[name][2].items():
             if pin in OUTPUTS and net:
                 for load, load_pin in loads.get(net, []):
                     if load_pin == "assign":
                         continue
-                    if load not in free:
+                    if load not in free and load not in links:
                         held.setdefault(instances[load][0], []).append(net)
-    drop = {instances[name][0] for name in free}
+    drop = {instances[name][0] for name in free | links}
     with open(args.out, "w") as out:
         for index, statement in enumerate(statements):
             if index in drop:
                 continue
-            if index in assigns and any(assigns[index] == net for name in free
+            if index in assigns and any(assigns[index] == net for name in free | links
                                         for pin, net in instances[name][2].items() if pin in OUTPUTS):
                 statement = statement.replace(assigns[index], "1'b0")
             for net in held.get(index, []):
                 statement = re.sub(r"\.SI\(\s*" + re.escape(net) + r"\s*\)", ".SI(1'b0)", statement)
             out.write(statement)
-    print(f"strip_spares: {len(free)} free spare cells taken out of {args.netlist}")
+    print(f"strip_spares: {len(free)} free spare cells and {len(links)} buffers of their scan links "
+          f"taken out of {args.netlist}")
 
 
 if __name__ == "__main__":

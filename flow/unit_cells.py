@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import collections
+import os
 import re
 import sys
 
@@ -7,17 +8,22 @@ INSTANCE = re.compile(r'^\s+(\S+)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(')
 MODULE = re.compile(r'^module\s+(\S+?)\s*\(')
 FLOP = re.compile(r'^(DFF|SDF)')
 
-UNITS = [
-    ('sdp_fb x 4', r'g_fb\[\d+\]\.u_fb'),
-    ('sdp_sched', r'u_sched'),
-    ('sdp_ingress', r'u_ingress'),
-    ('sdp_linemgr', r'u_linemgr'),
-    ('sdp_rdissue', r'u_rdissue'),
-    ('sdp_bank x 12', r'g_bank\[\d+\]\.u_bank'),
-    ('sdp_xbar', r'u_xbar'),
-    ('sdp_cfg', r'u_cfg'),
-    ('sdp_reset', r'u_rst'),
-]
+BANK = re.compile(r'^g_bank\[(\d+)\]\.u_bank(\.|$)')
+
+
+def unit_list(banks):
+    return [
+        ('sdp_fb x 4', r'g_fb\[\d+\]\.u_fb'),
+        ('sdp_sched', r'u_sched'),
+        ('sdp_ingress', r'u_ingress'),
+        ('sdp_linemgr', r'u_linemgr'),
+        ('sdp_rdissue', r'u_rdissue'),
+        (f'sdp_bank x {banks}', r'g_bank\[\d+\]\.u_bank'),
+        ('sdp_xbar', r'u_xbar'),
+        ('sdp_cfg', r'u_cfg'),
+        ('sdp_reset', r'u_rst'),
+    ]
+
 
 # Cells of a unit that no sub-unit claims go to the last row of its list.
 SUB_UNITS = {
@@ -78,10 +84,20 @@ def main():
     modules = read_modules(hierarchical)
     top = [name for name in modules if name not in {kind for cells in modules.values() for kind, _ in cells}][0]
     cells = leaf_cells(modules, top)
+
+    # BANKS BY QUERY
+    indices = {int(match.group(1)) for match in (BANK.match(path) for path, _ in cells) if match}
+    if not indices or sorted(indices) != list(range(len(indices))):
+        sys.exit(f'unit_cells.py: bank wrappers numbered {sorted(indices)}')
+    wanted = os.environ.get('SDP_NUM_BANKS')
+    if wanted is not None and wanted != str(len(indices)):
+        sys.exit(f'unit_cells.py: the netlist has {len(indices)} banks, SDP_NUM_BANKS is {wanted}')
+    units = unit_list(len(indices))
+
     count = collections.Counter()
     flops = collections.Counter()
     for path, kind in cells:
-        unit, rest = unit_of(path, UNITS)
+        unit, rest = unit_of(path, units)
         unit = unit or 'top level'
         keys = [unit]
         if unit in SUB_UNITS:
@@ -91,10 +107,10 @@ def main():
             count[key] += 1
             if FLOP.match(kind):
                 flops[key] += 1
-    total = sum(count[label] for label, _ in UNITS) + count['top level']
-    total_flops = sum(flops[label] for label, _ in UNITS) + flops['top level']
+    total = sum(count[label] for label, _ in units) + count['top level']
+    total_flops = sum(flops[label] for label, _ in units) + flops['top level']
     print(f'{"unit":40} {"cells":>7} {"share":>6} {"flops":>7} {"share":>6}')
-    for label in [label for label, _ in UNITS] + ['top level']:
+    for label in [label for label, _ in units] + ['top level']:
         rows = [label] + [label + ' / ' + sub for sub, _ in SUB_UNITS.get(label, [])]
         for key in rows:
             print(f'{key:40} {count[key]:7,d} {100 * count[key] / total:5.1f}% '
@@ -110,7 +126,7 @@ def main():
         if not FLOP.match(kind):
             continue
         name = name.split('$')[0]
-        unit, _ = unit_of(name, UNITS)
+        unit, _ = unit_of(name, units)
         unit_flops[unit or 'top level'] += 1
         group = re.sub(r'\[\d+\]', '[]', name)
         groups[re.sub(r'\[\]$', '', group)] += 1
@@ -122,7 +138,7 @@ def main():
     print(f'{"total":48} {sum(groups.values()):7,d}')
     print()
     print(f'{"unit":32} {"flops (flat)":>12}')
-    for label in [label for label, _ in UNITS] + ['top level']:
+    for label in [label for label, _ in units] + ['top level']:
         print(f'{label:32} {unit_flops[label]:12,d}')
 
 

@@ -1,17 +1,21 @@
 #!/usr/bin/env bash
 # Runs the checks of every landing and prints one line per check, in a fixed order.
-# The simulation checks and the layout checks share no build folder, so the two
-# groups run side by side, each check of a group after the one before it. The
-# checks of release 1.4's patched copy (build/eco2) run after the layout
-# checks, which leave the most time.
+# The function sign-off, the other simulation checks and the layout checks share
+# no build folder, so the three groups run side by side, each check of a group
+# after the one before it. They check the default product, Odemira-SDP-14;
+# signoff-bench12 runs the lock, design and bench checks of the twelve-bank
+# configuration.
 # A failing check whose name stands as a row in tb/pending (a key without a
 # colon) is a listed miss: it is printed as such and does not fail the run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
 
-simulation=(
+function=(
   signoff-function
+)
+simulation=(
+  signoff-bench12
   units
   guard-mutants
   bank-latency
@@ -19,6 +23,7 @@ simulation=(
   xcheck-bad
   bank-latency-bad
   bench-figure-bad
+  bench-banks-bad
 )
 layout=(
   placed
@@ -32,13 +37,11 @@ layout=(
   spare-check-bad
   scan-shift
   scan-shift-bad
-  signoff-eco2-bench
-  eco2-units
-  eco2-guard-mutants
 )
-checks=("${simulation[@]}" "${layout[@]}")
+checks=("${function[@]}" "${simulation[@]}" "${layout[@]}")
 if [ $# -gt 0 ]; then
   checks=("$@")
+  function=()
   simulation=("$@")
   layout=()
 fi
@@ -60,10 +63,12 @@ run_group() {
 }
 
 started=$(date +%s)
+run_group "${function[@]}" &
+function_pid=$!
 run_group "${layout[@]}" &
 layout_pid=$!
 run_group "${simulation[@]}"
-wait "$layout_pid"
+wait "$function_pid" "$layout_pid"
 
 passed=0
 failed=0

@@ -4,8 +4,8 @@
 SDP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-SCAN_NETLIST ?= $(SDP_ROOT)/build/flow/placed.v
-SCAN_WORK := $(SDP_ROOT)/build/scan
+SCAN_NETLIST ?= $(FLOW_WORK)/placed.v
+SCAN_WORK := $(SDP_ROOT)/build/scan$(PRODUCT_SUFFIX)
 SCAN_SCRIPT := $(SDP_ROOT)/tests/scan/scan_shift.py
 SCAN_CHECK = $(PYTHON) $(SCAN_SCRIPT) check --platform $(FLOW_HOME)/platforms/asap7 --simulate '$(SCAN_SIMULATE)'
 
