@@ -7,7 +7,8 @@ of the lane queue's ring organization (plan, Lane queue) found Q1 to Q4, and for
 review of the LANE_MAP guard (plan, ECO 1: LANE_MAP guard) found E1 to E6. For release 1.3 a
 review of the spare cells, the placement stitch and the port register step (plan, Spare cells) found
 P1 to P11, and for release 1.4 a review of the connection guard (plan, ECO 2: LANE_MAP guard on
-connections) found C1 to C6. Every fault below is fixed in the plan, the RTL or the layout scripts, and the interface specification carries the
+connections) found C1 to C6. For release 2.0 a review of the fourteen-bank product (plan,
+Odemira-SDP-14) found D1 to D8. Every fault below is fixed in the plan, the RTL or the layout scripts, and the interface specification carries the
 fixes that show at the ports. The last column names the runs that cover
 each case; their results are in the README and in runs/.
 
@@ -538,3 +539,71 @@ each case; their results are in the README and in runs/.
        and an RTL assertion in ``sdp_ingress`` checks that no connection
        starts while no tag is live or pulsing.
      - Every run of the patched bench (the assertion)
+   * - D1
+     - The sign-off goals, the outline band and the chain length in the
+       plan were those of the twelve-bank block. At 14 banks the die width
+       goal of 231.93 um fails a correct layout, and a chain length of
+       about 3,216 flops no longer holds.
+     - High
+     - ``sdp14`` has goals of its own, from its frozen core side of
+       232.74 um (die 234.90 um, band 54,500 to 56,100 um2). The plan
+       gives the chains at 14 banks. The floorplan check judges chains by
+       their spread and by every scan flop being on one, so it needs no
+       count.
+     - Sign-off goals of ``sdp14``, ``make floorplan-check``
+   * - D2
+     - Two more banks add about 8 mW, so the block draws about 111 mW with
+       the workload at TT. A chip supply budget taken from release 1.4's
+       102.15 mW is short.
+     - Medium
+     - The plan and the integration notes give the fourteen-bank figure,
+       and a goal reports the difference from release 1.4. The requirements
+       set no power target.
+     - Sign-off power and its goal
+   * - D3
+     - The define ``SDP_NUM_BANKS`` defaults to 12. A step that leaves it
+       out builds or checks a twelve-bank block without a message: the
+       equivalence reference, a unit synthesis or the bench. The bench
+       told ``+num_banks=12`` on the fourteen-bank top is such a case.
+     - High
+     - Every step of the make files passes the define from the product.
+       The bench's runs are read from the product's design file, and a run
+       for another count stops the build. The floorplan and the report
+       scripts count the banks by query and stop when the count differs.
+       The bench fails when its count differs from the top's.
+     - ``make bench-banks-bad``, floorplan check, both products' bench in
+       the landing checks
+   * - D4
+     - The plan's distance estimate used the crossbar's centre. From the
+       bank pins to the crossbar's input registers the farthest banks
+       measure up to 184 um, beyond the 170 um for which a buffered wire
+       was estimated.
+     - Medium
+     - The per-bank routed report gives every stage of every bank at SS.
+       The plan quotes the measured worst stage and its bank.
+     - Per-bank routed report
+   * - D5
+     - The crossbar's select stage grows from 12 to 14 inputs, and the
+       plan gave no figure for it.
+     - Low
+     - The plan estimates the stage at about 210 ps at SS (five AO222
+       terms into an OR5), and the routed report gives the measured figure.
+     - Per-bank routed report
+   * - D6
+     - The read path's six stages were judged by estimate only.
+     - Low
+     - The plan quotes the routed stage slacks of the worst bank.
+     - Per-bank routed report
+   * - D7
+     - The IR estimate did not say which part of the 3% is the block's.
+     - Low
+     - The plan states that the 3% is the block's own drop from its M9
+       pins, as for Odemira-SDP, and the integration notes keep the chip's
+       share apart.
+     - Sign-off ir
+   * - D8
+     - Several figures in the plan section were stated without their
+       source (spare share, chain length, power).
+     - Low
+     - Each figure names the run or the estimate that gave it.
+     - Plan text only

@@ -8,8 +8,10 @@ south edge carries the clock, reset and scan. The ports and their behaviour
 are specified in the Odemira-SDP interface. These notes cover what the chip
 must do around the block.
 
-The layout figures below come from release 1.3, run release-1.3, and its
-hand-off views. Release 1.3 keeps release 1.2's outline, pins, abstract LEF
+The notes up to Odemira-SDP-14 describe the twelve-bank block, whose layout
+figures come from release 1.3, run release-1.3, and its hand-off views. The
+fourteen-bank product of release 2.0 is integrated in the same way, and
+its own figures are in the section Odemira-SDP-14 at the end. Release 1.3 keeps release 1.2's outline, pins, abstract LEF
 (byte for byte) and constraints, and so release 1.0's (release notes).
 Its netlist, GDS, SPEF and timing models replace release 1.2's. Its mean
 clock insertion delay lies within 5 ps of release 1.1's at each corner (SS
@@ -337,3 +339,57 @@ It did not cover:
   every corner;
 - a transistor-level LVS, since the kit has no LVS deck;
 - antennas, since the kit has no antenna rules.
+
+Odemira-SDP-14
+--------------
+
+Odemira-SDP-14 (release 2.0; figures from run record-2.0b) has the ports, pin order,
+protocol, clocking, reset, SDCs and supply scheme of Odemira-SDP, on a
+larger outline with 23 SRAM macros. Everything above holds for it except
+the figures in this section.
+
+=============================  ===============================================
+item                           Odemira-SDP-14
+=============================  ===============================================
+outline                        234.90 um square, core 232.74 um
+SRAM macros                    14 ``fakeram_256x64``, 8 ``fakeram7_128x64``,
+                               1 ``fakeregfile_64x64``
+line credits after reset       112 (``crd_init``)
+pins                           same order, layers and edges;
+                               ``floorplan/sdp14/pin_order_east.csv`` and
+                               ``pin_order_west.csv`` give the positions
+supply pins                    22 VDD and 22 VSS straps on M9 (abstract), 86 M8 straps as obstructions
+power, TT, workload            112.06 mW (release 1.4: 102.15 mW)
+static IR drop                 1.24% (8.7 mV) on the worst rail
+SLVT share                     3.8%
+spare cells                    1.27%, 26.5 um (``floorplan/sdp14/spares.csv``)
+=============================  ===============================================
+
+The clock insertion delay, measured as for Odemira-SDP:
+
+======  ========  ========  ========
+corner  mean      earliest  latest
+======  ========  ========  ========
+SS      342.1 ps  326.5 ps  369.2 ps
+TT      257.0 ps  244.8 ps  277.0 ps
+FF      208.8 ps  197.3 ps  224.9 ps
+======  ========  ========  ========
+
+These are 35, 26 and 20 ps later than Odemira-SDP's at SS, TT and FF
+(run record-2.0b's hand-off views). The chip's tree must allow for them.
+
+The hand-off views are those listed under Hand-off views, built by ``make
+handoff`` into ``build/handoff14``. The abstract keeps the cell name
+``sdp_top``: the controller has one pacer and instantiates one of the two
+products, and the RTL, the testbench and the netlist name the top
+``sdp_top`` in both. A library that holds both products' views must keep
+them in separate folders, and the chip's flow must read the LEF, Liberty
+and netlist of one product only. The fourteen-bank abstract is 234.90 um
+wide against 231.93 um, which a mix-up shows at once. The model check of run record-2.0b found every arc within 1 ps of full
+timing (worst +0.98 ps at SS, +0.57 ps at TT and +0.43 ps at FF, none of the
+72 beyond 5 ps).
+
+The chip's supply budget must take the fourteen-bank figure. The two more
+banks add about 8.1 mW (2 x 4.03 mW), and the larger clock tree and longer
+wires the rest.
+

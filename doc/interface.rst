@@ -332,6 +332,18 @@ runs to its end even if either lane changes state, and no move starts the
 other way until it ends, so the frames of a tag never split across the two
 lanes.
 
+Open cut by a failure. A ``connN_open`` that is still unanswered when the
+lane fails is dropped with the connection. The block sends no
+``connN_close`` for it, starts no back-off and sends no frame on the lane.
+Until the lane requests again it ignores ``connN_opened``,
+``connN_rejected`` and ``connN_closed``, so a late answer to the dropped
+request changes nothing. Once the lane is in use again it opens as
+described under Opening, without waiting, and the frames staged for the
+dropped request are sent in a later connection on this lane or on the other
+lane of the port. Note that an answer reaching the pins from two cycles
+before the next ``connN_open`` pulse is taken for that request, so the port
+layer must not answer the dropped one.
+
 Port layer. The port layer answers each ``connN_open`` once, with
 ``connN_opened`` or ``connN_rejected``, and sends exactly one
 ``connN_closed`` for each connection, whether the block or the far end closes

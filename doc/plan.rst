@@ -992,6 +992,21 @@ where it was if none is better. The spare flops count as port registers. A
 register still outside the window stops the flow, so a layout with one never
 goes on.
 
+From release 2.0 the step runs twice. The first pass is the one above, right
+after the tree is built. The macro taps, hold repair and legalization that
+follow change the loads of the tree's nets and the places of the registers,
+which left port registers up to 30.7 ps from the mean after routing in
+releases 1.3 and 1.4. A second pass at the end of the stage takes the groups
+that are then outside the window and moves each only where it finds a
+better place. It does not stop the flow, since the first pass has already
+held every register in the window. A single pass at the end of the stage
+was tried first (runs route14-b to route14-d). It met the window on that
+tree, but on two others it left groups outside the window and stopped the
+flow: five groups of ingress registers 50 to 55 ps late in run route14-c,
+and six groups up to 73 ps late on the twelve-bank block at the same
+commit. There the whole branch above the group was late, and four nets up
+it were not enough.
+
 ECO 2: LANE_MAP guard on connections
 ------------------------------------
 
@@ -1108,3 +1123,182 @@ reach, and the stage stops when a margin is missed, since it may add no
 cell. The next steps are a mapping with other kinds or a bound that lets
 the mapper share more, then spares further away behind buffers; a change
 that needs new cells is a base-layer change and not this release.
+
+Odemira-SDP-14
+--------------
+
+Odemira-SDP-14 is the fourteen-bank product of the same RTL, release 2.0.
+Its staging buffer holds 28 KB in 14 banks (112 lines), so the block has 23
+SRAM macros. Ports, pin order, clocks, modes, constraints and every unit's
+function are those of Odemira-SDP at release 1.4, whose LANE_MAP guard on
+connections is ordinary RTL here. The bank count is the define
+``SDP_NUM_BANKS`` (12 when it is not given), which sets the default of
+``NUM_BANKS`` in ``sdp_top``. The sign-off configuration ``sdp14`` and its
+design file give it to synthesis and to the testbench, which is told the
+count with ``+num_banks=14``. The flow takes the count from the same make
+variable and lays the block out on an outline of its own.
+
+What scales
+~~~~~~~~~~~
+
+=============================  ======================  ======================
+item                           N = 12                  N = 14
+=============================  ======================  ======================
+staging lines, credits at      96                      112
+reset (``crd_init``)
+line index, ``LINE_BITS``      7 bits                  7 bits
+free bitmap, next pointers     96 bits, 96 x 7         112 bits, 112 x 7
+bank wrappers, issue ports     12                      14
+bank arbiter                   2 writes, 4 reads,      2 writes, 4 reads,
+                               12 banks                14 banks
+crossbar select (edge 4 to 5)  12:1 AND-OR             14:1 AND-OR
+read latency                   6 cycles                6 cycles
+=============================  ======================  ======================
+
+The scheduler, configuration, frame builders and lane ports do not depend
+on N, and the ingress only through its table of line rows. The bank of a word is g mod 14 and its row g div 14, which
+synthesis reduces to a table on the first word of each line, as at 12. The
+throughput does not depend on N either, since at most 6 of 14 banks are
+wanted in a cycle and the sustained load is 3.95 / 14 = 28% of the bank
+bandwidth. Staging leaves 44 lines beyond the 68 in use (see Throughput).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The synthesis with module boundaries kept (``make synth-units``, run
+synth-n14) gives the share of each unit. The flat netlist has 79,460 cells,
+26,200 of them registers.
+
+==================  ========  ========  =========================================
+unit                cells     flops     change from N = 12
+==================  ========  ========  =========================================
+sdp_fb x 4          29,666    9,304     none
+sdp_sched           22,864    6,503     none
+sdp_ingress         8,498     3,407     entry rows of 112 lines
+sdp_linemgr         6,076     1,972     16 more lines (bitmap, next pointers)
+sdp_rdissue         5,629     1,491     two more issue ports
+sdp_bank x 14       4,186     2,044     two more wrappers
+sdp_xbar            3,421     1,198     two more input registers, 14:1 select
+rest                2,021     336
+total               82,361    26,255
+==================  ========  ========  =========================================
+
+Outline
+~~~~~~~
+
+The rule of Odemira-SDP holds: a square core at 52% of the first scan
+netlist's cells and the macros.
+
+  A_macro = 14 x 702.24 + 8 x 361.15 + 234.08 = 12,955 um2
+
+The flat netlist at the derivative's RTL freeze has 15,175 um2 of cells with
+each plain flop counted at its scan flop's area, so
+
+  side = sqrt((15,175 + 12,955) / 0.52) = 232.6 um, rounded up to 862 rows = 232.74 um
+
+and with four rows of margin the die is 234.90 um square, 55,178 um2, inside
+the specification's band of 54,500 to 56,100 um2 for this product. The core
+side is frozen at 232.74 um (``SDP_CORE_SIDE``), and the outline goals of the
+twelve-bank block do not apply.
+
+Ring for fourteen banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  north  |<-17->|<18>| B4 >|<-24->|< B5 | B6 >|<----- 34 ----->| ...
+         | B0   |                                       | B7  |<19>| F0 F0 | lane0
+   west  | B1   | ingress, line manager, scheduler,     | B8  |    | F1 F1 | lane1  east
+   pins  | B2   | context, read issue, crossbar         | B9  |    | F2 F2 | lane2  pins
+   (M6)  | B3   |                                       | B10 |    | F3 F3 | lane3  (M4)
+         | east |<18>| B11 >|<-24->|< B12 | B13 >|<---- 34 ---->| west|
+  south (M5): scan 0-3, rst_n, clk, scan_en, scan 4-7
+
+- The west and east columns keep four banks each (0 to 3 and 7 to 10),
+  180 um tall and centred, as at 12. A fifth bank in each column would
+  make them 226 um tall, leave cut rows at both ends and put the corner banks
+  about 185 um from the crossbar.
+- The north and south rows take three banks each (4 to 6 and 11 to 13),
+  flush with the core edge. Banks 4 and 5 (11 and 12) face each other
+  across a 24 um channel that opens to the centre and holds a soft
+  blockage, as the pairs at 12. Bank 6 (13) stands back to back with bank 5
+  (12), 4 um apart, with its pins east towards the crossbar.
+- The row starts 18.3 um east of the west column, which leaves a 14.3 um row
+  between the halos. East of bank 6 (13) a 34.2 um corridor with rows runs
+  down to the centre between the row and the east column.
+- The frame buffers, the 19 um channel with rows west of them and the
+  16.2 um builder strip at the east edge are those of Odemira-SDP, on the
+  new core.
+
+The centre keeps 130.7 um between the columns. The fourteen read buses enter
+it from four sides: four from each column, three from each row through the
+pair channels and the corridors.
+
+Bank distance
+~~~~~~~~~~~~~
+
+From the crossbar's centre (about x 110 um, y 117 um at 12) the farthest
+bank pins are those of bank 0 and bank 3 (west column ends, about 97 + 69 =
+166 um) and bank 4 and bank 11 (north and south rows, west ends, about 57 +
+96 = 153 um). Each long hop has 862 ps less about 110 ps of clock to output
+and setup, and 715 ps under the 5% derate. A buffered 170 um wire at SS
+takes under 200 ps (plan estimate), so the farthest bank keeps its six
+cycles with over 500 ps to spare on each hop. The crossbar's select stage
+grows from 12 to 14 inputs. Five ``AO222`` terms into an ``OR5`` serve both
+counts, so the depth does not change. With the destination match and the
+select's buffer to 65 loads it takes about 210 ps at SS (plan estimate),
+which leaves about 500 ps of the hop.
+
+Measured on the routed layout of run route14-e (``make bank-report``, SS,
+extracted wires), every bank returns its data in 6 cycles. The least slack
+of any stage is 192.3 ps, on the crossbar's select stage for bank 10 at the
+east column, where the crossbar's inputs from the far column meet the
+select. Every other stage of every bank has 506 ps or more.
+
+=================  ============  ============
+stage              least slack   bank
+=================  ============  ============
+issue to input     574.3 ps      0
+input to SRAM      506.3 ps      5
+SRAM to output     565.6 ps      5
+output to xbar     599.3 ps      1
+xbar to select     192.3 ps      10
+select to builder  574.1 ps      every bank
+=================  ============  ============
+
+Power, pins, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power grid. The grid of Odemira-SDP is built by query on the new core:
+  the same straps, pitches and macro grids, now over 23 macros. The two
+  more banks draw 2 x 5.8 mA at 4.03 mW each, about 160 mA in all against
+  148 mA. Each bank feeds its own M5 to M7 straps, so a bank's local drop
+  does not change, and the M8 mesh between M9 pins carries about 8% more.
+  We expect the worst rail near 1.2%, against the 3% limit (plan estimate).
+  As for Odemira-SDP, the 3% is the block's own share from its M9 pins, and
+  the chip's grid drop is budgeted by the chip on top of it (integration
+  notes).
+- Power. The two banks add about 8.1 mW (2 x 4.03 mW), and the block should
+  draw about 111 mW with the workload at TT, against 102.15 mW for release
+  1.4 (plan estimate). The requirements set no power target. The sign-off
+  records the difference, and the integration notes give the new figure to
+  the chip's supply budget.
+- Pins. The same pin files give the same order. West pins spread over the
+  west column's 180 um span, east pins stand in the middle of each builder's
+  quarter of the new 232.74 um edge, and the south pins spread over the core
+  width. Every pin moves by up to about 3 um from its Odemira-SDP place.
+- Spares. The same 26 um grid over the new core gives 79 clusters, 1,659
+  cells and 215 um2, 1.27% of the 16,972 um2 of routed standard cells (1.42%
+  of the scan netlist's 15,175 um2). The farthest standard cell, a port
+  buffer at the east edge, lies 26.5 um from a cluster (run record-2.0b),
+  against 26.0 um in release 1.3.
+- Scan. Eight chains of 3,304 or 3,305 flops (26,200 registers and 237
+  spare flops, against about 3,216 at 12 banks), stitched by position after global placement, shifted at
+  100 MHz with hold repaired with ``scan_en`` left free.
+- Hand-off. The views of Odemira-SDP, built from this layout: GDS, abstract
+  LEF, Liberty at SS, TT and FF, netlist, SPEF and the two SDCs. The
+  abstract keeps the cell name ``sdp_top`` of the RTL and the testbench,
+  since the controller has one pacer and takes one of the two products.
+  The views of each product are written to a folder of their own
+  (``handoff`` and ``handoff14``), and the integration notes say how to
+  tell them apart.

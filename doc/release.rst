@@ -13,6 +13,8 @@ release commit    sign-off run  change
                                 cells, for metal-only changes
 1.4     54419d0   release-1.4   ECO 2, metal-only on release 1.3: LANE_MAP writes
                                 also refused while a connection counts
+2.0     pending   release-2.0b  Odemira-SDP-14: fourteen banks on an outline of
+                                its own, release 1.4's function in its RTL
 ======= ========= ============= ==================================================
 
 Each release is the commit whose whole sign-off, ``make signoff
@@ -21,6 +23,86 @@ ended in **SIGNOFF PASS** under the release bars with nothing open. The
 repository carries no tags, so releases are named by commit. Later commits
 change only the documents and the run records, unless this note says
 otherwise.
+
+Release 2.0
+-----------
+
+Release 2.0 is Odemira-SDP-14, the fourteen-bank product of the RTL. Its
+staging buffer holds 28 KB in fourteen 256 x 64 banks (112 lines), so the
+block has 23 SRAM macros, and it is laid out on an outline of its own. Its
+function is release 1.4's, with both LANE_MAP guards written as ordinary
+RTL. It is the commit that first carries this note, to be signed off by
+run release-2.0b (``make signoff SIGNOFF_RELEASE=1`` in the project's
+checkout from an empty build folder, alone on the machine at six threads).
+Its figures below are from run record-2.0b, which ended in **SIGNOFF PASS**
+for ``sdp14`` with every project check passing, at c75b959, whose RTL and
+flow that commit keeps.
+
+What differs from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function at the pins: none. The ports, their order, the protocol, the
+  configuration packets and the throughput (262 cycles a frame, no ingress
+  stall) are release 1.4's. The block holds 112 staging lines, so it
+  returns 112 line credits after reset (``crd_init``), against 96.
+- Outline: 234.90 um square (55,178 um2), against 231.93 um (53,792 um2).
+  The core side is 232.74 um.
+- Pins: the same order on the same edges and layers, placed on the new
+  edges by the same rules. East pins move 0.3 to 2.6 um along the edge
+  and 2.97 um out with it, west pins 1.5 um along the edge (routed pin
+  tables of both products). The positions are in
+  ``floorplan/sdp14/pin_order_east.csv`` and ``pin_order_west.csv``.
+- Macros: 14 ``fakeram_256x64`` banks (``g_bank[0]`` to ``g_bank[13]``), 8
+  ``fakeram7_128x64`` frame buffers and one ``fakeregfile_64x64``.
+- Power: 112.06 mW with the workload at TT, +9.91 mW over release 1.4's
+  102.15 mW. The two more banks account for about 8.1 mW of it (2 x 4.03
+  mW), and the rest is the larger clock tree and the longer wires.
+- Abstract LEF: new (outline, pins, obstructions). The cell is still
+  ``sdp_top``, and the two products' views are written to different folders
+  (integration notes, Hand-off views).
+- SDCs: the same files for both modes. Budgets count from the clock's mean
+  insertion delay, which the integration notes give for this layout.
+- The clock tree stage places the port registers in two passes, and the
+  scan reorder no longer moves a buffer that feeds logic (run record
+  Odemira-SDP-14 layout).
+
+Figures
+~~~~~~~
+
+============================  =====================  =====================  =============================
+figure                        release-1.4            record-2.0b            2.0 target
+============================  =====================  =====================  =============================
+banks, SRAM macros            12, 21                 14, 23                 14, 23
+die                           231.93 um, 53,792 um2  234.90 um, 55,178 um2  square, 54,500 to 56,100 um2
+setup slack, SS, func         +31.4 ps               +8.2 ps                0 or more
+hold slack, FF, both modes    +5.5 ps                +4.5 ps                0 or more
+power, TT, workload           102.15 mW              112.06 mW              reported
+port register skew, SS        30.7 ps                25.0 ps                44.45 ps (bound), 20 ps (aim)
+frame_cycles, ingress stalls  262, 0                 262, 0                 262, 0
+bank latency                  6 cycles               6 cycles, 14 banks     6 at most, equal
+SLVT share, static IR drop    9.0%, 1.14%            3.8%, 1.24%            25%, 3% at most
+spares, share and reach       1.32%, 26.0 um         1.27%, 26.5 um         about 1.3%, 26.0 um
+mutants, all and control      28 of 30, 16 of 20     28 of 30, 16 of 20     85%, 70%
+lines and branches covered    99.7%, 98.9%           99.7%, 98.9%           90%
+============================  =====================  =====================  =============================
+
+What the chip team replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything of the block: GDS, abstract LEF, netlist, SPEF, the timing
+models at SS, TT and FF, and the supply budget. The SDC files are the same.
+The floorplan of the chip must take the larger outline and the new pin
+positions, and the chip's clock tree the new mean insertion delay.
+
+Known limits
+~~~~~~~~~~~~
+
+Setup slack at SS is +8.2 ps, less than release 1.4's +31.4 ps. The port
+register skew is 25.0 ps, under the sign-off's bound and over the aim of 20 ps. The bench
+time is over the 40 s aimed at (44 s by the sign-off in run record-2.0b), and
+57 compare points of the rtl check rest on random cycles. The
+twelve-bank configuration shares the RTL and the flow and passes its lock,
+design and bench checks, but it is not signed off at this commit.
 
 Release 1.4
 -----------
@@ -63,15 +145,15 @@ cells added, removed, resized,      -                   0                   0 (b
 moved                                                                       kept)
 nets rerouted, spares taken         -                   67, 21              1,000 at most;
                                                                             the plan's 62, 21
-setup slack, SS, func               +30.5 ps            +31.4 ps           +10 ps or more
-hold slack, FF, both modes          +5.5 ps             +5.5 ps            0 or more
+setup slack, SS, func               +30.5 ps            +31.4 ps            +10 ps or more
+hold slack, FF, both modes          +5.5 ps             +5.5 ps             0 or more
 power, TT, workload                 102.14 mW           102.15 mW           103.0 mW at most
-port register skew, SS              30.7 ps             30.7 ps            44.45 ps (bound)
+port register skew, SS              30.7 ps             30.7 ps             44.45 ps (bound)
 die, pins, pin order, LEF, SDCs     53,792 um2          unchanged           unchanged
 frame_cycles, ingress stalls        262, 0              262, 0              unchanged
 bank latency                        6 cycles            6 cycles            unchanged
 SLVT share, static IR drop          9.0%, 1.14%         9.0%, 1.14%         25%, 3% at most
-mutants, all and control            28 of 30, 16 of 20  28 of 30, 16 of 20         85%, 70%
+mutants, all and control            28 of 30, 16 of 20  28 of 30, 16 of 20  85%, 70%
 lines and branches covered          99.6%, 98.7%        99.7%, 98.9%        90%
 ==================================  ==================  ==================  ==================
 

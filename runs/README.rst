@@ -10,6 +10,15 @@ the nearest commit and say so in their record.
 
 The workload at other bank counts is in bank-sweep.rst.
 
+Runs synth-n14 to route14-e, bank-seed-14, and the first record-2.0 and
+release-2.0 were made at commits of an earlier history of this branch that
+the repository did not keep: the machine that held them was shut down before
+they were pushed. Their content was committed again unchanged as 9b36483
+(RTL and bench), ae190e1 (tool include) and c75b959 (flow and
+configurations). Their rows name those lost commits, marked "not kept", as
+identifiers only; ``git show`` does not find them. Runs record-2.0b and
+release-2.0b repeat the record and release runs at kept commits.
+
 .. list-table::
    :header-rows: 1
 
@@ -533,3 +542,103 @@ The workload at other bank counts is in bank-sweep.rst.
      - 0
      - 16,337
      - eco2.rst
+   * - synth-n14
+     - 1b78d82 (not kept)
+     - synthesis at 14 banks, 79,460 cells, 26,200 registers
+     - -13 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 12,922
+     - sdp14.rst
+   * - route14-a
+     - 1b78d82 (not kept), 8 threads
+     - routed; whole sign-off FAIL on equiv (scan reorder), power and IR not run
+     - +29.6 (sign-off)
+     - 
+     - +3.8 (FF, sign-off)
+     - 22 tracks (M6 21, M4 1)
+     - 0
+     - 16,207 (placed)
+     - sdp14.rst
+   * - route14-b
+     - the strips of 6f73633 (not kept) as soft and partial, scan fix, port step last; 8 threads
+     - routed; DEF refused by the sign-off's reader
+     - +6.5 (ECO stage)
+     - 
+     - +6.0 (ECO stage)
+     - 2 tracks, free tracks left
+     - 0
+     - 
+     - sdp14.rst
+   * - route14-c
+     - as route14-b, strips removed after global placement
+     - stopped at the port register step (5 groups left)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sdp14.rst
+   * - route14-d
+     - 6f73633 (not kept) with the port step last; 8 threads
+     - routed; whole sign-off passed every check but record (no row yet); port register skew 22.3 ps
+     - +8.3 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,939
+     - sdp14.rst
+   * - route14-e
+     - 85808e0 (not kept), 6 threads
+     - routed; port step in two passes
+     - +6.6 (ECO stage)
+     - 
+     - +6.1 (ECO stage)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,212 (placed)
+     - sdp14.rst
+   * - bank-seed-14, seed-swap-*
+     - 1b78d82 (not kept) with the strips
+     - global placement, seed and three bank exchanges
+     - -62.4 to +11.8 (after repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank-seed-14.rst
+   * - record-2.0
+     - ada4566 (not kept), six threads (route14-e's layout)
+     - routed, whole sign-off with --record (PASS) and every project check
+     - +8.2 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,972
+     - sdp14.rst
+   * - release-2.0
+     - 622eb62 (not kept), project checkout, empty build folder, six threads
+     - rebuilt from synthesis, whole sign-off under the release bars (PASS); routed DEF equal to record-2.0's; its commit was lost before landing
+     - +8.2 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,972
+     - sdp14.rst
+   * - record-2.0b
+     - c75b959, empty build folder, six threads (28.3 min)
+     - rebuilt from synthesis, whole sign-off with --record (PASS, 28 passed) and every project check; every figure equal to record-2.0's
+     - +8.2 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,972
+     - sdp14.rst
