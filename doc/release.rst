@@ -13,7 +13,7 @@ release commit    sign-off run  change
                                 cells, for metal-only changes
 1.4     54419d0   release-1.4   ECO 2, metal-only on release 1.3: LANE_MAP writes
                                 also refused while a connection counts
-2.0     pending   release-2.0b  Odemira-SDP-14: fourteen banks on an outline of
+2.0     a945c7d   release-2.0b  Odemira-SDP-14: fourteen banks on an outline of
                                 its own, release 1.4's function in its RTL
 ======= ========= ============= ==================================================
 
@@ -31,12 +31,12 @@ Release 2.0 is Odemira-SDP-14, the fourteen-bank product of the RTL. Its
 staging buffer holds 28 KB in fourteen 256 x 64 banks (112 lines), so the
 block has 23 SRAM macros, and it is laid out on an outline of its own. Its
 function is release 1.4's, with both LANE_MAP guards written as ordinary
-RTL. It is the commit that first carries this note, to be signed off by
-run release-2.0b (``make signoff SIGNOFF_RELEASE=1`` in the project's
-checkout from an empty build folder, alone on the machine at six threads).
-Its figures below are from run record-2.0b, which ended in **SIGNOFF PASS**
-for ``sdp14`` with every project check passing, at c75b959, whose RTL and
-flow that commit keeps.
+RTL. It is commit a945c7d, signed off by run release-2.0b (``make signoff
+SIGNOFF_RELEASE=1`` in the project's checkout from an empty build folder,
+alone on the machine at six threads), which ended in **SIGNOFF PASS** for
+``sdp14`` under the release bars, with every project check passing. Its
+routed DEF equals that of run record-2.0b, whose figures the table gives;
+the release run's own figures are the same.
 
 What differs from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,7 +99,7 @@ Known limits
 
 Setup slack at SS is +8.2 ps, less than release 1.4's +31.4 ps. The port
 register skew is 25.0 ps, under the sign-off's bound and over the aim of 20 ps. The bench
-time is over the 40 s aimed at (44 s by the sign-off in run record-2.0b), and
+time is over the 40 s aimed at (43 s by the sign-off in run release-2.0b), and
 57 compare points of the rtl check rest on random cycles. The
 twelve-bank configuration shares the RTL and the flow and passes its lock,
 design and bench checks, but it is not signed off at this commit.

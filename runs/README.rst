@@ -642,3 +642,23 @@ release-2.0b repeat the record and release runs at kept commits.
      - 0
      - 16,972
      - sdp14.rst
+   * - release-2.0b
+     - a945c7d, project checkout, empty build folder, six threads (24.0 min)
+     - rebuilt from synthesis, whole sign-off under the release bars (PASS, 29 passed, record 18 of 18) and every project check; routed DEF equal to record-2.0b's
+     - +8.2 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,972
+     - sdp14.rst
+   * - placed12-2.0
+     - a945c7d, ``make placed PRODUCT=sdp``, six threads
+     - twelve-bank configuration through placement; 85,248 cells, 51.7% utilization, 6.8% SLVT
+     - -58.7 (placed, before repair)
+     - -100.2
+     - -10.1 (placed)
+     - 
+     - 
+     - 15,761 (placed)
+     - 

@@ -151,6 +151,11 @@ same RTL, bench and flow, with ``build/`` linked to an empty folder, six
 threads, 28.3 min from synthesis. Every recorded figure equals
 record-2.0's. Its routed DEF has SHA-256 c5538aab...c975.
 
+Run release-2.0b is ``make signoff SIGNOFF_RELEASE=1`` at commit a945c7d,
+in the project's checkout with ``build/`` linked to an empty folder, alone
+on the machine at six threads (24.0 min). It rebuilt the layout from
+synthesis, and its routed DEF equals run record-2.0b's byte for byte.
+
 ::
 
   PASS  slack        36 of 36 items passed
@@ -159,10 +164,13 @@ record-2.0's. Its routed DEF has SHA-256 c5538aab...c975.
   PASS  ir           2 of 2 items passed
   PASS  clocks       10 of 10 items passed
   PASS  goals        18 of 18 items passed
-  N/A   record       16 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS sdp14: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS sdp14: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The project's checks of the same run::
+The excerpt is run release-2.0b's; run record-2.0b showed the same lines
+but for ``record``, which it wrote instead of comparing (28 passed).
+
+The project's checks of run release-2.0b (the same in record-2.0b)::
 
   scan flops 26437, chains 26437 flops, lengths 3304 to 3305
   SCAN PASS

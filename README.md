@@ -9,7 +9,7 @@ flat ASAP7 block at 1.125 GHz. The RTL builds two products: Odemira-SDP-14
 (fourteen 256 x 64 banks, 23 SRAM macros, release 2.0 and the default) and
 Odemira-SDP (twelve banks, 21 macros, releases 1.0 to 1.4).
 
-![routed layout of Odemira-SDP-14, run record-2.0b](doc/images/layout.png)
+![routed layout of Odemira-SDP-14, run release-2.0b](doc/images/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
@@ -26,7 +26,7 @@ routed-image`, scaled to 560 pixels), with the supply straps hidden.
 | 1.2 | Odemira-SDP | ae75409 | release-1.2 | ECO 1 on release 1.1's layout: LANE_MAP writes refused while a tag is live |
 | 1.3 | Odemira-SDP | 4c445ab | release-1.3 | release 1.2's function laid out again with spare cells for metal-only changes |
 | 1.4 | Odemira-SDP | 54419d0 | release-1.4 | ECO 2, metal-only on release 1.3's layout: LANE_MAP writes also refused while a connection counts |
-| 2.0 | Odemira-SDP-14 | this commit (release run pending) | release-2.0b | fourteen banks on an outline of its own, with release 1.4's function in its RTL |
+| 2.0 | Odemira-SDP-14 | a945c7d | release-2.0b | fourteen banks on an outline of its own, with release 1.4's function in its RTL |
 
 A release is the commit whose `make signoff SIGNOFF_RELEASE=1`, run in the
 project's checkout from an empty build folder, ended in SIGNOFF PASS under
@@ -53,16 +53,17 @@ documents and run records.
 
 ## Status
 
-**Release 2.0 is to be signed off at this commit by run release-2.0b.** It
-is Odemira-SDP-14: the RTL of release 1.4 with both LANE_MAP guards as
-ordinary RTL, fourteen banks (28 KB, 112 lines) chosen by the define
+**Release 2.0 is signed off at commit a945c7d (run release-2.0b).** It is
+Odemira-SDP-14: the RTL of release 1.4 with both LANE_MAP guards as ordinary
+RTL, fourteen banks (28 KB, 112 lines) chosen by the define
 `SDP_NUM_BANKS`, and a layout of its own (plan, Odemira-SDP-14). Run
-record-2.0b (`make signoff SIGNOFF_RECORD=1` at c75b959, whose RTL and
-flow this commit keeps, from an empty build folder at six threads, 28.3
-min) ended SIGNOFF PASS for `sdp14`: 28 passed, `goals` 18 of 18, and
-every project check passed; its figures are the new rows of
-`runs/signoff.csv`. Figures are from run record-2.0b unless the row names
-another run; release 1.4's are from run release-1.4.
+release-2.0b (`make signoff SIGNOFF_RELEASE=1` in the project's checkout,
+empty build folder, alone at six threads, 24.0 min) ended SIGNOFF PASS for
+`sdp14`: 29 passed, `goals` 18 of 18, `record` 18 of 18 against run
+record-2.0b, and every project check passed. Its routed DEF equals
+record-2.0b's byte for byte (SHA-256 c5538aab...c975). Figures are from run
+release-2.0b unless the row names another run; release 1.4's are from run
+release-1.4. Later commits are documents and run records only.
 
 | target | release 1.4 (12 banks) | release 2.0 (14 banks) | 2.0 target | state |
 |---|---|---|---|---|
@@ -81,11 +82,11 @@ another run; release 1.4's are from run release-1.4.
 | mutants, all and control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 85%, 70% | met |
 | lines and branches covered | 99.7%, 98.9% | 99.7%, 98.9% | 90% | met |
 | router check, DRC | clean, stock markers only | clean, stock markers only | clean | met |
-| landing checks | 15.1 min | 9.8 min on a fresh clone of c75b959 with an empty HOME, 21 checks passed | 20 min at most | met |
-| bench time | 54.1 s | 44 s (62 s in the first record-2.0) | 40 s (aim) | missed |
+| landing checks | 15.1 min | 8.5 min on a fresh clone of a945c7d with an empty HOME, 21 checks passed | 20 min at most | met |
+| bench time | 54.1 s | 43 s (44 s in record-2.0b, 62 s in the first record-2.0) | 40 s (aim) | missed |
 | compare points left to random cycles | 48 | 57 | none (aim) | missed |
 
-The specification's other targets stay met, from run record-2.0b: clock
+The specification's other targets stay met, from run release-2.0b: clock
 at 889 ps, scan shift at 100 MHz through eight chains, port budgets,
 layers M2 to M7 for signals, crossings, gate-level simulation, the
 four-state check and the hand-off model check.
@@ -119,15 +120,19 @@ Closed in release 2.0:
 Open:
 
 - Port register skew: 25.0 ps at sign-off, under the bound of 44.45 ps but over the aim of 20 ps (30.7 ps in releases 1.3 and 1.4, 17.0 ps in 1.2). The attempt at its cause, a second pass of the port register step after the macro taps, hold repair and legalization, brought it from 30.7 to 25.0 ps; the step alone at the end gave 22.3 ps but could stop the flow (runs/sdp14.rst). The step times on placement parasitics, so what routing moves after it is not seen.
-- Bench time: 44 s by the sign-off in run record-2.0b (62 s in the first
-  record-2.0 run, at the same RTL and bench), against the 40 s aimed at
-  (release 1.4's item). The figure moves with the machine's load.
+- Bench time: 43 s by the sign-off in run release-2.0b (44 s in
+  record-2.0b, 62 s in the first record-2.0 run, at the same RTL and
+  bench), against the 40 s aimed at (release 1.4's item). The figure moves
+  with the machine's load.
 - 57 compare points of the sign-off rtl check, bits of the lane
   queues' `waiting` and `started` counts, rest on random cycles rather than
   on a proof (release 1.4's item). The project's equivalence proofs and the
   sign-off's equiv check prove the netlists equal.
 - The twelve-bank configuration is not signed off at this commit; its flow
-  was run through placement only.
+  was run through placement only (run placed12-2.0, `make placed
+  PRODUCT=sdp` at a945c7d: 231.93 um die, 51.7% utilization, 6.8% SLVT,
+  setup WNS -58.7 ps and hold WNS -10.1 ps at placement, before the clock
+  tree and repair).
 - The farthest standard cell, a port buffer at the east edge, lies 26.5 um
   from a spare cluster, 0.5 um more than in release 1.3, on the same 26 um
   grid over a larger core.
@@ -146,6 +151,14 @@ Noticed and left:
 - The sign-off's mutant draw puts no mutant in the guard logic; the
   planted changes stand in.
 - Setup at SS is +8.2 ps against release 1.4's +31.4 ps.
+- A stage of the flow is redone when one of its inputs is newer than its
+  result (the make include in `tools/`), not when its content changes; a
+  fresh checkout over a kept build folder can leave a stage stale or redo
+  it for nothing. Release runs start from an empty build folder.
+- Two readers of the DEF (the bank seed's and the spare tool's) and two
+  clock branch walks (the port register step's and the clock repair's)
+  repeat each other in part; they differ in what they keep and were left
+  apart.
 
 ## Building and testing
 
