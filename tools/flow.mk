@@ -61,26 +61,41 @@ synth-units: $(SYNTH_NETLIST)
 
 # PLACE AND ROUTE
 # The flow's own synthesis is skipped: its netlist and SDC are copied in, and make is told (-o) never
-# to rebuild them. A changed netlist or SDC clears the first stage, and a changed hook the stage that
-# sources it, so the flow restarts there from the saved databases.
+# to rebuild them. A changed netlist or SDC clears the first stage, and a hook whose content changed the
+# stage that sources it, so the flow restarts there from the saved databases.
 RESULTS := $(FLOW_WORK)/results/asap7/sdp/base
 # The repairs after the tree and after global route keep hold buffers to the ends that miss the margin.
 FLOW_REPAIR_ARGS := -hold_missed_only
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+# The flow reads its configuration, hooks, constraints and pin lists from a copy in the build folder,
+# FLOW_SRC, where a file is written again only when its content differs: the flow's own rules, which
+# compare dates, then see a change of content and nothing else.
+FLOW_SRC := $(FLOW_WORK)/src
+FLOW_SRC_FILES = $(patsubst $(SDP_ROOT)/%,%,$(wildcard $(SDP_ROOT)/flow/* $(SDP_ROOT)/constraints/* $(SDP_ROOT)/floorplan/pins_*.txt))
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(SDP_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDP_ROOT=$(SDP_ROOT) SDP_NETLIST=$(SYNTH_NETLIST) \
+	DESIGN_CONFIG=$(FLOW_SRC)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDP_ROOT=$(FLOW_SRC) SDP_NETLIST=$(SYNTH_NETLIST) \
 	DONT_USE_CELLS="$(DONT_USE)" SDP_REPAIR_ARGS="$(FLOW_REPAIR_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# A stage's hooks are judged by content: the SHA-256 of each, with its path within the checkout, as
+# of the stage's last start, is kept beside its database (<stage>.inputs), so a new checkout over a
+# kept build folder redoes nothing, and a changed hook clears the stage whatever its date. A missing
+# or unreadable hook stops make.
 define restart_after
-	@for script in $(2); do \
-		if [ -f $(RESULTS)/$(1) ] && [ $$script -nt $(RESULTS)/$(1) ]; then \
-			echo "$$script changed: the flow restarts at $(1)"; rm -f $(RESULTS)/$(1); fi; done
+	@sums=$$(sha256sum $(2)) || { echo "restart_after $(1): cannot read $(2)"; exit 1; }; \
+	sums=$$(echo "$$sums" | sed 's|  $(SDP_ROOT)/|  |'); \
+	if [ -f $(RESULTS)/$(1) ] && [ "$$sums" != "$$(cat $(RESULTS)/$(1).inputs 2>/dev/null)" ]; then \
+		echo "hooks of $(1) changed or not yet recorded: the flow restarts at $(1)"; \
+		echo "$$sums" | diff - $(RESULTS)/$(1).inputs 2>/dev/null | sed -n 's/^< [0-9a-f]*  /  changed: /p'; \
+		rm -f $(RESULTS)/$(1); fi; \
+	echo "$$sums" > $(RESULTS)/$(1).inputs
 endef
 
 .PHONY: flow-inputs floorplan place
 flow-inputs: $(SYNTH_NETLIST)
-	mkdir -p $(RESULTS)
+	mkdir -p $(RESULTS) $(FLOW_SRC)/flow $(FLOW_SRC)/constraints $(FLOW_SRC)/floorplan
+	@for file in $(FLOW_SRC_FILES); do \
+		cmp -s $(SDP_ROOT)/$$file $(FLOW_SRC)/$$file || cp $(SDP_ROOT)/$$file $(FLOW_SRC)/$$file || exit 1; done
 	@if ! cmp -s $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v || ! cmp -s $(SDP_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc; then \
 		cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; cp $(SDP_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc; \
 		rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; echo "new netlist or SDC: the flow restarts at 1_synth"; fi
@@ -135,7 +150,7 @@ eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(SDP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SDP_ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" > /dev/null \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SDP_ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" > /dev/null \
 		|| (tail -30 $(ECO_LOG); exit 1)
 	cp $@ $(RESULTS)/5_route.odb
 	@grep '^eco:' $(ECO_LOG)
