@@ -94,6 +94,10 @@ models at SS, TT and FF, and the supply budget. The SDC files are the same.
 The floorplan of the chip must take the larger outline and the new pin
 positions, and the chip's clock tree the new mean insertion delay.
 
+After the release, commit 31540db changed how the flow decides to restart
+a stage (by content instead of dates); a flow from an empty build folder at
+that commit gave release 2.0's routed DEF byte for byte.
+
 Known limits
 ~~~~~~~~~~~~
 

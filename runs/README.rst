@@ -662,3 +662,13 @@ release-2.0b repeat the record and release runs at kept commits.
      - 
      - 15,761 (placed)
      - 
+   * - signoff-31540db
+     - 31540db (flow restarts by content), a clone, empty build folder, six threads (32.3 min)
+     - rebuilt from synthesis, whole sign-off (PASS, 28 passed, record 18 of 18, lock not applicable in a clone) and every project check; routed DEF equal to release-2.0b's
+     - +8.2 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 2 tracks, free tracks left
+     - 0
+     - 16,972
+     - 

@@ -63,7 +63,8 @@ empty build folder, alone at six threads, 24.0 min) ended SIGNOFF PASS for
 record-2.0b, and every project check passed. Its routed DEF equals
 record-2.0b's byte for byte (SHA-256 c5538aab...c975). Figures are from run
 release-2.0b unless the row names another run; release 1.4's are from run
-release-1.4. Later commits are documents and run records only.
+release-1.4. Later commits are documents and run records, and one change
+of how the flow decides to restart a stage (below), which changes no result.
 
 | target | release 1.4 (12 banks) | release 2.0 (14 banks) | 2.0 target | state |
 |---|---|---|---|---|
@@ -117,6 +118,22 @@ Closed in release 2.0:
   the port register step could stop the flow on some trees when run at the
   end of the stage.
 
+Closed after release 2.0:
+
+- The flow restarts a stage when the content of its inputs changes, not
+  their dates (commit 31540db; the make include in `tools/`, whose README
+  says how). A flow from an empty build folder at that commit gave a routed
+  DEF equal to run release-2.0b's; a new clone over that build folder redid
+  no stage; a content change of the ECO hook restarted the flow at the ECO
+  stage alone, and a new date on a clock tree hook restarted nothing.
+  Synthesis and the placed and routed views are still judged by date. Run
+  signoff-31540db (`make signoff` in a clone of that commit, empty build
+  folder, 32.3 min, beside the landing checks) ended SIGNOFF PASS for
+  `sdp14`, 28 passed with `record` 18 of 18 (lock not applicable outside
+  the project's checkout), every project check passing, and the same
+  routed DEF; the landing checks passed on a fresh clone of it with an
+  empty HOME (10.9 min, 21 passed).
+
 Open:
 
 - Port register skew: 25.0 ps at sign-off, under the bound of 44.45 ps but over the aim of 20 ps (30.7 ps in releases 1.3 and 1.4, 17.0 ps in 1.2). The attempt at its cause, a second pass of the port register step after the macro taps, hold repair and legalization, brought it from 30.7 to 25.0 ps; the step alone at the end gave 22.3 ps but could stop the flow (runs/sdp14.rst). The step times on placement parasitics, so what routing moves after it is not seen.
@@ -151,10 +168,6 @@ Noticed and left:
 - The sign-off's mutant draw puts no mutant in the guard logic; the
   planted changes stand in.
 - Setup at SS is +8.2 ps against release 1.4's +31.4 ps.
-- A stage of the flow is redone when one of its inputs is newer than its
-  result (the make include in `tools/`), not when its content changes; a
-  fresh checkout over a kept build folder can leave a stage stale or redo
-  it for nothing. Release runs start from an empty build folder.
 - Two readers of the DEF (the bank seed's and the spare tool's) and two
   clock branch walks (the port register step's and the clock repair's)
   repeat each other in part; they differ in what they keep and were left
