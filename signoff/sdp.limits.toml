@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # planned size: about 50,000 estimated, 87,863 synthesized at 12 banks
+cells = 50000                  # the specification's planned size: about 50,000 cells
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail

@@ -3,8 +3,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000                 # planned size: about 52,000 estimated at 14 banks (50,000 at 12, plus two
-                               # banks' wrappers and their share of crossbar, read issue and line manager)
+cells = 52000                  # planned size at 14 banks: the specification's 50,000 at 12, plus two banks'
+                               # wrappers and their share of crossbar, read issue and line manager
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
