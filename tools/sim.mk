@@ -262,3 +262,78 @@ guard-mutants: export SDP_UNIT_SIMULATE = $(POPPY) sim --timescale 1ns/1ps --see
 guard-mutants: export SDP_TOP_SIMULATE = $(POPPY) sim --timescale 1ns/1ps --top sdp_tb --seed 1 --threads 1 --build-threads 1 \
 	$(POPPY_DEFINES) $(SIM_MODELS) $(SIM_RTL) $(BENCH_FILES) +num_banks=$(NUM_BANKS) +period_ns=$(PERIOD_NS)
 guard-mutants: export SDP_MAP_RUNS = $(call runs_with,$(MAP_CASES))
+
+# CONNECTION AND INGRESS RULES
+# tests/rules_tb.sv runs its cases from reset, one after the other, in Poppy.
+# RULES_RTL names another rtl folder (an RTL worktree's), RULES_CASES a subset
+# of the cases, RULES_PLUSARGS more plusargs (+hold_bound=, +first_dword_bound=,
+# +random_rounds=, +seed=), and RULES_WORK the run folder.
+RULES_RTL ?= $(SDP_ROOT)/rtl
+RULES_WORK ?= $(SDP_ROOT)/build/rules$(PRODUCT_SUFFIX)
+RULES_CASES ?= limit_one lane_failure lane_failure_random port_cap abort_stall open_stall drop_stall
+RULES_PLUSARGS ?=
+space := $(subst ,, )
+
+# The folder is listed when the run starts, since rules-r20 fills it just before.
+rules_files = $(SIM_MODELS) $(1)/sdp_pkg.sv $$(ls $(1)/*.sv | grep -v '/sdp_pkg[.]sv$$') $(SDP_ROOT)/tests/rules_tb.sv
+
+# Runs the cases on the rtl folder $(1) into the log $(2). An assertion of the
+# block also ends the run non-zero.
+define rules_run
+	@mkdir -p $(dir $(2))
+	@cd $(dir $(2)) && $(POPPY) sim --timescale 1ns/1ps --top rules_tb --seed 1 --threads 2 --build-threads 2 \
+		$(POPPY_DEFINES) $(call rules_files,$(1)) +cases=$(subst $(space),$(comma),$(strip $(RULES_CASES))) \
+		$(RULES_PLUSARGS) > $(2) 2>&1; echo $$? > $(2).status
+	@awk '/^CASE .* at [0-9]+ banks$$/ { delete shown; print; next } \
+		/^CASE .* (PASS|FAIL)/ || /^RULES / || /^ERROR/ || /^first dword/ { print; next } \
+		/^[0-9]+: [a-z_]+: / && $$3 != "further" && !shown[$$2]++ { print }' $(2)
+endef
+
+.PHONY: rules rules-r20
+rules:
+	$(call rules_run,$(abspath $(RULES_RTL)),$(RULES_WORK)/rules.log)
+	@status=$$(cat $(RULES_WORK)/rules.log.status); \
+	if [ "$$status" = 0 ] && grep '^RULES ' $(RULES_WORK)/rules.log | tail -1 | grep -qx 'RULES PASS [0-9]* cases'; then \
+		echo "rules: every case passes on $(abspath $(RULES_RTL)) at $(NUM_BANKS) banks"; \
+	else echo "rules: failed on $(abspath $(RULES_RTL)) at $(NUM_BANKS) banks (exit $$status), log $(RULES_WORK)/rules.log"; exit 1; fi
+
+# RELEASE 2.0 RTL
+# Each case must fail on release 2.0's RTL by the rule of the fault it checks.
+RULES_R20_COMMIT := a945c7d
+RULES_R20_FAULTS := limit_one:empty_connection lane_failure:idle_gap lane_failure_random:idle_gap port_cap:held_empty \
+	abort_stall:ingress_stall open_stall:ingress_stall drop_stall:ingress_stall
+
+rules-r20:
+	@rm -rf $(RULES_WORK)/r20 && mkdir -p $(RULES_WORK)/r20/rtl
+	@cd $(SDP_ROOT) && for file in $$(git ls-tree --name-only $(RULES_R20_COMMIT) rtl/); do \
+		git show $(RULES_R20_COMMIT):$$file > $(RULES_WORK)/r20/$$file || exit 1; done
+	$(call rules_run,$(RULES_WORK)/r20/rtl,$(RULES_WORK)/r20/rules.log)
+	@log=$(RULES_WORK)/r20/rules.log; misses=0; \
+	for fault in $(filter $(addsuffix :%,$(RULES_CASES)),$(RULES_R20_FAULTS)); do \
+		name=$${fault%%:*}; rule=$${fault##*:}; \
+		line=$$(grep "^CASE $$name \(PASS\|FAIL\)" $$log); \
+		if echo "$$line" | grep -q "^CASE $$name FAIL:.* $$rule [0-9]"; then \
+			echo "release 2.0: $$name fails on $$rule, as it must"; \
+		else echo "release 2.0: $$name does not fail on $$rule: $${line:-no result}"; misses=$$((misses + 1)); fi; \
+	done; \
+	[ $$misses -eq 0 ]
+
+# PLANTED FAULTS
+# Each rule that release 2.0 does not break is made to fail once by a fault
+# planted in the bench's view of the pins (+plant=) or by a tight bound.
+RULES_PLANTS := frame_break:limit_one:+plant=frame_break frame_initiator:limit_one:+plant=frame_initiator \
+	moved_first:lane_failure:+plant=moved_first drain:drop_stall:+plant=drain first_dword:limit_one:+first_dword_bound=100
+
+.PHONY: rules-bad
+rules-bad:
+	@mkdir -p $(RULES_WORK)/bad
+	@misses=0; for plant in $(RULES_PLANTS); do \
+		rule=$${plant%%:*}; rest=$${plant#*:}; name=$${rest%%:*}; plusarg=$${rest#*:}; \
+		(cd $(RULES_WORK)/bad && $(POPPY) sim --timescale 1ns/1ps --top rules_tb --seed 1 --threads 2 --build-threads 2 \
+			$(POPPY_DEFINES) $(call rules_files,$(abspath $(RULES_RTL))) +cases=$$name $$plusarg > $$rule.log 2>&1); \
+		line=$$(grep "^CASE $$name \(PASS\|FAIL\)" $(RULES_WORK)/bad/$$rule.log); \
+		if echo "$$line" | grep -q "^CASE $$name FAIL:.* $$rule [0-9]"; then \
+			echo "$$name with $$plusarg fails on $$rule, as it must"; \
+		else echo "$$name with $$plusarg does not fail on $$rule: $${line:-no result}"; misses=$$((misses + 1)); fi; \
+	done; \
+	[ $$misses -eq 0 ]
