@@ -4,10 +4,14 @@ Odemira-SDP interface
 The pacer takes read data from the buffer manager on a 128-bit stream at the
 west edge, stages it in lines of 256 bytes, and sends SSP DATA frames on four
 32-bit lane ports at the east edge. All ports are synchronous to ``clk``.
-Every input is captured by a flop at its pin and every output is driven by a
-flop, so no path runs from an input port to an output port.
+Every input but ``s_axis_tvalid`` and ``laneN_tready`` is captured by a flop
+at its pin. ``s_axis_tvalid`` is qualified by ``s_axis_tready`` before it
+reaches the stream's input registers, and ``laneN_tready`` drives the enables
+of the lane's output registers. Every output is driven by a flop, so no path
+runs from an input port to an output port.
 
-``NUM_BANKS`` (N below) is 12. The staging buffer holds 8 x N lines (96).
+``NUM_BANKS`` (N below) is 14 in Odemira-SDP-14 and 12 in Odemira-SDP, so
+the staging buffer holds 8 x N lines (112 or 96).
 
 Ports
 -----
@@ -104,7 +108,7 @@ the last beat of the packet, whose ``s_axis_tkeep`` is contiguous from bit 0
 and covers a multiple of 4 bytes.
 
 CONFIG beats carry the register address in ``tdata[7:0]`` and the value in
-``tdata[63:32]``.
+``tdata[63:32]``. The other bits of ``tdata`` are ignored.
 
 Dropped packets
 ~~~~~~~~~~~~~~~
@@ -146,6 +150,9 @@ address  register       bits     reset       meaning
 0x05     PORT1_ADDR     [23:0]   0           hashed SAS address of the other port
 0x08+i   INIT_ADDR i    [23:0]   0           hashed SAS address of initiator i, i = 0 to 7
 =======  =============  =======  ==========  ==================================
+
+Bits of a value above the register's field are ignored, so LANE_MAP takes
+bits [1:0] of the value, and a value of 7 is refused as 3.
 
 A write takes effect for decisions made after it. A write of MAX_BURST or
 CONNECT_LIMIT applies to the open connections at once: their counts are kept
@@ -196,9 +203,10 @@ Credits and tags
 
 After reset the block pulses ``crd_init`` once and raises ``s_axis_tready``
 in the next cycle. The buffer manager then holds 8 x N credits and starts at a
-packet boundary. A DATA packet of B bytes takes ceil(B / 256) credits, and the
-buffer manager sends it only while it holds them. TAG_OPEN, CONFIG and
-TAG_ABORT take none.
+packet boundary. A DATA packet takes one credit for every 16 beats or part of
+them, which is ceil(B / 256) credits for B bytes when its last beat holds
+data. The buffer manager sends it only while it holds them. TAG_OPEN, CONFIG
+and TAG_ABORT take none.
 
 A tag is live from an accepted TAG_OPEN until the credit pulse that carries
 ``crd_tag_done``. It ends when every byte of the transfer has been received,
@@ -208,8 +216,9 @@ flight. Exactly one pulse carries ``crd_tag_done`` for each live tag; it has
 for the tag is accepted from the cycle after that pulse, and dropped before
 it. A TAG_ABORT taken while the tag is live but after its last frame was
 acknowledged has no effect: it is not counted as a drop, and the tag still
-gets its one pulse. A TAG_ABORT taken in the cycle of the pulse or later is
-dropped.
+gets its one pulse. Whether a further TAG_ABORT of that tag before the pulse
+counts as a drop is free. A TAG_ABORT taken in the cycle of the pulse or
+later is dropped.
 
 TAG_ABORT drops the frames of the tag that are staged and not dispatched, and
 the frames that a lane holds while its ``laneN_up`` is low (parked, or about
@@ -229,7 +238,10 @@ DATA packet, byte for byte. A dword is transferred in a cycle in which
 follow back to back. The only exception is a frame whose connection or lane
 ends while it is on the wire: ``laneN_tvalid`` then falls without
 ``laneN_tlast``, the link layer discards the partial frame, and the frame is
-sent again later as described under Responses.
+sent again later as described under Responses. ``laneN_tvalid`` falls within
+two cycles after ``connN_closed`` or after the first cycle in which
+``laneN_up`` is low, and a frame whose last dword is transferred in those
+cycles may end with ``laneN_tlast``.
 
 Header, with frame bytes numbered from 0 (SAS fields are most significant
 byte first):
@@ -253,7 +265,9 @@ bytes  content
 The data offset of a frame is the tag's first offset plus the bytes of the
 transfer before the frame. CHANGING DATA POINTER is set on the first frame of
 each tag that is sent again after a NAK, a remote close or a lane failure,
-and is clear on every other frame. RETRANSMIT is never set.
+and is clear on every other frame. The bit is free on a frame of which no
+dword had been taken before the NAK, remote close or failure. RETRANSMIT is
+never set.
 
 Scheduling and connections
 --------------------------
@@ -277,10 +291,13 @@ tag of that initiator and port with a frame staged earns QUANTUM. A tag with
 nothing staged keeps no deficit.
 
 Opening. A lane without a connection that has frames waiting to be sent again
-opens to the initiator of the oldest of them. Otherwise it opens to the first
+opens to the initiator of the first of them in the order in which the lane
+sends them (its own frames before frames moved to it). Otherwise it opens
+to the first
 initiator, in rotating order after the one it tried last, that has a tag of
 the lane's port with a whole frame staged and bound to no other lane, and
-that the other lane of the port is not opening to or connected to. Each
+that the other lane of the port is not opening to or connected to (a lane
+whose ``connN_close`` is out no longer counts). Each
 lane keeps its own rotation over the eight initiators. An initiator that has
 such a tag is therefore tried by every lane of the port that opens, within
 eight of that lane's attempts, not counting attempts for frames to be sent
@@ -288,6 +305,7 @@ again, unless the other lane of the port holds it meanwhile. ``connN_open``
 is one pulse, and the block waits for ``connN_opened`` or
 ``connN_rejected``. After a rejection the lane waits 64 cycles and then
 tries again, on the next initiator in its rotation that has frames waiting.
+The wait runs on through a lane failure.
 
 A lane does not wait idle between the frames of a connection for a frame
 that is still being filled. Once its first frame
@@ -426,5 +444,8 @@ Throughput
 
 The block accepts one ingress beat every cycle while credits last, and each
 lane sends a full frame of 1,024 payload bytes in 262 cycles, back to back,
-while its ``laneN_tready`` is high. The credit loop, not ``s_axis_tready``,
-paces the buffer manager.
+while its ``laneN_tready`` is high and it has fewer than four frames
+unanswered. A frame held back by a full window starts within 16 cycles of the
+response that frees it, except while the block returns the staged lines of a
+tag under TAG_ABORT. The credit loop, not ``s_axis_tready``, paces the buffer
+manager.
