@@ -55,8 +55,9 @@ always resets as a whole, and its neighbours must follow it:
 signal            unit                 duty
 ================  ===================  ==================================================
 ``crd_init``      buffer manager       drop any partial packet, reload 8 x ``NUM_BANKS``
-                                       credits (96) and start again at a packet boundary;
-                                       ``s_axis_tready`` rises in the next cycle
+                                       credits (96, or 112 in Odemira-SDP-14) and start
+                                       again at a packet boundary; ``s_axis_tready``
+                                       rises in the next cycle
 ``lane_reset``    link layers          end any frame received from the block without a
                                        good CRC and take ``laneN_up`` low
 ``lane_reset``    port layer           close every connection of the block and discard
@@ -117,8 +118,11 @@ unreachable.
 Port timing
 -----------
 
-Every port meets a flop at its pin, and no path runs from an input to an
-output. External delays count from the mean clock arrival at the block's
+Every port but ``s_axis_tvalid`` and ``laneN_tready`` meets a flop at its
+pin, and no path runs from an input to an output. ``s_axis_tvalid`` is
+qualified by ``s_axis_tready`` before the stream's input registers, and
+``laneN_tready`` drives the enables of the lane's output registers. External
+delays count from the mean clock arrival at the block's
 registers, in the table of the Clock section. Minimum delays are 0 ps.
 
 ===== ============================================ ============ ==========
