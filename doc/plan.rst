@@ -720,7 +720,8 @@ fail.
 
 The workload uses 64 tags over 8 initiators with transfers of mixed length,
 short last frames included. It keeps every ``laneN_tready`` high, returns
-each ACK within two frame times, and runs long enough to reach steady state.
+each ACK 20 to 500 cycles after the frame's last dword, and runs long enough
+to reach steady state.
 We also run it at N = 10 and 14 to check that the throughput holds across the
 range.
 
