@@ -299,9 +299,10 @@ high.
 
 Dispatch stops for the rest of the connection when the lane's dwords still to
 send fall below FILL_LEAD with no frame dispatched, when the next frame would
-take the connection past MAX_BURST (the first frame of a connection is always
-allowed), when CONNECT_LIMIT cycles have passed since ``connN_opened``, or
-when frames of another initiator wait to be sent again on the lane. Once
+take the connection past MAX_BURST, when CONNECT_LIMIT cycles have passed
+since ``connN_opened``, or when frames of another initiator wait to be sent
+again on the lane. The first frame of a connection is always allowed under
+MAX_BURST and CONNECT_LIMIT alike. Once
 every frame sent on the connection is acknowledged, the block pulses
 ``connN_close`` and waits for ``connN_closed``. Frames staged meanwhile wait
 for a later connection.

@@ -58,6 +58,7 @@ module sdp_sched_lane (
   logic [23:0] cycles;
   logic [23:0] bytes_sent;
   logic        limit_hit;
+  logic        limit_stop;
   logic        no_work;
   logic        burst_block;
   logic        lead_stop;
@@ -67,8 +68,10 @@ module sdp_sched_lane (
   logic [24:0] sum_sent;
 
   assign foreign     = lq_wait_valid && (lq_wait_init != conn_init);
-  assign want        = (state == ACTIVE) && lane_ok && !limit_hit && !foreign && !lead_stop && !close_now;
-  assign stop        = limit_hit || foreign || burst_block || lead_stop || (first && no_work);
+  // CONNECT_LIMIT, like MAX_BURST, lets the first frame of a connection through
+  assign limit_stop  = limit_hit && !first;
+  assign want        = (state == ACTIVE) && lane_ok && !limit_stop && !foreign && !lead_stop && !close_now;
+  assign stop        = limit_stop || foreign || burst_block || lead_stop || (first && no_work);
   assign close_now   = (state == ACTIVE) && stop && lq_done && !busy;
   assign choose_req  = (state == CHOOSE);
   assign claim       = (state == OPENING) || (state == ACTIVE);
