@@ -44,6 +44,9 @@ module sdp_fb
   output logic [4:0]                lq_count,
   output logic                      lq_wait_valid,
   output logic [2:0]                lq_wait_init,
+  output logic [7:0]                lq_inits,     // initiators of the frames held, registered
+  output logic                      lq_filled,    // every frame held is in the ring, or the ring is full, registered
+  output logic                      lq_shut,      // no further frame joins this connection
   output logic                      lq_done,
   input  logic                      disp_pending, // a frame committed to this lane is not yet in lq_count
   output logic                      lead_ok,      // FILL_LEAD dwords or more left to send
@@ -204,6 +207,8 @@ module sdp_fb
   logic        send_filled;
   logic [3:0]  unanswered;
   logic        can_start;
+  logic        start_ok;
+  logic        shut;
   logic        start;
   logic        tx_busy;
   logic        frame_end;
@@ -212,17 +217,71 @@ module sdp_fb
   logic        send_lead;
 
   assign unanswered = 4'(sent) + 4'(ignore) + 4'(retire_count);
+  assign start_ok   = live && !rewind && !abort_busy && send_valid && send_init == conn_init && unanswered < 4'd4
+                      && (!tx_busy || frame_end);
   assign can_start  = live && !rewind && !abort_busy && send_valid && send_init == conn_init
-                      && send_filled && unanswered < 4'd4;
+                      && send_filled && unanswered < 4'd4 && !shut;
   assign start      = can_start && (!tx_busy || frame_end);
 
-  assign lq_done = sent == 0 && ignore == 0 && !(lq_wait_valid && lq_wait_init == conn_init);
+  assign lq_done = sent == 0 && ignore == 0 && (shut || !(lq_wait_valid && lq_wait_init == conn_init));
+
+  // MOVED FRAMES
+  // Frames moved in from the partner come too late for the fill lead. From
+  // the first of them on, a frame not filled when the lane could start it
+  // ends the sending of the connection, once a frame has started in it, and
+  // waits for a later connection, which opens only once it is filled. The
+  // resend after a NAK, which empties the ring, is exempt until it starts.
+  // The fence counts the frames ahead of the first frame moved in. A move
+  // waits for every frame committed here, so the dispatch register is empty.
+  logic       fence_valid;
+  logic [4:0] fence;
+  logic       started_any;
+  logic       after_nak;
+
+  // Dispatch stops once a frame has moved in, so that a shut never strands a
+  // frame dispatched for the connection behind the moved frames.
+  assign lq_shut = shut || fence_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || !lane_ok || (live_d && !live)) begin
+      fence_valid <= 1'b0;
+      fence       <= '0;
+    end else if (imp_valid && imp_ready && !fence_valid) begin
+      fence_valid <= 1'b1;
+      fence       <= lq_count - 5'(ack_take);
+    end else if (ack_take && fence != 0) begin
+      fence <= fence - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !live) begin
+      started_any <= 1'b0;
+      after_nak   <= 1'b0;
+      shut        <= 1'b0;
+    end else begin
+      if (start) begin
+        started_any <= 1'b1;
+        after_nak   <= 1'b0;
+      end else if (nak_take) begin
+        after_nak <= 1'b1;
+      end
+      if (fence_valid && fence <= 5'(sent) && started_any && !after_nak && !nak_take && start_ok && !send_filled) begin
+        shut <= 1'b1;
+      end
+    end
+  end
 
   // LANE QUEUE
+  // A frame moved from the partner waits while a frame committed to this
+  // lane is on its way, so it lands behind the frames of the connection.
+  logic                      import_ok;
   logic                      cand_valid;
   logic [3:0][LINE_BITS-1:0] cand_lines;
   logic [6:0]                cand_words_m1;
   logic                      fill_take;
+
+  assign import_ok = (lane_ok || imp_moving) && !disp_pending;
 
   sdp_fb_queue u_queue (
     .clk            (clk),
@@ -247,7 +306,7 @@ module sdp_fb
     .ret_count      (ret_count),
     .ret_lines      (ret_lines),
     .lane_ok        (lane_ok),
-    .import_ok      (lane_ok || imp_moving),
+    .import_ok      (import_ok),
     .settled        (settled),
     .rewind         (rewind),
     .start          (start),
@@ -260,6 +319,7 @@ module sdp_fb
     .abort_busy     (abort_busy),
     .wait_valid     (lq_wait_valid),
     .wait_init      (lq_wait_init),
+    .held_inits     (lq_inits),
     .send_valid     (send_valid),
     .send_init      (send_init),
     .send_cdp       (send_cdp),
@@ -274,6 +334,7 @@ module sdp_fb
   );
 
   // FRAME BUFFER RING
+  logic             fill_idle;
   logic [1:0]       buf_en;
   logic [1:0]       buf_we;
   logic [1:0][6:0]  buf_addr;
@@ -299,6 +360,7 @@ module sdp_fb
     .fill_words     (fill_words),
     .fill_cancel    (fill_cancel),
     .fill_issue     (fill_issue),
+    .fill_idle      (fill_idle),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .send_words_m1  (send_dwords_m1[7:1]),
@@ -313,6 +375,18 @@ module sdp_fb
     .word           (word),
     .word_pop       (word_pop)
   );
+
+  // RING FILLED
+  // Outside a connection, with the lane in use, the ring idle means every
+  // frame held has been filled, or as many as fit. The fill stops while the
+  // lane is not ok, so the flag is low then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lq_filled <= 1'b0;
+    end else begin
+      lq_filled <= fill_idle && lane_ok && !abort_busy && !live;
+    end
+  end
 
   sdp_sram_sp #(
     .DEPTH (128),

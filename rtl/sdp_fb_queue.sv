@@ -45,6 +45,7 @@ module sdp_fb_queue
   output logic                      abort_busy,
   output logic                      wait_valid,
   output logic [2:0]                wait_init,
+  output logic [7:0]                held_inits,   // initiators of the frames held, registered
   output logic                      send_valid,
   output logic [2:0]                send_init,
   output logic                      send_cdp,
@@ -328,6 +329,32 @@ module sdp_fb_queue
   assign send_lead      = lead_flag[send_ptr];
   assign wait_valid     = send_valid || disp_held;
   assign wait_init      = send_valid ? send_init : disp_q.initiator;
+
+  // INITIATORS HELD
+  // One bit per initiator with a frame in the queue or the dispatch
+  // register. It is a cycle late, which the scheduler covers by holding
+  // dispatch on the lane while a move into it runs.
+  logic [7:0] inits_now;
+
+  always_comb begin
+    inits_now = '0;
+    if (disp_held) begin
+      inits_now[disp_q.initiator] = 1'b1;
+    end
+    for (int i = 0; i < LQ_DEPTH; i++) begin
+      if (valid[i]) begin
+        inits_now[entry[i].initiator] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_inits <= '0;
+    end else begin
+      held_inits <= inits_now;
+    end
+  end
 
   assign cand_valid     = count > fill_pos;
   assign cand_lines     = entry[fill_ptr].lines;

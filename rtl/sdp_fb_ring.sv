@@ -19,6 +19,7 @@ module sdp_fb_ring
   output logic [7:0]                fill_words,
   output logic                      fill_cancel,
   input  logic                      fill_issue,
+  output logic                      fill_idle,      // every word asked for written, and no frame can be asked for
   input  logic                      rd_valid,
   input  logic [63:0]               rd_data,
 
@@ -186,6 +187,10 @@ module sdp_fb_ring
   end
 
   assign send_filled = filled > {2'b0, send_words_m1};
+
+  // Words written and not yet read are those of the frames filled and the
+  // rest of the frame in progress, so none is on its way when used equals them.
+  assign fill_idle = !fill_valid && !flush && !cancel_q && !(cand_valid && room) && used == filled + 9'(rd_left);
 
   // PREFETCH
   assign push = rd_pend && send_ok;

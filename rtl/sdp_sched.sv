@@ -42,6 +42,9 @@ module sdp_sched
   input  logic [3:0][4:0]                lq_count,
   input  logic [3:0]                     lq_wait_valid,
   input  logic [3:0][2:0]                lq_wait_init,
+  input  logic [3:0][7:0]                lq_inits,
+  input  logic [3:0]                     lq_filled,
+  input  logic [3:0]                     lq_shut,
   input  logic [3:0]                     lq_done,
   output logic [3:0]                     disp_pending,
   input  logic [3:0]                     lead_ok,
@@ -207,6 +210,8 @@ module sdp_sched
   logic [3:0]              lane_port;
   logic [3:0]              handed;
   logic [3:0]              busy;
+  logic [3:0]              pending_q;      // busy, registered
+  logic [3:0]              moving_in;      // the partner has frames to move to this lane
   logic [3:0]              lead_q;         // lead_ok, registered
   logic [1:0]              job_count;
   logic [5:0]              label_tag;
@@ -474,6 +479,10 @@ module sdp_sched
       .lq_done           (lq_done[k]),
       .lq_wait_valid     (lq_wait_valid[k]),
       .lq_wait_init      (lq_wait_init[k]),
+      .lq_inits          (lq_inits[k]),
+      .lq_filled         (lq_filled[k]),
+      .lq_shut           (lq_shut[k]),
+      .hold              (moving_in[k]),
       .opened            (conn_opened[k]),
       .rejected          (conn_rejected[k]),
       .closed            (conn_closed[k]),
@@ -484,7 +493,7 @@ module sdp_sched
       .commit            (commit_u && commit_lane == 2'(k)),
       .commit_bytes      (commit_bytes),
       .busy              (busy[k]),
-      .pending           (disp_pending[k]),
+      .pending           (pending_q[k]),
       .lead_ok           (lead_q[k]),
       .choose_req        (choose_req[k]),
       .choose_done       (choose_done[k]),
@@ -521,14 +530,31 @@ module sdp_sched
   end
 
   // A lane that fails holds its frames until every frame committed to it
-  // has reached its queue, so none lands behind a move to the partner.
+  // has reached its queue, so none lands behind a move to the partner, and
+  // a move into a lane waits for the same.
+  assign disp_pending = busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      disp_pending <= '0;
-      lead_q       <= '0;
+      pending_q <= '0;
+      lead_q    <= '0;
     end else begin
-      disp_pending <= busy;
-      lead_q       <= lead_ok;
+      pending_q <= busy;
+      lead_q    <= lead_ok;
+    end
+  end
+
+  // MOVES FROM THE PARTNER
+  // A lane does not dispatch while its partner is out of use with frames
+  // that will move to it. A commit made just before the partner failed is
+  // on its way when the move begins, and the move waits for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moving_in <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        moving_in[k] <= !lane_ok[partner[k]] && (lq_count[partner[k]] != 0 || busy[partner[k]]);
+      end
     end
   end
 

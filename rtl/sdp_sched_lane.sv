@@ -10,6 +10,10 @@ module sdp_sched_lane (
   input  logic        lq_done,
   input  logic        lq_wait_valid,
   input  logic [2:0]  lq_wait_init,
+  input  logic [7:0]  lq_inits,      // initiators of the frames held, registered
+  input  logic        lq_filled,     // and all of them in the ring
+  input  logic        lq_shut,       // no further frame joins this connection
+  input  logic        hold,          // the partner has frames to move here
   input  logic        opened,
   input  logic        rejected,
   input  logic        closed,
@@ -63,14 +67,19 @@ module sdp_sched_lane (
   logic        burst_block;
   logic        lead_stop;
   logic        foreign;
+  logic [7:0]  own_init;
   logic        stop;
   logic        close_now;
   logic [24:0] sum_sent;
 
-  assign foreign     = lq_wait_valid && (lq_wait_init != conn_init);
+  // Any frame of another initiator stops dispatch, wherever it stands in
+  // the queue, so no frame of the connection lands behind it. So do frames
+  // moved in from the partner, which may end the sending of the connection.
+  assign own_init    = 8'd1 << conn_init;
+  assign foreign     = (lq_inits & ~own_init) != 0 || lq_shut;
   // CONNECT_LIMIT, like MAX_BURST, lets the first frame of a connection through
   assign limit_stop  = limit_hit && !first;
-  assign want        = (state == ACTIVE) && lane_ok && !limit_stop && !foreign && !lead_stop && !close_now;
+  assign want        = (state == ACTIVE) && lane_ok && !hold && !limit_stop && !foreign && !lead_stop && !close_now;
   assign stop        = limit_stop || foreign || burst_block || lead_stop || (first && no_work);
   assign close_now   = (state == ACTIVE) && stop && lq_done && !busy;
   assign choose_req  = (state == CHOOSE);
@@ -101,9 +110,11 @@ module sdp_sched_lane (
         IDLE: begin
           if (lane_ok && backoff == 0) begin
             if (lq_wait_valid) begin
-              open_req <= 1'b1;
-              dest     <= lq_wait_init;
-              state    <= OPENING;
+              if (lq_filled && !hold) begin
+                open_req <= 1'b1;
+                dest     <= lq_wait_init;
+                state    <= OPENING;
+              end
             end else begin
               state <= CHOOSE;
             end
@@ -114,9 +125,7 @@ module sdp_sched_lane (
             state <= IDLE;
           end else if (choose_done) begin
             if (lq_wait_valid) begin
-              open_req <= 1'b1;
-              dest     <= lq_wait_init;
-              state    <= OPENING;
+              state <= IDLE;
             end else if (choose_found) begin
               open_req  <= 1'b1;
               dest      <= choose_init;
@@ -165,6 +174,8 @@ module sdp_sched_lane (
   // After the first frame, dispatch ends for the connection once the lane
   // runs short of FILL_LEAD dwords with no frame on its way to the queue.
   // The pending term gives lead_ok a cycle to count a frame just handed over.
+  // A connection that opens to frames waiting to be sent again has had its
+  // first frame, so its new frames are dispatched under the fill lead.
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles      <= '0;
@@ -180,7 +191,7 @@ module sdp_sched_lane (
         cycles      <= '0;
         bytes_sent  <= '0;
         room        <= {1'b0, cfg_max_burst};
-        first       <= 1'b1;
+        first       <= !lq_wait_valid;
         limit_hit   <= 1'b0;
         no_work     <= 1'b0;
         burst_block <= 1'b0;

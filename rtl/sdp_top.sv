@@ -187,6 +187,9 @@ module sdp_top
   logic [3:0][4:0]               lq_count;
   logic [3:0]                    lq_wait_valid;
   logic [3:0][2:0]               lq_wait_init;
+  logic [3:0][7:0]               lq_inits;
+  logic [3:0]                    lq_filled;
+  logic [3:0]                    lq_shut;
   logic [3:0]                    lq_done;
   logic [3:0]                    disp_pending;
   logic [3:0]                    lead_ok;
@@ -373,6 +376,9 @@ module sdp_top
     .lq_count          (lq_count),
     .lq_wait_valid     (lq_wait_valid),
     .lq_wait_init      (lq_wait_init),
+    .lq_inits          (lq_inits),
+    .lq_filled         (lq_filled),
+    .lq_shut           (lq_shut),
     .lq_done           (lq_done),
     .disp_pending      (disp_pending),
     .lead_ok           (lead_ok),
@@ -518,6 +524,9 @@ module sdp_top
       .lq_count       (lq_count[n]),
       .lq_wait_valid  (lq_wait_valid[n]),
       .lq_wait_init   (lq_wait_init[n]),
+      .lq_inits       (lq_inits[n]),
+      .lq_filled      (lq_filled[n]),
+      .lq_shut        (lq_shut[n]),
       .lq_done        (lq_done[n]),
       .disp_pending   (disp_pending[n]),
       .lead_ok        (lead_ok[n]),

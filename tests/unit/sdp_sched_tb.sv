@@ -43,6 +43,9 @@ module sdp_sched_tb;
   logic [3:0][4:0]                lq_count = '0;
   logic [3:0]                     lq_wait_valid = '0;
   logic [3:0][2:0]                lq_wait_init = '0;
+  logic [3:0][7:0]                lq_inits = '0;
+  logic [3:0]                     lq_filled = '1;  // the model lanes have no ring to fill
+  logic [3:0]                     lq_shut = '0;
   logic [3:0]                     lq_done = '1;
   logic [3:0]                     disp_pending;
   logic [3:0]                     lead_ok = '0;
@@ -98,6 +101,9 @@ module sdp_sched_tb;
     .lq_count          (lq_count),
     .lq_wait_valid     (lq_wait_valid),
     .lq_wait_init      (lq_wait_init),
+    .lq_inits          (lq_inits),
+    .lq_filled         (lq_filled),
+    .lq_shut           (lq_shut),
     .lq_done           (lq_done),
     .disp_pending      (disp_pending),
     .lead_ok           (lead_ok),
@@ -295,6 +301,7 @@ module sdp_sched_tb;
       lq_count[k]      <= 5'(lane_queue[k].size());
       lq_wait_valid[k] <= lane_queue[k].size() > 0;
       lq_wait_init[k]  <= lane_queue[k].size() > 0 ? lane_queue[k][0].initiator : 3'd0;
+      lq_inits[k]      <= lane_inits(k);
       lq_done[k]       <= lane_done(k);
       lead_ok[k]       <= lane_lead(k) >= FILL_LEAD + 3;
       ret_valid[k]     <= ret_queue[k].size() > 0 && !ret_hold[k];
@@ -412,6 +419,16 @@ module sdp_sched_tb;
       dwords -= (int'(lane_queue[k][0].dwords_m1) + 7) * send_timer[k] / SEND_TIME;
     end
     return dwords;
+  endfunction
+
+  // Initiators of the frames the model lane holds, one bit each
+  function automatic logic [7:0] lane_inits(input int k);
+    logic [7:0] inits;
+    inits = '0;
+    foreach (lane_queue[k][i]) begin
+      inits[lane_queue[k][i].initiator] = 1'b1;
+    end
+    return inits;
   endfunction
 
   function automatic logic lane_done(input int k);
