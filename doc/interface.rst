@@ -266,8 +266,10 @@ through which the tag's command came, and the tag's frames leave by that
 port.
 
 Each lane is a connection to one initiator at a time. A lane dispatches
-frames only of tags whose initiator it is connected to. A tag is bound to one
-lane while it has frames in flight, so frames of a tag leave in offset order.
+frames only of tags whose initiator it is connected to, and only while it
+holds fewer than six frames and the two lanes of its port hold fewer than
+twelve. A tag is bound to one lane while it has frames in flight, so frames
+of a tag leave in offset order.
 
 Tags earn bytes by deficit round robin. A tag is eligible on a lane when it
 belongs to the lane's port, has a whole frame staged, its deficit covers that
@@ -277,10 +279,11 @@ tag of that initiator and port with a frame staged earns QUANTUM. A tag with
 nothing staged keeps no deficit.
 
 Opening. A lane without a connection that has frames waiting to be sent again
-opens to the initiator of the oldest of them. Otherwise it opens to the first
-initiator, in rotating order after the one it tried last, that has a tag of
-the lane's port with a whole frame staged and bound to no other lane, and
-that the other lane of the port is not opening to or connected to. Each
+opens to the initiator of the oldest of them. Otherwise, if it is below both
+frame caps, it opens to the first initiator, in rotating order after the one
+it tried last, that has a tag of the lane's port with a whole frame staged
+and bound to no other lane, and that the other lane of the port is not
+opening to or connected to. Each
 lane keeps its own rotation over the eight initiators. An initiator that has
 such a tag is therefore tried by every lane of the port that opens, within
 eight of that lane's attempts, not counting attempts for frames to be sent
@@ -304,8 +307,9 @@ since ``connN_opened``, or when frames of another initiator wait to be sent
 again on the lane. The first frame of a connection is always allowed under
 MAX_BURST and CONNECT_LIMIT alike. Once
 every frame sent on the connection is acknowledged, the block pulses
-``connN_close`` and waits for ``connN_closed``. Frames staged meanwhile wait
-for a later connection.
+``connN_close`` and waits for ``connN_closed``. A connection also closes
+once every frame sent on it is acknowledged while the lane or its port is at
+its frame cap. Frames staged meanwhile wait for a later connection.
 
 Responses. ``laneN_ack`` and ``laneN_nak`` answer the frames sent on the lane
 in order, one pulse each. At most four frames per lane are sent and not

@@ -212,6 +212,7 @@ module sdp_sched
   logic [3:0]              busy;
   logic [3:0]              pending_q;      // busy, registered
   logic [3:0]              moving_in;      // the partner has frames to move to this lane
+  logic [3:0]              cap_full;       // lane or port at its frame cap, registered
   logic [3:0]              lead_q;         // lead_ok, registered
   logic [1:0]              job_count;
   logic [5:0]              label_tag;
@@ -483,6 +484,7 @@ module sdp_sched
       .lq_filled         (lq_filled[k]),
       .lq_shut           (lq_shut[k]),
       .hold              (moving_in[k]),
+      .cap_full          (cap_full[k]),
       .opened            (conn_opened[k]),
       .rejected          (conn_rejected[k]),
       .closed            (conn_closed[k]),
@@ -566,18 +568,22 @@ module sdp_sched
     assign total_next[k] = lq_count[k] + 5'(pend_next[k]);
   end
 
+  // The lanes' connection control sees the caps a cycle later than the
+  // check, which only delays an open or closes an idle connection early.
   always_ff @(posedge clk) begin
     if (rst) begin
       partner    <= '0;
       lane_port  <= '0;
       lane_total <= '0;
       pair_total <= '0;
+      cap_full   <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         partner[k]    <= partner_of(2'(k), cfg_lane_map);
         lane_port[k]  <= port_of(2'(k), cfg_lane_map);
         lane_total[k] <= total_next[k];
         pair_total[k] <= 6'(total_next[k]) + 6'(total_next[partner[k]]);
+        cap_full[k]   <= lane_total[k] >= 5'(LQ_CAP) || pair_total[k] >= 6'(PORT_CAP);
       end
     end
   end

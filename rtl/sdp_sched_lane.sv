@@ -14,6 +14,7 @@ module sdp_sched_lane (
   input  logic        lq_filled,     // and all of them in the ring
   input  logic        lq_shut,       // no further frame joins this connection
   input  logic        hold,          // the partner has frames to move here
+  input  logic        cap_full,      // the lane or its port holds all the frames it may
   input  logic        opened,
   input  logic        rejected,
   input  logic        closed,
@@ -80,7 +81,9 @@ module sdp_sched_lane (
   // CONNECT_LIMIT, like MAX_BURST, lets the first frame of a connection through
   assign limit_stop  = limit_hit && !first;
   assign want        = (state == ACTIVE) && lane_ok && !hold && !limit_stop && !foreign && !lead_stop && !close_now;
-  assign stop        = limit_stop || foreign || burst_block || lead_stop || (first && no_work);
+  // At the caps a lane with nothing left to send closes, as no frame can
+  // join the connection until its partner's frames are answered.
+  assign stop        = limit_stop || foreign || burst_block || lead_stop || cap_full || (first && no_work);
   assign close_now   = (state == ACTIVE) && stop && lq_done && !busy;
   assign choose_req  = (state == CHOOSE);
   assign claim       = (state == OPENING) || (state == ACTIVE);
@@ -115,7 +118,7 @@ module sdp_sched_lane (
                 dest     <= lq_wait_init;
                 state    <= OPENING;
               end
-            end else begin
+            end else if (!cap_full) begin
               state <= CHOOSE;
             end
           end
@@ -126,7 +129,7 @@ module sdp_sched_lane (
           end else if (choose_done) begin
             if (lq_wait_valid) begin
               state <= IDLE;
-            end else if (choose_found) begin
+            end else if (choose_found && !cap_full) begin
               open_req  <= 1'b1;
               dest      <= choose_init;
               last_init <= choose_init;
