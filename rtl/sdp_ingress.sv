@@ -22,8 +22,7 @@ module sdp_ingress
   output logic                      app_valid,
   output logic [5:0]                app_tag,
   output logic [LINE_BITS-1:0]      app_line,
-  output logic                      irel_valid,
-  input  logic                      irel_ready,
+  output logic                      irel_valid,   // taken by the line manager in its cycle
   output logic [5:0]                irel_tag,
   output logic [2:0]                irel_count,
   output logic [3:0][LINE_BITS-1:0] irel_lines,
@@ -486,8 +485,7 @@ module sdp_ingress
     endcase
     beat_take = beat_valid
       && !(need_line && !free_valid)
-      && !(beat.last && !is_config && event_full)
-      && !(is_data && (beat.last || spill) && irel_valid);
+      && !(beat.last && !is_config && event_full);
     alloc = beat_take && need_line;
     push  = beat_take && beat.last && good;
     drop  = beat_take && beat.last && !is_config && !good && !abort_void;
@@ -566,10 +564,8 @@ module sdp_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       irel_valid <= 1'b0;
-    end else if (beat_take && (spill || (is_data && drop))) begin
-      irel_valid <= 1'b1;
-    end else if (irel_ready) begin
-      irel_valid <= 1'b0;
+    end else begin
+      irel_valid <= beat_take && (spill || (is_data && drop));
     end
   end
 

@@ -21,8 +21,7 @@ module sdp_linemgr
   input  logic                      app_valid,
   input  logic [5:0]                app_tag,
   input  logic [LINE_BITS-1:0]      app_line,
-  input  logic                      irel_valid,
-  output logic                      irel_ready,
+  input  logic                      irel_valid,   // taken in its cycle
   input  logic [5:0]                irel_tag,
   input  logic [2:0]                irel_count,
   input  logic [3:0][LINE_BITS-1:0] irel_lines,
@@ -260,7 +259,8 @@ module sdp_linemgr
 
   // FLUSH
   // The walk pops one line every other cycle and yields to scheduler pops, so its
-  // own copy of the chain's busy bit is never behind a pending head update.
+  // own copy of the chain's busy bit is never behind a pending head update. A
+  // return of its lines waits while an ingress return is on irel.
   logic flush_busy;
   logic flush_empty;
   logic flush_request;
@@ -270,7 +270,7 @@ module sdp_linemgr
   assign flush_quiet   = flush_active && !pend_on_flush;
   assign flush_empty   = !flush_busy;
   assign flush_walk    = flush_quiet && !flush_empty && (flush_count != 3'd4) && !pop_valid;
-  assign flush_request = flush_quiet
+  assign flush_request = flush_quiet && !irel_valid
     && ((flush_count == 3'd4) || (flush_empty && ((flush_count != 3'd0) || flush_done_q)));
   assign flush_finish  = flush_quiet && flush_empty && (flush_count == 3'd0) && !flush_done_q;
 
@@ -310,9 +310,12 @@ module sdp_linemgr
   end
 
   // CREDIT RETURN
-  // One release a cycle is chosen (flush first, then scheduler releases, then ingress
-  // returns) and registered. The pulse leaves that register for the pins a cycle
-  // later, as its lines enter the bitmap, which keeps the line decode off the arbiter.
+  // One release a cycle is chosen (ingress returns first, then the flush, then
+  // scheduler releases) and registered. The pulse leaves that register for the
+  // pins a cycle later, as its lines enter the bitmap, which keeps the line
+  // decode off the arbiter. Ingress returns never wait, so a dropped DATA packet
+  // never holds a beat in decode. A run of dropped one-beat packets holds the
+  // other releases back for as long as it lasts.
   logic                      pick_valid;
   logic [2:0]                pick_count;
   logic [5:0]                pick_tag;
@@ -325,26 +328,25 @@ module sdp_linemgr
   logic [3:0][LINE_BITS-1:0] pulse_lines;
   logic [NUM_LINES-1:0]      release_map;
 
-  assign rel_ready  = !flush_request;
-  assign irel_ready = !flush_request && !rel_valid;
+  assign rel_ready = !irel_valid && !flush_request;
 
   always_comb begin
-    pick_valid = flush_request || rel_valid || irel_valid;
-    if (flush_request) begin
-      pick_count = flush_count;
-      pick_tag   = flush_tag_q;
-      pick_done  = flush_done_q && flush_empty;
-      pick_lines = flush_lines;
-    end else if (rel_valid) begin
-      pick_count = rel_count;
-      pick_tag   = rel_tag;
-      pick_done  = rel_done;
-      pick_lines = rel_lines;
-    end else begin
+    pick_valid = irel_valid || flush_request || rel_valid;
+    if (irel_valid) begin
       pick_count = irel_count;
       pick_tag   = irel_tag;
       pick_done  = 1'b0;
       pick_lines = irel_lines;
+    end else if (flush_request) begin
+      pick_count = flush_count;
+      pick_tag   = flush_tag_q;
+      pick_done  = flush_done_q && flush_empty;
+      pick_lines = flush_lines;
+    end else begin
+      pick_count = rel_count;
+      pick_tag   = rel_tag;
+      pick_done  = rel_done;
+      pick_lines = rel_lines;
     end
   end
 

@@ -88,6 +88,7 @@ module sdp_sched
   logic [NUM_TAGS-1:0] inflight_nz;
   logic [NUM_TAGS-1:0] next_final;
   logic [NUM_TAGS-1:0] last_out;    // a retire now would end the tag
+  logic [NUM_TAGS-1:0] abort_queued; // aborted, flush not yet started
   logic [NUM_TAGS-1:0] ended;       // every frame received and acknowledged
 
   // ONE-HOT UPDATES
@@ -226,6 +227,12 @@ module sdp_sched
   logic                      flush_arm;
   logic                      flush_end;
   logic                      flush_busy;
+  logic                      flush_take;
+  logic                      flush_direct;   // an abort that finds the flush free and none queued
+  logic                      flush_found;
+  logic [5:0]                flush_index;
+  logic                      flush_next_valid;   // the pick, registered
+  logic [5:0]                flush_next;
   logic                      pipe_hit;
 
   // OPENING CHOICE
@@ -238,7 +245,7 @@ module sdp_sched
 
   // EVENT QUEUE
   // Two entries keep ev_ready on a flop while an event waits a cycle for
-  // the context write port or the flush register.
+  // the context write port or for a commit of its tag.
   assign ev_ready      = !(&ev_slot_valid);
   assign ev_push       = ev_valid && ev_ready;
   assign ev_head       = ev_slot[ev_rd_ptr];
@@ -295,10 +302,10 @@ module sdp_sched
 
   // EVENT DECODE
   // An open waits while the write-back owns the context write port in the
-  // next cycle. An abort waits for a free flush register and for a commit
-  // of its own tag to land, so the commit and the abort never meet.
+  // next cycle. An abort waits only for a commit of its own tag to land, so
+  // the commit and the abort never meet. Its flush can start later.
   assign ev_stall = (ev_head.kind == EV_OPEN && commit_u)
-                 || (ev_head.kind == EV_ABORT && (flush_busy || (commit_u && commit_tag == ev_head.tag)));
+                 || (ev_head.kind == EV_ABORT && commit_u && commit_tag == ev_head.tag);
   assign ev_take  = ev_head_valid && !ev_stall;
   assign do_open  = ev_take && ev_head.kind == EV_OPEN;
   assign do_frame = ev_take && ev_head.kind == EV_FRAME;
@@ -336,6 +343,7 @@ module sdp_sched
     logic [3:0]              tag_inflight;
     logic [1:0]              tag_bound;
     logic                    tag_aborted;
+    logic                    tag_queued;
     logic                    tag_all_rx;
     logic                    tag_cov;      // deficit covers the next frame
     logic                    tag_pending;
@@ -371,7 +379,13 @@ module sdp_sched
         tag_all_rx   <= 1'b0;
         tag_cov      <= 1'b0;
         tag_pending  <= 1'b0;
+        tag_queued   <= 1'b0;
       end else begin
+        if (abort_hit[t] && !flush_direct) begin
+          tag_queued <= 1'b1;
+        end else if (flush_take && flush_next == 6'(t)) begin
+          tag_queued <= 1'b0;
+        end
         if (abort_hit[t]) begin
           tag_staged <= '0;
         end else begin
@@ -454,12 +468,13 @@ module sdp_sched
     assign label[t]           = tag_label;
     assign final_dwords_m1[t] = tag_final;
     assign deficit[t]         = tag_deficit;
+    assign abort_queued[t]    = tag_queued;
 
     assign ready[t]       = (tag_staged != 0) && !tag_aborted;
     assign covered[t]     = tag_cov || tag_pending;
     assign inflight_nz[t] = tag_inflight != 0;
     assign next_final[t]  = tag_all_rx && tag_staged == 5'd1;
-    assign last_out[t]    = (tag_all_rx || tag_aborted) && tag_staged == 0 && tag_inflight == 4'd1;
+    assign last_out[t]    = (tag_all_rx || tag_aborted) && !tag_queued && tag_staged == 0 && tag_inflight == 4'd1;
     assign ended[t]       = tag_all_rx && !tag_aborted && tag_staged == 0 && tag_inflight == 0;
   end
 
@@ -823,7 +838,9 @@ module sdp_sched
   assign r_take   = |(ret_ready & ret_valid);
   assign rel_free = !rel_valid || rel_ready;
 
-  // A retire that would end the tag under abort waits until the line
+  // The last retire of a tag whose flush is still queued does not end it.
+  // The flush then finds nothing in flight and carries crd_tag_done itself.
+  // A retire that would end the tag under flush waits until the line
   // manager has returned the flushed lines, so crd_tag_done comes last, and
   // no retire is taken in the cycle the flush decides how the tag ends, so
   // the tag ends exactly once.
@@ -893,13 +910,47 @@ module sdp_sched
   end
 
   // FLUSH
-  // The flush waits until no committed frame of the tag is still popping
-  // lines, then decides whether the tag ends with it. After the hand-over it
-  // holds the tag until flush_ready rises again, which the line manager
-  // gives only once its walk of the chain is over.
-  assign flush_busy = flush_state != FLUSH_FREE;
-  assign flush_arm  = flush_state == FLUSH_WAIT && !pipe_hit;
-  assign flush_end = !inflight_nz[flush_tag];
+  // One flush at a time. An abort starts it at once when it is free and no
+  // other abort is queued, else the abort is queued and taken in turn. It waits
+  // until no committed frame of the tag is still popping lines, then decides
+  // whether the tag ends with it. After the hand-over it holds the tag until
+  // flush_ready rises again, which the line manager gives only once its walk
+  // of the chain is over.
+  // A release of the tag can still wait on rel behind ingress returns. The
+  // flush is not armed until it has left, since the flush's own return goes
+  // ahead of rel and would put crd_tag_done before the tag's last lines.
+  sdp_sched_pick #(
+    .WIDTH (NUM_TAGS)
+  ) u_flush_pick (
+    .request (abort_queued),
+    .start   (flush_tag),
+    .found   (flush_found),
+    .grant   (),
+    .index   (flush_index)
+  );
+
+  // The pick is registered to keep the search off the queued bits' own
+  // update. It is a cycle old when the flush is free, which is harmless:
+  // a taken tag leaves the queue only by this take, and the flush stays
+  // busy for more than a cycle after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_next_valid <= 1'b0;
+    end else begin
+      flush_next_valid <= flush_found;
+    end
+  end
+
+  // guarded by flush_next_valid
+  always_ff @(posedge clk) begin
+    flush_next <= flush_index;
+  end
+
+  assign flush_busy   = flush_state != FLUSH_FREE;
+  assign flush_take   = !flush_busy && flush_next_valid;
+  assign flush_direct = !flush_busy && !flush_next_valid && do_abort;
+  assign flush_arm    = flush_state == FLUSH_WAIT && !pipe_hit && !(rel_valid && rel_tag == flush_tag);
+  assign flush_end    = !inflight_nz[flush_tag];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -913,7 +964,10 @@ module sdp_sched
       abort_valid <= 1'b0;
       case (flush_state)
         FLUSH_FREE: begin
-          if (do_abort) begin
+          if (flush_next_valid) begin
+            flush_state <= FLUSH_WAIT;
+            flush_tag   <= flush_next;
+          end else if (do_abort) begin
             flush_state <= FLUSH_WAIT;
             flush_tag   <= ev_head.tag;
           end
@@ -955,14 +1009,14 @@ module sdp_sched
 
   // INVARIANTS
   // A lane opens only to an initiator that has a tag of the lane's port
-  // staged or in flight. The tag under flush covers an abort that lands
+  // staged or in flight. A queued or running flush covers an abort that lands
   // between the choice and the open, which are at most three cycles apart.
   function automatic logic port_has_tag(input logic [2:0] initiator, input logic port);
     logic hit;
     hit = 1'b0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       hit = hit | (tag_init[t] == initiator && tag_port[t] == port
-                   && (staged[t] != 0 || inflight_nz[t] || (flush_busy && flush_tag == 6'(t))));
+                   && (staged[t] != 0 || inflight_nz[t] || abort_queued[t] || (flush_busy && flush_tag == 6'(t))));
     end
     return hit;
   endfunction

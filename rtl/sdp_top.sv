@@ -143,7 +143,6 @@ module sdp_top
   logic [5:0]           app_tag;
   logic [LINE_BITS-1:0] app_line;
   logic                      irel_valid;
-  logic                      irel_ready;
   logic [5:0]                irel_tag;
   logic [2:0]                irel_count;
   logic [3:0][LINE_BITS-1:0] irel_lines;
@@ -263,7 +262,6 @@ module sdp_top
     .app_tag       (app_tag),
     .app_line      (app_line),
     .irel_valid    (irel_valid),
-    .irel_ready    (irel_ready),
     .irel_tag      (irel_tag),
     .irel_count    (irel_count),
     .irel_lines    (irel_lines),
@@ -321,7 +319,6 @@ module sdp_top
     .app_tag      (app_tag),
     .app_line     (app_line),
     .irel_valid   (irel_valid),
-    .irel_ready   (irel_ready),
     .irel_tag     (irel_tag),
     .irel_count   (irel_count),
     .irel_lines   (irel_lines),

@@ -61,7 +61,6 @@ module sdp_ingress_tb;
   logic [5:0]                app_tag;
   logic [LINE_BITS-1:0]      app_line;
   logic                      irel_valid;
-  logic                      irel_ready;
   logic [5:0]                irel_tag;
   logic [2:0]                irel_count;
   logic [3:0][LINE_BITS-1:0] irel_lines;
@@ -149,7 +148,6 @@ module sdp_ingress_tb;
     .app_tag       (app_tag),
     .app_line      (app_line),
     .irel_valid    (irel_valid),
-    .irel_ready    (irel_ready),
     .irel_tag      (irel_tag),
     .irel_count    (irel_count),
     .irel_lines    (irel_lines),
@@ -206,7 +204,6 @@ module sdp_ingress_tb;
     .app_tag      (app_tag),
     .app_line     (app_line),
     .irel_valid   (irel_valid),
-    .irel_ready   (irel_ready),
     .irel_tag     (irel_tag),
     .irel_count   (irel_count),
     .irel_lines   (irel_lines),
@@ -778,7 +775,7 @@ module sdp_ingress_tb;
     end
     if ($isunknown({s_axis_tready, crd_valid, crd_lines, crd_tag, crd_tag_done, crd_init, crd_drops, lane_reset,
                     ev_valid, app_valid, irel_valid, wr_valid, cfg_wr_valid, cfg_wr_bad, free_valid, alloc,
-                    flush_ready, rel_ready, irel_ready, cfg_quantum, cfg_max_burst, cfg_connect_limit,
+                    flush_ready, rel_ready, cfg_quantum, cfg_max_burst, cfg_connect_limit,
                     cfg_lane_map, cfg_port_addr, cfg_init_addr})) begin
       fail("control output unknown after reset");
     end
