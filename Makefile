@@ -104,8 +104,29 @@ signoff: finish routed
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full$(PRODUCT_SUFFIX) $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
+	$(MAKE) --no-print-directory signoff-nobacklog NOBACKLOG_CHECKS=bench,coverage,mutants,gatesim || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+# The bench's abort backlog case needs a TAG_ABORT to hold the ingress until its event queue fills, which
+# the block no longer does, so its run fails and the sign-off's function checks that need every run to
+# pass (coverage, mutants, gatesim) stop on it. This variant reads the same runs without that case,
+# from a copy of the design file made here, and must pass those checks. NOBACKLOG_CHECKS names them.
+NOBACKLOG_DESIGN := build/signoff/design$(PRODUCT_SUFFIX)-nobacklog.json
+NOBACKLOG_CHECKS ?= bench,coverage,mutants
+
+.PHONY: signoff-nobacklog
+signoff-nobacklog:
+	mkdir -p build/signoff
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = d["bench"]["plusargs"]; \
+		cut = [r.replace(",abort_empty", "") for r in runs]; assert sum(a != b for a, b in zip(runs, cut)) == 1, runs; \
+		d["bench"]["plusargs"] = cut; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(DESIGN_JSON) $(NOBACKLOG_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -D variant=-nobacklog -D design=$(NOBACKLOG_DESIGN) --only $(NOBACKLOG_CHECKS) \
+		-j $(SIGNOFF_JOBS) --out build/signoff/nobacklog$(PRODUCT_SUFFIX); \
+	$(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+		missed = [name for name in sys.argv[2].split(",") if checks.get(name, {}).get("status") != "pass"]; \
+		print("signoff-nobacklog: " + ("every check passed" if not missed else "not passed: " + " ".join(missed))); \
+		sys.exit(1 if missed else 0)' build/signoff/nobacklog$(PRODUCT_SUFFIX)/report.json $(NOBACKLOG_CHECKS)
 
 # Lock, design and bench of the twelve-bank configuration, on the same RTL.
 .PHONY: signoff-bench12
@@ -120,6 +141,8 @@ signoff-checks:
 	$(PYTHON) $(SDP_ROOT)/flow/vt_share.py $(ROUTED_DEF) || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory bank-latency bank-report || status=1; \
+	$(MAKE) --no-print-directory figure-opened FIGURE_LOG='build/signoff/full$(PRODUCT_SUFFIX)/bench/run.test=workload,num_banks=$(NUM_BANKS).log' || status=1; \
+	$(MAKE) --no-print-directory rules || status=1; \
 	$(MAKE) --no-print-directory pin-order-check handoff $(if $(filter sdp,$(PRODUCT)),lef-check) || status=1; \
 	exit $$status
 
@@ -201,6 +224,30 @@ pin-order-check-bad:
 	$(PIN_ORDER) $(ROUTED_DEF) --check $$copy; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "pin-order-check-bad: expected status 1, got $$status"; exit 1; fi; \
 	echo "pin-order-check-bad: the moved pin was found"
+
+# RULES BENCH, BOTH PRODUCTS
+.PHONY: rules12
+rules12:
+	$(MAKE) --no-print-directory rules PRODUCT=sdp
+
+# THROUGHPUT COUNTED FROM connN_opened
+# The workload's figure with each connection's cycles from connN_opened to its first dword counted in,
+# less the fixed start latency of the interface, against the frame_cycles limit. FIGURE_LOG is the
+# workload run's log, by default the function sign-off's. figure-opened-bad gives the script release
+# 2.0's head cycles, which must fail. The bench counts from the cycle in which it drives connN_opened,
+# one ahead of the cycle in which the pin is high, so the interface's 4 cycles count as 5.
+START_LATENCY := 5
+FIGURE_LOG ?= build/signoff/function/bench/run.test=workload,num_banks=$(NUM_BANKS).log
+OPENED_FIGURE = $(PYTHON) $(SDP_ROOT)/tests/opened_figure.py --latency $(START_LATENCY) --limit $(FIGURE_LIMIT)
+
+.PHONY: figure-opened figure-opened-bad
+figure-opened:
+	cd $(SDP_ROOT) && $(OPENED_FIGURE) '$(FIGURE_LOG)'
+
+figure-opened-bad:
+	@cd $(SDP_ROOT) && $(OPENED_FIGURE) tests/opened_figure_r20.log; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "figure-opened-bad: expected status 1, got $$status"; exit 1; fi; \
+	echo "figure-opened-bad: release 2.0's workload fails the figure counted from connN_opened"
 
 # CHECKS RUN ON EVERY LANDING
 .PHONY: test

@@ -58,7 +58,7 @@
       "+test=backpressure,port_abort",
       "+test=rebind,nak,map_close",
       "+test=port_down,pair_cap,map_open",
-      "+test=reuse,abort_empty,map_edge,map_gap",
+      "+test=reuse,map_edge,map_gap,abort_empty",
       "+test=config,failover,map_live"
     ]
   },

@@ -1,9 +1,13 @@
 include = "signoff/sdp.limits.toml"
-design = "design.json"
+name = "sdp$variant"
+design = "$design"
 
-# The flow's build folder; -D flow=build/flow-nospares signs off the layout without spare cells.
+# The flow's build folder; -D flow=build/flow-nospares signs off the layout without spare cells. The
+# variant "-nobacklog" reads the bench runs without the abort backlog case (make signoff-nobacklog).
 [vars]
 flow = "build/flow"
+variant = ""
+design = "design.json"
 
 [files]
 synth = "$flow/synth/sdp_top.v"
@@ -115,8 +119,10 @@ figure = "core_width_um"
 min = 229.765
 max = 229.775
 
+# The locked limit's bound, also as a floor. The figure counts from each connection's first dword, where
+# the workload's lanes never idle between or inside frames; make figure-opened counts from connN_opened.
 [[goal]]
-figure = "bench_frame_cycles"  # 262 in release 1.2, the locked limit's bound
+figure = "bench_frame_cycles"
 min = 262
 max = 262
 

@@ -13,6 +13,8 @@ mkdir -p build/checks
 
 function=(
   signoff-function
+  figure-opened
+  signoff-nobacklog
 )
 simulation=(
   signoff-bench12
@@ -24,6 +26,11 @@ simulation=(
   bank-latency-bad
   bench-figure-bad
   bench-banks-bad
+  rules
+  rules12
+  rules-r20
+  rules-bad
+  figure-opened-bad
 )
 layout=(
   placed
