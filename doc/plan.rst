@@ -712,11 +712,17 @@ The workload run of the testbench prints two figures:
 - ``FIGURE ingress_stalls N``. Cycles in the steady-state window in which
   ``s_axis_tvalid`` was high and ``s_axis_tready`` low. Its limit is 0.
 
-The cycles between connections (opening, the wait for the last ACK and the
-close) are not in the figure, because the port layer and the far end set
-them. A bench-only run that holds one ``laneN_tready`` low for one cycle
-inside a connection must read above 262, which shows that the figure can
-fail.
+The figure counts from each connection's first dword to its last. The
+cycles between connections (opening, the wait for the last ACK and the
+close) are left out because the port layer and the far end set them. The
+cycles from ``connN_opened`` to the first dword are the block's own, since a
+lane dispatches the first frame of a connection only after ``connN_opened``
+and fills it before it starts. ``make figure-opened`` counts them in, less
+the 4 cycles in which a frame already filled starts, and holds that figure
+to the same limit of 262.
+
+A bench-only run that holds one ``laneN_tready`` low for one cycle inside a
+connection must read above 262, which shows that the figure can fail.
 
 The workload uses 64 tags over 8 initiators with transfers of mixed length,
 short last frames included. It keeps every ``laneN_tready`` high, returns
