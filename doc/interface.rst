@@ -223,7 +223,16 @@ later is dropped.
 TAG_ABORT drops the frames of the tag that are staged and not dispatched, and
 the frames that a lane holds while its ``laneN_up`` is low (parked, or about
 to move to the other lane of the port), and returns their lines. Frames held
-by a live lane are sent and acknowledged as usual.
+by a live lane when the abort is carried out are sent and acknowledged as
+usual.
+
+The block carries out one TAG_ABORT at a time, the first at once and the
+others in rotating order of tag number. Each takes about two cycles for every
+line that it returns, plus five (13 cycles for a tag with four lines staged).
+The frames that a lane holds are judged when the abort is carried out, which
+can be some cycles after its beat was taken. A parked frame is sent if its
+lane or the other lane of its port has come up by then, and the frames of a
+lane that has failed by then are dropped.
 
 Credit pulses come at most one a cycle. Lines are returned only by an accepted
 ACK, by TAG_ABORT and by a dropped DATA packet.
@@ -294,39 +303,63 @@ nothing staged keeps no deficit.
 
 Opening. A lane without a connection that has frames waiting to be sent again
 opens to the initiator of the first of them in the order in which the lane
-sends them (its own frames before frames moved to it). Otherwise, if it is
-below both frame caps, it opens to the first initiator, in rotating order
-after the one it tried last, that has a tag of the lane's port with a whole
-frame staged and bound to no other lane, and that the other lane of the port
-is not opening to or connected to (a lane whose ``connN_close`` is out no
-longer counts). Each
-lane keeps its own rotation over the eight initiators. An initiator that has
-such a tag is therefore tried by every lane of the port that opens, within
-eight of that lane's attempts, not counting attempts for frames to be sent
-again, unless the other lane of the port holds it meanwhile. ``connN_open``
-is one pulse, and the block waits for ``connN_opened`` or
-``connN_rejected``. After a rejection the lane waits 64 cycles and then
-tries again, on the next initiator in its rotation that has frames waiting.
-The wait runs on through a lane failure.
+sends them (its own frames before frames moved to it). It opens once they are
+all in its ring, or as many as the ring holds, and not while the other lane of
+the port has frames to move to it. Otherwise, if it is below both frame caps,
+it opens to the first initiator, in rotating order after the one it tried
+last, that has a tag of the lane's port with a whole frame staged and bound to
+no other lane, and that the other lane of the port is not opening to or
+connected to (a lane whose ``connN_close`` is out no longer counts). Each lane
+keeps its own rotation over the eight initiators. An initiator that has such a
+tag is therefore tried by every lane of the port that opens, within eight of
+that lane's attempts, not counting attempts for frames to be sent again,
+unless the other lane of the port holds it meanwhile. ``connN_open`` is one
+pulse, and the block waits for ``connN_opened`` or ``connN_rejected``. After a
+rejection the lane waits 64 cycles and then tries again, on the next initiator
+in its rotation that has frames waiting. The wait runs on through a lane
+failure.
 
-A lane does not wait idle between the frames of a connection for a frame
-that is still being filled. Once its first frame
-has been dispatched, the lane dispatches another frame of the connection only
-while the dwords it still has to send, in the frame on the wire and in the
-frames queued behind it, number at least FILL_LEAD (192). The frame is then
-filled in time to follow them back to back while ``laneN_tready`` stays
-high.
+The block searches initiators for one lane at a time, with the lanes in turn,
+and a search probes one initiator a cycle, eight at most. A lane in use with
+no connection, no frames to send again, no back-off running and room below
+both frame caps therefore pulses ``connN_open`` within about 50 cycles after a
+frame that it may open for is staged, or about 15 when no other lane is
+searching. For frames to be sent again the wait for the fill of the ring has
+no bound, because the fill's bank reads lose to ingress writes (see Where
+requests meet).
+
+When a connection opens to a frame that is already in the ring,
+``laneN_tvalid`` rises 4 cycles after the cycle in which ``connN_opened`` is
+high. A connection opened for new frames dispatches its first frame after
+``connN_opened`` and starts it once it is filled. With no ingress writes or
+other fills on its banks this takes about 20 cycles plus one for every two
+dwords of the frame, and otherwise the design keeps no bound. In the project's
+rules testbench, 190 of the 357 connections that sent a dword at 14 banks, and 207
+of 363 at 12 banks, opened to frames already filled. The others started 25 to
+174 cycles after ``connN_opened``, 149 cycles on average at 14 banks and 153
+at 12. In the testbench's workload at 14 banks, where every connection
+opened for new frames, the first dword came 167 to 171 cycles after
+``connN_opened`` on average over each lane's connections.
+
+A lane does not wait idle between the frames of a connection for a frame that
+is still being filled, except in the resend after a NAK, whose frames are
+filled again inside the connection. Once its first frame has been dispatched, or from the
+start of a connection that opens to frames waiting to be sent again, the lane
+dispatches another frame of the connection only while the dwords it still has
+to send, in the frame on the wire and in the frames queued behind it, number
+at least FILL_LEAD (192). The frame is then filled in time to follow them back
+to back while ``laneN_tready`` stays high.
 
 Dispatch stops for the rest of the connection when the lane's dwords still to
 send fall below FILL_LEAD with no frame dispatched, when the next frame would
 take the connection past MAX_BURST, when CONNECT_LIMIT cycles have passed
-since ``connN_opened``, or when frames of another initiator wait to be sent
-again on the lane. The first frame of a connection is always allowed under
-MAX_BURST and CONNECT_LIMIT alike. Once
-every frame sent on the connection is acknowledged, the block pulses
-``connN_close`` and waits for ``connN_closed``. A connection also closes
-once every frame sent on it is acknowledged while the lane or its port is at
-its frame cap. Frames staged meanwhile wait for a later connection.
+since ``connN_opened``, when the lane holds any frame of another initiator, or
+once a frame has moved in from the other lane of the port (see Lane failure).
+The first frame of a connection is always allowed under MAX_BURST and
+CONNECT_LIMIT alike. Once every frame sent on the connection is acknowledged,
+the block pulses ``connN_close`` and waits for ``connN_closed``. A connection
+also closes once every frame sent on it is acknowledged while the lane or its
+port is at its frame cap. Frames staged meanwhile wait for a later connection.
 
 Responses. ``laneN_ack`` and ``laneN_nak`` answer the frames sent on the lane
 in order, one pulse each. At most four frames per lane are sent and not
@@ -343,16 +376,21 @@ sent again in a later connection to the same initiator. Responses that arrive
 after it are ignored.
 
 Lane failure. A lane fails when ``laneN_up`` is low in any cycle, even a
-single one. While ``laneN_up`` is low the lane sends nothing and its
-responses and connection answers are ignored; its connection is taken as
-gone. Its frames in flight, sent or not, move in order to the other lane of
-the same port, which sends them inside a connection to their initiator after
-the frames it holds already. The tags bound to the failed lane are bound
-there. If both lanes of the port are down, the frames stay parked in order and
-move to the first lane of that port that comes up. A move that has started
-runs to its end even if either lane changes state, and no move starts the
-other way until it ends, so the frames of a tag never split across the two
-lanes.
+single one. While ``laneN_up`` is low the lane sends nothing and its responses
+and connection answers are ignored; its connection is taken as gone. Its
+frames in flight, sent or not, move in order to the other lane of the same
+port. They join it behind every frame already dispatched to it, and it sends
+them inside a connection to their initiator. That lane dispatches nothing
+while frames wait to move to it, and a move that comes between its connections
+stops dispatch for the whole of the next one. From the first moved frame on, a
+frame that is not filled when the lane could start it ends the sending of the
+connection, once a frame has started in it, and is left for a later
+connection. The resend after a NAK is exempt until it starts. The tags bound
+to the failed lane are bound there. If both lanes of the port are down, the
+frames stay parked in order and move to the first lane of that port that comes
+up. A move that has started runs to its end even if either lane changes state,
+and no move starts the other way until it ends, so the frames of a tag never
+split across the two lanes.
 
 Open cut by a failure. A ``connN_open`` that is still unanswered when the
 lane fails is dropped with the connection. The block sends no
