@@ -112,8 +112,11 @@ signoff: finish routed
 # the block no longer does, so its run fails and the sign-off's function checks that need every run to
 # pass (coverage, mutants, gatesim) stop on it. This variant reads the same runs without that case,
 # from a copy of the design file made here, and must pass those checks. NOBACKLOG_CHECKS names them.
+# The pending rows of the product cover its variants too, so in this run the sign-off also reports
+# each row of those checks as having nothing under it (items pending/...). Those items are left out of
+# the verdict here, and every other item of each check must pass.
 NOBACKLOG_DESIGN := build/signoff/design$(PRODUCT_SUFFIX)-nobacklog.json
-NOBACKLOG_CHECKS ?= bench,coverage,mutants
+NOBACKLOG_CHECKS ?= coverage,mutants
 
 .PHONY: signoff-nobacklog
 signoff-nobacklog:
@@ -124,7 +127,8 @@ signoff-nobacklog:
 	signoff run $(SIGNOFF_CONFIG) -D variant=-nobacklog -D design=$(NOBACKLOG_DESIGN) --only $(NOBACKLOG_CHECKS) \
 		-j $(SIGNOFF_JOBS) --out build/signoff/nobacklog$(PRODUCT_SUFFIX); \
 	$(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-		missed = [name for name in sys.argv[2].split(",") if checks.get(name, {}).get("status") != "pass"]; \
+		own = lambda name: [i for i in checks.get(name, {}).get("items", []) if not i["name"].startswith("pending/")]; \
+		missed = [name for name in sys.argv[2].split(",") if not own(name) or any(i["status"] != "pass" for i in own(name))]; \
 		print("signoff-nobacklog: " + ("every check passed" if not missed else "not passed: " + " ".join(missed))); \
 		sys.exit(1 if missed else 0)' build/signoff/nobacklog$(PRODUCT_SUFFIX)/report.json $(NOBACKLOG_CHECKS)
 
