@@ -104,7 +104,7 @@ signoff: finish routed
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full$(PRODUCT_SUFFIX) $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
-	$(MAKE) --no-print-directory signoff-nobacklog NOBACKLOG_CHECKS=bench,coverage,mutants,gatesim || status=1; \
+	$(MAKE) --no-print-directory signoff-nobacklog || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -228,6 +228,13 @@ pin-order-check-bad:
 	$(PIN_ORDER) $(ROUTED_DEF) --check $$copy; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "pin-order-check-bad: expected status 1, got $$status"; exit 1; fi; \
 	echo "pin-order-check-bad: the moved pin was found"
+
+# SURVIVING MUTANTS
+# The sign-off's surviving mutants of the mended RTL, planted one at a time, against the rules bench.
+.PHONY: survivors
+survivors:
+	SDP_RULES="$(MAKE) --no-print-directory -C $(SDP_ROOT) rules" bash $(SDP_ROOT)/tests/survivors.sh $(SDP_ROOT) \
+		$(SDP_ROOT)/build/survivors$(PRODUCT_SUFFIX)
 
 # RULES BENCH, BOTH PRODUCTS
 .PHONY: rules12
