@@ -334,11 +334,11 @@ high. A connection opened for new frames dispatches its first frame after
 ``connN_opened`` and starts it once it is filled. With no ingress writes or
 other fills on its banks this takes about 20 cycles plus one for every two
 dwords of the frame, and otherwise the design keeps no bound. In the project's
-rules testbench, 190 of the 357 connections that sent a dword at 14 banks, and 207
+rules testbench (``make rules`` at commit 5199348), 190 of the 357 connections that sent a dword at 14 banks, and 207
 of 363 at 12 banks, opened to frames already filled. The others started 25 to
 174 cycles after ``connN_opened``, 149 cycles on average at 14 banks and 153
-at 12. In the testbench's workload at 14 banks, where every connection
-opened for new frames, the first dword came 167 to 171 cycles after
+at 12. In the testbench's workload at 14 banks (sign-off run mends-5199348),
+where every connection opened for new frames, the first dword came 167 to 171 cycles after
 ``connN_opened`` on average over each lane's connections.
 
 A lane does not wait idle between the frames of a connection for a frame that

@@ -672,3 +672,43 @@ release-2.0b repeat the record and release runs at kept commits.
      - 0
      - 16,972
      - 
+   * - trial-sched
+     - 1ab0d60 (work branch, not kept), ``make place placed``, six threads
+     - the scheduler's mends through placement; 88,755 cells, 53.9% utilization, 6.8% SLVT
+     - +5.7 (placed)
+     - 0
+     - -6.6 (placed)
+     - 
+     - 
+     - 16,261 (placed)
+     - sdp14-mends.rst
+   * - trial-prefill
+     - first-frame trial with the ingress mend (work branch, not kept), six threads (7.9 min)
+     - whole flow; ECO stage by the flow's own timing
+     - +14.5 (flow)
+     - 
+     - +6.2 (FF, flow)
+     - 
+     - 0
+     - 
+     - sdp14-mends.rst
+   * - mends-5199348
+     - 5199348, a worktree of the project, empty build folder, six threads (54.7 min)
+     - rebuilt from synthesis, whole sign-off with --record (FAIL on the coverage goals, not yet listed; 22 passed; open: bench, coverage, mutants, gatesim, size), the variant and every project check
+     - +17.4 (sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     - 
+     - 0
+     - 16,995
+     - sdp14-mends.rst
+   * - mends-5702a2a
+     - 5702a2a, the same worktree and build folder as mends-5199348, six threads (35.1 min)
+     - whole sign-off (OPEN, 23 passed, record 18 of 18; open: bench, coverage, mutants, gatesim, size, goals, all listed), the variant (coverage and mutants pass) and every project check but the listed figure-opened, which still failed make signoff at that commit; the flow redid only the GDS merge, routed DEF equal to mends-5199348's
+     - +17.4 (sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     - 
+     - 0
+     - 16,995
+     - sdp14-mends.rst

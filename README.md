@@ -9,13 +9,14 @@ flat ASAP7 block at 1.125 GHz. The RTL builds two products: Odemira-SDP-14
 (fourteen 256 x 64 banks, 23 SRAM macros, release 2.0 and the default) and
 Odemira-SDP (twelve banks, 21 macros, releases 1.0 to 1.4).
 
-![routed layout of Odemira-SDP-14, run release-2.0b](doc/images/layout.png)
+![routed layout of Odemira-SDP-14, run mends-5199348](doc/images/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
 `doc/design_review.rst`, the release notes in `doc/release.rst` and the
-runs in `runs/`. The picture is the routed layout of release 2.0 (`make
-routed-image`, scaled to 560 pixels), with the supply straps hidden.
+runs in `runs/`. The picture is the routed layout of commit 5702a2a, from
+run mends-5199348 (`make routed-image`, scaled to 560 pixels), with the
+supply straps hidden.
 
 ## Releases
 
@@ -31,15 +32,16 @@ routed-image`, scaled to 560 pixels), with the supply straps hidden.
 A release is the commit whose `make signoff SIGNOFF_RELEASE=1`, run in the
 project's checkout from an empty build folder, ended in SIGNOFF PASS under
 the release bars with the project's own checks passing. The repository
-carries no tags: releases are named by commit, and later commits change only
-documents and run records.
+carries no tags: releases are named by commit.
 
-- Release 2.0 is what `make signoff` builds and signs off, with
-  `signoff/sdp14.toml`. `PRODUCT=sdp` on make's command line selects the
-  twelve-bank configuration `signoff/sdp.toml` and its own build folders.
-  Its lock, design and bench checks pass on the current RTL
-  (`make signoff-bench12`) and its flow runs through placement (`make
-  placed PRODUCT=sdp`). It is not signed off at this commit.
+- `make signoff` builds and signs off Odemira-SDP-14 at the current commit,
+  with `signoff/sdp14.toml` (Status, below). `PRODUCT=sdp` on make's
+  command line selects the twelve-bank configuration `signoff/sdp.toml` and
+  its own build folders. Its lock and design checks pass on the current RTL
+  and its bench check passes but for the listed abort_empty run (`make
+  signoff-bench12`). It is not laid out at this commit.
+- Release 2.0 is built from commit a945c7d in a folder of its own, as
+  below.
 - Earlier releases are built from their own commits, each in a folder of
   its own. For release 1.4: `git worktree add ../sdp-1.4 54419d0`, link
   that folder's `build/` to an empty folder and run `make signoff` there,
@@ -53,125 +55,152 @@ documents and run records.
 
 ## Status
 
-**Release 2.0 is signed off at commit a945c7d (run release-2.0b).** It is
-Odemira-SDP-14: the RTL of release 1.4 with both LANE_MAP guards as ordinary
-RTL, fourteen banks (28 KB, 112 lines) chosen by the define
-`SDP_NUM_BANKS`, and a layout of its own (plan, Odemira-SDP-14). Run
-release-2.0b (`make signoff SIGNOFF_RELEASE=1` in the project's checkout,
-empty build folder, alone at six threads, 24.0 min) ended SIGNOFF PASS for
-`sdp14`: 29 passed, `goals` 18 of 18, `record` 18 of 18 against run
-record-2.0b, and every project check passed. Its routed DEF equals
-record-2.0b's byte for byte (SHA-256 c5538aab...c975). Figures are from run
-release-2.0b unless the row names another run; release 1.4's are from run
-release-1.4. Later commits are documents and run records, and one change
-of how the flow decides to restart a stage (below), which changes no result.
+**Release 2.0 (commit a945c7d, run release-2.0b) is the last release.**
+The RTL at commit 5702a2a carries four mends of the connection control and
+the ingress on top of it, and its layout is built again from synthesis. Run mends-5702a2a
+(`make signoff` in a worktree of the project's checkout, six threads, on the
+build folder of run mends-5199348, which had built it from an empty folder
+at commit 5199348 with the same RTL and flow) ended SIGNOFF OPEN for
+`sdp14`: 23 checks passed, `record` 18 of 18 against run mends-5199348,
+and every failing item stands in `tb/pending`. The routed DEF is the same
+byte for byte in both runs (SHA-256 0e9f9d68...6567c9cf). The items open are the size check, the top-level bench's
+abort_empty case with the coverage, mutants and gatesim items and coverage
+goals that need it to pass, and the project's throughput figure counted
+from `connN_opened`. The release bars allow nothing open, so this commit is
+not a release. Figures are from run mends-5702a2a unless the row names another run,
+and release 2.0's from run release-2.0b. The mends and their runs are in
+`runs/sdp14-mends.rst`.
 
-| target | release 1.4 (12 banks) | release 2.0 (14 banks) | 2.0 target | state |
+| target | release 2.0 | commit 5702a2a | target | state |
 |---|---|---|---|---|
-| setup, SS, func, OCV, 27 ps uncertainty | +31.4 ps | +8.2 ps | 0 or more | met |
-| hold, FF, func and shift | +5.5 ps | +4.5 ps | 0 or more | met |
-| die | 231.93 um square, 53,792 um2 | 234.90 um square, 55,178 um2 | square, in the band 54,500 to 56,100 um2 | met |
-| pins | committed tables | same order at the new edges; pin order check passes | committed orders | met |
-| SRAM macros | 21 | 23 | 14 banks, 8 frame buffers, context | met |
-| SLVT share | 9.0% | 3.8% | 25% at most | met |
-| static IR drop, worst rail | 1.14% | 1.24% | 3% at most | met |
-| power, TT, workload | 102.15 mW | 112.06 mW (+9.91 mW over 1.4) | reported against 1.4 | reported |
-| bank latency | 6 cycles, every bank | 6 cycles, all 14 banks (bench); worst routed stage 192.3 ps of slack (crossbar select, bank 10) | 6 at most, identical | met |
+| setup, SS, func, OCV, 27 ps uncertainty | +8.2 ps | +17.4 ps | 0 or more | met |
+| hold, FF, func and shift | +4.5 ps | +3.3 ps | 0 or more | met |
+| die | 234.90 um square, 55,178 um2 | same outline | square, in the band 54,500 to 56,100 um2 | met |
+| pins | committed orders | pin order check passes | committed orders | met |
+| SRAM macros | 23 | 23 | 14 banks, 8 frame buffers, context | met |
+| SLVT share | 3.8% | 10.3% | 25% at most | met |
+| static IR drop, worst rail | 1.24% | 0.93% | 3% at most | met |
+| power, TT, workload | 112.06 mW | 112.22 mW | reported against 1.4's 102.15 mW | reported |
+| bank latency | 6 cycles, all 14 banks | 6 cycles, all 14 banks (bench); worst routed stage 163.6 ps of slack (crossbar select, bank 11) | 6 at most, identical | met |
+| synthesized cells, buffers and ties aside | 79,179 | 80,361 (80,803 in all) | 1.5 x the planned 52,000, 78,000 at most | missed |
 | frame_cycles, ingress stalls | 262, 0 | 262, 0 | 262, 0 | met |
-| spares | 1.32%, 26.0 um reach | 1.27%, 26.5 um | about 1.3%, release 1.3's reach | share met; reach 0.5 um over 1.3's, within the spare check's 30 um |
-| port register skew, SS | 30.7 ps | 25.0 ps | sign-off bound 44.45 ps; 20 ps aim | bound met, aim missed |
-| mutants, all and control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 85%, 70% | met |
-| lines and branches covered | 99.7%, 98.9% | 99.7%, 98.9% | 90% | met |
-| router check, DRC | clean, stock markers only | clean, stock markers only | clean | met |
-| landing checks | 15.1 min | 8.5 min on a fresh clone of a945c7d with an empty HOME, 21 checks passed | 20 min at most | met |
-| bench time | 54.1 s | 43 s (44 s in record-2.0b, 62 s in the first record-2.0) | 40 s (aim) | missed |
-| compare points left to random cycles | 48 | 57 | none (aim) | missed |
+| frame_cycles counted from `connN_opened`, less the 4-cycle start | 291 | 291 | 262 | missed |
+| rules bench, 7 cases at 14 and at 12 banks | 0 of 7 | 7 of 7 at both | all | met |
+| top-level bench runs | 12 of 12 | 11 of 12: the abort_empty case cannot be reached | all | listed miss |
+| spares | 1.27%, 26.5 um reach | 1.27%, 25.7 um reach | about 1.3%, release 1.3's reach of 26.0 um | share met, reach met (25.7 um) |
+| port register skew, SS | 25.0 ps | 26.5 ps | sign-off bound 44.45 ps; 20 ps aim | bound met, aim missed |
+| mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 14 of 20 (run mends-5199348) (without the abort_empty case) | 85%, 70% | met in the variant |
+| lines and branches covered | 99.7%, 98.9% | 99.3%, 97.8% (run mends-5199348) (without the abort_empty case) | 90% | met in the variant |
+| router check, DRC | clean, stock markers only | clean | clean | met |
+| landing checks | 8.5 min, 21 checks | 16.8 min on a fresh clone of 2cfb0ba with an empty HOME, beside run mends-5702a2a: 27 passed, 1 listed miss | 20 min at most | met |
+| bench time | 43 s | 50 s | 40 s (aim) | missed |
+| compare points left to random cycles | 57 | 58 | none (aim) | missed |
 
-The specification's other targets stay met, from run release-2.0b: clock
-at 889 ps, scan shift at 100 MHz through eight chains, port budgets,
-layers M2 to M7 for signals, crossings, gate-level simulation, the
+The specification's other targets stay met in run mends-5702a2a: clock at 889 ps,
+scan shift at 100 MHz through eight chains, port budgets, layers M2 to M7
+for signals, crossings, gate-level simulation of every other run, the
 four-state check and the hand-off model check.
-
-Closed in release 2.0:
-
-- The plan section Odemira-SDP-14 (what scales, cells by unit, outline,
-  ring, bank distance, power, pins, spares, scan, hand-off), reviewed with
-  concrete cases; D1 to D8 in the design review.
-- ECO 1's and ECO 2's guards are ordinary RTL; the locked bench of release
-  1.4 passes at 14 banks in its twelve runs and at 12 banks in the
-  twelve-bank configuration.
-- The bank count comes from the configuration: the define reaches
-  synthesis, both equivalence proofs and every simulation, the bench's runs
-  carry `+num_banks`, and a bench told the other count stops (`make
-  bench-banks-bad`).
-- One flow for both products. The floorplan places the 23 macros of the
-  fourteen-bank ring by query, with half-density strips along the macro pin
-  edges that took global routing from 22 tracks of overflow to none short
-  of tracks (runs route14-a, route14-d).
-- The per-bank routed report for all 14 banks (`make bank-report`).
-- The guard's planted changes, now also in each lane's busy flag and in the
-  top's OR of them, as the kept script `make guard-mutants` (38 of 38
-  caught), and the interface case of an open cut by a lane failure, with
-  its scheduler bench case.
-- Two faults in the flow, found at 14 banks: the scan reorder moved a
-  repair buffer that also fed logic (run route14-a failed equivalence), and
-  the port register step could stop the flow on some trees when run at the
-  end of the stage.
 
 Closed after release 2.0:
 
+- A CONNECT_LIMIT of 1 lets the first frame of each connection through, as
+  MAX_BURST does.
+- A lane stops dispatch while it holds any frame of another initiator, a
+  frame moved from the other lane lands behind those committed to the lane,
+  and a connection opened to frames to be sent again dispatches under the
+  fill lead, so no connection idles between frames for a frame being filled
+  (the resend after a NAK aside, as the interface says).
+- A lane at its frame caps neither opens for new frames nor holds open a
+  connection with nothing left to send.
+- The ingress takes a beat every cycle behind TAG_ABORTs and dropped DATA
+  packets: an abort takes effect at once and its flush waits in turn, and
+  the line manager takes the ingress's line returns first.
+- The rules bench checks each of those rules at the pins (`make rules`,
+  both bank counts) and fails on release 2.0's RTL (`make rules-r20`).
+- The interface settles the open points of the bank count, the inputs
+  without a pin flop, ignored CONFIG bits, credits of a packet whose last
+  beat is empty, repeated aborts, the fall of `laneN_tvalid`, CHANGING DATA
+  POINTER, the opening rules, back-off through a failure, the time to
+  `connN_open` and to the first dword, and the response window's effect on
+  throughput.
+- The size check uses the specification's planned cell counts (50,000 at
+  twelve banks, 52,000 at fourteen). Both configurations miss it (below).
+- The scripts and patches of ECO 1 (run at commit ae75409) and ECO 2 (run at
+  commit 54419d0) are back in the tree under `eco/` and `tools/eco/`,
+  outside the build and the landing checks.
 - The flow restarts a stage when the content of its inputs changes, not
-  their dates (commit 31540db; the make include in `tools/`, whose README
-  says how). A flow from an empty build folder at that commit gave a routed
-  DEF equal to run release-2.0b's; a new clone over that build folder redid
-  no stage; a content change of the ECO hook restarted the flow at the ECO
-  stage alone, and a new date on a clock tree hook restarted nothing.
-  Synthesis and the placed and routed views are still judged by date. Run
-  signoff-31540db (`make signoff` in a clone of that commit, empty build
-  folder, 32.3 min, beside the landing checks) ended SIGNOFF PASS for
-  `sdp14`, 28 passed with `record` 18 of 18 (lock not applicable outside
-  the project's checkout), every project check passing, and the same
-  routed DEF; the landing checks passed on a fresh clone of it with an
-  empty HOME (10.9 min, 21 passed).
+  their dates (commit 31540db). Synthesis and the placed and routed views
+  are still judged by date.
 
 Open:
 
-- Port register skew: 25.0 ps at sign-off, under the bound of 44.45 ps but over the aim of 20 ps (30.7 ps in releases 1.3 and 1.4, 17.0 ps in 1.2). The attempt at its cause, a second pass of the port register step after the macro taps, hold repair and legalization, brought it from 30.7 to 25.0 ps; the step alone at the end gave 22.3 ps but could stop the flow (runs/sdp14.rst). The step times on placement parasitics, so what routing moves after it is not seen.
-- Bench time: 43 s by the sign-off in run release-2.0b (44 s in
-  record-2.0b, 62 s in the first record-2.0 run, at the same RTL and
-  bench), against the 40 s aimed at (release 1.4's item). The figure moves
-  with the machine's load.
-- 57 compare points of the sign-off rtl check, bits of the lane
-  queues' `waiting` and `started` counts, rest on random cycles rather than
-  on a proof (release 1.4's item). The project's equivalence proofs and the
-  sign-off's equiv check prove the netlists equal.
-- The twelve-bank configuration is not signed off at this commit; its flow
-  was run through placement only (run placed12-2.0, `make placed
-  PRODUCT=sdp` at a945c7d: 231.93 um die, 51.7% utilization, 6.8% SLVT,
-  setup WNS -58.7 ps and hold WNS -10.1 ps at placement, before the clock
-  tree and repair).
-- The farthest standard cell, a port buffer at the east edge, lies 26.5 um
-  from a spare cluster, 0.5 um more than in release 1.3, on the same 26 um
-  grid over a larger core.
+- Synthesized size: 80,361 cells, buffers and ties aside, at fourteen banks
+  (run mends-5702a2a) and 78,424 at twelve (`make synth PRODUCT=sdp` at commit 5702a2a),
+  over 1.5 times the planned 52,000 and 50,000. The synthesis keeps every
+  register that the sign-off's rtl check compares (about 5% more cells), and
+  the mends added about 1,400 cells at fourteen banks. Listed in
+  `tb/pending`.
+- Throughput counted from `connN_opened`: 291 cycles per 1,024-byte frame
+  against 262 (`make figure-opened`). A lane dispatches and fills the first
+  frame of a connection after `connN_opened`, 167 to 171 cycles per
+  connection on average in the workload. A lane that filled the frame
+  before `connN_open` met 262 but failed five cases of the top-level bench
+  (`runs/sdp14-mends.rst`). Listed in `tb/pending`.
+- The top-level bench's abort_empty case needs a TAG_ABORT to stall the
+  ingress, which the interface forbids, so its run fails, and with it the
+  sign-off's coverage and mutants checks, the coverage goals and that run's
+  gate-level simulation. `make signoff-nobacklog` runs coverage, mutants
+  and gate-level simulation with the same runs less that case, and they
+  pass there. Listed in `tb/pending`.
+- Port register skew: 26.5 ps at sign-off, under the bound of 44.45 ps but
+  over the aim of 20 ps. The port register step times on placement
+  parasitics, so what routing moves after it is not seen.
+- Bench time and compare points left to random cycles, as in the table.
+- Surviving mutants: of the nine mutants that the top-level bench left
+  alive in the variant run (mends-5199348), planted one at a time in the
+  RTL (`make survivors`), the rules bench catches two (the fence after a
+  moved frame, and a tag's received flag through an assertion of the
+  block). A stuck pending flag of the ingress event queue stops the bench
+  without end (two-minute limit). The other six need tests of their own:
+  the CHANGING DATA POINTER bit after a resend, the output register's reset
+  value, the send stop after a moved frame, the NAK flag's clear, the
+  opening choice's bound-lane test and the open to frames to be sent
+  again.
+- The twelve-bank configuration is not laid out at this commit. Its lock,
+  design and bench checks run in the landing checks (the abort_empty run
+  listed as for fourteen banks).
 
 Noticed and left:
 
-- The order-driven bank seed gives back the ring that it reads (it takes
-  register places from a placement), and single bank exchanges moved the
-  placed wirelength by -0.7% to +2.2%, far below the 16 to 33% of the
-  reference (runs/bank-seed-14.rst).
-- The clock tree builder gives very different trees for small changes of
-  the placed design (2,740 against 2,232 buffers in runs route14-b and
-  route14-c).
+- TAG_ABORTs taken together are carried out in turn, so a frame parked on a
+  failed lane is judged when its abort is carried out, and is sent if a lane
+  of its port has come up by then. The interface says so.
+- A lane can still open to a new initiator while the other lane of its port
+  has frames to move to it. The moved frames then stop dispatch and the
+  connection closes, sometimes with no dword (31 of 364 connections at 14
+  banks and 40 at 12 banks in the rules bench's random case ended without a
+  dword, lane failures and remote closes among the causes).
+- After a move, a lane dispatches nothing more in that connection, which
+  costs an extra connection after a failure.
+- The frame cap flag is one cycle late, so a connection can close one cycle
+  early when the port holds exactly eleven frames.
+- A long unbroken stream of one-beat dropped DATA packets holds back
+  flushes and ACK releases while it lasts, since the ingress's line returns
+  go first.
+- The rules bench's moved_first rule expects the lower-numbered lane to take
+  the frames when both lanes of a port come up in the same cycle, where the
+  block keeps them on the lane that holds them. The default seed does not
+  meet that case.
+- The order-driven bank seed gives back the ring that it reads, and the
+  clock tree builder gives very different trees for small changes of the
+  placed design (runs/sdp14.rst).
 - The locked bench passes when told 12 banks on the fourteen-bank top, so
   only the project's bound check catches that mismatch.
-- The sign-off's mutant draw puts no mutant in the guard logic; the
-  planted changes stand in.
-- Setup at SS is +8.2 ps against release 1.4's +31.4 ps.
-- Two readers of the DEF (the bank seed's and the spare tool's) and two
-  clock branch walks (the port register step's and the clock repair's)
-  repeat each other in part; they differ in what they keep and were left
-  apart.
+- The sign-off's mutant draw puts no mutant in the guard logic; the planted
+  changes stand in.
+- The archived ECO scripts repeat each other and the current flow in part
+  (the duplicates tool lists them), and two readers of the DEF and two
+  clock branch walks of the flow repeat each other in part.
 
 ## Building and testing
 
@@ -193,7 +222,10 @@ runs each step.
 | `make spare-check`, `make spare-inventory`, `make spare-find` | the spares' share and reach in the routed DEF, the inventory `floorplan/sdp14/spares.csv` (`floorplan/spares.csv` for twelve banks), the nearest free spares of a kind to a point (`KIND=nand2 AT="60 98" COUNT=3`) |
 | `make guard-mutants`, `make bench-banks-bad` | 38 changes planted in the LANE_MAP guard (ingress, each lane's busy flag, the top's OR) that the unit benches and the bench's LANE_MAP cases must catch; the bench told the other bank count must stop |
 | `make strip-spares-bad`, `make spare-check-bad` | the bad inputs of the spare strip and the spare check |
-| `make signoff` | release 2.0: the flow to GDS, the whole sign-off with `signoff/sdp14.toml` and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make rules`, `make rules12`, `make rules-r20`, `make rules-bad` | the rules bench of connection control and ingress at 14 and 12 banks (`RULES_RTL` picks another rtl folder), the same cases failing on release 2.0's RTL, and each other rule failing once on a planted fault |
+| `make figure-opened`, `make figure-opened-bad` | the workload's frame_cycles counted from `connN_opened` against 262, and the same script failing on release 2.0's workload |
+| `make survivors` | the sign-off's surviving mutants planted one at a time against the rules bench |
+| `make signoff` | the flow to GDS, the whole sign-off with `signoff/sdp14.toml`, the variant `-nobacklog` (`make signoff-nobacklog`: coverage and mutants without the bench's abort backlog case) and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make signoff-bench12`, `make placed PRODUCT=sdp` | the lock, design and bench checks of the twelve-bank configuration, and its flow through placement |
 | `make handoff`, `make pin-order-check` | the views for the chip team from the routed layout (`build/handoff14`, or `build/handoff` with `PRODUCT=sdp`), and the east and west pin orders against the product's tables |
 
