@@ -105,33 +105,8 @@ signoff: finish routed
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full$(PRODUCT_SUFFIX) $(if $(SIGNOFF_RECORD),--record) \
 		$(if $(SIGNOFF_RELEASE),--release) || status=1; \
-	$(MAKE) --no-print-directory signoff-nobacklog || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
-
-# The bench's abort backlog case needs a TAG_ABORT to hold the ingress until its event queue fills, which
-# the block no longer does, so its run fails and the sign-off's function checks that need every run to
-# pass (coverage, mutants, gatesim) stop on it. This variant reads the same runs without that case,
-# from a copy of the design file made here, and must pass those checks. NOBACKLOG_CHECKS names them.
-# The pending rows of the product cover its variants too, so in this run the sign-off also reports
-# each row of those checks as having nothing under it (items pending/...). Those items are left out of
-# the verdict here, and every other item of each check must pass.
-NOBACKLOG_DESIGN := build/signoff/design$(PRODUCT_SUFFIX)-nobacklog.json
-NOBACKLOG_CHECKS ?= coverage,mutants
-
-.PHONY: signoff-nobacklog
-signoff-nobacklog:
-	mkdir -p build/signoff
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = d["bench"]["plusargs"]; \
-		cut = [r.replace(",abort_empty", "") for r in runs]; assert sum(a != b for a, b in zip(runs, cut)) == 1, runs; \
-		d["bench"]["plusargs"] = cut; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(DESIGN_JSON) $(NOBACKLOG_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -D variant=-nobacklog -D design=$(NOBACKLOG_DESIGN) --only $(NOBACKLOG_CHECKS) \
-		-j $(SIGNOFF_JOBS) --out build/signoff/nobacklog$(PRODUCT_SUFFIX); \
-	$(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-		own = lambda name: [i for i in checks.get(name, {}).get("items", []) if not i["name"].startswith("pending/")]; \
-		missed = [name for name in sys.argv[2].split(",") if not own(name) or any(i["status"] != "pass" for i in own(name))]; \
-		print("signoff-nobacklog: " + ("every check passed" if not missed else "not passed: " + " ".join(missed))); \
-		sys.exit(1 if missed else 0)' build/signoff/nobacklog$(PRODUCT_SUFFIX)/report.json $(NOBACKLOG_CHECKS)
 
 # Lock, design and bench of the twelve-bank configuration, on the same RTL.
 .PHONY: signoff-bench12

@@ -1,13 +1,9 @@
 include = "signoff/sdp.limits.toml"
-name = "sdp$variant"
-design = "$design"
+design = "design.json"
 
-# The flow's build folder; -D flow=build/flow-nospares signs off the layout without spare cells. The
-# variant "-nobacklog" reads the bench runs without the abort backlog case (make signoff-nobacklog).
+# The flow's build folder; -D flow=build/flow-nospares signs off the layout without spare cells.
 [vars]
 flow = "build/flow"
-variant = ""
-design = "design.json"
 
 [files]
 synth = "$flow/synth/sdp_top.v"

@@ -1,13 +1,9 @@
 include = "signoff/sdp14.limits.toml"
-name = "sdp14$variant"
-design = "$design"
+design = "design14.json"
 
-# The flow's build folder for the fourteen-bank product. The variant "-nobacklog" reads the bench runs
-# without the abort backlog case, which the function checks need to pass (make signoff-nobacklog).
+# The flow's build folder for the fourteen-bank product.
 [vars]
 flow = "build/flow14"
-variant = ""
-design = "design14.json"
 
 [files]
 synth = "$flow/synth/sdp_top.v"

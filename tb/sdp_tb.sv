@@ -2848,14 +2848,17 @@ module sdp_tb;
     drain(20000);
   endtask
 
-  // EVENTS HELD BEHIND A FLUSH
-  // A second TAG_ABORT waits in the scheduler while the first one's flush
-  // walks a chain of 32 lines, so the one-beat DATA packets behind it fill
-  // the ingress event queue to its last entry. s_axis_tready falls only once
-  // that queue is full. Every lane is down until the burst is in.
+  // EVENTS BEHIND A FLUSH
+  // A second TAG_ABORT comes while the first one's flush walks a chain of 32
+  // lines, and fourteen one-beat DATA packets follow it. The buffer manager
+  // holds the credits that they need, so the block takes one beat every
+  // cycle: s_axis_tready never falls with a beat waiting. The case is
+  // reached when the last of them is taken before tag 13's crd_tag_done.
+  // Every lane is down until the burst is in.
   task automatic abort_backlog();
     int burst[$];
     int stalls;
+    sdp_packet last;
     for (int n = 0; n < 4; n++)
       test_down[n] = 1;
     wait_cycles(100);
@@ -2872,14 +2875,21 @@ module sdp_tb;
     wait_cycles(20);
 
     stalls = ingress_stalls;
+    tag_done_at[13] = -1;
     bm_queue.push_back(make_abort(12));
     bm_queue.push_back(make_abort(13));
-    foreach (burst[i])
-      bm_queue.push_back(next_data(burst[i]));
+    foreach (burst[i]) begin
+      last = next_data(burst[i]);
+      bm_queue.push_back(last);
+    end
     wait_staged();
-    $display("%0d cycles of s_axis_tready low behind the flush of tag 12", ingress_stalls - stalls);
-    if (ingress_stalls == stalls)
-      model.fail("case not reached: the DATA packets behind a held TAG_ABORT never filled the ingress event queue");
+    $display("%0d cycles of s_axis_tready low with a beat waiting behind the TAG_ABORTs of tags 12 and 13",
+             ingress_stalls - stalls);
+    if (ingress_stalls != stalls)
+      model.fail($sformatf("s_axis_tready low with a beat waiting for %0d cycles behind the TAG_ABORTs of tags 12 and 13, with the credits held",
+                           ingress_stalls - stalls));
+    if (tag_done_at[13] >= 0 && tag_done_at[13] <= last.end_cycle)
+      model.fail("case not reached: tag 13's crd_tag_done came before the last DATA packet behind its TAG_ABORT");
     for (int n = 0; n < 4; n++)
       test_down[n] = 0;
     drain(20000);

@@ -14,7 +14,6 @@ mkdir -p build/checks
 function=(
   signoff-function
   figure-opened
-  signoff-nobacklog
 )
 simulation=(
   signoff-bench12
