@@ -343,7 +343,8 @@ where every connection opened for new frames, the first dword came 167 to 171 cy
 
 A lane does not wait idle between the frames of a connection for a frame that
 is still being filled, except in the resend after a NAK, whose frames are
-filled again inside the connection. Once its first frame has been dispatched, or from the
+filled again inside the connection unless its sending has ended after a move
+(see Lane failure). Once its first frame has been dispatched, or from the
 start of a connection that opens to frames waiting to be sent again, the lane
 dispatches another frame of the connection only while the dwords it still has
 to send, in the frame on the wire and in the frames queued behind it, number
@@ -357,6 +358,7 @@ since ``connN_opened``, when the lane holds any frame of another initiator, or
 once a frame has moved in from the other lane of the port (see Lane failure).
 The first frame of a connection is always allowed under MAX_BURST and
 CONNECT_LIMIT alike. Once every frame sent on the connection is acknowledged,
+or answered and left for a later connection as described under Lane failure,
 the block pulses ``connN_close`` and waits for ``connN_closed``. A connection
 also closes once every frame sent on it is acknowledged while the lane or its
 port is at its frame cap. Frames staged meanwhile wait for a later connection.
@@ -385,7 +387,9 @@ while frames wait to move to it, and a move that comes between its connections
 stops dispatch for the whole of the next one. From the first moved frame on, a
 frame that is not filled when the lane could start it ends the sending of the
 connection, once a frame has started in it, and is left for a later
-connection. The resend after a NAK is exempt until it starts. The tags bound
+connection. The resend after a NAK is exempt until it starts. Once the
+sending has ended, the frames that a NAK then calls for again are left for a
+later connection as well. The tags bound
 to the failed lane are bound there. If both lanes of the port are down, the
 frames stay parked in order and move to the first lane of that port that comes
 up. A move that has started runs to its end even if either lane changes state,

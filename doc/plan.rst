@@ -141,8 +141,9 @@ connection is allowed, so no CONFIG value can stall a lane.
 Each lane has its own connection control with the states idle, opening,
 connected, draining, closing and back-off. The choice of initiator and the
 rules that end dispatch are given in the same interface section. A
-connection drains until every frame sent on it is acknowledged, then
-closes.
+connection drains until every frame sent on it is acknowledged, or
+answered and left for a later connection after a lane failure, as that
+section says, then closes.
 
 A dispatch runs in a short pipeline:
 
