@@ -712,3 +712,13 @@ release-2.0b repeat the record and release runs at kept commits.
      - 0
      - 16,995
      - sdp14-mends.rst
+   * - backlog-8ed76bb
+     - 8ed76bb, the project's checkout on the build folder of mends-5199348, six threads (26.3 min)
+     - whole sign-off with --record and the locked bench's new abort backlog case (OPEN, 27 passed; open: size, listed), and every project check, figure-opened a listed miss; synthesis gave the same netlist, the flow redid only the GDS merge, routed DEF equal to mends-5199348's, record file unchanged
+     - +17.4 (sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     - 
+     - 0
+     - 16,995
+     - sdp14-mends.rst

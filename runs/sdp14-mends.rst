@@ -69,15 +69,16 @@ case with idle_gap 3 and held_empty 7) and pass at commit 5199348.
 fault planted in its view of the pins.
 
 The top-level testbench's abort backlog case, the last of the abort_empty
-case, needs a TAG_ABORT to hold the ingress until its event queue fills
-("case not reached: the DATA packets behind a held TAG_ABORT never filled
-the ingress event queue"). The block no longer stalls there, which the
+case, then needed a TAG_ABORT to hold the ingress until its event queue
+filled ("case not reached: the DATA packets behind a held TAG_ABORT never
+filled the ingress event queue"). The block no longer stalls there, which the
 interface's rule of one ingress beat a cycle while credits last requires,
-so the case cannot be reached. It stays in the bench's runs, moved to the
-end of its run so that the LANE_MAP edge and gap cases before it still run,
-and its run is listed as a miss. The sign-off's coverage, mutants and gatesim
-checks need every run to pass, so they are listed too, and ``make
-signoff-nobacklog`` runs them with the same runs less that case.
+so the case could not be reached. It stayed in the bench's runs, moved to the
+end of its run so that the LANE_MAP edge and gap cases before it still ran,
+and its run was listed as a miss. The sign-off's coverage, mutants and gatesim
+checks need every run to pass, so they were listed too, and a variant of the
+sign-off ran them with the same runs less that case, until the locked bench
+changed the case (below, Abort backlog case).
 
 First frame of a connection
 ---------------------------
@@ -175,3 +176,86 @@ event queue).
 
 Not checked: the twelve-bank configuration was not laid out, and its
 workload's figure counted from ``connN_opened`` was not computed.
+
+Abort backlog case
+------------------
+
+The locked testbench's abort backlog case keeps its stimulus (every lane
+down, TAG_ABORT of tag 12 with 32 lines staged and of tag 13 with one, then
+fourteen one-beat DATA packets back to back while the buffer manager holds
+the credits that they need) and now fails on any cycle of that burst in
+which ``s_axis_tready`` is low with a beat waiting. It reports "case not
+reached" only if tag 13's ``crd_tag_done`` comes before the burst's last DATA
+packet is taken. With it copied in (commit 8ed76bb), the seven rows that the
+old case held in ``tb/pending`` and the variant went.
+
+Run backlog-8ed76bb is ``make signoff SIGNOFF_RECORD=1`` at commit 8ed76bb
+in the project's checkout, on the build folder of run mends-5199348, at six
+threads (26.3 min with the project's checks). Synthesis ran again and gave
+the same netlist, the flow redid only the GDS merge, and the routed DEF is
+the same as mends-5199348's (SHA-256 0e9f9d68...6567c9cf). It ended
+SIGNOFF OPEN for sdp14 with 27 passed and only the size check open, which
+is listed; the recorded figures equal those of mends-5199348. Every project
+check passed, with figure-opened a listed miss. ``make signoff-bench12``
+beside it passed the twelve-bank configuration's lock, design and bench
+checks, all twelve runs (bench time 45 s).
+
+======================================  ================  ================
+figure (sign-off)                       mends-5199348     backlog-8ed76bb
+======================================  ================  ================
+bench runs                              11 of 12          12 of 12
+gate-level runs (synthesized, final)    22 of 24          24 of 24
+mutants, all and control                27/30, 14/20      27/30, 14/20
+                                        (variant)
+lines and branches                      99.3%, 97.8%      99.3%, 97.8%
+                                        (variant)
+coverage goals                          listed            met
+bench time                              50 s              52 s
+======================================  ================  ================
+
+The abort_empty case reported 0 cycles of ``s_axis_tready`` low with a
+beat waiting in the logs of both runs, at 14 and at 12 banks. The nine
+surviving mutants are the nine of the variant in mends-5199348, those that
+``make survivors`` plants; control mutants meet the bar of 70% with none to
+spare.
+
+The sign-off's summary lines of run backlog-8ed76bb
+(``build/signoff/full14``), with the figures line cut at its width::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 57 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  crossings    3 of 3 items passed, 168 s
+   PASS  bench        15 of 15 items passed, 176 s
+   PASS  macros       15 of 15 items passed, 193 s
+   PASS  coverage     3 of 3 items passed, 216 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  parasitics   3 of 3 items passed, 374 s
+   PASS  electrical   13 of 13 items passed, 374 s
+   PASS  slack        36 of 36 items passed, 389 s
+   PASS  corners      11 of 11 items passed, 391 s
+   PASS  lvs          7 of 7 items passed, 495 s
+   PASS  exceptions   3 of 3 items passed, 1183 s
+   PASS  constrained  19 of 19 items passed, 1184 s
+   PASS  clocks       10 of 10 items passed, 1185 s
+   PASS  sdc          20 of 20 items passed, 1185 s
+   PASS  rtl          7 of 7 items passed, 1199 s
+   PASS  gatesim      24 of 24 items passed, 1200 s
+   PASS  power        3 of 3 items passed, 1228 s
+   PASS  drc          3 of 3 items passed, 1242 s
+   PASS  routing      6 of 6 items passed, 1270 s
+   PASS  mutants      2 of 2 items passed, 1369 s
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  goals        18 of 18 items passed, 0 s
+   figures: bench_frame_cycles=262 bench_ingress_stalls=0 synth_cells=80803 die_area_um2=55178 core_area_um2=54168 cell_area_um2=16995 wire_length_um=1.0946e+06 power_mw=112.22 period_ns=0.889 setup_s
+   SIGNOFF OPEN sdp14 (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and of ``make signoff-bench12`` beside it::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 100 s
+   SIGNOFF PARTIAL sdp (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

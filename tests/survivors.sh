@@ -4,11 +4,11 @@ root=${1:?usage: survivors.sh ROOT WORK}
 work=${2:?usage: survivors.sh ROOT WORK}
 cd "$root"
 
-# The sign-off's mutants that the top-level bench left alive on the mended
-# RTL (run mends-5199348, variant -nobacklog), planted one at a time in a
-# copy of rtl/ and run through the rules bench. A planted change stands for
-# its mutant in every instance of the module, and in every index where the
-# mutant named one. Each line is: name, file, line, sed expression.
+# The sign-off's mutants that the top-level bench leaves alive on the mended
+# RTL (run backlog-8ed76bb), planted one at a time in a copy of rtl/ and
+# run through the rules bench. A planted change stands for its mutant in
+# every instance of the module, and in every index where the mutant named
+# one. Each line is: name, file, line, sed expression.
 plants=(
   "cdp_clear|rtl/sdp_fb_queue.sv|260|s/cdp_flag\[i\]  <= cdp_now\[i\];/cdp_flag[i]  <= 1'b0;/"
   "skid_reset|rtl/sdp_fb_tx.sv|132|s/skid_valid  <= 1'b0;/skid_valid  <= 1'b1;/"

@@ -14,9 +14,9 @@ Odemira-SDP (twelve banks, 21 macros, releases 1.0 to 1.4).
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
 `doc/design_review.rst`, the release notes in `doc/release.rst` and the
-runs in `runs/`. The picture is the routed layout of commit 5702a2a, from
-run mends-5199348 (`make routed-image`, scaled to 560 pixels), with the
-supply straps hidden.
+runs in `runs/`. The picture is the routed layout of run mends-5199348
+(`make routed-image`, scaled to 560 pixels), with the supply straps hidden;
+run backlog-8ed76bb at commit 8ed76bb signed off the same routed DEF.
 
 ## Releases
 
@@ -37,9 +37,8 @@ carries no tags: releases are named by commit.
 - `make signoff` builds and signs off Odemira-SDP-14 at the current commit,
   with `signoff/sdp14.toml` (Status, below). `PRODUCT=sdp` on make's
   command line selects the twelve-bank configuration `signoff/sdp.toml` and
-  its own build folders. Its lock and design checks pass on the current RTL
-  and its bench check passes but for the listed abort_empty run (`make
-  signoff-bench12`). It is not laid out at this commit.
+  its own build folders. Its lock, design and bench checks pass on the
+  current RTL (`make signoff-bench12`). It is not laid out at this commit.
 - Release 2.0 is built from commit a945c7d in a folder of its own, as
   below.
 - Earlier releases are built from their own commits, each in a folder of
@@ -56,22 +55,22 @@ carries no tags: releases are named by commit.
 ## Status
 
 **Release 2.0 (commit a945c7d, run release-2.0b) is the last release.**
-The RTL at commit 5702a2a carries four mends of the connection control and
-the ingress on top of it, and its layout is built again from synthesis. Run mends-5702a2a
-(`make signoff` in a worktree of the project's checkout, six threads, on the
-build folder of run mends-5199348, which had built it from an empty folder
-at commit 5199348 with the same RTL and flow) ended SIGNOFF OPEN for
-`sdp14`: 23 checks passed, `record` 18 of 18 against run mends-5199348,
-and every failing item stands in `tb/pending`. The routed DEF is the same
-byte for byte in both runs (SHA-256 0e9f9d68...6567c9cf). The items open are the size check, the top-level bench's
-abort_empty case with the coverage, mutants and gatesim items and coverage
-goals that need it to pass, and the project's throughput figure counted
-from `connN_opened`. The release bars allow nothing open, so this commit is
-not a release. Figures are from run mends-5702a2a unless the row names another run,
-and release 2.0's from run release-2.0b. The mends and their runs are in
-`runs/sdp14-mends.rst`.
+The RTL carries four mends of the connection control and the ingress on
+top of it, and its layout is built again from synthesis (runs
+mends-5199348 and mends-5702a2a). Run backlog-8ed76bb (`make signoff
+SIGNOFF_RECORD=1` at commit 8ed76bb in the project's checkout, six threads,
+on the build folder of run mends-5199348) ended SIGNOFF OPEN for `sdp14`:
+27 checks passed, and the one open, the size check, stands in
+`tb/pending`. The routed DEF is the same byte for byte as run
+mends-5199348's (SHA-256 0e9f9d68...6567c9cf). Every project check of
+`make signoff` passed, with the throughput figure counted from
+`connN_opened` a listed miss. The items open are the size check and that
+figure. The release bars allow nothing open, so this commit is not a
+release. Figures are from run backlog-8ed76bb unless the row names another
+run, and release 2.0's from run release-2.0b. The mends and their runs are
+in `runs/sdp14-mends.rst`.
 
-| target | release 2.0 | commit 5702a2a | target | state |
+| target | release 2.0 | commit 8ed76bb | target | state |
 |---|---|---|---|---|
 | setup, SS, func, OCV, 27 ps uncertainty | +8.2 ps | +17.4 ps | 0 or more | met |
 | hold, FF, func and shift | +4.5 ps | +3.3 ps | 0 or more | met |
@@ -86,20 +85,21 @@ and release 2.0's from run release-2.0b. The mends and their runs are in
 | frame_cycles, ingress stalls | 262, 0 | 262, 0 | 262, 0 | met |
 | frame_cycles counted from `connN_opened`, less the 4-cycle start | 291 | 291 | 262 | missed |
 | rules bench, 7 cases at 14 and at 12 banks | 0 of 7 | 7 of 7 at both | all | met |
-| top-level bench runs | 12 of 12 | 11 of 12: the abort_empty case cannot be reached | all | listed miss |
+| top-level bench runs | 12 of 12 | 12 of 12 at 14 banks, 12 of 12 at 12 banks (`make signoff-bench12`) | all | met |
 | spares | 1.27%, 26.5 um reach | 1.27%, 25.7 um reach | about 1.3%, release 1.3's reach of 26.0 um | share met, reach met (25.7 um) |
 | port register skew, SS | 25.0 ps | 26.5 ps | sign-off bound 44.45 ps; 20 ps aim | bound met, aim missed |
-| mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 14 of 20 (run mends-5199348) (without the abort_empty case) | 85%, 70% | met in the variant |
-| lines and branches covered | 99.7%, 98.9% | 99.3%, 97.8% (run mends-5199348) (without the abort_empty case) | 90% | met in the variant |
+| mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 14 of 20 | 85%, 70% | met |
+| lines and branches covered | 99.7%, 98.9% | 99.3%, 97.8% | 90% | met |
 | router check, DRC | clean, stock markers only | clean | clean | met |
-| landing checks | 8.5 min, 21 checks | 16.8 min on a fresh clone of 2cfb0ba with an empty HOME, beside run mends-5702a2a: 27 passed, 1 listed miss | 20 min at most | met |
-| bench time | 43 s | 50 s | 40 s (aim) | missed |
+| landing checks | 8.5 min, 21 checks | 9.7 min on a fresh clone of dacd22e with an empty HOME: 26 passed, 1 listed miss | 20 min at most | met |
+| bench time | 43 s | 52 s | 40 s (aim) | missed |
 | compare points left to random cycles | 57 | 58 | none (aim) | missed |
 
-The specification's other targets stay met in run mends-5702a2a: clock at 889 ps,
-scan shift at 100 MHz through eight chains, port budgets, layers M2 to M7
-for signals, crossings, gate-level simulation of every other run, the
-four-state check and the hand-off model check.
+The specification's other targets stay met in run backlog-8ed76bb: clock at
+889 ps, scan shift at 100 MHz through eight chains, port budgets, layers M2
+to M7 for signals, crossings, gate-level simulation of all twelve runs on
+the synthesized and final netlists, the four-state check and the hand-off
+model check.
 
 Closed after release 2.0:
 
@@ -135,7 +135,7 @@ Closed after release 2.0:
 Open:
 
 - Synthesized size: 80,361 cells, buffers and ties aside, at fourteen banks
-  (run mends-5702a2a) and 78,424 at twelve (`make synth PRODUCT=sdp` at commit 5702a2a),
+  (run backlog-8ed76bb) and 78,424 at twelve (`make synth PRODUCT=sdp` at commit 5702a2a),
   over 1.5 times the planned 52,000 and 50,000. The synthesis keeps every
   register that the sign-off's rtl check compares (about 5% more cells), and
   the mends added about 1,400 cells at fourteen banks. Listed in
@@ -146,18 +146,12 @@ Open:
   connection on average in the workload. A lane that filled the frame
   before `connN_open` met 262 but failed five cases of the top-level bench
   (`runs/sdp14-mends.rst`). Listed in `tb/pending`.
-- The top-level bench's abort_empty case needs a TAG_ABORT to stall the
-  ingress, which the interface forbids, so its run fails, and with it the
-  sign-off's coverage and mutants checks, the coverage goals and that run's
-  gate-level simulation. `make signoff-nobacklog` runs coverage, mutants
-  and gate-level simulation with the same runs less that case, and they
-  pass there. Listed in `tb/pending`.
 - Port register skew: 26.5 ps at sign-off, under the bound of 44.45 ps but
   over the aim of 20 ps. The port register step times on placement
   parasitics, so what routing moves after it is not seen.
 - Bench time and compare points left to random cycles, as in the table.
-- Surviving mutants: of the nine mutants that the top-level bench left
-  alive in the variant run (mends-5199348), planted one at a time in the
+- Surviving mutants: of the nine mutants that the top-level bench leaves
+  alive (run backlog-8ed76bb), planted one at a time in the
   RTL (`make survivors`), the rules bench catches two (the fence after a
   moved frame, and a tag's received flag through an assertion of the
   block). A stuck pending flag of the ingress event queue stops the bench
@@ -167,8 +161,7 @@ Open:
   opening choice's bound-lane test and the open to frames to be sent
   again.
 - The twelve-bank configuration is not laid out at this commit. Its lock,
-  design and bench checks run in the landing checks (the abort_empty run
-  listed as for fourteen banks).
+  design and bench checks run in the landing checks.
 
 Noticed and left:
 
@@ -225,7 +218,7 @@ runs each step.
 | `make rules`, `make rules12`, `make rules-r20`, `make rules-bad` | the rules bench of connection control and ingress at 14 and 12 banks (`RULES_RTL` picks another rtl folder), the same cases failing on release 2.0's RTL, and each other rule failing once on a planted fault |
 | `make figure-opened`, `make figure-opened-bad` | the workload's frame_cycles counted from `connN_opened` against 262, and the same script failing on release 2.0's workload |
 | `make survivors` | the sign-off's surviving mutants planted one at a time against the rules bench |
-| `make signoff` | the flow to GDS, the whole sign-off with `signoff/sdp14.toml`, the variant `-nobacklog` (`make signoff-nobacklog`: coverage and mutants without the bench's abort backlog case) and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | the flow to GDS, the whole sign-off with `signoff/sdp14.toml` and the project's own checks; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make signoff-bench12`, `make placed PRODUCT=sdp` | the lock, design and bench checks of the twelve-bank configuration, and its flow through placement |
 | `make handoff`, `make pin-order-check` | the views for the chip team from the routed layout (`build/handoff14`, or `build/handoff` with `PRODUCT=sdp`), and the east and west pin orders against the product's tables |
 
