@@ -22,6 +22,8 @@ module sdp_ingress
   output logic                      app_valid,
   output logic [5:0]                app_tag,
   output logic [LINE_BITS-1:0]      app_line,
+  output logic [3:0]                app_pending,      // a frame of app_pending_tag still has lines to append
+  output logic [3:0][5:0]           app_pending_tag,
   output logic                      irel_valid,   // taken by the line manager in its cycle
   output logic [5:0]                irel_tag,
   output logic [2:0]                irel_count,
@@ -46,9 +48,14 @@ module sdp_ingress
 
   localparam int NUM_LINES = 8 * NUM_BANKS;
 
-  // A four-line frame takes four cycles to append while one-beat packets keep
-  // arriving, so the queue holds that backlog plus the entries the scheduler has not taken.
-  localparam int EVQ_DEPTH = 8;
+  // The scheduler takes an event every cycle. The full flag does not look at
+  // the pop of its cycle, so two entries are needed to pass one event a cycle.
+  localparam int EVQ_DEPTH = 2;
+
+  // A frame of n lines takes at least 16(n-1)+1 beats and its lines are
+  // appended one a cycle, so no more than four lines ever wait, those of the
+  // frame just taken included.
+  localparam int APPQ_DEPTH = 4;
 
   typedef struct packed {
     logic [127:0] data;
@@ -66,7 +73,13 @@ module sdp_ingress
 
   localparam int BODY_BYTES = 32;
   localparam int BODY_FINAL = 31;
-  localparam int BODY_LAST  = 28;   // index of the frame's last line
+
+  // Lines of a good DATA packet still to append
+  typedef struct packed {
+    logic [5:0]                tag;
+    logic [1:0]                last;    // index of the frame's last line
+    logic [3:0][LINE_BITS-1:0] lines;
+  } job_t;
 
   // INPUT SKID BUFFER
   beat_t pin_beat;
@@ -630,25 +643,18 @@ module sdp_ingress
   end
 
   // EVENT QUEUE
-  // Entry 0 is the oldest and drives ev. A frame's entry waits until its lines are
-  // appended, one a cycle, by the first entry still pending.
+  // Entry 0 is the oldest and drives ev. A frame's event leaves at once and its
+  // lines are appended behind it from the append queue. The scheduler holds back
+  // a dispatch or a flush of the tag until app_pending shows none left.
   entry_t [EVQ_DEPTH-1:0] entry;
   logic   [EVQ_DEPTH-1:0] entry_valid;
-  logic   [EVQ_DEPTH-1:0] entry_pending;
   entry_t                 push_entry;
   logic                   ev_pop;
   logic   [EVQ_DEPTH-1:0] push_slot;
   logic   [EVQ_DEPTH-1:0] push_here;
-  logic   [EVQ_DEPTH-1:0] append_sel;
-  logic   [EVQ_DEPTH-1:0] append_clear;
-  logic                   append_any;
-  logic   [5:0]           append_tag;
-  logic   [42:0]          append_frame;
-  logic   [1:0]           append_index;
-  logic                   append_last;
 
   assign event_full = entry_valid[EVQ_DEPTH-1];
-  assign ev_valid   = entry_valid[0] && !entry_pending[0];
+  assign ev_valid   = entry_valid[0];
   assign ev_pop     = ev_valid && ev_ready;
 
   always_comb begin
@@ -660,7 +666,8 @@ module sdp_ingress
       default:   push_entry.kind = EV_FRAME;
     endcase
     if (is_data) begin
-      push_entry.body[42:0] = {cur_bytes, cur_final, 3'(slot), lines_now};
+      push_entry.body[BODY_BYTES +: 11] = cur_bytes;
+      push_entry.body[BODY_FINAL]       = cur_final;
     end
   end
 
@@ -678,61 +685,19 @@ module sdp_ingress
     end
   end
 
-  always_comb begin
-    append_any   = 1'b0;
-    append_sel   = '0;
-    append_tag   = entry[0].tag;
-    append_frame = entry[0].body[42:0];
-    for (int i = 0; i < EVQ_DEPTH; i++) begin
-      if (entry_pending[i] && !append_any) begin
-        append_sel[i] = 1'b1;
-        append_tag    = entry[i].tag;
-        append_frame  = entry[i].body[42:0];
-      end
-      append_any = append_any || entry_pending[i];
-    end
-    append_last  = append_index == append_frame[BODY_LAST +: 2];
-    append_clear = append_last ? append_sel : '0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      append_index <= '0;
-      app_valid    <= 1'b0;
-    end else begin
-      app_valid <= append_any;
-      if (append_any) begin
-        append_index <= append_last ? 2'd0 : append_index + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (append_any) begin
-      app_tag  <= append_tag;
-      app_line <= append_frame[LINE_BITS*append_index +: LINE_BITS];
-    end
-  end
-
   for (genvar i = 0; i < EVQ_DEPTH; i++) begin : g_entry
     logic   entry_clk;
-    logic   pending_kept;
     logic   next_valid;
-    logic   next_pending;
     entry_t next_entry;
     entry_t entry_row;
 
     if (i == EVQ_DEPTH - 1) begin : g_tail
-      assign next_valid   = 1'b0;
-      assign next_pending = 1'b0;
-      assign next_entry   = push_entry;
+      assign next_valid = 1'b0;
+      assign next_entry = push_entry;
     end else begin : g_inner
-      assign next_valid   = entry_valid[i+1];
-      assign next_pending = entry_pending[i+1] && !append_clear[i+1];
-      assign next_entry   = entry[i+1];
+      assign next_valid = entry_valid[i+1];
+      assign next_entry = entry[i+1];
     end
-
-    assign pending_kept = entry_pending[i] && !append_clear[i];
 
     sdp_clock_gate u_cg_event (
       .clk         (clk),
@@ -749,17 +714,106 @@ module sdp_ingress
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        entry_valid[i]   <= 1'b0;
-        entry_pending[i] <= 1'b0;
+        entry_valid[i] <= 1'b0;
       end else if (push_here[i]) begin
-        entry_valid[i]   <= 1'b1;
-        entry_pending[i] <= is_data;
+        entry_valid[i] <= 1'b1;
       end else if (ev_pop) begin
-        entry_valid[i]   <= next_valid;
-        entry_pending[i] <= next_pending;
-      end else begin
-        entry_pending[i] <= pending_kept;
+        entry_valid[i] <= next_valid;
       end
+    end
+  end
+
+  // APPEND QUEUE
+  // Job 0 is the oldest. Its lines go to the line manager one a cycle, and the
+  // job leaves with its last line.
+  job_t [APPQ_DEPTH-1:0] job;
+  logic [APPQ_DEPTH-1:0] job_valid;
+  job_t                  push_job;
+  logic                  job_push;
+  logic                  job_load;
+  logic                  job_pop;
+  logic [APPQ_DEPTH-1:0] job_slot;
+  logic                  append_any;
+  logic                  append_last;
+  logic [1:0]            append_index;
+
+  assign push_job    = '{tag: cur_tag, last: slot, lines: lines_now};
+  assign job_push    = push && is_data;
+  assign job_load    = beat_valid && beat.last && is_data;
+  assign append_any  = job_valid[0];
+  assign append_last = append_index == job[0].last;
+  assign job_pop     = append_any && append_last;
+
+  assign app_pending = job_valid;
+
+  for (genvar i = 0; i < APPQ_DEPTH; i++) begin : g_pending
+    assign app_pending_tag[i] = job[i].tag;
+  end
+
+  always_comb begin
+    for (int i = 0; i < APPQ_DEPTH; i++) begin
+      if (job_pop) begin
+        job_slot[i] = job_valid[i] && ((i == APPQ_DEPTH - 1) || !job_valid[(i + 1) % APPQ_DEPTH]);
+      end else begin
+        job_slot[i] = !job_valid[i] && ((i == 0) || job_valid[(i + APPQ_DEPTH - 1) % APPQ_DEPTH]);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < APPQ_DEPTH; i++) begin : g_job
+    logic job_clk;
+    logic next_valid;
+    job_t next_job;
+    job_t job_row;
+
+    if (i == APPQ_DEPTH - 1) begin : g_tail
+      assign next_valid = 1'b0;
+      assign next_job   = push_job;
+    end else begin : g_inner
+      assign next_valid = job_valid[i+1];
+      assign next_job   = job[i+1];
+    end
+
+    sdp_clock_gate u_cg_job (
+      .clk         (clk),
+      .enable      (job_pop || (job_slot[i] && job_load)),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_row <= (job_slot[i] && job_load) ? push_job : next_job;
+    end
+
+    assign job[i] = job_row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        job_valid[i] <= 1'b0;
+      end else if (job_push && job_slot[i]) begin
+        job_valid[i] <= 1'b1;
+      end else if (job_pop) begin
+        job_valid[i] <= next_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append_index <= '0;
+      app_valid    <= 1'b0;
+    end else begin
+      app_valid <= append_any;
+      if (append_any) begin
+        append_index <= append_last ? 2'd0 : append_index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_any) begin
+      app_tag  <= job[0].tag;
+      app_line <= job[0].lines[append_index];
     end
   end
 
@@ -790,6 +844,10 @@ module sdp_ingress
     else $error("event pushed into a full queue");
 
   assert property (@(posedge clk) disable iff (rst)
+    job_push |-> !job_valid[APPQ_DEPTH-1])
+    else $error("frame pushed into a full append queue");
+
+  assert property (@(posedge clk) disable iff (rst)
     beat_valid && is_config |-> beat_take)
     else $error("CONFIG beat held in decode");
 
@@ -805,6 +863,12 @@ module sdp_ingress
     assert property (@(posedge clk) disable iff (rst)
       entry_valid[i] |-> entry_valid[i-1])
       else $error("event queue entry %0d valid behind a hole", i);
+  end
+
+  for (genvar i = 1; i < APPQ_DEPTH; i++) begin : g_job_check
+    assert property (@(posedge clk) disable iff (rst)
+      job_valid[i] |-> job_valid[i-1])
+      else $error("append queue entry %0d valid behind a hole", i);
   end
 
 endmodule

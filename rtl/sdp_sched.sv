@@ -18,6 +18,8 @@ module sdp_sched
   input  ing_event_t                     ev,
   output logic                           tag_end_valid,
   output logic [5:0]                     tag_end_tag,
+  input  logic [3:0]                     app_pending,   // a frame of app_pending_tag still has lines to append
+  input  logic [3:0][5:0]                app_pending_tag,
 
   // LINE MANAGER
   output logic                           pop_valid,
@@ -128,7 +130,6 @@ module sdp_sched
   queued_event_t    ev_head;
   logic             ev_head_valid;
   logic             ev_push;
-  logic             ev_stall;
   logic             ev_take;
   logic             do_open;
   logic             do_frame;
@@ -173,6 +174,7 @@ module sdp_sched
   logic                c_cap_ok;
   logic [23:0]         max_burst;
   logic                c_abort_clash;
+  logic                c_appending;
   logic                go;
   logic [16:0]         quantum;
 
@@ -201,7 +203,15 @@ module sdp_sched
   logic                    wr_en;
   logic [5:0]              wr_addr;
   logic [58:0]             wr_data;
-  logic                    wr_clk;
+  logic                    open_wr;
+  logic [5:0]              open_addr;
+  logic [58:0]             open_data;
+  logic                    open_clk;
+  logic                    wb_valid;
+  logic [5:0]              wb_addr;
+  logic [58:0]             wb_data;
+  logic                    wb_held;        // the write-back gives the port to an open this cycle
+  logic                    wb_clk;
   logic [3:0][2:0]         pend;
   logic [3:0][2:0]         pend_next;
   logic [3:0][4:0]         lane_total;     // lq_count plus pend, for the next cycle
@@ -239,6 +249,7 @@ module sdp_sched
   logic [5:0]                flush_index;
   logic                      flush_next_valid;   // the pick, registered
   logic [5:0]                flush_next;
+  logic                      flush_appending;
   logic                      pipe_hit;
 
   // OPENING CHOICE
@@ -250,8 +261,8 @@ module sdp_sched
   logic [3:0]                claim;
 
   // EVENT QUEUE
-  // Two entries keep ev_ready on a flop while an event waits a cycle for
-  // the context write port or for a commit of its tag.
+  // Every event is taken in the cycle after it is queued. Two entries keep
+  // ev_ready on a flop at that rate.
   assign ev_ready      = !(&ev_slot_valid);
   assign ev_push       = ev_valid && ev_ready;
   assign ev_head       = ev_slot[ev_rd_ptr];
@@ -307,12 +318,10 @@ module sdp_sched
   end
 
   // EVENT DECODE
-  // An open waits while the write-back owns the context write port in the
-  // next cycle. An abort waits only for a commit of its own tag to land, so
-  // the commit and the abort never meet. Its flush can start later.
-  assign ev_stall = (ev_head.kind == EV_OPEN && commit_u)
-                 || (ev_head.kind == EV_ABORT && commit_u && commit_tag == ev_head.tag);
-  assign ev_take  = ev_head_valid && !ev_stall;
+  // No event waits. An abort that meets a commit of its own tag clears the
+  // tag's staged frames, and the committed frame counts as in flight, as if
+  // the commit had landed a cycle before.
+  assign ev_take  = ev_head_valid;
   assign do_open  = ev_take && ev_head.kind == EV_OPEN;
   assign do_frame = ev_take && ev_head.kind == EV_FRAME;
   assign do_abort = ev_take && ev_head.kind == EV_ABORT && !ev_ended;
@@ -732,10 +741,20 @@ module sdp_sched
   assign c_abort_clash = do_abort && ev_head.tag == c_tag;
   assign c_frame       = do_frame && ev_head.tag == c_tag;
 
+  // A frame's lines can still be on their way to the chain when its event is
+  // taken, so a tag with lines to append is not dispatched.
+  always_comb begin
+    c_appending = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      c_appending = c_appending | (app_pending[i] && app_pending_tag[i] == c_tag);
+    end
+  end
+
   // Commits are at least two cycles apart, so every check sees the state
-  // that the previous commit wrote.
+  // that the previous commit wrote. A write-back held by an open keeps the
+  // next commit back until it has landed.
   assign go = c_valid && c_ok && want[c_lane] && (first[c_lane] || lead_q[c_lane]) && c_cap_ok && c_fits && !commit_u
-           && job_count < 2'd2 && !c_abort_clash;
+           && job_count < 2'd2 && !c_abort_clash && !c_appending && !wb_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -801,32 +820,54 @@ module sdp_sched
   // frame and moves past it once the deficit runs short.
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_en    <= 1'b0;
       pick_ptr <= '0;
-    end else begin
-      wr_en <= commit_u || do_open;
-      if (commit_u) begin
-        pick_ptr[commit_lane] <= u_cov ? commit_tag : commit_tag + 6'd1;
-      end
+    end else if (commit_u) begin
+      pick_ptr[commit_lane] <= u_cov ? commit_tag : commit_tag + 6'd1;
     end
   end
 
-  sdp_clock_gate u_cg_write (
+  // CONTEXT WRITE PORT
+  // An open writes in the cycle after its take. A commit's write-back waits
+  // for a cycle without one, and is dropped if an open of its own tag takes
+  // the port, since that open is the newer word.
+  assign wr_en   = open_wr || wb_valid;
+  assign wr_addr = open_wr ? open_addr : wb_addr;
+  assign wr_data = open_wr ? open_data : wb_data;
+  assign wb_held = wb_valid && open_wr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_wr  <= 1'b0;
+      wb_valid <= 1'b0;
+    end else begin
+      open_wr  <= do_open;
+      wb_valid <= commit_u || (wb_held && open_addr != wb_addr);
+    end
+  end
+
+  sdp_clock_gate u_cg_open (
     .clk         (clk),
-    .enable      (commit_u || do_open),
+    .enable      (do_open),
     .test_enable (scan_en),
-    .gated_clk   (wr_clk)
+    .gated_clk   (open_clk)
+  );
+
+  sdp_clock_gate u_cg_write_back (
+    .clk         (clk),
+    .enable      (commit_u),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
   );
 
   // context word: state (reserved, 0), initiator, remaining length, offset
-  always_ff @(posedge wr_clk) begin
-    if (commit_u) begin
-      wr_addr <= commit_tag;
-      wr_data <= {ctx_init, ctx_remaining - 24'(commit_bytes), ctx_offset + 32'(commit_bytes)};
-    end else begin
-      wr_addr <= ev_head.tag;
-      wr_data <= {ev_head.initiator, ev_head.length, ev_head.offset};
-    end
+  always_ff @(posedge open_clk) begin
+    open_addr <= ev_head.tag;
+    open_data <= {ev_head.initiator, ev_head.length, ev_head.offset};
+  end
+
+  always_ff @(posedge wb_clk) begin
+    wb_addr <= commit_tag;
+    wb_data <= {ctx_init, ctx_remaining - 24'(commit_bytes), ctx_offset + 32'(commit_bytes)};
   end
 
   // POPS AND HAND-OVER
@@ -961,6 +1002,15 @@ module sdp_sched
     .index   (flush_index)
   );
 
+  // The tag's last frames may still be appending when its abort is taken.
+  // The walk waits for them, so it finds the whole chain.
+  always_comb begin
+    flush_appending = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      flush_appending = flush_appending | (app_pending[i] && app_pending_tag[i] == flush_tag);
+    end
+  end
+
   // The pick is registered to keep the search off the queued bits' own
   // update. It is a cycle old when the flush is free, which is harmless:
   // a taken tag leaves the queue only by this take, and the flush stays
@@ -981,7 +1031,8 @@ module sdp_sched
   assign flush_busy   = flush_state != FLUSH_FREE;
   assign flush_take   = !flush_busy && flush_next_valid;
   assign flush_direct = !flush_busy && !flush_next_valid && do_abort;
-  assign flush_arm    = flush_state == FLUSH_WAIT && !pipe_hit && !(rel_valid && rel_tag == flush_tag);
+  assign flush_arm    = flush_state == FLUSH_WAIT && !pipe_hit && !(rel_valid && rel_tag == flush_tag)
+                     && !flush_appending;
   assign flush_end    = !inflight_nz[flush_tag];
 
   always_ff @(posedge clk) begin
@@ -1062,6 +1113,8 @@ module sdp_sched
         end
       end
       if (commit_u) begin
+        assert (!wb_valid)
+          else $error("sdp_sched: commit of tag %0d meets a write-back not yet landed", commit_tag);
         assert (tag_port[commit_tag] == lane_port[commit_lane])
           else $error("sdp_sched: tag %0d of port %0d dispatched on lane %0d", commit_tag, tag_port[commit_tag], commit_lane);
         assert (commit_sum >= DEFICIT_BITS'(commit_bytes))

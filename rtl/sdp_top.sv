@@ -156,6 +156,8 @@ module sdp_top
   logic [5:0] tag_end_tag;
   logic       done_valid;
   logic [5:0] done_tag;
+  logic [3:0]      app_pending;
+  logic [3:0][5:0] app_pending_tag;
 
   // INGRESS TO READ ISSUE
   logic                 wr_valid;
@@ -264,6 +266,8 @@ module sdp_top
     .app_valid     (app_valid),
     .app_tag       (app_tag),
     .app_line      (app_line),
+    .app_pending     (app_pending),
+    .app_pending_tag (app_pending_tag),
     .irel_valid    (irel_valid),
     .irel_tag      (irel_tag),
     .irel_count    (irel_count),
@@ -353,6 +357,8 @@ module sdp_top
     .ev                (ev),
     .tag_end_valid     (tag_end_valid),
     .tag_end_tag       (tag_end_tag),
+    .app_pending       (app_pending),
+    .app_pending_tag   (app_pending_tag),
     .pop_valid         (pop_valid),
     .pop_tag           (pop_tag),
     .pop_line          (pop_line),
