@@ -150,11 +150,12 @@ module rules_tb;
   localparam int RULE_INGRESS_STALL    = 7;
   localparam int RULE_DRAIN            = 8;
   localparam int RULE_FIRST_DWORD      = 9;
-  localparam int NUM_RULES             = 10;
+  localparam int RULE_NOT_REACHED      = 10;
+  localparam int NUM_RULES             = 11;
   localparam int SHOWN_PER_RULE        = 8;
 
   string rule_name[NUM_RULES] = '{"empty_connection", "tag_done", "idle_gap", "frame_initiator", "moved_first",
-                                  "frame_break", "held_empty", "ingress_stall", "drain", "first_dword"};
+                                  "frame_break", "held_empty", "ingress_stall", "drain", "first_dword", "not_reached"};
   int    rule_hits[NUM_RULES];
 
   // SETTINGS
@@ -175,6 +176,14 @@ module rules_tb;
   int    cycle;                     // pin cycle of the case, 0 at the first edge after rst_n rises
   bit    check_empty;               // the empty connection rule applies
   int    case_stalls;
+
+  // one-beat run of the open and dispatch cases
+  bit    run_watch;
+  int    run_start;
+  int    run_credits;               // credits the buffer manager must hold over the run
+  int    run_gaps;                  // cycles with s_axis_tvalid low
+  int    run_slips;                 // cycles with other credits
+  int    run_first_stall;
 
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
@@ -451,6 +460,7 @@ module rules_tb;
   bit    answer_reject[4];
   int    closed_cycle[4];
   int    open_delays[4][$];         // scripted answer delays, then 1 to 12 at random
+  bit    hold_answer[4];            // a request waits until the case sets its answer cycle
   int    reject_percent;
   int    remote_close_per_mille;
 
@@ -689,6 +699,8 @@ module rules_tb;
       conn_asked_cycle[n] = cycle;
       answer_cycle[n] = cycle + (open_delays[n].size() > 0 ? open_delays[n].pop_front() : random_range(1, 12));
       answer_reject[n] = random_range(0, 99) < reject_percent;
+      if (hold_answer[n])
+        answer_cycle[n] = -1;
       if (trace)
         $display("%0d: lane %0d opens to initiator %0d", cycle, n, conn_initiator[n]);
     end
@@ -787,6 +799,16 @@ module rules_tb;
                          && random_range(0, 999) < remote_close_per_mille);
   endtask
 
+  // pins of the run at this edge
+  task automatic run_tick();
+    if (!run_watch || cycle < run_start)
+      return;
+    run_gaps += !s_tvalid;
+    run_slips += bm_credits != run_credits;
+    if (s_tvalid && !s_tready && run_first_stall < 0)
+      run_first_stall = cycle;
+  endtask
+
   // EVERY EDGE
   always @(posedge clk) begin
     cycle = clock_count - case_base;
@@ -795,6 +817,7 @@ module rules_tb;
       credit_tick();
       for (int n = 0; n < 4; n++)
         lane_tick(n);
+      run_tick();
       bm_tick();
       for (int n = 0; n < 4; n++)
         lane_drive(n);
@@ -856,10 +879,12 @@ module rules_tb;
       up_seen[n] = 0;
       down_cycle[n] = -100;
       hold_responses[n] = 0;
+      hold_answer[n] = 0;
       unanswered[n].delete();
       window_full_cycle[n] = -100;
       conn_state[n] = CONN_IDLE;
       conn_end_cycle[n] = -100;
+      conn_opened_cycle[n] = -100;
       conn_epoch[n] = 0;
       conn_dwords[n] = 0;
       open_delays[n].delete();
@@ -880,6 +905,7 @@ module rules_tb;
     reject_percent = 0;
     remote_close_per_mille = 0;
     check_empty = 1;
+    run_watch = 0;
     repeat (12) @(negedge clk);
     rst_n = 1'b1;
     case_base = clock_count;
@@ -1103,6 +1129,102 @@ module rules_tb;
     drain();
   endtask
 
+  function automatic string from_c0(int at, int c0);
+    return at >= c0 ? $sformatf("c0+%0d", at - c0) : $sformatf("c0-%0d", c0 - at);
+  endfunction
+
+  // Four lanes get connN_opened at c0 + 1 while one-beat packets arrive back
+  // to back from c0, behind a DATA packet that ends at c0 - 1.
+  task automatic case_open_dispatch(bit every_free);
+    int    asked_limit;
+    int    c0;
+    int    run_tags[$];
+    int    stalls;
+    string missed;
+
+    // tags 0 to 3, with every answer held
+    raise_lanes();
+    send_addresses();
+    for (int n = 0; n < 4; n++)
+      hold_answer[n] = 1;
+    for (int t = 0; t < 4; t++)
+      send_transfer(t, 3072, t, t / 2);
+    wait_ingress_idle();
+    asked_limit = cycle + 2000;
+    while (cycle < asked_limit && !(conn_state[0] == CONN_ASKED && conn_state[1] == CONN_ASKED
+                                    && conn_state[2] == CONN_ASKED && conn_state[3] == CONN_ASKED))
+      @(negedge clk);
+    for (int n = 0; n < 4; n++)
+      hold_answer[n] = 0;
+    missed = "";
+    for (int n = 0; n < 4; n++)
+      if (conn_state[n] != CONN_ASKED)
+        missed = {missed, $sformatf(", no connN_open on lane %0d", n)};
+    if (bm_credits != NUM_LINES - 48)
+      missed = {missed, $sformatf(", %0d credits before tag 4, not %0d", bm_credits, NUM_LINES - 48)};
+    if (missed != "") begin
+      fail(RULE_NOT_REACHED, {"case not reached", missed});
+      drain();
+      return;
+    end
+    for (int n = 0; n < 4; n++)
+      $display("%0d: lane %0d asked at %0d for initiator %0d", cycle, n, conn_asked_cycle[n], conn_initiator[n]);
+
+    // tag 4, then the run from c0
+    c0 = cycle + 80;
+    send_open(4, 1024, 4, 0, c0 - 65);
+    send_data(4, 1024, c0 - 65);
+
+    // Tag 4 is queued but not yet live in the bench's view.
+    for (int t = 0; t < 64; t++)
+      if (every_free ? !tag_live[t] && t != 4 : t >= 10 && t <= 41)
+        run_tags.push_back(t);
+    foreach (run_tags[i])
+      send_open(run_tags[i], 1024, i % 8, i % 2, c0);
+    foreach (run_tags[i])
+      send_abort(run_tags[i], c0);
+
+    // every answer at c0 + 1
+    for (int n = 0; n < 4; n++)
+      answer_cycle[n] = c0 + 1;
+    if (planted("not_reached"))
+      answer_cycle[3] = c0 + 2;
+
+    run_start = c0;
+    run_credits = NUM_LINES - 52;             // lines of tags 0 to 4
+    run_gaps = 0;
+    run_slips = 0;
+    run_first_stall = -1;
+    run_watch = 1;
+    wait_until(c0 - 1);
+    stalls = case_stalls;
+    wait_ingress_idle();
+    run_watch = 0;
+
+    // timing as placed
+    missed = "";
+    if (tag_open_cycle[4] != c0 - 65)
+      missed = {missed, $sformatf(", TAG_OPEN of tag 4 at %s", from_c0(tag_open_cycle[4], c0))};
+    if (frame_staged[4][0] != c0 - 1)
+      missed = {missed, $sformatf(", DATA of tag 4 ends at %s", from_c0(frame_staged[4][0], c0))};
+    for (int n = 0; n < 4; n++)
+      if (conn_opened_cycle[n] != c0 + 1)
+        missed = {missed, $sformatf(", lane %0d opened at %s", n, from_c0(conn_opened_cycle[n], c0))};
+    if (run_gaps > 0)
+      missed = {missed, $sformatf(", s_axis_tvalid low in %0d cycles of the run", run_gaps)};
+    if (run_slips > 0)
+      missed = {missed, $sformatf(", credits other than %0d in %0d cycles of the run", run_credits, run_slips)};
+    if (missed != "")
+      fail(RULE_NOT_REACHED, {"case not reached", missed});
+    else
+      $display("%0d: placed as stated with c0 at %0d: TAG_OPEN of tag 4 at c0-65, its DATA packet from c0-64 to c0-1, connN_opened on every lane at c0+1, s_axis_tvalid high over the run and %0d credits held",
+               cycle, c0, run_credits);
+    $display("%0d: %0d cycles with a beat waiting over the %0d TAG_OPEN and TAG_ABORT beats from c0%s", cycle,
+             case_stalls - stalls, 2 * run_tags.size(),
+             run_first_stall < 0 ? "" : {", the first at ", from_c0(run_first_stall, c0)});
+    drain();
+  endtask
+
   function automatic int name_sum(string name);
     int sum = 0;
     for (int i = 0; i < name.len(); i++)
@@ -1132,6 +1254,8 @@ module rules_tb;
       "abort_stall":         case_abort_stall();
       "open_stall":          case_open_stall();
       "drop_stall":          case_drop_stall();
+      "open_dispatch_stall": case_open_dispatch(0);
+      "open_all_stall":      case_open_dispatch(1);
       default:               $fatal(1, "no case %s", name);
     endcase
   endtask
@@ -1153,7 +1277,8 @@ module rules_tb;
 
   initial begin
     string list;
-    list = "limit_one,lane_failure,lane_failure_random,port_cap,abort_stall,open_stall,drop_stall";
+    list = {"limit_one,lane_failure,lane_failure_random,port_cap,abort_stall,open_stall,drop_stall,",
+            "open_dispatch_stall,open_all_stall"};
     random_seed = 1;
     hold_bound = 256;
     first_dword_bound = 0;
