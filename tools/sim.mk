@@ -270,7 +270,8 @@ guard-mutants: export SDP_MAP_RUNS = $(call runs_with,$(MAP_CASES))
 # +random_rounds=, +seed=), and RULES_WORK the run folder.
 RULES_RTL ?= $(SDP_ROOT)/rtl
 RULES_WORK ?= $(SDP_ROOT)/build/rules$(PRODUCT_SUFFIX)
-RULES_CASES ?= limit_one lane_failure lane_failure_random port_cap abort_stall open_stall drop_stall
+RULES_CASES ?= limit_one lane_failure lane_failure_random port_cap abort_stall open_stall drop_stall \
+	open_dispatch_stall open_all_stall
 RULES_PLUSARGS ?=
 space := $(subst ,, )
 
@@ -301,7 +302,8 @@ rules:
 # Each case must fail on release 2.0's RTL by the rule of the fault it checks.
 RULES_R20_COMMIT := a945c7d
 RULES_R20_FAULTS := limit_one:empty_connection lane_failure:idle_gap lane_failure_random:idle_gap port_cap:held_empty \
-	abort_stall:ingress_stall open_stall:ingress_stall drop_stall:ingress_stall
+	abort_stall:ingress_stall open_stall:ingress_stall drop_stall:ingress_stall open_dispatch_stall:ingress_stall \
+	open_all_stall:ingress_stall
 
 rules-r20:
 	@rm -rf $(RULES_WORK)/r20 && mkdir -p $(RULES_WORK)/r20/rtl
@@ -322,7 +324,8 @@ rules-r20:
 # Each rule that release 2.0 does not break is made to fail once by a fault
 # planted in the bench's view of the pins (+plant=) or by a tight bound.
 RULES_PLANTS := frame_break:limit_one:+plant=frame_break frame_initiator:limit_one:+plant=frame_initiator \
-	moved_first:lane_failure:+plant=moved_first drain:drop_stall:+plant=drain first_dword:limit_one:+first_dword_bound=100
+	moved_first:lane_failure:+plant=moved_first drain:drop_stall:+plant=drain first_dword:limit_one:+first_dword_bound=100 \
+	not_reached:open_dispatch_stall:+plant=not_reached
 
 .PHONY: rules-bad
 rules-bad:
