@@ -60,6 +60,8 @@ module sdp_ingress_tb;
   logic                      app_valid;
   logic [5:0]                app_tag;
   logic [LINE_BITS-1:0]      app_line;
+  logic [3:0]                app_pending;
+  logic [3:0][5:0]           app_pending_tag;
   logic                      irel_valid;
   logic [5:0]                irel_tag;
   logic [2:0]                irel_count;
@@ -147,6 +149,8 @@ module sdp_ingress_tb;
     .app_valid     (app_valid),
     .app_tag       (app_tag),
     .app_line      (app_line),
+    .app_pending     (app_pending),
+    .app_pending_tag (app_pending_tag),
     .irel_valid    (irel_valid),
     .irel_tag      (irel_tag),
     .irel_count    (irel_count),
@@ -351,6 +355,21 @@ module sdp_ingress_tb;
   int     flush_queue [$];
   int     same_cycle_hits = 0;
   int     same_cycle_single = 0;
+  int     manual_issued = 0;         // pops issued for the manual frame
+  int     pops_held = 0;             // first pops held back by app_pending
+  int     flushes_held = 0;
+
+  // A frame's first pop and a flush of its tag may start only in the cycle
+  // after one in which app_pending does not show the tag. Read at the rising
+  // edge that drives the pop or flush, it gives that cycle.
+  function automatic bit shown(input logic [5:0] tag);
+    for (int i = 0; i < 4; i++) begin
+      if (app_pending[i] && (app_pending_tag[i] == tag)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   function automatic int lines_for(input int bytes);
     return (bytes + 255) / 256;
@@ -436,6 +455,7 @@ module sdp_ingress_tb;
   int issued = 0;
   int owner_issue = 0;
   int owner_wait = 0;
+  bit manual_due;
 
   always @(posedge clk) begin
     if (rst_sched) begin
@@ -443,6 +463,7 @@ module sdp_ingress_tb;
       owner_issue    = 0;
       owner_wait     = 0;
       current_active = 0;
+      manual_issued  = 0;
     end else begin
       if (owner_wait == 1) begin
         current.lines[current.popped] = pop_line;
@@ -463,6 +484,7 @@ module sdp_ingress_tb;
           inflight.push_back(manual);
           inflight_of[manual.tag]++;
           manual_active = 0;
+          manual_issued = 0;
         end
       end
       owner_wait  = owner_issue;
@@ -471,6 +493,10 @@ module sdp_ingress_tb;
       if (!current_active) begin
         for (int i = 0; i < staged.size(); i++) begin
           if (!hold[staged[i].tag] && !current_active) begin
+            if (shown(staged[i].tag)) begin
+              pops_held++;
+              break;
+            end
             current        = staged[i];
             current_active = 1;
             issued         = 0;
@@ -479,11 +505,17 @@ module sdp_ingress_tb;
           end
         end
       end
-      if ((manual_pops.size() != 0) && (manual_pops[0] <= cycle)) begin
+      manual_due = (manual_pops.size() != 0) && (manual_pops[0] <= cycle);
+      if (manual_due && (manual_issued == 0) && shown(manual.tag)) begin
+        manual_due = 0;
+        pops_held++;
+      end
+      if (manual_due) begin
         void'(manual_pops.pop_front());
         pop_valid <= 1'b1;
         pop_tag   <= manual.tag;
         owner_issue = 2;
+        manual_issued++;
       end else if (current_active && (issued < int'(current.num_lines))) begin
         pop_valid <= 1'b1;
         pop_tag   <= current.tag;
@@ -506,6 +538,122 @@ module sdp_ingress_tb;
     end
     if (u_linemgr.pend_valid && u_linemgr.pend_last && u_linemgr.pend_append) begin
       next_cycle_hits++;
+    end
+  end
+
+  // APPEND QUEUE AS SHOWN
+  // Every good DATA packet, in the order the ingress decodes it, with the
+  // lines seen on app_valid so far. The lines come oldest frame first. A
+  // frame must be shown in app_pending from the cycle its EV_FRAME is taken
+  // until its last line is on app_valid, and entries beyond those frames may
+  // only be frames whose events still wait in the event queue.
+  typedef struct {
+    logic [5:0] tag;
+    int         lines;
+    int         seen;
+    bit         taken;
+  } append_t;
+
+  append_t appends [$];
+  bit      append_check = 0;
+  int      append_errors = 0;
+  int      appends_checked = 0;
+  int      shown_most = 0;
+
+  task automatic append_fail(input string message);
+    if (append_errors < 10) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+    append_errors++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_ingress || !append_check) begin
+      appends.delete();
+    end else begin
+      int  open;
+      int  taken;
+      int  count;
+      int  waiting;
+      bit  found;
+      bit  gap;
+
+      // lines seen in this cycle
+      if (app_valid) begin
+        found = 0;
+        foreach (appends[i]) begin
+          if (!found && (appends[i].seen < appends[i].lines)) begin
+            found = 1;
+            if (appends[i].tag != app_tag) begin
+              append_fail($sformatf("line %0d appended to tag %0d, the oldest frame appending is of tag %0d",
+                                    app_line, app_tag, appends[i].tag));
+            end
+            appends[i].seen++;
+          end
+        end
+        if (!found) begin
+          append_fail($sformatf("line %0d appended to tag %0d with no frame appending", app_line, app_tag));
+        end
+      end
+
+      // events taken in this cycle
+      if (ev_valid && ev_ready && (ev.kind == EV_FRAME)) begin
+        found = 0;
+        foreach (appends[i]) begin
+          if (!found && !appends[i].taken) begin
+            found = 1;
+            appends[i].taken = 1;
+          end
+        end
+        if (!found) begin
+          append_fail($sformatf("EV_FRAME of tag %0d taken with no DATA packet sent", ev.tag));
+        end
+      end
+
+      // frames still appending against app_pending, oldest first
+      count = 0;
+      gap   = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (app_pending[i]) begin
+          if (gap) append_fail($sformatf("app_pending %b has a hole", app_pending));
+          count++;
+        end else begin
+          gap = 1;
+        end
+      end
+      open  = 0;
+      taken = 0;
+      foreach (appends[i]) begin
+        if (appends[i].seen < appends[i].lines) begin
+          if (open < count) begin
+            if (app_pending_tag[open] != appends[i].tag) begin
+              append_fail($sformatf("app_pending entry %0d shows tag %0d, the frame appending is of tag %0d", open,
+                                    app_pending_tag[open], appends[i].tag));
+            end
+          end else if (appends[i].taken) begin
+            append_fail($sformatf("frame of tag %0d taken, %0d of %0d lines appended, not shown in app_pending",
+                                  appends[i].tag, appends[i].seen, appends[i].lines));
+          end
+          open++;
+          taken += appends[i].taken ? 1 : 0;
+        end
+      end
+      if (count > open) begin
+        append_fail($sformatf("app_pending shows %0d frames, %0d are appending", count, open));
+      end
+      waiting = $countones(u_ingress.entry_valid) - ((ev_valid && ev_ready) ? 1 : 0);
+      if (count - taken > waiting) begin
+        append_fail($sformatf("app_pending shows %0d frames whose events are not taken, %0d events wait",
+                              count - taken, waiting));
+      end
+      if (count > shown_most) shown_most = count;
+
+      while ((appends.size() != 0) && appends[0].taken && (appends[0].seen == appends[0].lines)) begin
+        void'(appends.pop_front());
+        appends_checked++;
+      end
     end
   end
 
@@ -537,7 +685,9 @@ module sdp_ingress_tb;
           aborted[flush_tag] = 1'b0;
         end
       end
-      if (!release_busy) begin
+      if (!release_busy && (flush_queue.size() != 0) && shown(6'(flush_queue[0]))) begin
+        flushes_held++;
+      end else if (!release_busy) begin
         if (flush_queue.size() != 0) begin
           int tag;
           tag = flush_queue.pop_front();
@@ -669,6 +819,7 @@ module sdp_ingress_tb;
       remaining_of[tag] = remaining_of[tag] - bytes;
       want.final_frame = remaining_of[tag] == 0;
       expected.push_back(want);
+      appends.push_back('{tag: 6'(tag), lines: lines_for(bytes), seen: 0, taken: 0});
     end
   endtask
 
@@ -730,6 +881,7 @@ module sdp_ingress_tb;
   endtask
 
   task automatic apply_reset();
+    append_check = 0;
     rst_n = 1'b0;
     idle();
     wait_cycles(10);
@@ -753,6 +905,7 @@ module sdp_ingress_tb;
     end
     init_pulses = 0;
     rst_n = 1'b1;
+    append_check = 1;
   endtask
 
   // TESTS
@@ -1097,17 +1250,80 @@ module sdp_ingress_tb;
     check_conservation(single ? "same cycle, one line" : "same cycle, several lines");
   endtask
 
+  // ONE-BEAT PACKETS BEHIND A FOUR-LINE FRAME
+  // With ev_ready held high, a DATA packet of four lines is followed back to
+  // back by one-beat packets: TAG_OPENs, TAG_ABORTs and one-beat transfers of
+  // their own tags. The four lines and those of the short frames append behind
+  // their events, so a frame's event is taken while older frames still
+  // append, and a flush must wait for the lines of its tag. s_axis_tready
+  // must not fall with a beat waiting.
+  task automatic test_one_beat_run();
+    int beats;
+    int took;
+    int events_before;
+    int first_cycle;
+    int pops_before;
+    int flushes_before;
+    drain();
+    ev_random      = 0;
+    stalls         = 0;
+    shown_most     = 0;
+    events_before  = events_seen;
+    pops_before    = pops_held;
+    flushes_before = flushes_held;
+    hold[15]       = 1'b1;
+    count_stalls   = 1;
+    first_cycle    = cycle;
+    send_open(12, 1024, 1);
+    send_open(2, 16, 1);
+    send_open(3, 16, 1);
+    send_open(15, 16, 1);
+    send_data(12, 1024, 1);
+    send_data(2, 16, 1);
+    // a staged frame under abort: its flush waits for the frame's line
+    send_data(15, 16, 1);
+    send_abort(15, 1);
+    send_data(3, 16, 1);
+    for (int i = 0; i < 3; i++) begin
+      send_open(5 + i, 64, 1);
+      send_abort(5 + i, 1);
+      send_open(8 + i, 16, 1);
+      send_data(8 + i, 16, 1);
+    end
+    send_open(11, 16, 1);
+    send_data(11, 16, 1);
+    count_stalls = 0;
+    idle();
+    beats = 4 + 64 + 4 + 3 * 4 + 2;
+    took  = cycle - first_cycle;
+    $display("one-beat run: %0d beats in %0d cycles, %0d stalls, up to %0d frames shown, %0d pops and %0d flushes held",
+             beats, took, stalls, shown_most, pops_held - pops_before, flushes_held - flushes_before);
+    drain();
+    hold[15] = 1'b0;
+    if (stalls != 0) fail($sformatf("one-beat run: s_axis_tready low with a beat waiting in %0d cycles", stalls));
+    if (took != beats) begin
+      fail($sformatf("one-beat run: %0d beats took %0d cycles", beats, took));
+    end
+    if (shown_most < 3) fail($sformatf("one-beat run: at most %0d frames shown, case not reached", shown_most));
+    if (pops_held == pops_before) fail("one-beat run: no pop waited for app_pending, case not reached");
+    if (flushes_held == flushes_before) fail("one-beat run: no flush waited for app_pending, case not reached");
+    if (events_seen - events_before != 23) begin
+      fail($sformatf("one-beat run: %0d events, want 23", events_seen - events_before));
+    end
+    check_done_pending();
+    check_conservation("one-beat run");
+  endtask
+
   task automatic test_mid_reset();
+    // The packets take longer than 40 cycles, so the reset cuts them.
     fork
       begin
         send_open(30, 4096, 1);
         send_data(30, 1024, 1);
         send_data(30, 1024, 1);
       end
-      begin
-        wait_cycles(40);
-      end
-    join_any
+    join_none
+    wait_cycles(40);
     disable fork;
     apply_reset();
     while (init_pulses == 0) @(negedge clk);
@@ -1672,15 +1888,23 @@ module sdp_ingress_tb;
     same_cycle_hits = 0;
     same_cycle_single = 0;
     test_same_cycle(1);
+    $display("same cycle, one line: %0d pops met an append, %0d appends followed the pop of the only line",
+             same_cycle_single, next_cycle_hits);
     if (same_cycle_single == 0) fail("no pop met an append on a one-line chain");
     if (next_cycle_hits == 0) fail("no append followed the pop of a chain's only line");
     same_cycle_hits = 0;
+    next_cycle_hits = 0;
     test_same_cycle(0);
+    $display("same cycle, several lines: %0d pops met an append, %0d appends followed the pop of the only line",
+             same_cycle_hits, next_cycle_hits);
     if (same_cycle_hits == 0) fail("no pop met an append on a longer chain");
+    test_one_beat_run();
     test_mid_reset();
     test_map_guard();
     test_busy_guard();
-    $display("%0d lines, %0d events, %0d frames checked", NUM_LINES, events_seen, frames_checked);
+    $display("%0d lines, %0d events, %0d frames checked, %0d followed through app_pending", NUM_LINES, events_seen,
+             frames_checked, appends_checked);
+    if (appends_checked == 0) fail("no frame followed through app_pending");
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
