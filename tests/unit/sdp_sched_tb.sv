@@ -23,6 +23,8 @@ module sdp_sched_tb;
   ing_event_t                     ev = '0;
   logic                           tag_end_valid;
   logic [5:0]                     tag_end_tag;
+  logic [3:0]                     app_pending = '0;
+  logic [3:0][5:0]                app_pending_tag = '0;
   logic                           pop_valid;
   logic [5:0]                     pop_tag;
   logic [LINE_BITS-1:0]           pop_line = '0;
@@ -81,6 +83,8 @@ module sdp_sched_tb;
     .ev                (ev),
     .tag_end_valid     (tag_end_valid),
     .tag_end_tag       (tag_end_tag),
+    .app_pending       (app_pending),
+    .app_pending_tag   (app_pending_tag),
     .pop_valid         (pop_valid),
     .pop_tag           (pop_tag),
     .pop_line          (pop_line),
@@ -133,6 +137,13 @@ module sdp_sched_tb;
     logic [3:0][LINE_BITS-1:0] lines;
     logic [10:0]               bytes;
   } staged_frame_t;
+
+  // A frame on its way to the chain
+  typedef struct packed {
+    logic [5:0]    tag;
+    staged_frame_t frame;
+    logic [31:0]   last;     // least span when staged, last cycle shown once offered
+  } append_t;
 
   int            errors = 0;
   longint        cycle = 0;
@@ -189,21 +200,166 @@ module sdp_sched_tb;
   end
 
   // INGRESS MODEL
+  // A frame's tag is shown in app_pending from the cycle its EV_FRAME is
+  // first offered, for 0 to 6 cycles, oldest first and at most four frames,
+  // and each frame stays at least a cycle longer than the one before it, as
+  // the ingress appends one line a cycle. The frame's lines reach the chain
+  // in the cycle after it was last shown. A frame event waits while four
+  // frames are shown.
+  append_t    frame_lines [$];      // lines of the frame events, in their order
+  append_t    shown [$];
+  append_t    arrivals [$];         // lines due in the chain at the end of cycle `last`
+  bit         offered = 0;          // the head event has been offered
+  int         abort_targets [$];    // tags to abort when the scheduler picks them
+  int         open_targets [$];     // free tags to open when the scheduler picks a tag
+
+  // The ingress drops DATA of a tag behind its TAG_ABORT, so an abort put
+  // ahead of the queue drops the tag's frames queued behind it, none offered.
+  task automatic drop_frames(input logic [5:0] tag);
+    int k;
+    k = 0;
+    for (int i = 0; i < event_queue.size(); i++) begin
+      if (event_queue[i].kind == EV_FRAME) begin
+        if (event_queue[i].tag == tag) begin
+          for (int l = 0; l < int'(frame_lines[k].frame.num_lines); l++) begin
+            free_lines.push_back(int'(frame_lines[k].frame.lines[l]));
+          end
+          frame_lines.delete(k);
+          void'(expect_frames[tag].pop_back());
+          event_queue.delete(i);
+          i--;
+        end else begin
+          k++;
+        end
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
+    logic [3:0]      pending_next;
+    logic [3:0][5:0] pending_tag_next;
     if (ev_valid && ev_ready) begin
       void'(event_queue.pop_front());
+      offered = 0;
     end
-    ev_valid <= event_queue.size() > 0;
-    if (event_queue.size() > 0) begin
+
+    // A pick of this cycle is checked in the next, where it may go, and
+    // commits in the one after, when an abort offered next is taken.
+    if (!rst && !offered && dut.s_valid && dut.pick_found) begin
+      ing_event_t event_word;
+      event_word = '0;
+      foreach (abort_targets[i]) begin
+        if (abort_targets[i] == int'(dut.pick_index)) begin
+          event_word.kind = EV_ABORT;
+          event_word.tag  = dut.pick_index;
+          drop_frames(dut.pick_index);
+          event_queue.push_front(event_word);
+          abort_targets.delete(i);
+          break;
+        end
+      end
+      if (event_word.kind != EV_ABORT && open_targets.size() != 0) begin
+        event_word.kind      = EV_OPEN;
+        event_word.tag       = 6'(open_targets.pop_front());
+        event_word.initiator = 3'd2;
+        event_word.length    = 24'd64;
+        event_queue.push_front(event_word);
+      end
+    end
+
+    while (shown.size() != 0 && longint'(shown[0].last) <= cycle) begin
+      append_t done_frame;
+      done_frame      = shown.pop_front();
+      done_frame.last = 32'(cycle + 1);
+      arrivals.push_back(done_frame);
+    end
+    if (event_queue.size() > 0 && !offered && event_queue[0].kind == EV_FRAME) begin
+      if (shown.size() < 4) begin
+        append_t entry;
+        int      span;
+        entry = frame_lines.pop_front();
+        span  = $urandom_range(6);
+        if (span < int'(entry.last)) begin
+          span = int'(entry.last);
+        end
+        entry.last = 32'(cycle + span);
+        if (shown.size() != 0 && longint'(entry.last) <= longint'(shown[shown.size() - 1].last)) begin
+          entry.last = shown[shown.size() - 1].last + 32'd1;
+        end
+        if (longint'(entry.last) <= cycle) begin
+          entry.last = 32'(cycle + 1);
+          arrivals.push_back(entry);
+        end else begin
+          shown.push_back(entry);
+        end
+        offered = 1;
+      end
+    end else if (event_queue.size() > 0) begin
+      offered = 1;
+    end
+    ev_valid <= offered;
+    if (offered) begin
       ev <= event_queue[0];
     end
+    pending_next     = '0;
+    pending_tag_next = '0;
+    foreach (shown[i]) begin
+      pending_next[i]     = 1'b1;
+      pending_tag_next[i] = shown[i].tag;
+    end
+    app_pending     <= pending_next;
+    app_pending_tag <= pending_tag_next;
   end
 
   // LINE MANAGER MODEL
   // The tag end pulse is counted first, since it may come in the cycle of
-  // the release that ends the tag.
+  // the release that ends the tag. Lines reach the chain after the pops of
+  // their cycle.
+  // A commit and a rise of flush_valid must come in the cycle after one in
+  // which app_pending did not show the tag. pending_before holds that cycle.
+  int         chain_frames [64][$];   // lines of each frame in the chain
+  int         pop_left [64];          // lines of the frame being popped still to pop
+  logic [3:0] pending_before = '0;
+  logic [3:0][5:0] pending_tag_before = '0;
+  logic       flush_valid_before = 1'b0;
+  int         first_pops = 0;
+  int         pops_behind_newer = 0;   // first pops with a newer frame of the tag shown a cycle before
+
+  function automatic bit shown_before(input logic [5:0] tag);
+    for (int i = 0; i < 4; i++) begin
+      if (pending_before[i] && pending_tag_before[i] == tag) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst) begin
+      if (pop_valid && pop_left[pop_tag] == 0) begin
+        first_pops++;
+        // Only a newer frame of the tag can be shown here, as the frame and
+        // those before it are in the chain, so this is counted, not failed.
+        if (shown_before(pop_tag)) begin
+          pops_behind_newer++;
+          $display("NOTE cycle %0d: first pop of a frame of tag %0d, a newer frame of the tag in app_pending a cycle before",
+                   cycle, pop_tag);
+        end
+        if (chain_frames[pop_tag].size() == 0) begin
+          fail($sformatf("pop of tag %0d with no frame in its chain", pop_tag));
+        end else begin
+          pop_left[pop_tag] = chain_frames[pop_tag].pop_front();
+        end
+      end
+      if (pop_valid) begin
+        pop_left[pop_tag]--;
+      end
+      if (dut.commit_u && shown_before(dut.commit_tag)) begin
+        fail($sformatf("commit of tag %0d with the tag in app_pending a cycle before", dut.commit_tag));
+      end
+      if (flush_valid && !flush_valid_before && shown_before(flush_tag)) begin
+        fail($sformatf("flush of tag %0d with the tag in app_pending a cycle before", flush_tag));
+      end
       if (tag_end_valid) begin
         end_count[tag_end_tag]++;
         if (end_count[tag_end_tag] > 1) begin
@@ -235,6 +391,7 @@ module sdp_sched_tb;
           while (chain[flush_held].size() > 0) begin
             free_lines.push_back(chain[flush_held].pop_front());
           end
+          chain_frames[flush_held].delete();
           expect_frames[flush_held].delete();
           if (flush_ending) begin
             done_count[flush_held]++;
@@ -262,7 +419,20 @@ module sdp_sched_tb;
       if (abort_valid) begin
         abort_count[abort_tag]++;
       end
+      for (int i = 0; i < arrivals.size(); i++) begin
+        if (longint'(arrivals[i].last) <= cycle) begin
+          for (int l = 0; l < int'(arrivals[i].frame.num_lines); l++) begin
+            chain[arrivals[i].tag].push_back(int'(arrivals[i].frame.lines[l]));
+          end
+          chain_frames[arrivals[i].tag].push_back(int'(arrivals[i].frame.num_lines));
+          arrivals.delete(i);
+          i--;
+        end
+      end
     end
+    pending_before     <= app_pending;
+    pending_tag_before <= app_pending_tag;
+    flush_valid_before <= flush_valid;
   end
 
   // FRAME BUILDER AND PORT LAYER MODELS
@@ -480,6 +650,38 @@ module sdp_sched_tb;
     end
   end
 
+  // EVENT TIMING
+  // Every event is taken in the cycle after the scheduler queued it. Commits
+  // and flushes held back by app_pending are counted, to show the windows
+  // reach them.
+  longint queued_at [$];
+  int     commits_held = 0;
+  int     flushes_held = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queued_at.delete();
+    end else begin
+      if (dut.ev_take) begin
+        if (queued_at.size() == 0) begin
+          fail("event taken with none queued");
+        end else if (queued_at.pop_front() != cycle - 1) begin
+          fail($sformatf("event of kind %0d tag %0d taken more than a cycle after it was queued", dut.ev_head.kind,
+                         dut.ev_head.tag));
+        end
+      end
+      if (ev_valid && ev_ready) begin
+        queued_at.push_back(cycle);
+      end
+      if (dut.c_valid && dut.c_appending) begin
+        commits_held++;
+      end
+      if (dut.flush_state == dut.FLUSH_WAIT && dut.flush_appending) begin
+        flushes_held++;
+      end
+    end
+  end
+
   // Tags 30 to 34 keep two frames staged while the fill is on.
   always @(posedge clk) begin
     if (starve_fill) begin
@@ -514,7 +716,7 @@ module sdp_sched_tb;
     abort_count[tag]   = 0;
   endtask
 
-  task automatic stage_frame(input int tag, input int bytes, input logic final_frame);
+  task automatic stage_frame(input int tag, input int bytes, input logic final_frame, input int least_span = 0);
     ing_event_t    event_word;
     staged_frame_t frame;
     frame           = '0;
@@ -524,8 +726,8 @@ module sdp_sched_tb;
       int line;
       line = free_lines.pop_front();
       frame.lines[i] = LINE_BITS'(line);
-      chain[tag].push_back(line);
     end
+    frame_lines.push_back('{tag: 6'(tag), frame: frame, last: 32'(least_span)});
     expect_frames[tag].push_back(frame);
     event_word             = '0;
     event_word.kind        = EV_FRAME;
@@ -575,6 +777,93 @@ module sdp_sched_tb;
     if (dispatch_log_tag.size() < count) begin
       fail($sformatf("only %0d of %0d frames dispatched", dispatch_log_tag.size(), count));
     end
+  endtask
+
+  // EVENTS ONE A CYCLE
+  // Four tags of initiator 1 stream their frames while free tags of the same
+  // initiator open among them, each with one short final frame, so opens meet
+  // commits and their write-backs. Free tags of initiator 2 are opened when a
+  // tag is picked, so that the open is taken with its commit, and aborted at
+  // the end. Some tags picked for a check are aborted so that the abort is
+  // taken in the cycle of the commit. ev_ready must stay high.
+  int  abort_hits = 0;
+  int  open_hits = 0;
+  int  held_hits = 0;
+  bit  stream_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (stream_check && !ev_ready) begin
+        fail("ev_ready low in the event stream");
+      end
+      if (dut.do_abort && dut.commit_u && dut.commit_tag == dut.ev_head.tag) begin
+        abort_hits++;
+      end
+      if (dut.do_open && dut.commit_u) begin
+        open_hits++;
+      end
+      if (dut.wb_held) begin
+        held_hits++;
+      end
+    end
+  end
+
+  task automatic test_event_stream();
+    int hits_before;
+    int opens_before;
+    int held_before;
+    $display("test event stream");
+    lane_ok <= 4'b0001;
+    hits_before  = abort_hits;
+    opens_before = open_hits;
+    held_before  = held_hits;
+    for (int t = 45; t < 49; t++) begin
+      open_tag(t, 1, 4096, 32'h0, {16'h002D, 16'(t)});
+    end
+    for (int t = 45; t < 49; t++) begin
+      stage_frame(t, 1024, 1'b0);
+    end
+
+    // aborts right behind a frame whose line is still to append
+    for (int t = 61; t < 64; t++) begin
+      open_tag(t, 1, 128, 32'h0, {16'h003D, 16'(t)});
+      stage_frame(t, 128, 1'b1, 4);
+      abort(t);
+    end
+
+    // opens of free tags while the frames of 45 to 48 commit
+    for (int n = 0; n < 12; n++) begin
+      open_tag(49 + n, 1, 64, 32'h0, {16'h0031, 16'(n)});
+      stage_frame(45 + n % 4, 1024, n >= 8);
+      stage_frame(49 + n, 64, 1'b1);
+    end
+    // opens of tags of initiator 2 that get no frames and are aborted later
+    abort_targets = '{46, 47, 48};
+    open_targets  = '{40, 41, 42, 43, 44};
+    foreach (open_targets[i]) begin
+      done_count[open_targets[i]] = 0;
+      end_count[open_targets[i]]  = 0;
+      abort_count[open_targets[i]] = 0;
+    end
+    stream_check = 1'b1;
+    while (event_queue.size() != 0 || ev_valid) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    stream_check = 1'b0;
+    for (int t = 40; t < 45; t++) begin
+      abort(t);
+    end
+    for (int t = 40; t < 64; t++) begin
+      settle(t, 6000);
+    end
+    $display("event stream: %0d aborts and %0d opens taken with a commit, %0d write-backs held by an open",
+             abort_hits - hits_before, open_hits - opens_before, held_hits - held_before);
+    if (abort_hits == hits_before) fail("no abort taken in the cycle of its tag's commit, case not reached");
+    if (open_hits == opens_before) fail("no open taken in the cycle of a commit, case not reached");
+    if (held_hits == held_before) fail("no write-back held by an open, case not reached");
+    abort_targets.delete();
+    wait_closed(0, 500);
   endtask
 
   // OPEN OUT WHEN THE LANE FALLS
@@ -1028,6 +1317,7 @@ module sdp_sched_tb;
     test_open_at_drop(ANSWER_REJECTED, 0, 42, 4);
     test_open_at_drop(ANSWER_REJECTED, 3, 43, 5);
     test_open_at_drop(ANSWER_NONE, 0, 44, 6);
+    test_event_stream();
 
     // END CHECKS
     repeat (20) @(posedge clk);
@@ -1040,6 +1330,12 @@ module sdp_sched_tb;
       fail($sformatf("%0d of %0d lines returned", free_lines.size(), NUM_LINES));
     end
     $display("frames dispatched %0d, forwarded context reads %0d", dispatch_log_tag.size(), forwards);
+    $display("%0d first pops, %0d of them with a newer frame of the tag in app_pending a cycle before", first_pops,
+             pops_behind_newer);
+    $display("%0d commit checks and %0d flush cycles held by app_pending", commits_held, flushes_held);
+    if (commits_held == 0 || flushes_held == 0) begin
+      fail("app_pending held back no commit or no flush, case not reached");
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
