@@ -165,6 +165,13 @@ from a forwarding register. This covers the cycle in which the read and the
 write meet, so the macro's read-during-write behaviour is never relied on.
 The SSP TAG and transfer tag live in flops beside it.
 
+A TAG_OPEN writes the tag's first context word in the cycle after the
+scheduler takes it, and has the write port first. A write-back that meets it
+waits for the next cycle without an open, and no dispatch leaves D0 until it
+has landed. A dispatch also waits in D0 while the tag still has lines to
+append, so the pops find them in the chain. Neither wait reaches the ingress,
+which passes one event a cycle.
+
 Chain pointers never pass through the context macro. Head, tail and next
 pointers live in ``sdp_linemgr`` flops behind one update port, which applies
 a pop and an append of the same tag in one cycle. A dispatch that empties a

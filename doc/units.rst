@@ -32,16 +32,22 @@ done_valid     a pulse with ``crd_tag_done`` for ``done_tag`` is on the pins in 
 =============  =====================================================================
 
 The ingress appends the lines of a DATA packet only after its last beat was
-found good, and then sends the EV_FRAME event, so a chain holds whole frames
-only.
+found good, so a chain holds whole frames only. The EV_FRAME event leaves in
+the next cycle, and the lines follow it from an append queue of four frames.
+A frame of n lines takes at least 16(n-1)+1 beats, so no more than four lines
+ever wait to be appended, those of the newest frame included.
 
 Ingress to scheduler
 --------------------
 
 ``ev`` (``ing_event_t``) with ``ev_valid`` and ``ev_ready`` carries, in stream
 order, EV_OPEN for an accepted TAG_OPEN with its fields and port bit, EV_FRAME
-for a good DATA packet (after its lines are appended), and EV_ABORT for an
-accepted TAG_ABORT. An EV_ABORT that reaches the scheduler after the tag's
+for a good DATA packet, and EV_ABORT for an accepted TAG_ABORT. The scheduler
+takes one event every cycle and no event waits, so the event path keeps up
+with one-beat packets. ``app_pending`` and ``app_pending_tag`` show the frames
+of the append queue, up to the cycle in which the last line of a frame is
+selected. The scheduler neither commits a frame nor starts a flush of a tag
+shown there, so pops and the flush walk find whole chains. An EV_ABORT that reaches the scheduler after the tag's
 last ACK has ended it is taken and ignored. The ingress keeps a live bit and
 the bytes still to receive for each tag, and decides the drops.
 ``tag_end_valid`` and ``tag_end_tag`` tell it that a tag ended. The scheduler
