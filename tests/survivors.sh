@@ -5,7 +5,7 @@ work=${2:?usage: survivors.sh ROOT WORK}
 cd "$root"
 
 # The sign-off's mutants that the top-level bench leaves alive on the mended
-# RTL (run backlog-8ed76bb), planted one at a time in a copy of rtl/ and
+# RTL (run event-07061c4), planted one at a time in a copy of rtl/ and
 # run through the rules bench. A planted change stands for its mutant in
 # every instance of the module, and in every index where the mutant named
 # one. Each line is: name, file, line, sed expression.
@@ -13,10 +13,9 @@ plants=(
   "cdp_clear|rtl/sdp_fb_queue.sv|260|s/cdp_flag\[i\]  <= cdp_now\[i\];/cdp_flag[i]  <= 1'b0;/"
   "skid_reset|rtl/sdp_fb_tx.sv|132|s/skid_valid  <= 1'b0;/skid_valid  <= 1'b1;/"
   "shut_ignored|rtl/sdp_fb.sv|223|s/ \&\& !shut;/ \&\& 1'b1;/"
-  "all_rx_13|rtl/sdp_sched.sv|719|s/c_all_rx | all_rx\[t\];/c_all_rx | all_rx[t] | (t == 13);/"
+  "all_rx_13|rtl/sdp_sched.sv|728|s/c_all_rx | all_rx\[t\];/c_all_rx | all_rx[t] | (t == 13);/"
   "bound_inverted|rtl/sdp_sched_choose.sv|44|s/bound_lane\[t\] == lane/bound_lane[t] != lane/"
   "fence_off|rtl/sdp_fb.sv|269|s/if (fence_valid \&\& fence <= 5'(sent) \&\& /if (1'b0 \&\& /"
-  "pending_low|rtl/sdp_ingress.sv|756|s/entry_pending\[i\] <= is_data;/entry_pending[i] <= 1'b0;/"
   "nak_kept|rtl/sdp_fb.sv|258|s/if (rst || !live) begin/if (rst || 1'b0) begin/"
   "resend_open|rtl/sdp_sched_lane.sv|130|s/if (lq_wait_valid) begin/if (1'b0) begin/"
 )
