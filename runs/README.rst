@@ -722,3 +722,43 @@ release-2.0b repeat the record and release runs at kept commits.
      - 0
      - 16,995
      - sdp14-mends.rst
+   * - event-07061c4
+     - 07061c4, the project's checkout, empty build folder, six threads (16.4 min flow, 26.3 min sign-off and checks)
+     - rebuilt from synthesis with the event path mend, whole sign-off with --record (OPEN, 27 passed; open: size, listed) and every project check, figure-opened a listed miss; placement -36.7 ps by the flow's timing, global route +14.6 ps, ECO stage 21 hold buffers
+     - +8.6 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 4 tracks on 4 edges, none short
+     - 0
+     - 16,940
+     - event-path.rst
+   * - event-af106e1
+     - af106e1 of a trial branch (not kept), a worktree, empty build folder, six threads (22.1 min sign-off and checks)
+     - single event registers and the commit check by counts, whole sign-off (FAIL: port register skew 61.5 ps on the head of scan chain 7, and its goal; 24 passed; lock not applicable in a worktree)
+     - +1.6 (sign-off)
+     - 0
+     - +4.6 (FF, sign-off)
+     - 
+     - 0
+     - 16,676
+     - event-path.rst
+   * - event-18185d7
+     - 18185d7 of the same trial branch, the project's checkout, empty build folder, six threads
+     - the trial with the scan chains' end registers in the port register step; sign-off stopped after its slack check failed setup at SS on 8 endpoints from lane0_tready
+     - -4.5 (sign-off)
+     - -15.2
+     - met (sign-off slack check)
+     - 
+     - 
+     - 
+     - event-path.rst
+   * - event-4e98953
+     - 4e98953, the project's checkout on the build folder of event-07061c4, six threads (22.8 min)
+     - whole sign-off with --record (OPEN, 27 passed; open: size, listed) and every project check, figure-opened a listed miss; synthesis gave the same netlist, the flow redid only the GDS merge, routed DEF equal to event-07061c4's
+     - +8.6 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 4 tracks on 4 edges, none short
+     - 0
+     - 16,940
+     - event-path.rst

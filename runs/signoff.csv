@@ -16,20 +16,20 @@ sdp,timed_endpoints,107160
 sdp,wire_length_um,1.04899e+06
 sdp14,bench_frame_cycles,262
 sdp14,bench_ingress_stalls,0
-sdp14,cell_area_um2,16995.2
+sdp14,cell_area_um2,16939.6
 sdp14,core_area_um2,54167.9
 sdp14,die_area_um2,55178
 sdp14,excepted_endpoints,4
 sdp14,exceptions,6
-sdp14,hold_slack_ns,0.003347
+sdp14,hold_slack_ns,0.003723
 sdp14,max_delays_ns,0.6
 sdp14,period_ns,0.889
-sdp14,power_mw,112.216
-sdp14,power_over_release_1_4_mw,10.0659
-sdp14,setup_slack_ns,0.017422
-sdp14,synth_cells,80803
-sdp14,timed_endpoints,110958
-sdp14,wire_length_um,1.09456e+06
+sdp14,power_mw,112.876
+sdp14,power_over_release_1_4_mw,10.7258
+sdp14,setup_slack_ns,0.008626
+sdp14,synth_cells,78929
+sdp14,timed_endpoints,109356
+sdp14,wire_length_um,1.12901e+06
 sdp_eco2,bench_frame_cycles,262
 sdp_eco2,bench_ingress_stalls,0
 sdp_eco2,cell_area_um2,16337

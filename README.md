@@ -9,14 +9,14 @@ flat ASAP7 block at 1.125 GHz. The RTL builds two products: Odemira-SDP-14
 (fourteen 256 x 64 banks, 23 SRAM macros, release 2.0 and the default) and
 Odemira-SDP (twelve banks, 21 macros, releases 1.0 to 1.4).
 
-![routed layout of Odemira-SDP-14, run mends-5199348](doc/images/layout.png)
+![routed layout of Odemira-SDP-14, run event-07061c4](doc/images/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the review of the plan in
 `doc/design_review.rst`, the release notes in `doc/release.rst` and the
-runs in `runs/`. The picture is the routed layout of run mends-5199348
+runs in `runs/`. The picture is the routed layout of run event-07061c4
 (`make routed-image`, scaled to 560 pixels), with the supply straps hidden;
-run backlog-8ed76bb at commit 8ed76bb signed off the same routed DEF.
+run event-4e98953 at commit 4e98953 signed off the same routed DEF.
 
 ## Releases
 
@@ -55,47 +55,48 @@ carries no tags: releases are named by commit.
 ## Status
 
 **Release 2.0 (commit a945c7d, run release-2.0b) is the last release.**
-The RTL carries four mends of the connection control and the ingress on
-top of it, and its layout is built again from synthesis (runs
-mends-5199348 and mends-5702a2a). Run backlog-8ed76bb (`make signoff
-SIGNOFF_RECORD=1` at commit 8ed76bb in the project's checkout, six threads,
-on the build folder of run mends-5199348) ended SIGNOFF OPEN for `sdp14`:
-27 checks passed, and the one open, the size check, stands in
-`tb/pending`. The routed DEF is the same byte for byte as run
-mends-5199348's (SHA-256 0e9f9d68...6567c9cf). Every project check of
-`make signoff` passed, with the throughput figure counted from
-`connN_opened` a listed miss. The items open are the size check and that
-figure. The release bars allow nothing open, so this commit is not a
-release. Figures are from run backlog-8ed76bb unless the row names another
+The RTL carries five mends of the connection control and the ingress on
+top of it, the last of them to the event path from the ingress to the
+scheduler, and its layout is built again from synthesis (run
+event-07061c4, `make signoff SIGNOFF_RECORD=1` at commit 07061c4 in the
+project's checkout, six threads, from an empty build folder). Run
+event-4e98953 (the same at commit 4e98953, on that build folder, where the
+flow redid only the GDS merge, so the routed DEF is event-07061c4's,
+SHA-256 e63c4170...ca9395ec) ended SIGNOFF OPEN for `sdp14`: 27 checks
+passed, and the one open, the size check, stands in `tb/pending`. Every
+project check of `make signoff` passed, with the throughput figure counted
+from `connN_opened` a listed miss. The items open are the size check and
+that figure. The release bars allow nothing open, so this commit is not a
+release. Figures are from run event-4e98953 unless the row names another
 run, and release 2.0's from run release-2.0b. The mends and their runs are
-in `runs/sdp14-mends.rst`.
+in `runs/sdp14-mends.rst` and `runs/event-path.rst`.
 
-| target | release 2.0 | commit 8ed76bb | target | state |
+| target | release 2.0 | commit 4e98953 | target | state |
 |---|---|---|---|---|
-| setup, SS, func, OCV, 27 ps uncertainty | +8.2 ps | +17.4 ps | 0 or more | met |
-| hold, FF, func and shift | +4.5 ps | +3.3 ps | 0 or more | met |
+| setup, SS, func, OCV, 27 ps uncertainty | +8.2 ps | +8.6 ps | 0 or more | met |
+| hold, FF, func and shift | +4.5 ps | +3.7 ps | 0 or more | met |
 | die | 234.90 um square, 55,178 um2 | same outline | square, in the band 54,500 to 56,100 um2 | met |
 | pins | committed orders | pin order check passes | committed orders | met |
 | SRAM macros | 23 | 23 | 14 banks, 8 frame buffers, context | met |
-| SLVT share | 3.8% | 10.3% | 25% at most | met |
-| static IR drop, worst rail | 1.24% | 0.93% | 3% at most | met |
-| power, TT, workload | 112.06 mW | 112.22 mW | reported against 1.4's 102.15 mW | reported |
-| bank latency | 6 cycles, all 14 banks | 6 cycles, all 14 banks (bench); worst routed stage 163.6 ps of slack (crossbar select, bank 11) | 6 at most, identical | met |
-| synthesized cells, buffers and ties aside | 79,179 | 80,361 (80,803 in all) | 1.5 x the planned 52,000, 78,000 at most | missed |
+| SLVT share | 3.8% | 9.3% | 25% at most | met |
+| static IR drop, worst rail | 1.24% | 1.16% | 3% at most | met |
+| power, TT, workload | 112.06 mW | 112.88 mW | reported against 1.4's 102.15 mW | reported |
+| bank latency | 6 cycles, all 14 banks | 6 cycles, all 14 banks (bench); worst routed stage 233.2 ps of slack (crossbar select, bank 1) | 6 at most, identical | met |
+| synthesized cells, buffers and ties aside | 79,179 | 78,587 (78,929 in all) | 1.5 x the planned 52,000, 78,000 at most | missed |
 | frame_cycles, ingress stalls | 262, 0 | 262, 0 | 262, 0 | met |
-| frame_cycles counted from `connN_opened`, less the 4-cycle start | 291 | 291 | 262 | missed |
-| rules bench, 7 cases at 14 and at 12 banks | 0 of 7 | 7 of 7 at both | all | met |
+| frame_cycles counted from `connN_opened`, less the 4-cycle start | 291 | 295 | 262 | missed |
+| rules bench, 9 cases at 14 and at 12 banks | 0 of 9 | 9 of 9 at both | all | met |
 | top-level bench runs | 12 of 12 | 12 of 12 at 14 banks, 12 of 12 at 12 banks (`make signoff-bench12`) | all | met |
-| spares | 1.27%, 26.5 um reach | 1.27%, 25.7 um reach | about 1.3%, release 1.3's reach of 26.0 um | share met, reach met (25.7 um) |
-| port register skew, SS | 25.0 ps | 26.5 ps | sign-off bound 44.45 ps; 20 ps aim | bound met, aim missed |
-| mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 14 of 20 | 85%, 70% | met |
-| lines and branches covered | 99.7%, 98.9% | 99.3%, 97.8% | 90% | met |
+| spares | 1.27%, 26.5 um reach | 1.27%, 26.1 um reach | about 1.3%, release 1.3's reach of 26.0 um, 30 um at most | share met, reach within 30 um and 0.1 um over release 1.3's |
+| port register skew, SS | 25.0 ps | 30.9 ps | sign-off bound 44.45 ps; 20 ps aim | bound met, aim missed |
+| mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 15 of 20 | 85%, 70% | met |
+| lines and branches covered | 99.7%, 98.9% | 99.3%, 98.0% | 90% | met |
 | router check, DRC | clean, stock markers only | clean | clean | met |
 | landing checks | 8.5 min, 21 checks | 9.7 min on a fresh clone of dacd22e with an empty HOME: 26 passed, 1 listed miss | 20 min at most | met |
-| bench time | 43 s | 52 s | 40 s (aim) | missed |
-| compare points left to random cycles | 57 | 58 | none (aim) | missed |
+| bench time | 43 s | 48 s | 40 s (aim) | missed |
+| compare points left to random cycles | 57 | 57 | none (aim) | missed |
 
-The specification's other targets stay met in run backlog-8ed76bb: clock at
+The specification's other targets stay met in run event-4e98953: clock at
 889 ps, scan shift at 100 MHz through eight chains, port budgets, layers M2
 to M7 for signals, crossings, gate-level simulation of all twelve runs on
 the synthesized and final netlists, the four-state check and the hand-off
@@ -115,6 +116,9 @@ Closed after release 2.0:
 - The ingress takes a beat every cycle behind TAG_ABORTs and dropped DATA
   packets: an abort takes effect at once and its flush waits in turn, and
   the line manager takes the ingress's line returns first.
+- No event of the path from the ingress to the scheduler waits, so the
+  ingress takes a beat every cycle in any run of one-beat packets, also
+  while connections open and dispatch (`runs/event-path.rst`).
 - The rules bench checks each of those rules at the pins (`make rules`,
   both bank counts) and fails on release 2.0's RTL (`make rules-r20`).
 - The interface settles the open points of the bank count, the inputs
@@ -134,32 +138,32 @@ Closed after release 2.0:
 
 Open:
 
-- Synthesized size: 80,361 cells, buffers and ties aside, at fourteen banks
-  (run backlog-8ed76bb) and 78,424 at twelve (`make synth PRODUCT=sdp` at commit 5702a2a),
-  over 1.5 times the planned 52,000 and 50,000. The synthesis keeps every
-  register that the sign-off's rtl check compares (about 5% more cells), and
-  the mends added about 1,400 cells at fourteen banks. Listed in
-  `tb/pending`.
-- Throughput counted from `connN_opened`: 291 cycles per 1,024-byte frame
+- Synthesized size: 78,587 cells, buffers and ties aside, at fourteen banks
+  (run event-4e98953) and 76,587 at twelve (`make synth PRODUCT=sdp` and the
+  sign-off's size check at commit 4e98953), over 1.5 times the planned
+  52,000 and 50,000. The synthesis keeps every register that the sign-off's
+  rtl check compares (about 5% more cells). Listed in `tb/pending`.
+- Throughput counted from `connN_opened`: 295 cycles per 1,024-byte frame
   against 262 (`make figure-opened`). A lane dispatches and fills the first
-  frame of a connection after `connN_opened`, 167 to 171 cycles per
-  connection on average in the workload. A lane that filled the frame
-  before `connN_open` met 262 but failed five cases of the top-level bench
+  frame of a connection after `connN_opened`, about 168 cycles per
+  connection on average in the workload, and the lane with the most
+  connections sets the figure. A lane that filled the frame before
+  `connN_open` met 262 but failed five cases of the top-level bench
   (`runs/sdp14-mends.rst`). Listed in `tb/pending`.
-- Port register skew: 26.5 ps at sign-off, under the bound of 44.45 ps but
+- Port register skew: 30.9 ps at sign-off, under the bound of 44.45 ps but
   over the aim of 20 ps. The port register step times on placement
-  parasitics, so what routing moves after it is not seen.
+  parasitics, so what routing moves after it is not seen, and it leaves out
+  the first and last register of each scan chain, which the sign-off counts
+  (`runs/event-path.rst`, trial).
 - Bench time and compare points left to random cycles, as in the table.
-- Surviving mutants: of the nine mutants that the top-level bench leaves
-  alive (run backlog-8ed76bb), planted one at a time in the
-  RTL (`make survivors`), the rules bench catches two (the fence after a
-  moved frame, and a tag's received flag through an assertion of the
-  block). A stuck pending flag of the ingress event queue stops the bench
-  without end (two-minute limit). The other six need tests of their own:
-  the CHANGING DATA POINTER bit after a resend, the output register's reset
-  value, the send stop after a moved frame, the NAK flag's clear, the
-  opening choice's bound-lane test and the open to frames to be sent
-  again.
+- Surviving mutants: of the eight mutants that the top-level bench leaves
+  alive (run event-07061c4), planted one at a time in the RTL (`make
+  survivors`), the rules bench catches four (the send stop after a moved
+  frame, a tag's received flag through an assertion of the block, the fence
+  after a moved frame and the NAK flag's clear). The other four need tests
+  of their own: the CHANGING DATA POINTER bit after a resend, the output
+  register's reset value, the opening choice's bound-lane test and the open
+  to frames to be sent again.
 - The twelve-bank configuration is not laid out at this commit. Its lock,
   design and bench checks run in the landing checks.
 
@@ -170,9 +174,9 @@ Noticed and left:
   of its port has come up by then. The interface says so.
 - A lane can still open to a new initiator while the other lane of its port
   has frames to move to it. The moved frames then stop dispatch and the
-  connection closes, sometimes with no dword (31 of 364 connections at 14
-  banks and 40 at 12 banks in the rules bench's random case ended without a
-  dword, lane failures and remote closes among the causes).
+  connection closes, sometimes with no dword (29 of 366 connections at 14
+  banks and 23 of 361 at 12 banks in the rules bench's random case ended
+  without a dword, lane failures and remote closes among the causes).
 - After a move, a lane dispatches nothing more in that connection, which
   costs an extra connection after a failure.
 - The frame cap flag is one cycle late, so a connection can close one cycle
@@ -192,8 +196,21 @@ Noticed and left:
 - The sign-off's mutant draw puts no mutant in the guard logic; the planted
   changes stand in.
 - The archived ECO scripts repeat each other and the current flow in part
-  (the duplicates tool lists them), and two readers of the DEF and two
-  clock branch walks of the flow repeat each other in part.
+  (the duplicates tool lists them), two readers of the DEF and two clock
+  branch walks of the flow repeat each other in part, and so do the
+  counter set-ups of two tests of the scheduler's unit bench.
+- Since no event waits, each of the two event queues, the ingress's and
+  the scheduler's, never holds more than one event. A trial with one
+  register on each side saved about 240 cells, but its layouts failed the
+  sign-off on the port register clocks (`runs/event-path.rst`).
+- The scheduler holds back every commit of a tag while any frame of the
+  tag appends, also when the frame that the commit would send is whole.
+  The trial's check by counts of frames staged and shown left the
+  workload's figures as they were.
+- The port register step's second pass, after hold repair, leaves groups
+  outside its 10 ps window without stopping the flow. In the trial's
+  layouts it left 12 and 13 groups, up to 48 ps from the mean on placement
+  parasitics, and one of them failed setup at sign-off.
 
 ## Building and testing
 
