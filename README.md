@@ -92,7 +92,7 @@ in `runs/sdp14-mends.rst` and `runs/event-path.rst`.
 | mutants, all and control | 28 of 30, 16 of 20 | 27 of 30, 15 of 20 | 85%, 70% | met |
 | lines and branches covered | 99.7%, 98.9% | 99.3%, 98.0% | 90% | met |
 | router check, DRC | clean, stock markers only | clean | clean | met |
-| landing checks | 8.5 min, 21 checks | 9.7 min on a fresh clone of dacd22e with an empty HOME: 26 passed, 1 listed miss | 20 min at most | met |
+| landing checks | 8.5 min, 21 checks | 8.0 min on a fresh clone of fe31a65 with an empty HOME: 26 passed, 1 listed miss (figure-opened) | 20 min at most | met |
 | bench time | 43 s | 48 s | 40 s (aim) | missed |
 | compare points left to random cycles | 57 | 57 | none (aim) | missed |
 
