@@ -198,7 +198,9 @@ Noticed and left:
 - The archived ECO scripts repeat each other and the current flow in part
   (the duplicates tool lists them), two readers of the DEF and two clock
   branch walks of the flow repeat each other in part, and so do the
-  counter set-ups of two tests of the scheduler's unit bench.
+  ingress's event queue and its append queue, two shift queues of the same
+  form (the other pairs that the tool finds against commit a71c9d1 are
+  lists of declarations alike in shape).
 - Since no event waits, each of the two event queues, the ingress's and
   the scheduler's, never holds more than one event. A trial with one
   register on each side saved about 240 cells, but its layouts failed the
